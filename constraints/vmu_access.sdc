@@ -1,0 +1,87 @@
+# vmu_access constraints for modes func and shift (SIGNOFF_MODE, func by default)
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Clock
+set period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan mode
+if {$mode eq "shift"} {
+  # Shift holds scan_en high. Func leaves it free, so the flow that reads
+  # this file also times and repairs the shift paths.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# A budget is the share of the period spent outside the partition. Every
+# port is registered inside, so most shares are large. In shift mode every
+# port gets 40% (4 ns), as at the top level.
+proc budget {direction share ports} {
+  global mode period outside
+  if {$mode eq "shift"} {
+    set share 0.40
+  }
+  set_${direction}_delay {*}$outside -max [expr {$share * $period}] $ports
+  set_${direction}_delay {*}$outside -min 0 $ports
+}
+
+# Lane and vector command ports
+# These take the top's 470 ps port budget plus about 24 ps through the strip
+# of port buffers at the west edge.
+set lane_inputs {
+  lane*_req_valid lane*_req_write lane*_req_addr lane*_req_wdata lane*_req_be lane*_req_uthread
+  lane*_rsp_ready lane*_vsd_valid lane*_vsd_data
+  vcmd_valid vcmd_store vcmd_addr vcmd_len
+}
+set lane_outputs {
+  lane*_req_ready lane*_rsp_valid lane*_rsp_vector lane*_rsp_data lane*_rsp_uthread lane*_rsp_mask
+  lane*_vsd_ready vcmd_ready vcmd_idle
+}
+budget input 0.42 [get_ports $lane_inputs]
+budget output 0.42 [get_ports $lane_outputs]
+
+# Request crossbar sources
+# A request crosses the crossbar column and its five-way arbiter, then runs
+# along the spine to the station at the farthest bank edge, about 250 um.
+budget output 0.65 [get_ports {src*_valid src*_bank src*_kind src*_flush src*_line src*_word src*_data src*_be src*_slot}]
+# srcS_ready is the crossbar grant, combinational from the source registers,
+# so it makes the round trip of about 50 um each way to the crossbar column.
+budget input 0.35 [get_ports src*_ready]
+
+# Returns
+# The response crossbar stations stand beside the east edge.
+budget input 0.30 [get_ports {ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data}]
+
+# Flush and initialization
+# These come from registers in the APB block at the north end of the
+# crossbar column, up to about 215 um away.
+budget input 0.50 [get_ports {ctl_init_done ctl_flush_start ctl_flush_done}]
+
+# Reset
+# The top registers this reset beside the east edge. The inner share pays
+# for the tree to every flop with a reset.
+budget input 0.30 [get_ports rst_n]
+
+# Scan
+# scan_en reaches every flop and clock gate, so it keeps 60% for its tree.
+budget input 0.40 [get_ports {scan_en scan_in}]
+budget output 0.40 [get_ports scan_out]

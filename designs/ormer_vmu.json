@@ -1,0 +1,29 @@
+{
+  "top": "ormer_vmu",
+  "files": [
+    "rtl/common/vmu_pkg.sv",
+    "rtl/common/vmu_clock_gate.sv",
+    "rtl/common/vmu_sync.sv",
+    "rtl/common/vmu_reset_sync.sv",
+    "rtl/common/vmu_sram_tag.sv",
+    "rtl/common/vmu_sram_data.sv",
+    "rtl/bank/vmu_bank.sv",
+    "rtl/access/vmu_access.sv",
+    "rtl/top/ormer_vmu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram7_64x21", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/ormer_vmu.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

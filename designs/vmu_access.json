@@ -1,0 +1,19 @@
+{
+  "top": "vmu_access",
+  "files": [
+    "rtl/common/vmu_pkg.sv",
+    "rtl/common/vmu_clock_gate.sv",
+    "rtl/access/vmu_access.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/vmu_access.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

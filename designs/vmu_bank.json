@@ -1,0 +1,21 @@
+{
+  "top": "vmu_bank",
+  "files": [
+    "rtl/common/vmu_pkg.sv",
+    "rtl/common/vmu_clock_gate.sv",
+    "rtl/common/vmu_sram_tag.sv",
+    "rtl/common/vmu_sram_data.sv",
+    "rtl/bank/vmu_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram7_64x21", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/vmu_bank.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,55 @@
+include = "signoff/ormer_vmu.limits.toml"
+design = "designs/ormer_vmu.json"
+
+[files]
+synth = "build/syn/ormer_vmu/synth.v"
+def = "build/ormer_vmu/final.def"
+gds = "build/ormer_vmu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ormer_vmu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ormer_vmu.sdc"]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 15]
+output_pct = [0, 40]
+
+# Hardened partitions
+[[macro]]
+name = "vmu_bank"
+lef = "build/vmu_bank/vmu_bank.lef"
+gds = "build/vmu_bank/final.gds"
+lib = { slow = "build/vmu_bank/vmu_bank_SS.lib", typical = "build/vmu_bank/vmu_bank_TT.lib", fast = "build/vmu_bank/vmu_bank_FF.lib" }
+
+[[macro]]
+name = "vmu_access"
+lef = "build/vmu_access/vmu_access.lef"
+gds = "build/vmu_access/final.gds"
+lib = { slow = "build/vmu_access/vmu_access_SS.lib", typical = "build/vmu_access/vmu_access_TT.lib", fast = "build/vmu_access/vmu_access_FF.lib" }
+
+# Memories inside the banks
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken in by its own two-stage reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top chains join the partition chains with the top's own flops after global placement"

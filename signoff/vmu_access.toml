@@ -1,0 +1,81 @@
+include = "signoff/vmu_access.limits.toml"
+design = "designs/vmu_access.json"
+
+[files]
+synth = "build/syn/vmu_access/synth.v"
+def = "build/vmu_access/final.def"
+gds = "build/vmu_access/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vmu_access.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vmu_access.sdc"]
+
+# Port budgets, as shares of the period outside the partition
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "lane*"
+modes = ["func"]
+input_pct = [0, 42]
+output_pct = [0, 42]
+
+[[timing.port]]
+name = "vcmd_*"
+modes = ["func"]
+input_pct = [0, 42]
+output_pct = [0, 42]
+
+[[timing.port]]
+name = "src*_ready"
+modes = ["func"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "src*"
+modes = ["func"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "ret*"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "vret*"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
