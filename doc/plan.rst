@@ -1,0 +1,1086 @@
+Ormer-VMU implementation plan
+=============================
+
+Ormer-VMU is the vector memory unit of one vector-thread core. Four lanes of
+32 microthreads each and a vector command port share a 32 KB write-back,
+write-allocate data cache behind one AXI4 port with 128-bit data. The cache has
+four banks, interleaved by 32-byte line, and each bank has four ways of 64
+sets. We build it in ASAP7 for 850 MHz at the slow corner (``clk`` period
+1.176 ns) as three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 12 28
+
+   * - Level
+     - Placed
+     - Contains
+     - Cells (estimate)
+     - Macros
+   * - ``vmu_bank``
+     - four times
+     - request pipeline, tag compare, MSHR file, pending-write table, fill
+       buffer, writeback buffer, read-merge-write, response queue
+     - 20,000
+     - 4 x ``fakeram7_64x21`` (tags, one per way), 2 x ``fakeram_256x128``
+       (data)
+   * - ``vmu_access``
+     - once
+     - lane input stages, return queues, vector splitter, vector return
+       buffer, store gather, ordering checks
+     - 20,000
+     - none
+   * - ``ormer_vmu``
+     - top
+     - request and response crossbars with their stations, memory-port
+       arbiter, refill broadcast, APB registers, reset and clock-domain
+       synchronizers
+     - 13,000
+     - none
+
+Memories are reached only through ``vmu_sram_tag`` and ``vmu_sram_data``, clock
+gates through ``vmu_clock_gate`` and synchronizers through ``vmu_sync`` and
+``vmu_reset_sync``. The sizes live in the package ``vmu_pkg``. ``MSHR_COUNT`` is
+planned at 8 and may be set anywhere from 6 to 12 once the first synthesis shows
+which value brings the bank nearest 20,000 cells. The bank is instantiated
+without parameter overrides, so the four copies are one netlist.
+
+The kit's simulation models of both macros OR a write into the old word, which
+leaves tags unknown after they are cleared. Every RTL and netlist simulation
+uses our own models instead. In them a write replaces the word, a read returns
+the word as it was before the edge, and the output is unknown after an edge at
+which the enable was low. Read data is therefore valid for one cycle only, the
+cycle after an enabled edge, and the RTL must take it in that cycle.
+
+Address map and cache organization
+----------------------------------
+
+Byte addresses are 32 bits wide.
+
+======= ============================================================
+Bits    Use
+======= ============================================================
+[4:0]   byte in the line
+[6:5]   bank
+[12:7]  set
+[31:13] tag (19 bits)
+======= ============================================================
+
+Inside the unit a *line* is ``{tag, set}``, which is ``address[31:7]`` (25 bits)
+without the bank bits. The banks deal only in lines, and the top inserts the
+bank number on AXI, so the four bank copies need no bank number of their own. A
+*word* on the internal channels is ``address[4:3]``, the doubleword within the
+line. ``word[1]`` picks the data macro and ``word[0]`` the 64-bit half of that
+macro's 128-bit row.
+
+Each way has its own tag macro, so a tag write touches one way only. A tag word
+is ``{valid, dirty, tag[18:0]}``, 21 bits. A data macro row is
+``{way[1:0], set[5:0]}``. Data macro 0 holds bytes 0 to 15 of every line and
+macro 1 bytes 16 to 31, so a whole line is read or written in one cycle and a
+64-bit access uses one macro. The macros have no write mask, so any store that
+covers less than a whole 128-bit row is a read-merge-write.
+
+For example, a lane load of ``0x8000_1A48`` goes to bank 2, set 52, tag
+``0x40000``, line ``0x100_0034`` and word 1. It reads data macro 0 at row
+``{way, 52}`` and returns bits [127:64] of that row.
+
+Replacement is tree pseudo-LRU per set (three flip-flops a set). The victim is
+an invalid way if there is one, else the pseudo-LRU way, and ways that an MSHR
+has reserved are skipped in both cases.
+
+Lane requests address an aligned doubleword with eight byte enables. A vector
+command carries a word address and a length of 1 to 128 words. Element e
+belongs to lane ``e mod 4`` as its slot ``e div 4``.
+
+Pipelines and latency
+---------------------
+
+Every channel that crosses a level boundary is valid/ready (the returns into
+``vmu_access`` have no ready) and comes from a register on the driving side. A
+top station is a two-entry skid buffer. Latency counts clock edges from the
+lane request handshake at edge 0 to the edge at which the data is in the lane
+return register.
+
+.. list-table:: Load hit
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Level
+     - Step
+   * - 1
+     - access
+     - lane input register, return-queue slot allocated
+   * - 2
+     - access
+     - bank select and ordering checks, source output register
+   * - 3
+     - top
+     - request crossbar arbitration into the station at the bank edge
+   * - 4
+     - bank
+     - bank input register, set index to the four tag macros
+   * - 5
+     - bank
+     - tag macros sample, and the way compare drives the data macro address
+       in the same cycle, with the MSHR match beside it
+   * - 6
+     - bank
+     - data macros sample
+   * - 7
+     - bank
+     - response register (word select, fill-buffer and merge bypass)
+   * - 8
+     - top
+     - response crossbar station beside ``vmu_access``
+   * - 9
+     - access
+     - return-queue bypass into the lane return register
+
+.. list-table:: Refill, critical beat
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Level
+     - Step
+   * - 1
+     - top
+     - AXI R input register in the east column
+   * - 2
+     - top
+     - refill broadcast station at the bank edge
+   * - 3
+     - bank
+     - refill register, fill buffer write
+   * - 4
+     - bank
+     - response register (critical word bypass)
+   * - 5
+     - top
+     - response crossbar station beside ``vmu_access``
+   * - 6
+     - access
+     - lane return register
+
+A hit takes 9 cycles against the specification's limit of 11, and the critical
+refill beat 6 against 8. The two spare cycles on each path are kept for one
+extra station on the longest span, in case placement needs it, and are not
+spent on logic.
+
+The bank's critical path starts at edge 5. The tag macros' data goes through
+a 19-bit compare and the way encode to the data macro address, which must meet
+the data macros' setup at edge 6. The figures below rest on the abstract SRAM
+models and are estimates. The models are typical only, so their delays are
+taken 10% worse.
+
+================================================== =====
+Item                                               ps
+================================================== =====
+period                                             1,176
+setup uncertainty                                  35
+tag macro access, 218 ps taken 10% worse           240
+data macro address setup, 50 ps taken 10% worse    55
+left for compare, way encode, mux and wires        846
+================================================== =====
+
+That is comfortable on paper, as long as the tag and data macros stay within a
+few tens of microns of each other.
+
+Vector loads
+~~~~~~~~~~~~
+
+A 128-word unit-stride load covers 16 lines, or 17 when its base is not
+line-aligned. The splitter issues one line request per cycle, from edge 2 on,
+and consecutive lines go to consecutive banks, so each bank sees one line every
+four cycles. A bank reads both data macros at once, takes the whole line into
+its response queue and sends it as two 128-bit beats on consecutive cycles. The
+response crossbar has two vector beat outputs (``vret0`` for banks 0 and 1,
+``vret1`` for banks 2 and 3), so one line a cycle reaches the return buffer.
+
+Line i enters the source output register at edge 2 + i. Its second beat is in
+the bank response register at edge 8 + i and at the crossbar station at edge
+9 + i, and the lane beats that need it leave at edge 10 + i. For an aligned
+load the last line is i = 15, so the load completes at edge 25. With a base 7
+words past a line boundary the last line is i = 16 and the load completes at
+edge 26. The limit is 16 + 11 = 27 cycles from the command handshake.
+
+The return buffer slot count follows from how long a line holds its slot at
+full rate. The slot is reserved when the line request is issued.
+
+=================================================== ======
+Step                                                Cycles
+=================================================== ======
+issue to the second beat in the response register   6
+response crossbar station                           1
+lane return register                                1
+wait for the next line when the base is unaligned   1
+reserve station, if placement needs it              1
+registered slot release back to the splitter        1
+total                                               11
+=================================================== ======
+
+At one line a cycle, 11 slots are in use at once. We build 12
+(``RETURN_BUFFER_SLOTS``), which leaves one spare, so the splitter never waits
+for a slot at full rate. With 8 slots a 17-line load stalls and takes 28 to 30
+cycles.
+
+Measured
+~~~~~~~~
+
+Nothing here is measured yet. The bench will give ``load_hit_cycles``,
+``refill_beat_cycles`` and ``vload128_cycles`` at base offsets of 0 and 7
+words, and the placed edge-5 path will replace the estimate above.
+
+Bank partition
+--------------
+
+The bank takes four kinds of request. A microthread load (``KIND_LOAD``)
+returns the doubleword picked by ``req_word``. A microthread store
+(``KIND_STORE``) arrives with its data and eight byte enables already placed in
+the macro row picked by ``req_word[1]``. A vector line load (``KIND_VLOAD``)
+returns the whole line in two beats, and a vector store beat (``KIND_VSTORE``)
+writes one 128-bit half with whole-word enables. Stores have no response. A
+request with ``req_flush`` set is a flush marker, described under the flush
+walk below.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+The pipeline is in order. At edge 4 a request enters the input register, and
+in the cycle after it an arbiter picks what goes to the tag macros, in this
+order:
+
+#. an internal operation (line install, victim read, tag write, merged-word
+   write),
+#. the oldest replayed request, once its cause has cleared,
+#. the request in the input register.
+
+Internal operations therefore can't be starved by replays, and new requests
+see a bubble while one runs. ``req_ready`` is a register output, computed one
+cycle ahead from the input register, the replay queue and the response queue.
+
+In the tag stage (edge 5 to 6) the four tag words are compared with the line's
+tag, the MSHRs are searched for the line, and the pending-write table is
+checked. A hit drives the data macro address at once. The request leaves the
+tag stage at edge 6, where its outcome is registered and, on its last pass,
+``evt_hit`` or ``evt_miss`` is raised for one cycle. In the data stage the
+macro output is taken into the response register with the word selected, or
+replaced by forwarded data from the fill buffer or the pending-write table.
+
+Pending-write table
+~~~~~~~~~~~~~~~~~~~
+
+A tag or data write is decided in the tag or data stage but reaches the macro
+a few cycles later, as an internal operation. In between it waits in the
+pending-write table, and every request checks the table.
+
+* A request that would hit a way with a pending tag write is replayed, because
+  the tag word it read is already out of date.
+* A request that would hit a way reserved by an MSHR as its victim is replayed
+  for the same reason.
+* A miss whose chosen victim way has a pending tag write is replayed. Without
+  this, a store hit that is still waiting to set the dirty bit would be evicted
+  as clean and its data lost.
+* A read of a macro row with a pending merged write is served from the table.
+* A younger write to a row with a pending merged write folds its bytes into
+  that entry, so writes reach the macro in request order.
+
+The table has four data entries, enough for back-to-back partial stores, and a
+tag entry for every tag write that the pipeline can decide before the first of
+them is written. It never fills. A write that found it full would be a design
+error.
+
+Read-merge-write
+~~~~~~~~~~~~~~~~
+
+A store that hits and covers less than a whole row reads the row in the data
+stage, merges its bytes in the next cycle and writes the row back two cycles
+after the read. The merged row sits in the pending-write table until then, and
+reads of the same row take it from there. A store that covers a whole row
+(a full vector store beat) is written without the read. A store that hits a
+clean line also queues a tag write to set the dirty bit.
+
+Misses and the MSHR life cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has ``MSHR_COUNT`` MSHRs with up to four targets each. A miss that
+matches an open MSHR joins it as a target, in order, keeping its return slot
+and, for a store, its data and byte enables. A miss that matches none
+allocates one. An MSHR goes through these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Step
+     - What happens
+     - Done when
+   * - allocate
+     - The miss becomes the first target. A victim way is chosen and
+       reserved, and a tag write to invalidate it enters the pending-write
+       table.
+     - at once
+   * - victim read
+     - A dirty victim is read from both data macros into the writeback buffer
+       by an internal operation.
+     - the line is in the buffer
+   * - writeback
+     - The buffer sends AW, then W half 0 and half 1 (``w_last``), and holds
+       the line until its B response. ``evt_writeback`` pulses when AW is
+       accepted.
+     - B received
+   * - read issue
+     - AR for the line, critical half first (``ar_half`` is ``req_word[1]``
+       of a microthread load and 0 otherwise). It waits while the writeback
+       buffer holds the same line without its B response, because AXI does
+       not order a read after a write on another channel.
+     - AR accepted
+   * - fill
+     - Both R beats enter the fill buffer. The critical beat answers the
+       first target at once when it is a microthread load. After the last
+       beat the MSHR is closed and takes no more targets.
+     - last beat written
+   * - target apply
+     - Targets are applied in order, one a cycle. Stores merge into the fill
+       buffer and loads read from it, so each load sees exactly the stores
+       that are older than it.
+     - last target applied
+   * - install
+     - The line is written to both data macros and the tag is written valid,
+       dirty if any target was a store.
+     - tag write done
+   * - free
+     - The reservation on the victim way is released.
+     - at once
+
+Reads use one AXI ID per bank, so the bank's refills return in issue order and
+one fill buffer suffices. While the fill buffer is busy with an earlier line,
+``r_ready`` is low. Because R is shared by all banks, a bank that fails to free
+its fill buffer stalls the other three too, so installs must not wait behind
+replays.
+
+The writeback buffer holds one line, so a bank has at most one AW outstanding
+until its B. ``w_valid`` is raised only together with or after the accepted AW.
+The bank ignores ``r_resp`` and ``b_resp``, which the top records.
+
+Replay
+~~~~~~
+
+A request that can't proceed is replayed. Every younger request already in the
+pipeline (one in the tag stage and one in the input register at most) is
+squashed and kept behind it in the replay queue, in the original order, so the
+order of requests to one line within a bank is kept. The bank takes no new
+request while the queue holds anything, and the head waits until its cause
+has cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Cause
+     - Clears when
+   * - miss with no free MSHR
+     - an MSHR frees
+   * - match on an MSHR with four targets
+     - that MSHR frees
+   * - match on an MSHR that is closed but not yet installed
+     - that MSHR frees
+   * - miss with all four ways of the set reserved
+     - an MSHR of that set frees
+   * - miss with a dirty victim while the writeback buffer is busy
+     - the B response arrives
+   * - hit on a way with a pending tag write or reserved as a victim
+     - the pending tag write is done or the MSHR frees
+   * - miss whose victim way has a pending tag write
+     - the pending tag write is done
+
+Events count only the last pass of a request through the tag stage, so a
+replayed or squashed pass raises neither ``evt_hit`` nor ``evt_miss``.
+
+Response queue
+~~~~~~~~~~~~~~
+
+The response queue sits in front of the response register and has an entry
+for every beat that a request can still produce between the input register and
+the response register, replay queue included. The bank accepts a request only
+when the queue has room for its beats (one for a load, two for a vector line
+load, none for a store). Critical beats and applied load targets take a free
+entry when there is one and otherwise wait. ``rsp_valid`` and the payload hold
+until ``rsp_ready``, which is the crossbar's grant.
+
+Tag initialization
+~~~~~~~~~~~~~~~~~~
+
+After reset the bank writes ``{valid 0, dirty 0, tag 0}`` to set 0 to 63 of all
+four tag macros at once, which takes 64 cycles. It then raises ``ctl_init_done``
+and keeps it high, and only after that may ``req_ready`` rise. The data macros
+are not cleared, because an invalid line is never returned.
+
+Flush walk
+~~~~~~~~~~
+
+A flush marker goes down the pipeline like a request and stops in the tag
+stage until the MSHRs, the pending-write table and the internal operations are
+all empty. The bank then walks set 0 to 63. For each set it reads the four
+tags, writes back each dirty way through the writeback buffer one at a time,
+and writes all four tags invalid. The bank raises ``evt_flush_done`` for one
+cycle only when the walk has ended and the writeback buffer is empty with its
+last B response received. Reporting done at the end of the walk would let
+``FLUSH_BUSY`` clear while the last line was still on its way to memory.
+
+Access partition
+----------------
+
+Lane input and return queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane request is registered on entry (edge 1) and tagged with a vector command
+number, described under the ordering checks. A load also takes a slot in the
+lane's eight-entry return queue. ``laneN_req_ready`` is a register output, so
+it falls one cycle ahead, when the queue will be full, and this holds stores
+back too. At edge 2 the request gets its bank from address bits [6:5], passes
+the ordering checks and enters the lane's source output register. The lane
+store data is placed in both 64-bit halves of ``srcS_data``, and ``srcS_be``
+marks the half that is written.
+
+Each lane path is in order. A request held by an ordering check holds the
+lane's later requests behind it, so rule 1 below needs no check of its own.
+
+Returns write their slot directly (``retR_slot`` is the queue entry), since the
+slot was reserved at acceptance. An entry leaves when it is complete and no
+older entry of the same microthread is still open. Each microthread's loads
+therefore return in order, while other microthreads can pass a miss. When the
+entry that may leave next is the one being written, its data goes straight into
+the lane return register (edge 9). Vector beats and microthread returns share
+the lane return register and take turns when both are waiting.
+
+Vector splitter and return buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The splitter takes one command at a time, in the order accepted, and issues
+its line requests on ``src4``. For a load it issues one ``KIND_VLOAD`` a cycle,
+each with a return buffer slot (0 to 11) reserved at issue. For a store it
+issues one ``KIND_VSTORE`` beat a cycle, two per line, and skips a half that
+has no word to write. A store beat is issued only once the gather holds its
+words, so vector stores run at up to half a line a cycle. ``vcmd_idle`` is high
+when no accepted command has line requests left to be granted.
+
+The return buffer holds twelve line slots of 256 bits and builds lane beats
+from them. Lane beat j of lane N carries elements ``8j+N`` and ``8j+4+N``. With
+a base that is not line-aligned those two words can come from adjacent lines,
+so a slot is released only when every lane beat that needs its line has left.
+The last beat of a lane has mask ``2'b01`` when the lane holds an odd number of
+elements.
+
+Store gather
+~~~~~~~~~~~~
+
+Vector store data arrives on each lane's ``vsd`` port, two words a beat, in
+slot order, and is gathered into line halves with whole-word byte enables. Each
+lane sends and receives exactly ``ceil(n_N/2)`` vector beats, where n_N is the
+number of the command's elements that belong to lane N, and none when n_N is 0.
+For example, a command of 9 words gives n = 3, 2, 2, 2, so lane 0 sends two
+beats (the second with one word) and lanes 1 to 3 one beat each. A command of 3
+words gives lane 3 no beat at all. Beats of several accepted store commands
+follow the order of the commands.
+
+Ordering checks
+~~~~~~~~~~~~~~~
+
+The ordering rules are decided in the access partition, and they are all that
+the interface promises. Each accepted vector command gets the next command
+number. Each microthread request is tagged at acceptance with the number of
+the last command accepted before it, and a request accepted in the same cycle
+as a command counts as after it. "Before" and "after" are thus fixed at the
+ports. A request is granted in the cycle of its ``srcS`` handshake.
+
+#. Requests of one lane to one line keep their order (the lane path is in
+   order).
+#. A microthread store accepted after a vector load, to a line that the load
+   has not yet had granted, is held until it has.
+#. Microthread loads and stores accepted after a vector store are held in the
+   same way.
+#. A vector command issues its first line request only after every
+   microthread request accepted before it, loads included, has been granted.
+   Loads count because a vector store must land after the reads of earlier
+   loads.
+#. Vector commands take effect in the order accepted.
+#. Any other two requests to one address complete in request crossbar grant
+   order. The bench accepts either outcome.
+
+Rules 2 and 3 are a range check against every accepted command that still has
+lines to grant. The check subtracts the line address (address bits [31:5]) of the
+command's next ungranted line from the request's, modulo 2^27, and compares
+the difference with the number of lines left, so a command that wraps past the top of the address space is
+handled too. Rules 2 and 3 hold only requests accepted after the command, and
+rule 4 waits only for requests accepted before it, so the rules can't wait on
+each other. This is the fix for a lane store accepted one cycle before a vector
+load to its line, which each rule would otherwise hold for the other.
+
+An ungranted microthread request holds back every later command, so its number
+is at most one behind the oldest command still in the queue. The command number
+therefore needs only two bits more than the command queue index to compare
+correctly modulo its range.
+
+Note that with in-order lanes, a request held by rule 3 also holds its lane's
+later requests to other lines. If a vector store's ``vsd`` data depends on such
+a later load, the store can't complete. Lane software must not make a vector
+store's data depend on a load that follows, in the same lane, a request made
+after the store command to one of the store's lines.
+
+Flush drain
+~~~~~~~~~~~
+
+On ``ctl_flush_start`` the access partition drains in this order.
+
+#. ``vcmd_ready`` falls at once.
+#. The lane request ports stay open until every accepted vector store has
+   gathered its data, and then close. A vector store may wait for data that a
+   lane computes from a microthread load, so closing them at once could hang
+   the flush.
+#. The ``vsd`` ports stay open throughout.
+#. When the partition holds no request, no held store and no ungathered store
+   data, and ``vcmd_idle`` is high, the splitter sends one flush marker to each
+   bank on ``src4`` (``srcS_flush`` set, ``srcS_bank`` 0 to 3), behind every
+   granted request.
+#. On ``ctl_flush_done`` the ports reopen.
+
+Loads accepted before the ports closed return normally during the flush.
+
+Top level
+---------
+
+Crossbars and stations
+~~~~~~~~~~~~~~~~~~~~~~
+
+The request crossbar takes the five sources (four lanes and the splitter) to
+the four banks, round-robin per bank, into a two-entry station at each bank
+edge. ``srcS_ready`` is the grant, combinational from every source's valid and
+bank and from the stations' registered readies. The stations can be up to
+about 250 um from the arbiter, so the arbiter uses a copy of each station's
+state kept beside it (a count of free entries), which keeps the grant path
+short.
+
+The response crossbar takes the four bank response channels to four lane
+return channels of 64 bits and the two vector beat channels, round-robin per
+output. Its outputs always have reserved room in ``vmu_access`` and carry no
+ready. ``rsp_ready`` is the grant back to each bank. For the east banks this is
+the longest loop across the levels (about 200 um each way plus arbitration),
+and it is the first place for the reserve station if it does not fit. A
+station there makes ``rsp_ready`` a register output, which the bank accepts
+unchanged.
+
+Memory-port arbiter and refill broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter in the east column serves the banks' AR and AW channels
+round-robin. It builds ``axi_araddr`` as ``{ar_line, bank, ar_half, 4'b0}`` with
+``arlen`` 1, ``arsize`` 4, WRAP and ``arid`` = bank, and ``axi_awaddr`` as
+``{aw_line, bank, 5'b0}`` with ``awlen`` 1, INCR and ``awid`` = bank. It keeps W
+beats in AW order. R and B are routed by ID. R data travels west on one 128-bit
+broadcast bus with a station at each bank edge, and each bank takes the beats
+that carry its ID. The other AXI fields are constant, as the interface lists.
+
+To give ``ERROR_ADDR`` for a read error, the top keeps the line of every
+outstanding read, in a queue of ``MSHR_COUNT`` entries per bank, because R
+carries only the ID. For a write error it keeps the line of the one outstanding
+AW per bank.
+
+APB registers and the clock-domain handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers (identification, control, status, error address and the per-bank
+hit, miss and writeback counters) are specified in *Ormer-VMU interface*,
+section Registers. They live in the ``clk`` domain, in the APB block at the north
+end of the crossbar column. The counters count the banks' ``evt_`` pulses. A
+FLUSH write while ``FLUSH_BUSY`` is low sends ``ctl_flush_start``. The top then
+collects ``evt_flush_done`` from all four banks, sends ``ctl_flush_done`` and
+clears ``FLUSH_BUSY``. ``ctl_init_done`` is the registered AND of the four banks'
+``ctl_init_done``.
+
+An APB access crosses by a four-phase handshake.
+
+#. The APB side takes the address, write flag and data into registers and
+   raises the request.
+#. The ``clk`` side sees the request through ``vmu_sync``, performs the access,
+   takes the read data and error flag into registers and raises the
+   acknowledge.
+#. The APB side sees the acknowledge through ``vmu_sync``, completes the access
+   with ``apb_pready`` and drops the request.
+#. The ``clk`` side drops the acknowledge when it sees the request low.
+
+The payload is held while it crosses, so it needs no synchronizer. Its delay
+is bounded to one ``clk`` period, which is less than the two synchronizer
+stages that the request or acknowledge takes. An access takes a few
+``apb_clk`` cycles.
+
+After an ``apb_rst_n`` reset the APB side waits for the acknowledge to be low
+before it raises a new request. After a ``rst_n`` reset the ``clk`` side serves
+a request that is already high as a new access. Neither reset alone can
+therefore hang the APB bus, but a write caught by a ``rst_n`` reset may be
+performed twice, as the interface states.
+
+Partition interfaces
+--------------------
+
+The port lists are fixed in the RTL. Every level has ``clk`` and ``rst_n``, and
+inside a partition ``rst_n`` is a synchronous active-low reset. Each channel
+comes from a register on the driving side. The scan ports exist at every level,
+``scan_out`` is tied to 0 in the RTL, and the chains are stitched in layout.
+
+Bank
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1
+     - request handshake, ``req_ready`` from a register
+   * - ``req_kind``
+     - in
+     - 2
+     - ``KIND_LOAD``, ``KIND_STORE``, ``KIND_VLOAD``, ``KIND_VSTORE``
+   * - ``req_flush``
+     - in
+     - 1
+     - flush marker (the other fields are don't care)
+   * - ``req_line``
+     - in
+     - 25
+     - ``{tag, set}``
+   * - ``req_word``
+     - in
+     - 2
+     - doubleword in the line (for ``KIND_VSTORE``, bit 1 is the half and
+       bit 0 is 0)
+   * - ``req_data``, ``req_be``
+     - in
+     - 128, 16
+     - store data and byte enables placed in the macro row, unused for loads
+   * - ``req_source``, ``req_slot``
+     - in
+     - 3, 4
+     - copied to the response
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1
+     - response handshake, ``rsp_ready`` is the crossbar grant
+   * - ``rsp_source``, ``rsp_slot``
+     - out
+     - 3, 4
+     - copied from the request (4 and a return buffer slot for a vector
+       line)
+   * - ``rsp_half``
+     - out
+     - 1
+     - beat of a vector line (0 for bytes 0 to 15)
+   * - ``rsp_data``
+     - out
+     - 128
+     - the doubleword in [63:0] for a load, a half line for a vector line
+   * - ``ar_valid``, ``ar_ready``, ``ar_line``, ``ar_half``
+     - out, in, out, out
+     - 1, 1, 25, 1
+     - line read, ``ar_half`` is the critical half
+   * - ``r_valid``, ``r_ready``, ``r_data``, ``r_resp``, ``r_last``
+     - in, out, in, in, in
+     - 1, 1, 128, 2, 1
+     - this bank's read beats in read order, critical half first
+   * - ``aw_valid``, ``aw_ready``, ``aw_line``
+     - out, in, out
+     - 1, 1, 25
+     - line write
+   * - ``w_valid``, ``w_ready``, ``w_data``, ``w_last``
+     - out, in, out, out
+     - 1, 1, 128, 1
+     - half 0, then half 1 with ``w_last``
+   * - ``b_valid``, ``b_ready``, ``b_resp``
+     - in, out, in
+     - 1, 1, 2
+     - write response
+   * - ``ctl_init_done``
+     - out
+     - 1
+     - level, tags cleared
+   * - ``evt_flush_done``, ``evt_hit``, ``evt_miss``, ``evt_writeback``
+     - out
+     - 1
+     - one-cycle registered pulses
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+
+Access
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 54
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``laneN_*``, ``vcmd_*``
+     - 
+     - 
+     - the top's lane and vector ports, passed through the port buffer strip
+   * - ``srcS_valid``, ``srcS_ready``
+     - out, in
+     - 1
+     - request handshake to the crossbar (S is 0 to 3 for the lanes and 4
+       for the splitter), ``srcS_ready`` is the grant
+   * - ``srcS_bank``, ``srcS_kind``, ``srcS_flush``
+     - out
+     - 2, 2, 1
+     - target bank, kind, flush marker (``src4`` only)
+   * - ``srcS_line``, ``srcS_word``
+     - out
+     - 25, 2
+     - as ``req_line`` and ``req_word``
+   * - ``srcS_data``, ``srcS_be``
+     - out
+     - 128, 16
+     - placed as the bank expects
+   * - ``srcS_slot``
+     - out
+     - 4
+     - for a lane the return-queue entry in [2:0] with [3] at 0, for the
+       splitter the return buffer slot of a load
+   * - ``retR_valid``, ``retR_slot``, ``retR_data``
+     - in
+     - 1, 3, 64
+     - microthread load return for lane R, no ready
+   * - ``vretV_valid``, ``vretV_slot``, ``vretV_half``, ``vretV_data``
+     - in
+     - 1, 4, 1, 128
+     - vector line beat without ready, ``vret0`` from banks 0 and 1 and
+       ``vret1`` from banks 2 and 3
+   * - ``ctl_init_done``
+     - in
+     - 1
+     - level, all four banks initialized
+   * - ``ctl_flush_start``, ``ctl_flush_done``
+     - in
+     - 1
+     - one-cycle pulses
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan
+
+Reset and flush
+---------------
+
+``rst_n`` is taken in by ``vmu_reset_sync`` in the ``clk`` domain. The top uses
+the synchronized reset and gives each partition its own registered copy, placed
+beside the partition's reset pin. Flip-flops with a reset use a synchronous
+reset only, because ASAP7 scan flip-flops have no asynchronous one.
+``apb_rst_n`` is synchronized in the ``apb_clk`` domain in the same way. Both
+synchronizers sample the pin on their clock, so the clocks must run during
+reset and a reset pulse must last at least three cycles of its clock.
+
+A partition takes the reset four ``clk`` edges after the pin falls (two
+synchronizer stages, the partition copy, then its own flip-flops). After the
+pin rises the banks clear their tags for 64 cycles, and the top sees all four
+``ctl_init_done`` and passes it on, registered, to ``vmu_access`` and to
+``STATUS.INIT_DONE``. This is about 70 cycles in all. Until then the lane,
+``vsd`` and vector command readies and ``axi_rready`` and ``axi_bready`` stay
+low. What each reset alone does at the ports is specified in *Ormer-VMU
+interface*, section Reset.
+
+A flush runs through all three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Step
+     - Level
+     - What happens
+   * - 1
+     - top
+     - An APB write of FLUSH while ``FLUSH_BUSY`` is low sets it and sends
+       ``ctl_flush_start``.
+   * - 2
+     - access
+     - The drain described above ends with a flush marker to each bank.
+   * - 3
+     - bank
+     - Each bank walks its sets once the marker is in the tag stage and the
+       bank is idle, and pulses ``evt_flush_done`` after the last B.
+   * - 4
+     - top
+     - Once all four banks have pulsed since the start, the top sends
+       ``ctl_flush_done`` and clears ``FLUSH_BUSY``.
+   * - 5
+     - access
+     - The ports reopen.
+
+Clocking and test
+-----------------
+
+======== =========== ========= =========================================
+Clock    Port        Period    Domain
+======== =========== ========= =========================================
+clk      ``clk``     1.176 ns  everything except the APB interface
+apb_clk  ``apb_clk`` 10 ns     the APB side of the handshake
+======== =========== ========= =========================================
+
+The two clocks are asynchronous, and the APB handshake is the only crossing.
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast corners, with 5% OCV, 35 ps of setup uncertainty and 8 ps of hold
+uncertainty.
+
+``clk`` and ``rst_n`` enter on the south edge below the crossbar column, where
+the clock trunk starts. ``vmu_access`` takes them on its east side. It is
+215 um tall in a 217 um die and owns M1 to M6, and the top has no horizontal
+layer over the partitions, so a clock entering on the west edge would have no
+route past it to the rest of the logic. The trunk feeds the crossbar column,
+runs east along the spine to the bank pins and ends in the east column. The
+banks' clock pins are on their spine edge. ``apb_clk`` and ``apb_rst_n`` enter
+on the north edge above the APB block.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held high by
+case analysis and both clocks run at 100 MHz. Every flip-flop is a scan
+flip-flop. Each partition has eight chains in the ``clk`` domain. The top joins
+the 40 partition chains and its own flip-flops into 16 chains (``scan_in[15:0]``
+to ``scan_out[15:0]``), balanced by length, and puts the ``apb_clk`` flip-flops
+on chain 16. No chain ends on the first stage of a synchronizer, so that the
+stage's output keeps its light load and its full settling time.
+
+Clock gates are the ASAP7 ICG cell behind ``vmu_clock_gate``, with ``scan_en``
+on the test enable so that every gate is open during shift. They gate MSHR
+entries, return-queue entries, the return buffer slots, the fill and writeback
+buffers and wide pipeline registers.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.9 times as wide as tall. From west to east it
+holds a strip of port buffers, ``vmu_access`` at full height, the crossbar
+column, two columns of banks and the east column. The banks form a 2 x 2 array
+around a west-to-east spine, with their pins on the edge facing it. The lane
+and vector ports enter ``vmu_access`` from the west edge through the strip, AXI
+enters the east column from the east edge, and APB enters the APB block at the
+north end of the crossbar column.
+
+The crossbar column holds both crossbars and their first stations, so all
+request and response traffic meets there. Because the top has no horizontal
+signal layer over the partitions, every bank's request and response channels
+leave the crossbar column through the spine. The spine also carries the refill
+broadcast bus and the west banks' memory channels, with stations where a span
+needs one. The east column holds the AXI registers, the memory-port arbiter and
+the refill broadcast source. The channel between the bank columns is plain and
+12 um wide at most.
+
+Sizes
+~~~~~
+
+The sizes below rest on cell estimates until the first synthesis, and the
+macro sizes are the abstract models'. Utilization is cells plus macros over the
+core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Block
+     - Size (um)
+     - Derivation
+   * - ``vmu_bank``
+     - about 136 x 90
+     - Two data macros of 16.72 x 84 um and four tag macros of 5.51 x 11.2 um
+       give 3,055 um2, and the cells about 3,300 um2. At 53% that needs about
+       12,000 um2. The 84 um data macros with their halos set the height of
+       about 90 um, which leaves a width of about 133 um, rounded up to 136.
+   * - ``vmu_access``
+     - about 33 x 215
+     - About 6,500 flip-flops: 2,048 for the return queue data (4 lanes x 8 x
+       64 bits), 3,072 for the return buffer (12 x 256 bits), and about 1,400
+       for port registers, tags and control. As scan flip-flops of 0.36 um2
+       they take about 2,400 um2 of about 4,100 um2 of cells. At 58% that is
+       about 7,100 um2, and at full die height the width is 33 um.
+   * - spine
+     - about 33 tall
+     - At its west end it carries all four banks' request, response and event
+       ports, 326 wires a bank or about 1,300 in all. M2, M4 and M6 give 64
+       horizontal tracks per micron, and at 63% of them (the rest is left for
+       vias to stations and bank pins) that is 40 wires a micron, so 1,300
+       wires need 32 um. Further east fewer wires remain.
+   * - die
+     - about 410 x 217
+     - Width: 3 (port strip) + 33 + 50 (crossbar column) + 136 + 12 + 136 +
+       40 (east column). Height: 90 + 33 + 90 plus edge margins.
+
+The crossbar and east columns are wider than their logic needs. Without about
+40 um of extra width in them the die would be only 1.7 times as wide as tall,
+and the extra width gives the outline its planned ratio of about 1.9.
+
+Inside a bank the two data macros stand at the west and east edges with their
+pins facing in, and the tag macros sit in the middle near the partition pins,
+so the tag-to-data path stays short. The south banks are copies mirrored about
+the x axis (MX), so the bank has an even number of rows. The pins on the spine
+edge are grouped, west to east, as response, request, control, memory read and
+memory write. The partitions route on M1 to M6. The top routes on M7
+(vertical) over the partitions and horizontally only in the spine and the
+columns.
+
+Measured
+~~~~~~~~
+
+Not yet measured: the first synthesis cell areas, the starting utilization of
+each partition, the spine's global-route overflow at its west end and the
+channel widths.
+
+Power grid
+----------
+
+The partitions' supply grids end on M6. The top has an M8 and M9 mesh fed from a
+bump grid, and reaches the partitions' M6 through via stacks on M7, which keeps
+most of M7 for vertical signals. In the columns and the spine the top has its
+own rails and straps below M7.
+
+The static IR drop limit of 3% per rail is shared: 1% inside a partition and 2%
+at the top, because the drops add. At the typical supply of 0.7 V this is 7 mV
+and 14 mV. Each bank's macros are taken at 4.5 mW for each data macro and
+0.8 mW for each tag macro, 12.2 mW a bank or 48.8 mW for the unit. These figures
+are estimates from the abstract models.
+
+Measured
+~~~~~~~~
+
+Not yet measured: the workload's logic power, the IR drop at each level and the
+bump positions, which come from the chip.
+
+Port budgets
+------------
+
+Each partition closes standalone against port budgets, and flat timing must
+agree. Every partition port is registered on the partition side, so a
+boundary path is register, pin, top wire (and maybe a station), pin, register.
+A budget is the share of the period spent outside the partition. We set it from
+the span of each segment. The period, less the clock-to-output, setup,
+uncertainty and skew, is split between the driving partition, the top wire and
+the receiving partition in proportion to their spans, with a fixed share for
+the partition's route from pin to register. Two inputs are not simple
+register-to-register paths. ``srcS_ready`` and ``rsp_ready`` are combinational
+grants, so they share one cycle between the driving register, the arbiter in
+the top and the register that takes the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Port group
+     - Path
+     - Span (estimate)
+   * - ``src*`` out of ``vmu_access``
+     - source register, arbiter, spine, station at the bank edge
+     - up to about 250 um
+   * - ``src*_ready`` into ``vmu_access``
+     - source registers, arbiter, back
+     - about 50 um each way
+   * - ``ret*``, ``vret*`` into ``vmu_access``
+     - crossbar station, return register
+     - short
+   * - ``req_*`` into a bank
+     - station at the bank edge, input register
+     - short
+   * - ``rsp_*`` out of a bank
+     - response register, spine, crossbar station
+     - up to about 200 um (east banks)
+   * - ``rsp_ready`` into a bank
+     - response registers, arbiter, back
+     - up to about 200 um each way
+   * - ``ar_*``, ``aw_*``, ``w_*`` out of a bank
+     - bank register, spine, arbiter in the east column
+     - up to about 230 um (west banks)
+   * - ``r_*``, ``b_*`` into a bank
+     - station at the bank edge, bank register
+     - short
+   * - ``ctl_*``, ``evt_*``
+     - bank or APB block register, APB block or partition register
+     - up to about 300 um
+   * - lane and vector ports
+     - outside, port strip, ``vmu_access`` register
+     - the specification's 470 ps outside, plus the strip
+
+The shares in use now are in each partition's constraints.
+
+Measured
+~~~~~~~~
+
+Not yet measured: the spans from placed pins and stations, and the budgets
+taken from them.
+
+Protocol models
+---------------
+
+Ordering and replay are a main job of this block, so two small Murphi models
+come before the bank RTL and run by ``make model``, outside CI. The message
+model covers lanes, the access partition, one bank and memory, and any message
+that a state does not expect is an error. The pipeline model follows the bank
+cycle by cycle, with its tag, MSHR, fill, merge and pending-write state and only
+the stalls, bypasses and replays stated in this plan. Both check data, order,
+ownership of a line and deadlock.
+
+They run at the smallest size at which requests collide: two sources, one bank
+and two MSHRs. They need at least three lines that map to one set of two ways,
+so that a dirty eviction, the wait for B and each replay cause are reached. With
+two lines in a two-way set no line is ever evicted. Each counterexample becomes
+a bench test.
+
+Results
+~~~~~~~
+
+Not yet run. What the models find, what they leave out and what their writer
+had to decide will be added here.
+
+Sign-off levels
+---------------
+
+Each level has its own sign-off configuration and locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 20 36
+
+   * - Level
+     - Cells at most
+     - IR drop
+     - Layers
+     - Also
+   * - ``vmu_bank``
+     - 40,000
+     - 1%
+     - signals and supply to M6
+     - macro powers 4.5 and 0.8 mW
+   * - ``vmu_access``
+     - 40,000
+     - 1%
+     - signals and supply to M6
+     -
+   * - ``ormer_vmu``
+     - 26,000 (top logic)
+     - 2%
+     - signals to M7, supply to M9
+     - bench figures
+
+Every level has the clocks ``clk`` (and ``apb_clk`` at the top) and the modes
+``func`` and ``shift``. The top-level bench prints ``FIGURE load_hit_cycles``,
+``FIGURE refill_beat_cycles`` (uncontended measurements only) and ``FIGURE
+vload128_cycles``, and the largest of each over the runs is held to 11, 8 and
+27. Our own scripts measure utilization, channel widths, the Vt mix (SLVT at
+most 32% of cells at each level), skew at partition ports, flat timing across
+the levels, the scan shift through every chain and the four-state check that no
+control output is unknown after reset.
