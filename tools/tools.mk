@@ -1,0 +1,18 @@
+# Tool commands for the top-level Makefile and the flow fragments
+
+SYN := gatesyn
+PNR := laypnr
+SIM := poppy
+LEC := eqcheck
+OPENROAD := openroad
+
+# synthesize: level, file list, output folder, threads
+synthesize = $(SYN) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# simulate: file list, bench top, seed, plusargs
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# prove_equal: level, netlist, file list, work folder, threads
+prove_equal = tools/lec.sh $(1) $(2) $(3) $(4) $(5)
+
+tool_versions = $(SYN) --version; $(PNR) -version; $(SIM) --version; $(LEC) --version
