@@ -1,0 +1,178 @@
+Ormer-VMU integration notes
+===========================
+
+Ormer-VMU is delivered as one hard block, the assembled top ``ormer_vmu`` with
+its five partitions (four ``vmu_bank`` and one ``vmu_access``) inside. Each
+vector-thread core has one, so a chip with four cores places it four times. The
+block is built in ASAP7 and is planned at about 410 x 217 um. What the ports do,
+the registers and the latencies are specified in *Ormer-VMU interface*, and the
+design behind them in *Ormer-VMU implementation plan*.
+
+The block uses every metal layer over its area. Signals route on M1 to M7 and
+the supply mesh on M8 and M9, so chip-level wires must go around it.
+
+Ports and edges
+---------------
+
+====================================== ===== ===== =========== =============
+Group                                  Pins  Edge  Clock       Outside delay
+====================================== ===== ===== =========== =============
+``lane0_*`` to ``lane3_*``             1,008 west  ``clk``     470 ps
+``vcmd_*``                             43    west  ``clk``     470 ps
+``axi_*``                              410   east  ``clk``     590 ps
+``apb_*``                              83    north ``apb_clk`` 5 ns
+``clk``, ``rst_n``                     2     south
+``scan_en``, ``scan_in``, ``scan_out`` 35    south both        see below
+====================================== ===== ===== =========== =============
+
+The west edge carries 1,051 signal pins on 217 um, about five a micron, and
+the east edge 410. The exact pin positions come from the block's LEF.
+
+``clk`` and ``rst_n`` are on the south edge, below the column of top logic
+that lies between ``vmu_access`` and the banks. The access partition fills the
+west side at almost full height, so a clock entering on the west edge could not
+reach the rest of the block. The chip's clock for the block must therefore
+arrive from the south.
+
+Every input goes to a register inside the block and every output comes from
+one. No path runs through the block from an input to an output, so the
+outside delays above are the whole budget between the block and its
+neighbours.
+
+Timing at the ports
+-------------------
+
+The outside delays are the specification's. In ``func`` mode they leave the
+block the time below, after 35 ps of setup uncertainty.
+
+========================= ======== ======= ==========
+Ports                     Period   Outside Inside
+========================= ======== ======= ==========
+lane and vector command   1,176 ps 470 ps  671 ps
+AXI4                      1,176 ps 590 ps  551 ps
+APB                       10 ns    5 ns    about 5 ns
+========================= ======== ======= ==========
+
+The minimum outside delay is 0, so an input may change right at the clock
+edge. Each input is timed as driven by ``BUFx2_ASAP7_75t_R`` and each output
+into 4 fF. The delays count from the mean clock arrival at the block's port
+registers, which are kept close to each other, so the chip can treat each
+clock as arriving once for the whole block.
+
+The Liberty views time the ports against the clock pins and do not include the
+chip's clock driver, which the chip times as its own.
+
+Clocks and resets
+-----------------
+
+=========== ========= ============== =================================
+Clock       Period    Reset          Domain
+=========== ========= ============== =================================
+``clk``     1.176 ns  ``rst_n``      everything but the APB interface
+``apb_clk`` 10 ns     ``apb_rst_n``  the APB side of the interface
+=========== ========= ============== =================================
+
+The clocks are asynchronous to each other. The resets are active low and
+asynchronous at the pins. Both resets are taken in by two-stage synchronizers
+that sample the pin on their own clock, so each clock must be running while its
+reset is asserted, and a reset must stay low for at least three cycles of its
+clock. The two
+resets can be asserted and released in any order.
+
+A ``rst_n`` reset reaches the whole ``clk`` domain four ``clk`` edges after the
+pin falls. Transfers accepted in those cycles are lost with the rest of the
+state. The AXI4 port is reset with the ``clk`` domain, and transactions in
+flight are abandoned, so ``rst_n`` must be asserted together with the reset of
+the AXI fabric that the block talks to.
+
+After ``rst_n`` rises the banks clear their tags, and the block raises its
+lane, ``vsd`` and vector command readies and ``axi_rready`` and ``axi_bready``
+about 70 ``clk`` cycles later, when ``STATUS.INIT_DONE`` is set. Until then
+every valid output stays low. The chip can poll ``STATUS.INIT_DONE`` or simply
+wait for the readies.
+
+An ``apb_rst_n`` reset resets only the APB side of the register interface, and
+traffic on the other ports goes on. What each reset alone does to an APB access
+in progress is given in *Ormer-VMU interface*, section Reset.
+
+Scan and modes
+--------------
+
+The block has two timed modes, ``func`` and ``shift``. In ``func``, ``scan_en``
+must be held low. It drives the test enable of every clock gate, so it is
+timed in ``func`` as well and must be a clean static signal. In ``shift``,
+``scan_en`` is high and both clocks run at 100 MHz.
+
+===================================== =========== =====================
+Ports                                 Clock       Outside delay (shift)
+===================================== =========== =====================
+``scan_in[15:0]``, ``scan_out[15:0]`` ``clk``     4 ns of 10 ns
+``scan_in[16]``, ``scan_out[16]``     ``apb_clk`` 4 ns of 10 ns
+all other ports                       their own   4 ns of 10 ns
+===================================== =========== =====================
+
+Every flip-flop is a scan flip-flop. Chains 0 to 15 hold the ``clk`` domain,
+each made of partition chains and top-level flip-flops, and chain 16 holds the
+``apb_clk`` domain. A capture cycle at the functional clock uses the ``func``
+timing. The chain lengths are not known until the chains are stitched.
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+switching. Its top-level mesh on M8 and M9 is fed from a grid of bumps over the
+block and reaches the partitions' grids through via stacks on M7.
+
+The static IR drop limit of 3% per rail is shared out as 2% in the top-level
+mesh and 1% inside each partition. It is analysed with each data macro
+(``fakeram_256x128``) at 4.5 mW and each tag macro (``fakeram7_64x21``) at
+0.8 mW, 48.8 mW for the 24 macros, plus the logic power of the bench's sustained
+workload. Until the chip gives its bump map, the analysis feeds the mesh at
+assumed bump positions, so the drop must be checked again with the real map.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Content
+     - Corners
+   * - GDS
+     - the assembled top with both partitions and all macros merged
+     - 
+   * - LEF
+     - outline, pins with their layers and positions, obstructions on M1 to
+       M9, supply pins
+     - 
+   * - Liberty
+     - timing model of the top, with arcs between the clock pins and every
+       port
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+   * - netlist
+     - the routed Verilog netlist, partitions as modules and SRAMs as macro
+       instances
+     - 
+   * - SPEF
+     - extracted parasitics of the top and of each partition, read with the
+       partition's instance path for flat timing
+     - one set, since the kit has one set of RC rules
+   * - SDC
+     - the top-level constraints for ``func`` and ``shift``, in ps and fF as
+       the kit's Liberty uses
+     - 
+
+With them come the partitions' abstracts and budget files and the flat timing
+reports with extracted parasitics. None of the views is built yet.
+
+What is estimated
+-----------------
+
+The SRAM views of the kit are typical only. Every timing figure that runs
+through a macro uses them with a 10% derate, so it is an estimate at SS and
+FF. The macro powers above are estimates too. The outline and the sizes rest on
+cell estimates until the first synthesis. Pin positions, chain lengths, logic
+power and the IR drop with the chip's bumps are not yet measured. The measured
+figures, as they arrive, are kept with the targets in the README.
