@@ -12,7 +12,7 @@ synthesize = $(SYN) tools/synth.tcl $(1) $(2) $(3) $(4)
 # simulate: file list, bench top, seed, plusargs
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 
-# prove_equal: level, netlist, file list, work folder, threads
-prove_equal = tools/lec.sh $(1) $(2) $(3) $(4) $(5)
+# prove_equal: level, netlist, file list, work folder, threads, synthesis stages
+prove_equal = tools/lec.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 tool_versions = $(SYN) --version; $(PNR) -version; $(SIM) --version; $(LEC) --version
