@@ -43,11 +43,11 @@ gates through ``vmu_clock_gate`` and synchronizers through ``vmu_sync`` and
 ``vmu_reset_sync``. The sizes live in the package ``vmu_pkg``. ``MSHR_COUNT`` is
 planned at 8 and may be set anywhere from 6 to 12 once the first synthesis shows
 which value brings the bank nearest 20,000 cells. The bank is instantiated
-without parameter overrides, so the four copies are one netlist.
+without parameter overrides, and the four copies share one netlist.
 
 The kit's simulation models of both macros OR a write into the old word, which
-leaves tags unknown after they are cleared. Every RTL and netlist simulation
-uses our own models instead. In them a write replaces the word, a read returns
+leaves tags unknown after they are cleared. All RTL and netlist simulations use
+the project's models instead. In them a write replaces the word, a read returns
 the word as it was before the edge, and the output is unknown after an edge at
 which the enable was low. Read data is therefore valid for one cycle only, the
 cycle after an enabled edge, and the RTL must take it in that cycle.
@@ -67,18 +67,18 @@ Bits    Use
 ======= ============================================================
 
 Inside the unit a *line* is ``{tag, set}``, which is ``address[31:7]`` (25 bits)
-without the bank bits. The banks deal only in lines, and the top inserts the
-bank number on AXI, so the four bank copies need no bank number of their own. A
+without the bank bits. The banks deal only in lines and the top inserts the
+bank number on AXI, which keeps the four bank copies identical. A
 *word* on the internal channels is ``address[4:3]``, the doubleword within the
 line. ``word[1]`` picks the data macro and ``word[0]`` the 64-bit half of that
 macro's 128-bit row.
 
-Each way has its own tag macro, so a tag write touches one way only. A tag word
+There is one tag macro per way, and a tag write touches one way only. A tag word
 is ``{valid, dirty, tag[18:0]}``, 21 bits. A data macro row is
-``{way[1:0], set[5:0]}``. Data macro 0 holds bytes 0 to 15 of every line and
-macro 1 bytes 16 to 31, so a whole line is read or written in one cycle and a
-64-bit access uses one macro. The macros have no write mask, so any store that
-covers less than a whole 128-bit row is a read-merge-write.
+``{way[1:0], set[5:0]}``. Data macro 0 holds bytes 0 to 15 of each line and
+macro 1 bytes 16 to 31. A whole line is thus read or written in one cycle, and a
+64-bit access uses one macro. Because the macros have no write mask, any store
+that covers less than a whole 128-bit row is a read-merge-write.
 
 For example, a lane load of ``0x8000_1A48`` goes to bank 2, set 52, tag
 ``0x40000``, line ``0x100_0034`` and word 1. It reads data macro 0 at row
@@ -95,7 +95,7 @@ belongs to lane ``e mod 4`` as its slot ``e div 4``.
 Pipelines and latency
 ---------------------
 
-Every channel that crosses a level boundary is valid/ready (the returns into
+Each channel that crosses a level boundary is valid/ready (the returns into
 ``vmu_access`` have no ready) and comes from a register on the driving side. A
 top station is a two-entry skid buffer. Latency counts clock edges from the
 lane request handshake at edge 0 to the edge at which the data is in the lane
@@ -171,8 +171,8 @@ spent on logic.
 The bank's critical path starts at edge 5. The tag macros' data goes through
 a 19-bit compare and the way encode to the data macro address, which must meet
 the data macros' setup at edge 6. The figures below rest on the abstract SRAM
-models and are estimates. The models are typical only, so their delays are
-taken 10% worse.
+models and are estimates. Because the models are typical only, their
+delays are taken 10% worse.
 
 ================================================== =====
 Item                                               ps
@@ -201,7 +201,7 @@ response crossbar has two vector beat outputs (``vret0`` for banks 0 and 1,
 Line i enters the source output register at edge 2 + i. Its second beat is in
 the bank response register at edge 8 + i and at the crossbar station at edge
 9 + i, and the lane beats that need it leave at edge 10 + i. For an aligned
-load the last line is i = 15, so the load completes at edge 25. With a base 7
+load the last line is i = 15, and the load completes at edge 25. With a base 7
 words past a line boundary the last line is i = 16 and the load completes at
 edge 26. The limit is 16 + 11 = 27 cycles from the command handshake.
 
@@ -221,9 +221,9 @@ total                                               11
 =================================================== ======
 
 At one line a cycle, 11 slots are in use at once. We build 12
-(``RETURN_BUFFER_SLOTS``), which leaves one spare, so the splitter never waits
-for a slot at full rate. With 8 slots a 17-line load stalls and takes 28 to 30
-cycles.
+(``RETURN_BUFFER_SLOTS``), which leaves one spare. The splitter then does not
+wait for a slot at full rate. With 8 slots a 17-line load stalls and takes 28 to
+30 cycles.
 
 Measured
 ~~~~~~~~
@@ -273,7 +273,7 @@ Pending-write table
 
 A tag or data write is decided in the tag or data stage but reaches the macro
 a few cycles later, as an internal operation. In between it waits in the
-pending-write table, and every request checks the table.
+pending-write table, and each request checks it.
 
 * A request that would hit a way with a pending tag write is replayed, because
   the tag word it read is already out of date.
@@ -282,12 +282,13 @@ pending-write table, and every request checks the table.
 * A miss whose chosen victim way has a pending tag write is replayed. Without
   this, a store hit that is still waiting to set the dirty bit would be evicted
   as clean and its data lost.
-* A read of a macro row with a pending merged write is served from the table.
+* A read of a macro row with a pending merged write, a victim read included,
+  is served from the table.
 * A younger write to a row with a pending merged write folds its bytes into
   that entry, so writes reach the macro in request order.
 
 The table has four data entries, enough for back-to-back partial stores, and a
-tag entry for every tag write that the pipeline can decide before the first of
+tag entry for each tag write that the pipeline can decide before the first of
 them is written. It never fills. A write that found it full would be a design
 error.
 
@@ -344,7 +345,8 @@ allocates one. An MSHR goes through these steps.
    * - target apply
      - Targets are applied in order, one a cycle. Stores merge into the fill
        buffer and loads read from it, so each load sees exactly the stores
-       that are older than it.
+       that are older than it. A load already answered by the critical beat
+       is skipped.
      - last target applied
    * - install
      - The line is written to both data macros and the tag is written valid,
@@ -357,8 +359,8 @@ allocates one. An MSHR goes through these steps.
 Reads use one AXI ID per bank, so the bank's refills return in issue order and
 one fill buffer suffices. While the fill buffer is busy with an earlier line,
 ``r_ready`` is low. Because R is shared by all banks, a bank that fails to free
-its fill buffer stalls the other three too, so installs must not wait behind
-replays.
+its fill buffer stalls the other three too. This is why installs must not
+wait behind replays.
 
 The writeback buffer holds one line, so a bank has at most one AW outstanding
 until its B. ``w_valid`` is raised only together with or after the accepted AW.
@@ -367,10 +369,10 @@ The bank ignores ``r_resp`` and ``b_resp``, which the top records.
 Replay
 ~~~~~~
 
-A request that can't proceed is replayed. Every younger request already in the
+A request that can't proceed is replayed. Any younger request already in the
 pipeline (one in the tag stage and one in the input register at most) is
-squashed and kept behind it in the replay queue, in the original order, so the
-order of requests to one line within a bank is kept. The bank takes no new
+squashed and kept behind it in the replay queue, in the original order, which
+keeps the order of requests to one line within a bank. The bank takes no new
 request while the queue holds anything, and the head waits until its cause
 has cleared.
 
@@ -395,14 +397,14 @@ has cleared.
    * - miss whose victim way has a pending tag write
      - the pending tag write is done
 
-Events count only the last pass of a request through the tag stage, so a
-replayed or squashed pass raises neither ``evt_hit`` nor ``evt_miss``.
+Events count only the last pass of a request through the tag stage. A replayed
+or squashed pass raises neither ``evt_hit`` nor ``evt_miss``.
 
 Response queue
 ~~~~~~~~~~~~~~
 
 The response queue sits in front of the response register and has an entry
-for every beat that a request can still produce between the input register and
+for each beat that a request can still produce between the input register and
 the response register, replay queue included. The bank accepts a request only
 when the queue has room for its beats (one for a load, two for a vector line
 load, none for a store). Critical beats and applied load targets take a free
@@ -440,12 +442,12 @@ number, described under the ordering checks. A load also takes a slot in the
 lane's eight-entry return queue. ``laneN_req_ready`` is a register output, so
 it falls one cycle ahead, when the queue will be full, and this holds stores
 back too. At edge 2 the request gets its bank from address bits [6:5], passes
-the ordering checks and enters the lane's source output register. The lane
-store data is placed in both 64-bit halves of ``srcS_data``, and ``srcS_be``
-marks the half that is written.
+the ordering checks and enters the lane's source output register. That register
+can hold the store data once and drive it to both 64-bit halves of
+``srcS_data``, because ``srcS_be`` marks the half that is written.
 
 Each lane path is in order. A request held by an ordering check holds the
-lane's later requests behind it, so rule 1 below needs no check of its own.
+lane's later requests behind it, and rule 1 below needs no separate check.
 
 Returns write their slot directly (``retR_slot`` is the queue entry), since the
 slot was reserved at acceptance. An entry leaves when it is complete and no
@@ -469,7 +471,8 @@ when no accepted command has line requests left to be granted.
 The return buffer holds twelve line slots of 256 bits and builds lane beats
 from them. Lane beat j of lane N carries elements ``8j+N`` and ``8j+4+N``. With
 a base that is not line-aligned those two words can come from adjacent lines,
-so a slot is released only when every lane beat that needs its line has left.
+and a slot is therefore released only when all lane beats that need its line
+have left.
 The last beat of a lane has mask ``2'b01`` when the lane holds an odd number of
 elements.
 
@@ -509,19 +512,20 @@ ports. A request is granted in the cycle of its ``srcS`` handshake.
 #. Any other two requests to one address complete in request crossbar grant
    order. The bench accepts either outcome.
 
-Rules 2 and 3 are a range check against every accepted command that still has
-lines to grant. The check subtracts the line address (address bits [31:5]) of the
-command's next ungranted line from the request's, modulo 2^27, and compares
-the difference with the number of lines left, so a command that wraps past the top of the address space is
-handled too. Rules 2 and 3 hold only requests accepted after the command, and
-rule 4 waits only for requests accepted before it, so the rules can't wait on
-each other. This is the fix for a lane store accepted one cycle before a vector
-load to its line, which each rule would otherwise hold for the other.
+Rules 2 and 3 are a range check against each accepted command that still has
+lines to grant. The check subtracts the line address (address bits [31:5]) of
+the command's next ungranted line from the request's, modulo 2^27, and compares
+the difference with the number of lines left, so a command that wraps past the
+top of the address space is handled too. Rules 2 and 3 hold only requests
+accepted after the command, and rule 4 waits only for requests accepted before
+it, so the rules can't wait on each other. This is the fix for a lane store
+accepted one cycle before a vector load to its line, which each rule would
+otherwise hold for the other.
 
-An ungranted microthread request holds back every later command, so its number
-is at most one behind the oldest command still in the queue. The command number
-therefore needs only two bits more than the command queue index to compare
-correctly modulo its range.
+An ungranted microthread request holds back all later commands, and its number
+is therefore at most one behind the oldest command still in the queue. A command
+number two bits wider than the command queue index thus compares correctly
+modulo its range.
 
 Note that with in-order lanes, a request held by rule 3 also holds its lane's
 later requests to other lines. If a vector store's ``vsd`` data depends on such
@@ -542,8 +546,8 @@ On ``ctl_flush_start`` the access partition drains in this order.
 #. The ``vsd`` ports stay open throughout.
 #. When the partition holds no request, no held store and no ungathered store
    data, and ``vcmd_idle`` is high, the splitter sends one flush marker to each
-   bank on ``src4`` (``srcS_flush`` set, ``srcS_bank`` 0 to 3), behind every
-   granted request.
+   bank on ``src4`` (``srcS_flush`` set, ``srcS_bank`` 0 to 3), behind all
+   granted requests.
 #. On ``ctl_flush_done`` the ports reopen.
 
 Loads accepted before the ports closed return normally during the flush.
@@ -554,10 +558,10 @@ Top level
 Crossbars and stations
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The request crossbar takes the five sources (four lanes and the splitter) to
-the four banks, round-robin per bank, into a two-entry station at each bank
-edge. ``srcS_ready`` is the grant, combinational from every source's valid and
-bank and from the stations' registered readies. The stations can be up to
+The request crossbar takes the five sources (four lanes and the splitter) to the
+four banks, round-robin per bank, into a two-entry station at each bank edge.
+``srcS_ready`` is the grant, combinational from the sources' valid and bank
+signals and from the stations' registered readies. The stations can be up to
 about 250 um from the arbiter, so the arbiter uses a copy of each station's
 state kept beside it (a count of free entries), which keeps the grant path
 short.
@@ -582,7 +586,7 @@ beats in AW order. R and B are routed by ID. R data travels west on one 128-bit
 broadcast bus with a station at each bank edge, and each bank takes the beats
 that carry its ID. The other AXI fields are constant, as the interface lists.
 
-To give ``ERROR_ADDR`` for a read error, the top keeps the line of every
+To give ``ERROR_ADDR`` for a read error, the top keeps the line of each
 outstanding read, in a queue of ``MSHR_COUNT`` entries per bank, because R
 carries only the ID. For a write error it keeps the line of the one outstanding
 AW per bank.
@@ -592,12 +596,12 @@ APB registers and the clock-domain handshake
 
 The registers (identification, control, status, error address and the per-bank
 hit, miss and writeback counters) are specified in *Ormer-VMU interface*,
-section Registers. They live in the ``clk`` domain, in the APB block at the north
-end of the crossbar column. The counters count the banks' ``evt_`` pulses. A
-FLUSH write while ``FLUSH_BUSY`` is low sends ``ctl_flush_start``. The top then
-collects ``evt_flush_done`` from all four banks, sends ``ctl_flush_done`` and
-clears ``FLUSH_BUSY``. ``ctl_init_done`` is the registered AND of the four banks'
-``ctl_init_done``.
+section Registers. They live in the ``clk`` domain, in the APB block at the
+north end of the crossbar column. The counters count the banks' ``evt_`` pulses.
+A FLUSH write while ``FLUSH_BUSY`` is low sends ``ctl_flush_start``. The top
+then collects ``evt_flush_done`` from all four banks, sends ``ctl_flush_done``
+and clears ``FLUSH_BUSY``. ``ctl_init_done`` is the registered AND of the four
+banks' ``ctl_init_done``.
 
 An APB access crosses by a four-phase handshake.
 
@@ -624,9 +628,9 @@ performed twice, as the interface states.
 Partition interfaces
 --------------------
 
-The port lists are fixed in the RTL. Every level has ``clk`` and ``rst_n``, and
+The port lists are fixed in the RTL. Each level has ``clk`` and ``rst_n``, and
 inside a partition ``rst_n`` is a synchronous active-low reset. Each channel
-comes from a register on the driving side. The scan ports exist at every level,
+comes from a register on the driving side. The scan ports exist at all levels,
 ``scan_out`` is tied to 0 in the RTL, and the chains are stitched in layout.
 
 Bank
@@ -782,17 +786,17 @@ Reset and flush
 ---------------
 
 ``rst_n`` is taken in by ``vmu_reset_sync`` in the ``clk`` domain. The top uses
-the synchronized reset and gives each partition its own registered copy, placed
-beside the partition's reset pin. Flip-flops with a reset use a synchronous
-reset only, because ASAP7 scan flip-flops have no asynchronous one.
+the synchronized reset and gives each partition a separate registered copy,
+placed beside the partition's reset pin. Flip-flops with a reset use a
+synchronous reset only, because ASAP7 scan flip-flops have no asynchronous one.
 ``apb_rst_n`` is synchronized in the ``apb_clk`` domain in the same way. Both
-synchronizers sample the pin on their clock, so the clocks must run during
-reset and a reset pulse must last at least three cycles of its clock.
+synchronizers sample the pin on their clock, so the clocks must run during reset
+and a reset pulse must last at least three cycles of its clock.
 
 A partition takes the reset four ``clk`` edges after the pin falls (two
-synchronizer stages, the partition copy, then its own flip-flops). After the
-pin rises the banks clear their tags for 64 cycles, and the top sees all four
-``ctl_init_done`` and passes it on, registered, to ``vmu_access`` and to
+synchronizer stages, the partition copy, then the partition's flip-flops). After
+the pin rises the banks clear their tags for 64 cycles, and the top sees all
+four ``ctl_init_done`` and passes it on, registered, to ``vmu_access`` and to
 ``STATUS.INIT_DONE``. This is about 70 cycles in all. Until then the lane,
 ``vsd`` and vector command readies and ``axi_rready`` and ``axi_bready`` stay
 low. What each reset alone does at the ports is specified in *Ormer-VMU
@@ -851,15 +855,16 @@ banks' clock pins are on their spine edge. ``apb_clk`` and ``apb_rst_n`` enter
 on the north edge above the APB block.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held high by
-case analysis and both clocks run at 100 MHz. Every flip-flop is a scan
-flip-flop. Each partition has eight chains in the ``clk`` domain. The top joins
-the 40 partition chains and its own flip-flops into 16 chains (``scan_in[15:0]``
-to ``scan_out[15:0]``), balanced by length, and puts the ``apb_clk`` flip-flops
-on chain 16. No chain ends on the first stage of a synchronizer, so that the
-stage's output keeps its light load and its full settling time.
+case analysis and both clocks run at 100 MHz. All flip-flops are scan
+flip-flops. Each partition has eight chains in the ``clk`` domain. The top joins
+the 40 partition chains and the top's flip-flops into 16 chains
+(``scan_in[15:0]`` to ``scan_out[15:0]``), balanced by length, and puts the
+``apb_clk`` flip-flops on chain 16. No chain ends on the first stage of a
+synchronizer, so that the stage's output keeps its light load and its full
+settling time.
 
 Clock gates are the ASAP7 ICG cell behind ``vmu_clock_gate``, with ``scan_en``
-on the test enable so that every gate is open during shift. They gate MSHR
+on the test enable, which opens all gates during shift. They gate MSHR
 entries, return-queue entries, the return buffer slots, the fill and writeback
 buffers and wide pipeline registers.
 
@@ -876,12 +881,12 @@ north end of the crossbar column.
 
 The crossbar column holds both crossbars and their first stations, so all
 request and response traffic meets there. Because the top has no horizontal
-signal layer over the partitions, every bank's request and response channels
-leave the crossbar column through the spine. The spine also carries the refill
-broadcast bus and the west banks' memory channels, with stations where a span
-needs one. The east column holds the AXI registers, the memory-port arbiter and
-the refill broadcast source. The channel between the bank columns is plain and
-12 um wide at most.
+signal layer over the partitions, the request and response channels of all four
+banks leave the crossbar column through the spine. The spine also carries the
+refill broadcast bus and the west banks' memory channels, with stations where a
+span needs one. The east column holds the AXI registers, the memory-port arbiter
+and the refill broadcast source. The channel between the bank columns is plain
+and 12 um wide at most.
 
 Sizes
 ~~~~~
@@ -902,7 +907,8 @@ core.
      - Two data macros of 16.72 x 84 um and four tag macros of 5.51 x 11.2 um
        give 3,055 um2, and the cells about 3,300 um2. At 53% that needs about
        12,000 um2. The 84 um data macros with their halos set the height of
-       about 90 um, which leaves a width of about 133 um, rounded up to 136.
+       about 90 um, which leaves a width of about 133 um. Rounded up to 136,
+       the bank starts at 52% on these estimates.
    * - ``vmu_access``
      - about 33 x 215
      - About 6,500 flip-flops: 2,048 for the return queue data (4 lanes x 8 x
@@ -919,21 +925,22 @@ core.
        wires need 32 um. Further east fewer wires remain.
    * - die
      - about 410 x 217
-     - Width: 3 (port strip) + 33 + 50 (crossbar column) + 136 + 12 + 136 +
-       40 (east column). Height: 90 + 33 + 90 plus edge margins.
+     - The width is 3 um of port strip, 33 for ``vmu_access``, 50 for the
+       crossbar column, 136 + 12 + 136 for the banks and their channel and
+       40 for the east column. The height is 90 + 33 + 90 plus edge margins.
 
 The crossbar and east columns are wider than their logic needs. Without about
 40 um of extra width in them the die would be only 1.7 times as wide as tall,
 and the extra width gives the outline its planned ratio of about 1.9.
 
 Inside a bank the two data macros stand at the west and east edges with their
-pins facing in, and the tag macros sit in the middle near the partition pins,
-so the tag-to-data path stays short. The south banks are copies mirrored about
-the x axis (MX), so the bank has an even number of rows. The pins on the spine
+pins facing in, and the tag macros sit in the middle near the partition pins, so
+the tag-to-data path stays short. The south banks are copies mirrored about the
+x axis (MX). The bank height is an even number of rows, so that a mirrored copy
+has the same rail on its outer edges as an unmirrored one. The pins on the spine
 edge are grouped, west to east, as response, request, control, memory read and
-memory write. The partitions route on M1 to M6. The top routes on M7
-(vertical) over the partitions and horizontally only in the spine and the
-columns.
+memory write. The partitions route on M1 to M6. The top routes on M7 (vertical)
+over the partitions and horizontally only in the spine and the columns.
 
 Measured
 ~~~~~~~~
@@ -950,9 +957,9 @@ bump grid, and reaches the partitions' M6 through via stacks on M7, which keeps
 most of M7 for vertical signals. In the columns and the spine the top has its
 own rails and straps below M7.
 
-The static IR drop limit of 3% per rail is shared: 1% inside a partition and 2%
-at the top, because the drops add. At the typical supply of 0.7 V this is 7 mV
-and 14 mV. Each bank's macros are taken at 4.5 mW for each data macro and
+The static IR drop limit of 3% per rail is shared out as 1% inside a partition
+and 2% at the top, because the drops add. At the typical supply of 0.7 V this is
+7 mV and 14 mV. Each bank's macros are taken at 4.5 mW for each data macro and
 0.8 mW for each tag macro, 12.2 mW a bank or 48.8 mW for the unit. These figures
 are estimates from the abstract models.
 
@@ -966,16 +973,16 @@ Port budgets
 ------------
 
 Each partition closes standalone against port budgets, and flat timing must
-agree. Every partition port is registered on the partition side, so a
-boundary path is register, pin, top wire (and maybe a station), pin, register.
+agree. All partition ports are registered on the partition side, and a boundary
+path is therefore register, pin, top wire (and maybe a station), pin, register.
 A budget is the share of the period spent outside the partition. We set it from
 the span of each segment. The period, less the clock-to-output, setup,
 uncertainty and skew, is split between the driving partition, the top wire and
-the receiving partition in proportion to their spans, with a fixed share for
-the partition's route from pin to register. Two inputs are not simple
+the receiving partition in proportion to their spans, with a fixed share for the
+partition's route from pin to register. Two inputs are not simple
 register-to-register paths. ``srcS_ready`` and ``rsp_ready`` are combinational
-grants, so they share one cycle between the driving register, the arbiter in
-the top and the register that takes the grant.
+grants, so they share one cycle between the driving register, the arbiter in the
+top and the register that takes the grant.
 
 .. list-table::
    :header-rows: 1
@@ -1049,7 +1056,7 @@ had to decide will be added here.
 Sign-off levels
 ---------------
 
-Each level has its own sign-off configuration and locked limits.
+Each level has a sign-off configuration and locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -1076,11 +1083,13 @@ Each level has its own sign-off configuration and locked limits.
      - signals to M7, supply to M9
      - bench figures
 
-Every level has the clocks ``clk`` (and ``apb_clk`` at the top) and the modes
+All levels have the clock ``clk`` (and ``apb_clk`` at the top) and the modes
 ``func`` and ``shift``. The top-level bench prints ``FIGURE load_hit_cycles``,
-``FIGURE refill_beat_cycles`` (uncontended measurements only) and ``FIGURE
-vload128_cycles``, and the largest of each over the runs is held to 11, 8 and
-27. Our own scripts measure utilization, channel widths, the Vt mix (SLVT at
-most 32% of cells at each level), skew at partition ports, flat timing across
-the levels, the scan shift through every chain and the four-state check that no
-control output is unknown after reset.
+``FIGURE refill_beat_cycles`` (uncontended measurements only) and
+``FIGURE vload128_cycles``. The largest of each over the runs is held to the
+limits of 11, 8 and 27 cycles.
+
+The project's scripts measure what the sign-off command does not: utilization,
+channel widths, the Vt mix (SLVT at most 32% of cells at each level), skew at
+partition ports, flat timing across the levels, the scan shift through every
+chain and the four-state check that no control output is unknown after reset.
