@@ -5,8 +5,8 @@ Before any design work the implementation plan was reviewed against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. Rows R1 to R11 are the faults found then. Rows R12 to R17 come from a
 second reading of the plan after those fixes. Every fix below is now in the
-plan. A test marked "planned" is not yet in the bench, and its name may still
-change.
+plan. A bench run or model marked "planned" is not yet in place, and its name
+may still change.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ change.
        wrong in the same way.
      - Tag writes wait in a pending-write table. A request that would hit a
        reserved way or a way with a pending tag write is replayed.
-     - ``victim_race`` (planned): a miss, then a store to the victim line on
+     - ``hazards`` (planned): a miss, then a store to the victim line on
        the next cycle, and a store hit, then a same-set miss with the other
        ways reserved, with the memory image checked. Pipeline model.
    * - R2
@@ -39,7 +39,7 @@ change.
      - The pending-write table has four data entries. Reads are forwarded
        from it, and a younger write folds its bytes into a pending entry for
        the same row.
-     - ``merge_forward`` (planned): back-to-back partial stores, then a load
+     - ``hazards`` (planned): back-to-back partial stores, then a load
        of the first row, and a partial store, then a vector store beat to the
        same row. Pipeline model.
    * - R3
@@ -50,7 +50,7 @@ change.
        banks.
      - Internal operations outrank replays, and a replayed request waits
        until its cause has cleared.
-     - ``mshr_stress`` (planned): target lists and MSHRs full under
+     - ``stress`` (planned): target lists and MSHRs full under
        continuous traffic. Deadlock check of the pipeline model.
    * - R4
      - high
@@ -60,7 +60,7 @@ change.
      - Each request carries the number of the last vector command accepted
        before it. Rules 2 and 3 apply only to requests accepted after the
        command.
-     - ``vector_order`` (planned), with the lane's path blocked at that
+     - ``ordering`` (planned), with the lane's path blocked at that
        moment. Message model.
    * - R5
      - high
@@ -70,7 +70,7 @@ change.
      - The ports close (``vsd`` stays open), the access partition drains, and
        a flush marker follows every granted request into each bank. A bank
        walks once the marker is in its tag stage and the bank is idle.
-     - ``flush_traffic`` (planned): a flush during a vector store and during
+     - ``flush`` (planned): a flush during a vector store and during
        lane stores, with the memory image compared after the flush.
    * - R6
      - high
@@ -80,7 +80,7 @@ change.
      - Only the APB side waits for the acknowledge to drop after its reset.
        The ``clk`` side serves a request that is already high as a new
        access. The interface states that such a write can happen twice.
-     - ``reset_apb`` (planned): ``rst_n`` during an APB write and
+     - ``reset`` (planned): ``rst_n`` during an APB write and
        ``apb_rst_n`` during an APB access, each followed by an access in the
        first cycle after the reset.
    * - R7
@@ -97,7 +97,7 @@ change.
        splitter. A 128-word load with a base 7 words past a line boundary
        (17 lines) takes 28 to 30 cycles against the limit of 27.
      - Twelve slots.
-     - ``vload128`` (planned) measures ``vload128_cycles`` at base offsets of
+     - ``latency`` (planned) measures ``vload128_cycles`` at base offsets of
        0 and 7 words.
    * - R9
      - high
@@ -131,7 +131,7 @@ change.
        writeback. The store is lost.
      - A miss whose chosen victim way has a pending tag write is replayed
        until the write is done.
-     - ``victim_race`` (planned): a store hit on a clean line, then a miss
+     - ``hazards`` (planned): a store hit on a clean line, then a miss
        that evicts it. Pipeline model.
    * - R13
      - high
@@ -140,7 +140,7 @@ change.
        its B response, so memory does not yet hold the line.
      - A bank reports flush done only when its walk has ended and its
        writeback buffer is empty with the last B response received.
-     - ``flush_traffic`` (planned), with B responses delayed. Message model.
+     - ``flush`` (planned), with B responses delayed. Message model.
    * - R14
      - high
      - A vector store is accepted, and the lanes compute its data from
@@ -150,7 +150,7 @@ change.
      - The vector command port closes first. The lane request ports stay open
        until every accepted vector store has gathered its data, then close.
        The ``vsd`` ports stay open.
-     - ``flush_traffic`` (planned): a flush while a vector store waits for
+     - ``flush`` (planned): a flush while a vector store waits for
        data that depends on a microthread load.
    * - R15
      - medium
@@ -161,7 +161,7 @@ change.
        drop data.
      - Each lane sends and receives ``ceil(n/2)`` beats, n being its own
        element count, and none when n is 0.
-     - ``vector_lengths`` (planned): every length from 1 to 128 at several
+     - ``vector`` (planned): every length from 1 to 128 at several
        base offsets, with beats counted per lane.
    * - R16
      - high
