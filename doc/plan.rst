@@ -396,6 +396,9 @@ has cleared.
      - the pending tag write is done or the MSHR frees
    * - miss whose victim way has a pending tag write
      - the pending tag write is done
+   * - flush marker while the bank is busy
+     - the MSHRs, the pending-write table and the internal operations are
+       empty
 
 Events count only the last pass of a request through the tag stage. A replayed
 or squashed pass raises neither ``evt_hit`` nor ``evt_miss``.
@@ -422,11 +425,12 @@ are not cleared, because an invalid line is never returned.
 Flush walk
 ~~~~~~~~~~
 
-A flush marker goes down the pipeline like a request and stops in the tag
-stage until the MSHRs, the pending-write table and the internal operations are
-all empty. The bank then walks set 0 to 63. For each set it reads the four
-tags, writes back each dirty way through the writeback buffer one at a time,
-and writes all four tags invalid. The bank raises ``evt_flush_done`` for one
+A flush marker goes down the pipeline like a request. In the tag stage it is
+replayed until the MSHRs, the pending-write table and the internal operations
+are all empty, which lets the installs and writes that are still due run first.
+The bank then walks set 0 to 63. For each set it reads the four tags, writes
+back each dirty way through the writeback buffer one at a time, and writes all
+four tags invalid. The bank raises ``evt_flush_done`` for one
 cycle only when the walk has ended and the writeback buffer is empty with its
 last B response received. Reporting done at the end of the walk would let
 ``FLUSH_BUSY`` clear while the last line was still on its way to memory.
