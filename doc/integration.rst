@@ -123,7 +123,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
 switching. Its top-level mesh on M8 and M9 is fed from a grid of bumps over the
 block and reaches the partitions' grids through via stacks on M7.
 
-The static IR drop limit of 3% per rail is shared out as 2% in the top-level
+The static IR drop limit of 3% per rail is split into 2% in the top-level
 mesh and 1% inside each partition. It is analysed with each data macro
 (``fakeram_256x128``) at 4.5 mW and each tag macro (``fakeram7_64x21``) at
 0.8 mW, 48.8 mW for the 24 macros, plus the logic power of the bench's sustained

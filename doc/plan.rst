@@ -358,7 +358,7 @@ allocates one. An MSHR goes through these steps.
 
 Reads use one AXI ID per bank, so the bank's refills return in issue order and
 one fill buffer suffices. While the fill buffer is busy with an earlier line,
-``r_ready`` is low. Because R is shared by all banks, a bank that fails to free
+``r_ready`` is low. Because all banks take R from one channel, a bank that fails to free
 its fill buffer stalls the other three too. This is why installs must not
 wait behind replays.
 
@@ -961,7 +961,7 @@ bump grid, and reaches the partitions' M6 through via stacks on M7, which keeps
 most of M7 for vertical signals. In the columns and the spine the top has its
 own rails and straps below M7.
 
-The static IR drop limit of 3% per rail is shared out as 1% inside a partition
+The static IR drop limit of 3% per rail is split into 1% inside a partition
 and 2% at the top, because the drops add. At the typical supply of 0.7 V this is
 7 mV and 14 mV. Each bank's macros are taken at 4.5 mW for each data macro and
 0.8 mW for each tag macro, 12.2 mW a bank or 48.8 mW for the unit. These figures
