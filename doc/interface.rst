@@ -96,8 +96,8 @@ and slot 2j+1 in bits [63:32], which are elements ``8j+N`` and ``8j+4+N``.
   last beat is ignored when n_N is odd. A lane with no element sends no beat.
   Beats of several accepted store commands follow the order of the commands.
 
-For example, a store of 9 words takes three beats from lane 0 (slots 0 to 4,
-the last beat with one word) and one beat from each of lanes 1 to 3.
+For example, a store of 9 words takes two beats from lane 0 (slots 0 and 1,
+then slot 2 alone) and one beat from each of lanes 1 to 3.
 
 Clock, reset and test ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,6 +230,13 @@ the request crossbar passes it towards its bank.
    load of one lane and a store of another) complete in the order in which the
    request crossbar grants them, which the interface does not fix. Either
    outcome is correct.
+
+A lane's requests pass the ordering checks in the order in which they were
+accepted, so a request held by rule 2 or 3 also holds every later request of
+that lane. A lane must therefore send the ``vsd`` data of an accepted vector
+store before it issues a request, after that command, to a line that the store
+writes, whenever that data depends on a later microthread load. Otherwise the
+held request and the store wait on each other.
 
 Microthread loads of one microthread return in the order in which they were
 accepted. Loads of different microthreads, and vector beats and microthread
