@@ -173,4 +173,336 @@ module vmu_access
   output logic [7:0]   scan_out
 );
 
+  localparam int COMMANDS = 4;
+  localparam int NUMBER_BITS = 4;
+
+  // lane ports as arrays
+  logic [LANES-1:0]             lane_req_valid;
+  logic [LANES-1:0]             lane_req_ready;
+  logic [LANES-1:0]             lane_req_write;
+  logic [LANES-1:0][31:0]       lane_req_addr;
+  logic [LANES-1:0][63:0]       lane_req_wdata;
+  logic [LANES-1:0][7:0]        lane_req_be;
+  logic [LANES-1:0][4:0]        lane_req_uthread;
+  logic [LANES-1:0]             lane_rsp_valid;
+  logic [LANES-1:0]             lane_rsp_ready;
+  logic [LANES-1:0]             lane_rsp_vector;
+  logic [LANES-1:0][63:0]       lane_rsp_data;
+  logic [LANES-1:0][4:0]        lane_rsp_uthread;
+  logic [LANES-1:0][1:0]        lane_rsp_mask;
+  logic [LANES-1:0]             lane_vsd_valid;
+  logic [LANES-1:0]             lane_vsd_ready;
+  logic [LANES-1:0][63:0]       lane_vsd_data;
+  logic [LANES-1:0]             ret_valid;
+  logic [LANES-1:0][2:0]        ret_slot;
+  logic [LANES-1:0][63:0]       ret_data;
+
+  logic [SOURCES-1:0]           src_valid;
+  logic [SOURCES-1:0]           src_ready;
+  logic [SOURCES-1:0][1:0]      src_bank;
+  logic [SOURCES-1:0][1:0]      src_kind;
+  logic [SOURCES-1:0]           src_flush;
+  logic [SOURCES-1:0][24:0]     src_line;
+  logic [SOURCES-1:0][1:0]      src_word;
+  logic [SOURCES-1:0][127:0]    src_data;
+  logic [SOURCES-1:0][15:0]     src_be;
+  logic [SOURCES-1:0][3:0]      src_slot;
+
+  assign lane_req_valid = {lane3_req_valid, lane2_req_valid, lane1_req_valid, lane0_req_valid};
+  assign lane_req_write = {lane3_req_write, lane2_req_write, lane1_req_write, lane0_req_write};
+  assign lane_req_addr = {lane3_req_addr, lane2_req_addr, lane1_req_addr, lane0_req_addr};
+  assign lane_req_wdata = {lane3_req_wdata, lane2_req_wdata, lane1_req_wdata, lane0_req_wdata};
+  assign lane_req_be = {lane3_req_be, lane2_req_be, lane1_req_be, lane0_req_be};
+  assign lane_req_uthread = {lane3_req_uthread, lane2_req_uthread, lane1_req_uthread, lane0_req_uthread};
+  assign lane_rsp_ready = {lane3_rsp_ready, lane2_rsp_ready, lane1_rsp_ready, lane0_rsp_ready};
+  assign lane_vsd_valid = {lane3_vsd_valid, lane2_vsd_valid, lane1_vsd_valid, lane0_vsd_valid};
+  assign lane_vsd_data = {lane3_vsd_data, lane2_vsd_data, lane1_vsd_data, lane0_vsd_data};
+  assign ret_valid = {ret3_valid, ret2_valid, ret1_valid, ret0_valid};
+  assign ret_slot = {ret3_slot, ret2_slot, ret1_slot, ret0_slot};
+  assign ret_data = {ret3_data, ret2_data, ret1_data, ret0_data};
+  assign src_ready = {src4_ready, src3_ready, src2_ready, src1_ready, src0_ready};
+
+  assign {lane3_req_ready, lane2_req_ready, lane1_req_ready, lane0_req_ready} = lane_req_ready;
+  assign {lane3_rsp_valid, lane2_rsp_valid, lane1_rsp_valid, lane0_rsp_valid} = lane_rsp_valid;
+  assign {lane3_rsp_vector, lane2_rsp_vector, lane1_rsp_vector, lane0_rsp_vector} = lane_rsp_vector;
+  assign {lane3_rsp_data, lane2_rsp_data, lane1_rsp_data, lane0_rsp_data} = lane_rsp_data;
+  assign {lane3_rsp_uthread, lane2_rsp_uthread, lane1_rsp_uthread, lane0_rsp_uthread} = lane_rsp_uthread;
+  assign {lane3_rsp_mask, lane2_rsp_mask, lane1_rsp_mask, lane0_rsp_mask} = lane_rsp_mask;
+  assign {lane3_vsd_ready, lane2_vsd_ready, lane1_vsd_ready, lane0_vsd_ready} = lane_vsd_ready;
+
+  assign {src4_valid, src3_valid, src2_valid, src1_valid, src0_valid} = src_valid;
+  assign {src4_bank, src3_bank, src2_bank, src1_bank, src0_bank} = src_bank;
+  assign {src4_kind, src3_kind, src2_kind, src1_kind, src0_kind} = src_kind;
+  assign {src4_flush, src3_flush, src2_flush, src1_flush, src0_flush} = src_flush;
+  assign {src4_line, src3_line, src2_line, src1_line, src0_line} = src_line;
+  assign {src4_word, src3_word, src2_word, src1_word, src0_word} = src_word;
+  assign {src4_data, src3_data, src2_data, src1_data, src0_data} = src_data;
+  assign {src4_be, src3_be, src2_be, src1_be, src0_be} = src_be;
+  assign {src4_slot, src3_slot, src2_slot, src1_slot, src0_slot} = src_slot;
+
+  // control
+  logic                         lane_open_next;
+  logic                         command_open_next;
+  logic                         marker_request;
+  logic [1:0]                   marker_bank;
+  logic                         marker_taken;
+  logic                         stores_gathered;
+  logic                         drained;
+
+  // vector commands
+  logic                         command_accept;
+  logic [7:0]                   command_length;
+  logic [NUMBER_BITS-1:0]       number_next;
+  logic                         issue_done;
+  logic                         grant_line;
+  logic [COMMANDS-1:0]          command_valid;
+  logic [COMMANDS-1:0]          command_store;
+  logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number;
+  logic [COMMANDS-1:0][26:0]    command_next_line;
+  logic [COMMANDS-1:0][4:0]     command_lines_left;
+  logic                         issue_valid;
+  logic                         issue_store;
+  logic [NUMBER_BITS-1:0]       issue_number;
+  logic [26:0]                  issue_first_line;
+  logic [2:0]                   issue_offset;
+  logic [7:0]                   issue_length;
+  logic [4:0]                   issue_lines;
+
+  // lanes
+  logic [LANES-1:0]             lane_accept;
+  logic [LANES-1:0]             lane_older_pending;
+  logic [LANES-1:0]             lane_empty;
+  logic [LANES-1:0]             queue_room_next;
+  logic [LANES-1:0][2:0]        queue_slot;
+
+  // vector return buffer
+  logic                         reserve;
+  logic [1:0]                   reserve_rotation;
+  logic [LANES-1:0]             reserve_beat;
+  logic [LANES-1:0]             reserve_high;
+  logic [LANES-1:0]             reserve_straddle;
+  logic [LANES-1:0][3:0]        reserve_index;
+  logic [3:0]                   slot_tail;
+  logic                         slot_room;
+  logic [LANES-1:0]             beat_valid;
+  logic [LANES-1:0][63:0]       beat_data;
+  logic [LANES-1:0][4:0]        beat_uthread;
+  logic [LANES-1:0][1:0]        beat_mask;
+  logic [LANES-1:0]             beat_accept;
+
+  // store data
+  logic [LANES-1:0][31:0]       store_word;
+  logic [LANES-1:0]             store_available;
+  logic [LANES-1:0]             store_gathered;
+  logic [LANES-1:0]             store_pop;
+  logic [LANES-1:0]             store_pop_extra;
+  logic                         splitter_empty;
+
+  assign stores_gathered = &store_gathered;
+  assign drained = (&lane_empty) & vcmd_idle & splitter_empty & ~(|store_available);
+
+  vmu_access_control u_control (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ctl_init_done     (ctl_init_done),
+    .ctl_flush_start   (ctl_flush_start),
+    .ctl_flush_done    (ctl_flush_done),
+    .stores_gathered   (stores_gathered),
+    .drained           (drained),
+    .marker_taken      (marker_taken),
+    .lane_open_next    (lane_open_next),
+    .command_open_next (command_open_next),
+    .marker_request    (marker_request),
+    .marker_bank       (marker_bank)
+  );
+
+  vmu_access_command_queue #(
+    .DEPTH       (COMMANDS),
+    .NUMBER_BITS (NUMBER_BITS)
+  ) u_command_queue (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .vcmd_valid         (vcmd_valid),
+    .vcmd_ready         (vcmd_ready),
+    .vcmd_store         (vcmd_store),
+    .vcmd_addr          (vcmd_addr),
+    .vcmd_len           (vcmd_len),
+    .vcmd_idle          (vcmd_idle),
+    .open_next          (command_open_next),
+    .accept             (command_accept),
+    .accept_length      (command_length),
+    .number_next        (number_next),
+    .issue_done         (issue_done),
+    .grant_line         (grant_line),
+    .command_valid      (command_valid),
+    .command_store      (command_store),
+    .command_number     (command_number),
+    .command_next_line  (command_next_line),
+    .command_lines_left (command_lines_left),
+    .issue_valid        (issue_valid),
+    .issue_store        (issue_store),
+    .issue_number       (issue_number),
+    .issue_first_line   (issue_first_line),
+    .issue_offset       (issue_offset),
+    .issue_length       (issue_length),
+    .issue_lines        (issue_lines)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    vmu_access_lane_request #(
+      .COMMANDS    (COMMANDS),
+      .NUMBER_BITS (NUMBER_BITS)
+    ) u_request (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .req_valid          (lane_req_valid[lane]),
+      .req_ready          (lane_req_ready[lane]),
+      .req_write          (lane_req_write[lane]),
+      .req_addr           (lane_req_addr[lane]),
+      .req_wdata          (lane_req_wdata[lane]),
+      .req_be             (lane_req_be[lane]),
+      .open_next          (lane_open_next),
+      .queue_room_next    (queue_room_next[lane]),
+      .queue_slot         (queue_slot[lane]),
+      .number_next        (number_next),
+      .accept             (lane_accept[lane]),
+      .command_valid      (command_valid),
+      .command_store      (command_store),
+      .command_number     (command_number),
+      .command_next_line  (command_next_line),
+      .command_lines_left (command_lines_left),
+      .issue_number       (issue_number),
+      .older_pending      (lane_older_pending[lane]),
+      .empty              (lane_empty[lane]),
+      .src_valid          (src_valid[lane]),
+      .src_ready          (src_ready[lane]),
+      .src_bank           (src_bank[lane]),
+      .src_kind           (src_kind[lane]),
+      .src_flush          (src_flush[lane]),
+      .src_line           (src_line[lane]),
+      .src_word           (src_word[lane]),
+      .src_data           (src_data[lane]),
+      .src_be             (src_be[lane]),
+      .src_slot           (src_slot[lane])
+    );
+
+    vmu_access_return_queue u_return (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .allocate         (lane_accept[lane] & ~lane_req_write[lane]),
+      .allocate_uthread (lane_req_uthread[lane]),
+      .allocate_slot    (queue_slot[lane]),
+      .room_next        (queue_room_next[lane]),
+      .ret_valid        (ret_valid[lane]),
+      .ret_slot         (ret_slot[lane]),
+      .ret_data         (ret_data[lane]),
+      .beat_valid       (beat_valid[lane]),
+      .beat_data        (beat_data[lane]),
+      .beat_uthread     (beat_uthread[lane]),
+      .beat_mask        (beat_mask[lane]),
+      .beat_accept      (beat_accept[lane]),
+      .rsp_valid        (lane_rsp_valid[lane]),
+      .rsp_ready        (lane_rsp_ready[lane]),
+      .rsp_vector       (lane_rsp_vector[lane]),
+      .rsp_data         (lane_rsp_data[lane]),
+      .rsp_uthread      (lane_rsp_uthread[lane]),
+      .rsp_mask         (lane_rsp_mask[lane])
+    );
+
+    vmu_access_store_buffer #(
+      .LANE (lane)
+    ) u_store (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .vsd_valid    (lane_vsd_valid[lane]),
+      .vsd_ready    (lane_vsd_ready[lane]),
+      .vsd_data     (lane_vsd_data[lane]),
+      .init_done    (ctl_init_done),
+      .store_accept (command_accept & vcmd_store),
+      .store_length (command_length),
+      .pop          (store_pop[lane]),
+      .pop_extra    (store_pop_extra[lane]),
+      .front_word   (store_word[lane]),
+      .available    (store_available[lane]),
+      .gathered     (store_gathered[lane])
+    );
+  end
+
+  vmu_access_splitter u_splitter (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .issue_valid      (issue_valid),
+    .issue_store      (issue_store),
+    .issue_first_line (issue_first_line),
+    .issue_offset     (issue_offset),
+    .issue_length     (issue_length),
+    .issue_lines      (issue_lines),
+    .older_pending    (|lane_older_pending),
+    .issue_done       (issue_done),
+    .grant_line       (grant_line),
+    .slot_room        (slot_room),
+    .slot_tail        (slot_tail),
+    .reserve          (reserve),
+    .reserve_rotation (reserve_rotation),
+    .reserve_beat     (reserve_beat),
+    .reserve_high     (reserve_high),
+    .reserve_straddle (reserve_straddle),
+    .reserve_index    (reserve_index),
+    .store_word       (store_word),
+    .store_available  (store_available),
+    .store_pop        (store_pop),
+    .store_pop_extra  (store_pop_extra),
+    .marker_request   (marker_request),
+    .marker_bank      (marker_bank),
+    .marker_taken     (marker_taken),
+    .empty            (splitter_empty),
+    .src_valid        (src_valid[VECTOR_SOURCE]),
+    .src_ready        (src_ready[VECTOR_SOURCE]),
+    .src_bank         (src_bank[VECTOR_SOURCE]),
+    .src_kind         (src_kind[VECTOR_SOURCE]),
+    .src_flush        (src_flush[VECTOR_SOURCE]),
+    .src_line         (src_line[VECTOR_SOURCE]),
+    .src_word         (src_word[VECTOR_SOURCE]),
+    .src_data         (src_data[VECTOR_SOURCE]),
+    .src_be           (src_be[VECTOR_SOURCE]),
+    .src_slot         (src_slot[VECTOR_SOURCE])
+  );
+
+  vmu_access_return_buffer u_return_buffer (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reserve          (reserve),
+    .reserve_rotation (reserve_rotation),
+    .reserve_beat     (reserve_beat),
+    .reserve_high     (reserve_high),
+    .reserve_straddle (reserve_straddle),
+    .reserve_index    (reserve_index),
+    .tail_slot        (slot_tail),
+    .room             (slot_room),
+    .vret0_valid      (vret0_valid),
+    .vret0_slot       (vret0_slot),
+    .vret0_half       (vret0_half),
+    .vret0_data       (vret0_data),
+    .vret1_valid      (vret1_valid),
+    .vret1_slot       (vret1_slot),
+    .vret1_half       (vret1_half),
+    .vret1_data       (vret1_data),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_uthread     (beat_uthread),
+    .beat_mask        (beat_mask),
+    .beat_accept      (beat_accept)
+  );
+
+  // Scan chains are stitched in layout.
+  assign scan_out = '0;
+
+  logic unused_scan;
+  assign unused_scan = ^scan_in;
+
 endmodule
