@@ -1,6 +1,16 @@
 include = "signoff/ormer_vmu.limits.toml"
 design = "designs/ormer_vmu.json"
 
+# Timing views of the hardened partitions. An early run before the partitions
+# are laid out sets these empty with -D, and their paths are then not judged.
+[vars]
+bank_slow = "build/vmu_bank/vmu_bank_SS.lib"
+bank_typical = "build/vmu_bank/vmu_bank_TT.lib"
+bank_fast = "build/vmu_bank/vmu_bank_FF.lib"
+access_slow = "build/vmu_access/vmu_access_SS.lib"
+access_typical = "build/vmu_access/vmu_access_TT.lib"
+access_fast = "build/vmu_access/vmu_access_FF.lib"
+
 [files]
 synth = "build/syn/ormer_vmu/synth.v"
 def = "build/ormer_vmu/final.def"
@@ -25,13 +35,13 @@ output_pct = [0, 40]
 name = "vmu_bank"
 lef = "build/vmu_bank/vmu_bank.lef"
 gds = "build/vmu_bank/final.gds"
-lib = { slow = "build/vmu_bank/vmu_bank_SS.lib", typical = "build/vmu_bank/vmu_bank_TT.lib", fast = "build/vmu_bank/vmu_bank_FF.lib" }
+lib = { slow = "$bank_slow", typical = "$bank_typical", fast = "$bank_fast" }
 
 [[macro]]
 name = "vmu_access"
 lef = "build/vmu_access/vmu_access.lef"
 gds = "build/vmu_access/final.gds"
-lib = { slow = "build/vmu_access/vmu_access_SS.lib", typical = "build/vmu_access/vmu_access_TT.lib", fast = "build/vmu_access/vmu_access_FF.lib" }
+lib = { slow = "$access_slow", typical = "$access_typical", fast = "$access_fast" }
 
 # Memories inside the banks
 [[macro]]
