@@ -95,10 +95,16 @@ EARLY_vmu_bank ?= $(BUILD)/syn/vmu_bank/synth.v
 EARLY_vmu_access ?= $(BUILD)/syn/vmu_access/synth.v
 EARLY_ormer_vmu ?= $(BUILD)/syn/ormer_vmu/synth.v
 
+# Until a partition has all three timing views, the top's early run leaves
+# them out, and paths through that partition are not judged.
+views = $(wildcard $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib))
+without_views = $(if $(word 3,$(call views,$(1))),,-D $(2)_slow= -D $(2)_typical= -D $(2)_fast=)
+EARLY_ARGS_ormer_vmu = $(call without_views,vmu_bank,bank) $(call without_views,vmu_access,access)
+
 early: $(addprefix early-,$(LEVELS))
 
 early-%: $(BUILD)/syn/%/synth.v
-	signoff run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff-early/$*
+	signoff run signoff/$*.toml $(EARLY_ARGS_$*) --early $(EARLY_$*) --out $(BUILD)/signoff-early/$*
 
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
