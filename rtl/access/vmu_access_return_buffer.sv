@@ -228,7 +228,8 @@ module vmu_access_return_buffer
 
   // lane readers
   // A straddling lane takes its first word from the high half of its slot and the
-  // second from the low half of the next slot; the others read one slot.
+  // second from the low half of the next slot; the others read one slot. A half that
+  // arrives in this cycle is passed on at once, to save a cycle on the last line.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pointer_t         current;
     pointer_t         next;
@@ -241,10 +242,20 @@ module vmu_access_return_buffer
     logic             high;
     logic             split;
     logic [3:0]       index;
-    logic             first_filled;
-    logic             second_filled;
+    logic [31:0]      stored_low;
+    logic [31:0]      stored_high;
+    logic             low_filled;
+    logic             high_filled;
+    logic             low_arriving0;
+    logic             low_arriving1;
+    logic             high_arriving0;
+    logic             high_arriving1;
     logic [31:0]      low_word;
     logic [31:0]      high_word;
+    logic             low_present;
+    logic             high_present;
+    logic             first_present;
+    logic             second_present;
 
     assign current = lane_pointer[lane];
     assign next = advance(current);
@@ -269,22 +280,52 @@ module vmu_access_return_buffer
     assign low_half_mask = split ? next_mask : current_mask;
 
     always_comb begin
-      low_word = '0;
-      high_word = '0;
-      first_filled = 1'b0;
-      second_filled = 1'b0;
+      stored_low = '0;
+      stored_high = '0;
+      low_filled = 1'b0;
+      high_filled = 1'b0;
+      low_arriving0 = 1'b0;
+      low_arriving1 = 1'b0;
+      high_arriving0 = 1'b0;
+      high_arriving1 = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        low_word = low_word | ({32{low_half_mask[slot]}} & low_half[slot][32*lane +: 32]);
-        high_word = high_word | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
-        first_filled = first_filled | (current_mask[slot] & (split ? filled_high[slot] : filled_low[slot]));
-        second_filled = second_filled | (low_half_mask[slot] & (split ? filled_low[slot] : filled_high[slot]));
+        stored_low = stored_low | ({32{low_half_mask[slot]}} & low_half[slot][32*lane +: 32]);
+        stored_high = stored_high | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
+        low_filled = low_filled | (low_half_mask[slot] & filled_low[slot]);
+        high_filled = high_filled | (current_mask[slot] & filled_high[slot]);
+        low_arriving0 = low_arriving0 | (low_half_mask[slot] & write0_low[slot]);
+        low_arriving1 = low_arriving1 | (low_half_mask[slot] & write1_low[slot]);
+        high_arriving0 = high_arriving0 | (current_mask[slot] & write0_high[slot]);
+        high_arriving1 = high_arriving1 | (current_mask[slot] & write1_high[slot]);
       end
     end
 
+    always_comb begin
+      if (low_arriving0) begin
+        low_word = rotated0[32*lane +: 32];
+      end else if (low_arriving1) begin
+        low_word = rotated1[32*lane +: 32];
+      end else begin
+        low_word = stored_low;
+      end
+      if (high_arriving0) begin
+        high_word = rotated0[32*lane +: 32];
+      end else if (high_arriving1) begin
+        high_word = rotated1[32*lane +: 32];
+      end else begin
+        high_word = stored_high;
+      end
+    end
+
+    assign low_present = low_filled | low_arriving0 | low_arriving1;
+    assign high_present = high_filled | high_arriving0 | high_arriving1;
+    assign first_present = split ? high_present : low_present;
+    assign second_present = split ? low_present : high_present;
+
     assign beat_valid[lane] = reserved
                             & beat
-                            & first_filled
-                            & (~high | (second_filled & (~split | next_reserved)));
+                            & first_present
+                            & (~high | (second_present & (~split | next_reserved)));
     assign beat_data[lane] = split ? {low_word, high_word} : {high_word, low_word};
     assign beat_uthread[lane] = {index, 1'b0};
     assign beat_mask[lane] = {high, 1'b1};
