@@ -1,0 +1,40 @@
+# Global placement, scan stitching and the checks that gate the flow
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+source $flow_dir/libraries.tcl
+source $flow_dir/settings/$level.tcl
+read_db $out/2_power.odb
+set block [ord::get_db_block]
+source $flow_dir/sdc_read.tcl
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# First placement, for the scan order
+global_placement -density $place_density
+
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+global_placement -timing_driven -incremental -density $place_density
+
+# Constraint check
+# Every endpoint timed, every register clocked, no loop, which the stitched
+# scan ports must meet too.
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+  > $out/3_check_setup.rpt
+set report [open $out/3_check_setup.rpt]
+set findings [read $report]
+close $report
+if {[string trim $findings] ne ""} {
+  puts $findings
+  error "check_setup reports unconstrained or unclocked logic"
+}
+
+set cells_legal 0
+source $flow_dir/checks/supply.tcl
+write_db $out/3_global_place.odb
+write_def $out/3_global_place.def
+write_verilog $out/3_global_place.v

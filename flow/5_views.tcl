@@ -1,0 +1,15 @@
+# Partition views for the top: abstract LEF and a Liberty model of one corner
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+source $flow_dir/libraries.tcl
+read_db $out/4_place.odb
+source $flow_dir/sdc_read.tcl
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}

@@ -1,0 +1,22 @@
+# Picture of a stage from its DEF
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x21 fakeram_256x128} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLOCK_LEFS) : ""}]] {
+  read_lef $lef
+}
+read_def $::env(FLOW_DEF)
+
+# Cells and macros without the supply grid, which covers them at this scale
+set die [[ord::get_db_block] getDieArea]
+set microns_per_pixel [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+save_image -resolution $microns_per_pixel \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(FLOW_IMAGE)

@@ -1,0 +1,203 @@
+# Scan chains by location, and a buffer tree for scan_en
+
+# A segment is one scan flop, or one chain of a partition:
+# {length x y input_iterm output_iterm name}
+proc centre_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders segments in 2N stripes of equal length across the pin edge, up one
+# stripe and back down the next, and cuts the path into N chains. Every chain
+# then starts and ends at the pin edge.
+proc order_in_stripes {segments chain_count across} {
+  set along [expr {1 - $across}]
+  set total 0
+  foreach segment $segments {
+    incr total [lindex $segment 0]
+  }
+  set stripe_length [expr {double($total) / (2 * $chain_count)}]
+  set stripes {}
+  set stripe {}
+  set filled 0
+  foreach segment [lsort -integer -index [expr {1 + $across}] $segments] {
+    lappend stripe $segment
+    incr filled [lindex $segment 0]
+    if {$filled >= $stripe_length * ([llength $stripes] + 1) && [llength $stripes] < 2 * $chain_count - 1} {
+      lappend stripes $stripe
+      set stripe {}
+    }
+  }
+  lappend stripes $stripe
+  set chains {}
+  foreach {up down} $stripes {
+    lappend chains [concat \
+      [lsort -integer -increasing -index [expr {1 + $along}] $up] \
+      [lsort -integer -decreasing -index [expr {1 + $along}] $down]]
+  }
+  return $chains
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block ${name}_net]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block [$inst getName]_[[$iterm getMTerm] getName]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Joins the segments of one chain between scan_in[index] and scan_out[index].
+# The output port leaves its tie cell, which is removed once it drives nothing.
+proc stitch_chain {block chain index} {
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach segment $chain {
+    [lindex $segment 3] connect $previous
+    set previous [output_net $block [lindex $segment 4]]
+  }
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "scan port scan_out\[$index\] is missing"
+  }
+  set tied [$bterm getNet]
+  if {$tied ne "NULL"} {
+    $bterm disconnect
+    set drivers {}
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {![llength [$tied getBTerms]] && [llength [$tied getITerms]] == [llength $drivers]} {
+      foreach inst $drivers {
+        if {[[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_SL}} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  $bterm connect $previous
+}
+
+# Buffers the loads of a net in groups of at most fanout, by location, level
+# by level until the driver sees no more than fanout loads.
+proc buffer_tree {block net master fanout across prefix} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat 1 [centre_of $iterm] [list $iterm]]
+    }
+  }
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set groups [order_in_stripes $loads [expr {int(ceil([llength $loads] / (2.0 * $fanout)))}] $across]
+    set next {}
+    foreach chain $groups {
+      for {set first 0} {$first < [llength $chain]} {incr first $fanout} {
+        set group [lrange $chain $first [expr {$first + $fanout - 1}]]
+        set name ${prefix}_${level}_[llength $next]
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        set x 0
+        set y 0
+        foreach load $group {
+          set iterm [lindex $load 3]
+          $iterm disconnect
+          $iterm connect $output
+          incr x [lindex $load 1]
+          incr y [lindex $load 2]
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $output
+        set input [$buffer findITerm A]
+        $input connect $net
+        lappend next [list 1 $x $y $input]
+      }
+    }
+    set loads $next
+    incr level
+  }
+}
+
+# Segments of this level
+set other_clock_flops {}
+if {$scan_other_clock ne ""} {
+  foreach register [all_registers -clock $scan_other_clock] {
+    lappend other_clock_flops [get_full_name $register]
+  }
+}
+set across [expr {$scan_pin_edge in {bottom top} ? 0 : 1}]
+set main_segments {}
+set other_segments {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match SDF* [$master getName]]} {
+    set segment [concat 1 [centre_of [$inst findITerm QN]] \
+      [list [$inst findITerm SI] [$inst findITerm QN] [$inst getName]]]
+    if {[$inst getName] in $other_clock_flops} {
+      lappend other_segments $segment
+    } else {
+      lappend main_segments $segment
+    }
+  } elseif {[$master isBlock] && [dict exists $scan_partitions [$master getName]]} {
+    set index 0
+    foreach length [dict get $scan_partitions [$master getName]] {
+      set input [$inst findITerm "scan_in\[$index\]"]
+      lappend main_segments [concat $length [centre_of $input] \
+        [list $input [$inst findITerm "scan_out\[$index\]"] [$inst getName]/$index]]
+      incr index
+    }
+  }
+}
+
+# Chains
+# A synchronizer's first stage never ends a chain: it swaps with the segment
+# before it, so that scan_out is not driven from a metastable flop.
+set chains [order_in_stripes $main_segments $scan_chains $across]
+if {[llength $other_segments]} {
+  lappend chains [lindex [order_in_stripes $other_segments 1 $across] 0]
+}
+set report [open $out/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  if {[string match $sync_first_stage [lindex $chain end 5]]} {
+    set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
+  }
+  if {[string match $sync_first_stage [lindex $chain end 5]]} {
+    error "scan chain $index ends on the synchronizer stage [lindex $chain end 5]"
+  }
+  stitch_chain $block $chain $index
+  set length 0
+  foreach segment $chain {
+    incr length [lindex $segment 0]
+  }
+  puts $report "$index $length [lindex $chain 0 5] [lindex $chain end 5]"
+  puts "scan: chain $index holds $length flops"
+  incr index
+}
+close $report
+
+# scan_en tree
+buffer_tree $block [port_net $block scan_en] [[ord::get_db] findMaster $scan_enable_buffer] \
+  $scan_enable_fanout $across scan_enable_buffer

@@ -1,0 +1,50 @@
+# Bank partition, placed four times
+
+# Floorplan
+# 2500 sites by 332 rows of core; the row count is even so that a copy mirrored
+# about x keeps VSS on both outer rails.
+set die_area  {0 0 136.08 90.72}
+set core_area {0.54 0.54 135.54 90.18}
+set macro_halo {2.16 1.08}
+set tap_distance 25
+
+# Macros
+set data_macro fakeram_256x128
+set tag_macro fakeram7_64x21
+set tag_column_gap 10.8
+set tag_row_gap 2.16
+set tag_edge_offset 8.1
+
+# Pins on the spine edge, west to east, in microns from the die corner
+set pin_groups {
+  response {rsp_*}                         bottom 1.0   30.0
+  request  {req_*}                         bottom 31.0  66.0
+  control  {clk rst_n ctl_* evt_* scan_*}  bottom 66.5  72.0
+  read     {ar_* r_*}                      bottom 72.5  103.0
+  write    {aw_* w_* b_*}                  bottom 103.5 135.0
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set power_grid partition
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set sram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+
+# Placement
+set place_density 0.62
+
+# Scan
+set scan_chains 8
+set scan_pin_edge bottom
+set scan_other_clock ""
+set scan_partitions {}
+set sync_first_stage *stage1*
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set signal_layers M2-M6
+set clock_layers M4-M6
