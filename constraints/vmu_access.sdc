@@ -68,8 +68,9 @@ budget output 0.65 [get_ports {src*_valid src*_bank src*_kind src*_flush src*_li
 budget input 0.35 [get_ports src*_ready]
 
 # Returns
-# The response crossbar stations stand beside the east edge.
-budget input 0.30 [get_ports {ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data}]
+# The response crossbar stations stand beside the east edge. Their
+# clock-to-output and the short wire take about half of this share.
+budget input 0.20 [get_ports {ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data}]
 
 # Flush and initialization
 # These come from registers in the APB block at the north end of the

@@ -3,12 +3,19 @@
   "files": [
     "rtl/common/vmu_pkg.sv",
     "rtl/common/vmu_clock_gate.sv",
-    "rtl/common/vmu_sync.sv",
     "rtl/common/vmu_reset_sync.sv",
-    "rtl/common/vmu_sram_tag.sv",
     "rtl/common/vmu_sram_data.sv",
+    "rtl/common/vmu_sram_tag.sv",
+    "rtl/common/vmu_sync.sv",
     "rtl/bank/vmu_bank.sv",
     "rtl/access/vmu_access.sv",
+    "rtl/access/vmu_access_command_queue.sv",
+    "rtl/access/vmu_access_control.sv",
+    "rtl/access/vmu_access_lane_request.sv",
+    "rtl/access/vmu_access_return_buffer.sv",
+    "rtl/access/vmu_access_return_queue.sv",
+    "rtl/access/vmu_access_splitter.sv",
+    "rtl/access/vmu_access_store_buffer.sv",
     "rtl/top/ormer_vmu.sv"
   ],
   "inc": [],

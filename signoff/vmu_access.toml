@@ -46,12 +46,12 @@ output_pct = [0, 65]
 [[timing.port]]
 name = "ret*"
 modes = ["func"]
-input_pct = [0, 30]
+input_pct = [0, 20]
 
 [[timing.port]]
 name = "vret*"
 modes = ["func"]
-input_pct = [0, 30]
+input_pct = [0, 20]
 
 [[timing.port]]
 name = "ctl_*"
