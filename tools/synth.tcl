@@ -103,7 +103,10 @@ puts $channel "slvt_cells $slvt"
 puts $channel [format "slvt_pct %.1f" [expr {$standard ? 100.0 * $slvt / $standard : 0.0}]]
 puts $channel "wns_ps [worst_slack -max]"
 close $channel
+# Worst paths, overall and by kind
 report_wns > $out_dir/timing.rpt
 report_tns >> $out_dir/timing.rpt
-report_checks -path_count 20 >> $out_dir/timing.rpt
-report_checks -path_delay min -path_count 5 >> $out_dir/timing.rpt
+report_checks -path_count 10 >> $out_dir/timing.rpt
+report_checks -from [all_registers] -to [all_registers] -path_count 10 > $out_dir/paths_internal.rpt
+report_checks -from [all_inputs] -path_count 10 > $out_dir/paths_in.rpt
+report_checks -to [all_outputs] -path_count 10 > $out_dir/paths_out.rpt
