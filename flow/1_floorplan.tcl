@@ -18,8 +18,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
 
-# Macros, blocks and pin regions of this level
-source $flow_dir/floorplan/$level.tcl
+# Macros or blocks
+if {[file exists $flow_dir/floorplan/$level.tcl]} {
+  source $flow_dir/floorplan/$level.tcl
+}
 source $flow_dir/checks/macros.tcl
 
 # Rows around macros and taps

@@ -10,11 +10,12 @@ proc centre_of {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders segments in 2N stripes of equal length across the pin edge, up one
-# stripe and back down the next, and cuts the path into N chains. Every chain
-# then starts and ends at the pin edge.
-proc order_in_stripes {segments chain_count across} {
+# Orders segments in 2N stripes of equal length across the pin edge, out from
+# the edge in one stripe and back in the next, and cuts the path into N
+# chains. Every chain then starts and ends at the pin edge.
+proc order_in_stripes {segments chain_count across outward} {
   set along [expr {1 - $across}]
+  set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
   set total 0
   foreach segment $segments {
     incr total [lindex $segment 0]
@@ -35,8 +36,8 @@ proc order_in_stripes {segments chain_count across} {
   set chains {}
   foreach {up down} $stripes {
     lappend chains [concat \
-      [lsort -integer -increasing -index [expr {1 + $along}] $up] \
-      [lsort -integer -decreasing -index [expr {1 + $along}] $down]]
+      [lsort -integer $outward -index [expr {1 + $along}] $up] \
+      [lsort -integer $inward -index [expr {1 + $along}] $down]]
   }
   return $chains
 }
@@ -99,7 +100,7 @@ proc stitch_chain {block chain index} {
 
 # Buffers the loads of a net in groups of at most fanout, by location, level
 # by level until the driver sees no more than fanout loads.
-proc buffer_tree {block net master fanout across prefix} {
+proc buffer_tree {block net master fanout across outward prefix} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -108,7 +109,7 @@ proc buffer_tree {block net master fanout across prefix} {
   }
   set level 0
   while {[llength $loads] > $fanout} {
-    set groups [order_in_stripes $loads [expr {int(ceil([llength $loads] / (2.0 * $fanout)))}] $across]
+    set groups [order_in_stripes $loads [expr {int(ceil([llength $loads] / (2.0 * $fanout)))}] $across $outward]
     set next {}
     foreach chain $groups {
       for {set first 0} {$first < [llength $chain]} {incr first $fanout} {
@@ -148,6 +149,7 @@ if {$scan_other_clock ne ""} {
   }
 }
 set across [expr {$scan_pin_edge in {bottom top} ? 0 : 1}]
+set outward [expr {$scan_pin_edge in {bottom left} ? "-increasing" : "-decreasing"}]
 set main_segments {}
 set other_segments {}
 foreach inst [$block getInsts] {
@@ -174,9 +176,9 @@ foreach inst [$block getInsts] {
 # Chains
 # A synchronizer's first stage never ends a chain: it swaps with the segment
 # before it, so that scan_out is not driven from a metastable flop.
-set chains [order_in_stripes $main_segments $scan_chains $across]
+set chains [order_in_stripes $main_segments $scan_chains $across $outward]
 if {[llength $other_segments]} {
-  lappend chains [lindex [order_in_stripes $other_segments 1 $across] 0]
+  lappend chains [lindex [order_in_stripes $other_segments 1 $across $outward] 0]
 }
 set report [open $out/scan_chains.txt w]
 set index 0
@@ -200,4 +202,4 @@ close $report
 
 # scan_en tree
 buffer_tree $block [port_net $block scan_en] [[ord::get_db] findMaster $scan_enable_buffer] \
-  $scan_enable_fanout $across scan_enable_buffer
+  $scan_enable_fanout $across $outward scan_enable_buffer

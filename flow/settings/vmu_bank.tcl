@@ -35,6 +35,9 @@ set sram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 
 # Placement
 set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set signal_layers M2-M6
+set clock_layers M4-M6
 
 # Scan
 set scan_chains 8
@@ -44,7 +47,3 @@ set scan_partitions {}
 set sync_first_stage *stage1*
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
-
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set signal_layers M2-M6
-set clock_layers M4-M6
