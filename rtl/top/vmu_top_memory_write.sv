@@ -1,8 +1,8 @@
 // Write side of the memory port. The banks' writebacks are arbitrated
-// round-robin into the AW station, and a small FIFO of bank numbers in AW order
-// lets only the bank at its head send W beats, so write data follows the write
-// addresses. B responses come in through an input register and go to the
-// station at their bank's edge.
+// round-robin into the AW station, and the banks then take turns on W in the
+// order of their accepted AWs, so write data follows the write addresses.
+// B responses come in through an input register and go to the station at
+// their bank's edge.
 module vmu_top_memory_write
   import vmu_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Two-entry pipeline station with registered ready on both sides
+// Two-entry pipeline station with registered outputs and a registered ready
 module vmu_top_station #(
   parameter int WIDTH = 8
 ) (
