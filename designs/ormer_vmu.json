@@ -16,7 +16,15 @@
     "rtl/access/vmu_access_return_queue.sv",
     "rtl/access/vmu_access_splitter.sv",
     "rtl/access/vmu_access_store_buffer.sv",
-    "rtl/top/ormer_vmu.sv"
+    "rtl/top/ormer_vmu.sv",
+    "rtl/top/vmu_top_apb_port.sv",
+    "rtl/top/vmu_top_arbiter.sv",
+    "rtl/top/vmu_top_memory_read.sv",
+    "rtl/top/vmu_top_memory_write.sv",
+    "rtl/top/vmu_top_registers.sv",
+    "rtl/top/vmu_top_request_crossbar.sv",
+    "rtl/top/vmu_top_response_crossbar.sv",
+    "rtl/top/vmu_top_station.sv"
   ],
   "inc": [],
   "clocks": [

@@ -52,11 +52,33 @@ model = ["sim/fakeram7_64x21.v"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
+# Crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken in by its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset synchronizers only pass the chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_port.access_request", "u_registers.access_acknowledge"]
+reason = "four-phase request and acknowledge of the APB register access, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_port.access_write", "u_apb_port.access_address", "u_apb_port.access_write_data"]
+reason = "held by the APB side while the request is high, and taken in the clk domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.access_read_data", "u_registers.access_error"]
+reason = "held by the clk side while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }
