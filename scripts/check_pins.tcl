@@ -94,6 +94,93 @@ if {[llength $unplaced]} {
 }
 judge_pins ports [dict get $pin_edges $level] $pins R0
 
+# Pin groups in order along the bank's spine edge
+if {$level eq "vmu_bank"} {
+  set spans {}
+  set ungrouped {}
+  foreach pin $pins {
+    lassign $pin name box
+    set group -1
+    foreach patterns $bank_pin_order {
+      incr group
+      if {[matches_any $name $patterns]} {
+        break
+      }
+    }
+    if {![matches_any $name [lindex $bank_pin_order $group]]} {
+      lappend ungrouped $name
+      continue
+    }
+    set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    if {[dict exists $spans $group]} {
+      lassign [dict get $spans $group] low high
+      dict set spans $group [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+    } else {
+      dict set spans $group [list $x $x]
+    }
+  }
+  set faults {}
+  set previous ""
+  for {set group 0} {$group < [llength $bank_pin_order]} {incr group} {
+    set label [join [lindex $bank_pin_order $group] ,]
+    if {![dict exists $spans $group]} {
+      lappend faults "no pin of $label"
+      continue
+    }
+    lassign [dict get $spans $group] low high
+    if {$previous ne "" && $low <= $previous} {
+      lappend faults "$label reaches into the group west of it"
+    }
+    set previous $high
+  }
+  foreach name $ungrouped {
+    lappend faults "$name is in no group"
+  }
+  judge "spine pin order" [expr {[llength $faults] ? "out of order" : "in order"}] "west to east" \
+    [expr {![llength $faults]}]
+  foreach fault [lrange $faults 0 9] {
+    puts "         $fault"
+  }
+}
+
+# Ports over the crossbar column at the top
+if {$level eq "ormer_vmu"} {
+  set column_west ""
+  set column_east ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {$master eq "vmu_access"} {
+      set column_west $x1
+    } elseif {$master eq "vmu_bank" && ($column_east eq "" || $x0 < $column_east)} {
+      set column_east $x0
+    }
+  }
+  if {$column_west eq "" || $column_east eq ""} {
+    unreadable "crossbar column ports" "vmu_access or vmu_bank is not placed"
+  } else {
+    set outside {}
+    set count 0
+    foreach pin $pins {
+      lassign $pin name box
+      if {![matches_any $name $crossbar_column_ports]} {
+        continue
+      }
+      incr count
+      set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+      if {$x < $column_west || $x > $column_east} {
+        lappend outside "$name ([fmt [um $x] 1])"
+      }
+    }
+    set span "x [fmt [um $column_west] 1] to [fmt [um $column_east] 1]"
+    judge "crossbar column ports" "[expr {$count - [llength $outside]}]/$count" $span \
+      [expr {$count && ![llength $outside]}]
+    if {[llength $outside]} {
+      puts "         outside: [lrange $outside 0 9]"
+    }
+  }
+}
+
 # Partition pins at the top
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -49,7 +49,7 @@ check-scripts-fail:
 	  if [ $$status -ne 0 ] && [ $$found -eq $$misses ] && [ $$named -eq 0 ]; then \
 	    echo "fails as it should  $$script $$input: $$text"; \
 	  else \
-	    echo "WRONG  $$script $$input: exit $$status, $$found misses, '$$text' $$([ $$named -eq 0 ] || echo not) found ($$log)"; \
+	    echo "WRONG  $$script $$input: exit $$status and $$found misses, where $$misses naming '$$text' were due ($$log)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done < tests/cases/expected.txt; \

@@ -38,6 +38,19 @@ set pin_edges {
 }
 set pin_edge_distance_max 0.5
 
+# Bank pin groups along the spine edge, west to east
+set bank_pin_order {
+  {rsp_*}
+  {req_*}
+  {clk rst_n ctl_* evt_* scan_*}
+  {ar_* r_*}
+  {aw_* w_* b_*}
+}
+
+# Top ports that enter over the crossbar column, between vmu_access and the
+# west banks, where the clock trunk starts and the APB block sits
+set crossbar_column_ports {clk rst_n apb_*}
+
 # Macros
 set data_macro fakeram_256x128
 set tag_macro fakeram7_64x21

@@ -42,7 +42,7 @@ COMPONENTS 34 ;
     - inv_10 INVx1_ASAP7_75t_R + PLACED ( 104320 540 ) N ;
     - inv_11 INVx1_ASAP7_75t_R + PLACED ( 104752 540 ) N ;
 END COMPONENTS
-PINS 21 ;
+PINS 23 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -63,6 +63,14 @@ PINS 21 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 10000 42 ) N ;
+    - ar_valid + NET ar_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 80000 42 ) N ;
+    - aw_valid + NET aw_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 110000 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -128,12 +136,14 @@ PINS 21 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 70600 42 ) N ;
 END PINS
-NETS 29 ;
+NETS 31 ;
     - clk ( PIN clk ) ( chain0_a_reg CLK ) ( chain0_b_reg CLK ) ( chain1_a_reg CLK ) ( chain1_b_reg CLK ) ( chain2_a_reg CLK ) ( chain2_b_reg CLK ) ( chain3_a_reg CLK ) ( chain3_b_reg CLK ) ( chain4_a_reg CLK ) ( chain4_b_reg CLK ) ( chain5_a_reg CLK ) ( chain5_b_reg CLK ) ( chain6_a_reg CLK ) ( chain6_b_reg CLK ) ( chain7_a_reg CLK ) ( chain7_b_reg CLK ) + USE SIGNAL ;
     - rst_n ( PIN rst_n ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( chain0_a_reg SE ) ( chain0_b_reg SE ) ( chain1_a_reg SE ) ( chain1_b_reg SE ) ( chain2_a_reg SE ) ( chain2_b_reg SE ) ( chain3_a_reg SE ) ( chain3_b_reg SE ) ( chain4_a_reg SE ) ( chain4_b_reg SE ) ( chain5_a_reg SE ) ( chain5_b_reg SE ) ( chain6_a_reg SE ) ( chain6_b_reg SE ) ( chain7_a_reg SE ) ( chain7_b_reg SE ) + USE SIGNAL ;
     - req_valid ( PIN req_valid ) + USE SIGNAL ;
     - rsp_valid ( PIN rsp_valid ) + USE SIGNAL ;
+    - ar_valid ( PIN ar_valid ) + USE SIGNAL ;
+    - aw_valid ( PIN aw_valid ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( chain0_a_reg SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( chain0_b_reg QN ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( chain1_a_reg SI ) + USE SIGNAL ;
