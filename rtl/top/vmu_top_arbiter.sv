@@ -29,6 +29,6 @@ module vmu_top_arbiter #(
     end
   end
 
-  grant_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant) && (grant & ~request) == '0);
+  grant_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant) && (grant & ~request) == '0);
 
 endmodule

@@ -143,7 +143,7 @@ module vmu_top_memory_write
     end
   end
 
-  waiting_room: assert property (@(posedge clk) disable iff (!rst_n) (|aw_grant && !advance) |-> waiting_count < 2'd3);
+  waiting_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|aw_grant && !advance) |-> waiting_count < 2'd3);
 
   // Write data from the current writer
   always_comb begin

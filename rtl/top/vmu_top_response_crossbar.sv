@@ -38,7 +38,7 @@ module vmu_top_response_crossbar
   logic [1:0][1:0]                   vector_grant;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    source_known: assert property (@(posedge clk) disable iff (!rst_n) bank_valid[b] |-> bank_source[b] <= SOURCE_BITS'(VECTOR_SOURCE));
+    source_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_valid[b] |-> bank_source[b] <= SOURCE_BITS'(VECTOR_SOURCE));
     assign bank_lane_payload[b] = {bank_slot[b][2:0], bank_data[b][63:0]};
     assign bank_vector_payload[b] = {bank_slot[b], bank_half[b], bank_data[b]};
     assign bank_to_vector[b] = bank_source[b] == SOURCE_BITS'(VECTOR_SOURCE);
