@@ -13,6 +13,8 @@ set utilization_target {vmu_bank 53 vmu_access 58}
 set utilization_tolerance 3
 
 # Outline
+# The plan gives about 1.9:1 and the specification asks for about twice as
+# wide as tall.
 set die_target {410 217}
 set die_tolerance_pct 5
 set aspect_ratio_range {1.8 2.0}
@@ -78,6 +80,8 @@ set scan_flop_masters SDF*
 set scan_input_pin SI
 set scan_output_pin QN
 set plain_flop_masters {DFF* ASYNC_DFF*}
+# vmu_sync and vmu_reset_sync name their first register stage1, and synthesis
+# keeps that name inside the instance path.
 set sync_first_stage *stage1*
 
 # Threshold voltage
