@@ -258,15 +258,19 @@ module vmu_access
   logic [COMMANDS-1:0]          command_valid;
   logic [COMMANDS-1:0]          command_store;
   logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number;
-  logic [COMMANDS-1:0][26:0]    command_next_line;
-  logic [COMMANDS-1:0][4:0]     command_lines_left;
+  logic [COMMANDS-1:0][26:0]    command_first_line;
+  logic [COMMANDS-1:0][21:0]    command_next_block;
+  logic [COMMANDS-1:0]          command_block_known;
+  logic [COMMANDS-1:0][4:0]     command_last_line;
+  logic [COMMANDS-1:0][4:0]     command_granted;
   logic                         issue_valid;
   logic                         issue_store;
   logic [NUMBER_BITS-1:0]       issue_number;
   logic [26:0]                  issue_first_line;
   logic [2:0]                   issue_offset;
   logic [7:0]                   issue_length;
-  logic [4:0]                   issue_lines;
+  logic [4:0]                   issue_last_line;
+  logic [5:0]                   issue_last_half;
 
   // lanes
   logic [LANES-1:0]             lane_accept;
@@ -298,7 +302,23 @@ module vmu_access
   logic [LANES-1:0]             store_pop_extra;
   logic                         splitter_empty;
 
-  assign stores_gathered = &store_gathered;
+  // The store buffers count a new command's beats a cycle after acceptance.
+  logic                         store_accepted;
+  logic [7:0]                   store_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_accepted <= 1'b0;
+    end else begin
+      store_accepted <= command_accept & vcmd_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_length <= command_length;
+  end
+
+  assign stores_gathered = (&store_gathered) & ~store_accepted;
   assign drained = (&lane_empty) & vcmd_idle & splitter_empty & ~(|store_available);
 
   vmu_access_control u_control (
@@ -337,15 +357,19 @@ module vmu_access
     .command_valid      (command_valid),
     .command_store      (command_store),
     .command_number     (command_number),
-    .command_next_line  (command_next_line),
-    .command_lines_left (command_lines_left),
+    .command_first_line (command_first_line),
+    .command_next_block (command_next_block),
+    .command_block_known (command_block_known),
+    .command_last_line  (command_last_line),
+    .command_granted    (command_granted),
     .issue_valid        (issue_valid),
     .issue_store        (issue_store),
     .issue_number       (issue_number),
     .issue_first_line   (issue_first_line),
     .issue_offset       (issue_offset),
     .issue_length       (issue_length),
-    .issue_lines        (issue_lines)
+    .issue_last_line    (issue_last_line),
+    .issue_last_half    (issue_last_half)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -370,8 +394,11 @@ module vmu_access
       .command_valid      (command_valid),
       .command_store      (command_store),
       .command_number     (command_number),
-      .command_next_line  (command_next_line),
-      .command_lines_left (command_lines_left),
+      .command_first_line (command_first_line),
+      .command_next_block (command_next_block),
+      .command_block_known (command_block_known),
+      .command_last_line  (command_last_line),
+      .command_granted    (command_granted),
       .issue_number       (issue_number),
       .older_pending      (lane_older_pending[lane]),
       .empty              (lane_empty[lane]),
@@ -421,8 +448,8 @@ module vmu_access
       .vsd_ready    (lane_vsd_ready[lane]),
       .vsd_data     (lane_vsd_data[lane]),
       .init_done    (ctl_init_done),
-      .store_accept (command_accept & vcmd_store),
-      .store_length (command_length),
+      .store_accept (store_accepted),
+      .store_length (store_length),
       .pop          (store_pop[lane]),
       .pop_extra    (store_pop_extra[lane]),
       .front_word   (store_word[lane]),
@@ -440,7 +467,8 @@ module vmu_access
     .issue_first_line (issue_first_line),
     .issue_offset     (issue_offset),
     .issue_length     (issue_length),
-    .issue_lines      (issue_lines),
+    .issue_last_line  (issue_last_line),
+    .issue_last_half  (issue_last_half),
     .older_pending    (|lane_older_pending),
     .issue_done       (issue_done),
     .grant_line       (grant_line),

@@ -29,8 +29,11 @@ module vmu_access_lane_request
   input  logic [COMMANDS-1:0]                 command_valid,
   input  logic [COMMANDS-1:0]                 command_store,
   input  logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number,
-  input  logic [COMMANDS-1:0][26:0]           command_next_line,
-  input  logic [COMMANDS-1:0][4:0]            command_lines_left,
+  input  logic [COMMANDS-1:0][26:0]           command_first_line,
+  input  logic [COMMANDS-1:0][21:0]           command_next_block,
+  input  logic [COMMANDS-1:0]                 command_block_known,
+  input  logic [COMMANDS-1:0][4:0]            command_last_line,
+  input  logic [COMMANDS-1:0][4:0]            command_granted,
   input  logic [NUMBER_BITS-1:0]              issue_number,
   output logic                                older_pending,
   output logic                                empty,
@@ -67,7 +70,6 @@ module vmu_access_lane_request
   logic                       second_load;
   logic                       head_clock;
   logic                       second_clock;
-  logic                       src_load;
   logic                       src_clock;
   logic [NUMBER_BITS-1:0]     src_number;
   logic [COMMANDS-1:0]        hold_by;
@@ -84,18 +86,28 @@ module vmu_access_lane_request
   assign incoming.number = number_next;
   assign incoming.slot = queue_slot;
 
-  // ordering holds against older vector commands
+  // ordering holds
+  // A command spans at most 17 lines, so the distance from its first line is
+  // taken on the low five line bits, and the bits above must match the first
+  // line's block or the next one. This keeps a 27-bit subtraction off the path
+  // to the source register. The next block is known from the second cycle of a
+  // command, and until then a line that may lie in it is held.
   always_comb begin
     for (int index = 0; index < COMMANDS; index++) begin
       logic [NUMBER_BITS-1:0] age;
-      logic [26:0]            distance;
+      logic [5:0]             distance;
+      logic                   same_block;
+      logic                   next_block;
       age = head.number - command_number[index];
-      distance = head.address[31:5] - command_next_line[index];
+      distance = {1'b0, head.address[9:5]} - {1'b0, command_first_line[index][4:0]};
+      same_block = (head.address[31:10] == command_first_line[index][26:5]);
+      next_block = ~command_block_known[index] | (head.address[31:10] == command_next_block[index]);
       hold_by[index] = command_valid[index]
                      & ~age[NUMBER_BITS-1]
                      & (command_store[index] | head.write)
-                     & (distance[26:5] == 22'd0)
-                     & (distance[4:0] < command_lines_left[index]);
+                     & (distance[5] ? next_block : same_block)
+                     & (distance[4:0] >= command_granted[index])
+                     & (distance[4:0] <= command_last_line[index]);
     end
   end
 
@@ -140,8 +152,6 @@ module vmu_access_lane_request
   end
 
   // source output register
-  assign src_load = pop;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_valid <= 1'b0;
@@ -154,7 +164,7 @@ module vmu_access_lane_request
 
   vmu_clock_gate u_src_gate (
     .clk       (clk),
-    .enable    (src_load),
+    .enable    (pop),
     .scan_en   (scan_en),
     .gated_clk (src_clock)
   );

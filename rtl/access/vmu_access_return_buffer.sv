@@ -1,4 +1,4 @@
-// Vector return buffer: twelve line slots between the banks and the lanes.
+// Vector return buffer with twelve line slots between the banks and the lanes.
 // The splitter reserves the slots in order, one per line request, and writes with
 // each reservation what every lane takes from that line. Line halves from the two
 // vector return channels are stored rotated by the command's word offset, so each
@@ -66,21 +66,10 @@ module vmu_access_return_buffer
     return result;
   endfunction
 
-  // Word c of a half belongs to lane (c - offset) mod 4.
-  function automatic logic [127:0] rotate(logic [127:0] half, logic [1:0] rotation);
-    logic [127:0] result;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] column;
-      column = 2'(lane) + rotation;
-      result[32*lane +: 32] = half[32*column +: 32];
-    end
-    return result;
-  endfunction
-
   // slot state
   logic [SLOTS-1:0]             filled_low;
   logic [SLOTS-1:0]             filled_high;
-  logic [SLOTS-1:0][1:0]        rotation;
+  logic [SLOTS-1:0][LANES-1:0][1:0] column;
   logic [SLOTS-1:0][LANES-1:0]  has_beat;
   logic [SLOTS-1:0][LANES-1:0]  has_high;
   logic [SLOTS-1:0][LANES-1:0]  straddle;
@@ -95,8 +84,6 @@ module vmu_access_return_buffer
   logic                         release_head;
   logic [SLOTS-1:0]             tail_mask;
 
-  logic [1:0]                   rotation0;
-  logic [1:0]                   rotation1;
   logic [127:0]                 rotated0;
   logic [127:0]                 rotated1;
   logic [SLOTS-1:0]             write0_low;
@@ -108,9 +95,15 @@ module vmu_access_return_buffer
 
   logic [LANES-1:0]             lane_at_head;
   logic [LANES-1:0]             lane_advance;
+  logic [SLOTS-1:0]             head_mask;
+  logic [SLOTS-1:0]             port0_mask;
+  logic [SLOTS-1:0]             port1_mask;
 
   assign tail_slot = tail.index;
   assign tail_mask = decode(tail.index);
+  assign head_mask = decode(head.index);
+  assign port0_mask = decode(vret0_slot);
+  assign port1_mask = decode(vret1_slot);
   assign room = (occupancy != 5'(SLOTS));
 
   // release the oldest slot once both halves are in and no lane points at it
@@ -121,8 +114,7 @@ module vmu_access_return_buffer
   end
 
   assign release_head = (occupancy != 5'd0)
-                      & filled_low[head.index]
-                      & filled_high[head.index]
+                      & (|(head_mask & filled_low & filled_high))
                       & ~(|lane_at_head);
 
   always_ff @(posedge clk) begin
@@ -172,7 +164,9 @@ module vmu_access_return_buffer
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reserve && tail_mask[slot]) begin
-        rotation[slot] <= reserve_rotation;
+        for (int lane = 0; lane < LANES; lane++) begin
+          column[slot][lane] <= 2'(lane) + reserve_rotation;
+        end
         has_beat[slot] <= reserve_beat;
         has_high[slot] <= reserve_high;
         straddle[slot] <= reserve_straddle;
@@ -182,19 +176,26 @@ module vmu_access_return_buffer
   end
 
   // line halves, rotated into lane columns
-  assign rotation0 = rotation[vret0_slot];
-  assign rotation1 = rotation[vret1_slot];
-  assign rotated0 = rotate(vret0_data, rotation0);
-  assign rotated1 = rotate(vret1_data, rotation1);
-
+  // Word c of a half belongs to lane (c - offset) mod 4. Every slot keeps the
+  // column of each lane, which splits the select of the rotation four ways.
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      write0_low[slot] = vret0_valid & (vret0_slot == 4'(slot)) & ~vret0_half;
-      write0_high[slot] = vret0_valid & (vret0_slot == 4'(slot)) & vret0_half;
-      write1_low[slot] = vret1_valid & (vret1_slot == 4'(slot)) & ~vret1_half;
-      write1_high[slot] = vret1_valid & (vret1_slot == 4'(slot)) & vret1_half;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] column0;
+      logic [1:0] column1;
+      column0 = '0;
+      column1 = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        column0 = column0 | ({2{port0_mask[slot]}} & column[slot][lane]);
+        column1 = column1 | ({2{port1_mask[slot]}} & column[slot][lane]);
+      end
+      rotated0[32*lane +: 32] = vret0_data[32*column0 +: 32];
+      rotated1[32*lane +: 32] = vret1_data[32*column1 +: 32];
     end
   end
+  assign write0_low = {SLOTS{vret0_valid & ~vret0_half}} & port0_mask;
+  assign write0_high = {SLOTS{vret0_valid & vret0_half}} & port0_mask;
+  assign write1_low = {SLOTS{vret1_valid & ~vret1_half}} & port1_mask;
+  assign write1_high = {SLOTS{vret1_valid & vret1_half}} & port1_mask;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     vmu_clock_gate u_low_gate (
@@ -228,8 +229,9 @@ module vmu_access_return_buffer
 
   // lane readers
   // A straddling lane takes its first word from the high half of its slot and the
-  // second from the low half of the next slot; the others read one slot. A half that
-  // arrives in this cycle is passed on at once, to save a cycle on the last line.
+  // second from the low half of the next slot, while the others read one slot. A
+  // half that arrives in this cycle is passed on at once, to save a cycle on the
+  // last line.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pointer_t         current;
     pointer_t         next;
@@ -242,10 +244,14 @@ module vmu_access_return_buffer
     logic             high;
     logic             split;
     logic [3:0]       index;
+    logic [1:0]       word;
+    logic [31:0]      arriving0;
+    logic [31:0]      arriving1;
     logic [31:0]      stored_low;
     logic [31:0]      stored_high;
     logic             low_filled;
     logic             high_filled;
+    logic [3:0]       low_index;
     logic             low_arriving0;
     logic             low_arriving1;
     logic             high_arriving0;
@@ -269,7 +275,9 @@ module vmu_access_return_buffer
       high = 1'b0;
       split = 1'b0;
       index = '0;
+      word = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
+        word = word | ({2{current_mask[slot]}} & column[slot][lane]);
         beat = beat | (current_mask[slot] & has_beat[slot][lane]);
         high = high | (current_mask[slot] & has_high[slot][lane]);
         split = split | (current_mask[slot] & straddle[slot][lane]);
@@ -284,34 +292,38 @@ module vmu_access_return_buffer
       stored_high = '0;
       low_filled = 1'b0;
       high_filled = 1'b0;
-      low_arriving0 = 1'b0;
-      low_arriving1 = 1'b0;
-      high_arriving0 = 1'b0;
-      high_arriving1 = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         stored_low = stored_low | ({32{low_half_mask[slot]}} & low_half[slot][32*lane +: 32]);
         stored_high = stored_high | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
         low_filled = low_filled | (low_half_mask[slot] & filled_low[slot]);
         high_filled = high_filled | (current_mask[slot] & filled_high[slot]);
-        low_arriving0 = low_arriving0 | (low_half_mask[slot] & write0_low[slot]);
-        low_arriving1 = low_arriving1 | (low_half_mask[slot] & write1_low[slot]);
-        high_arriving0 = high_arriving0 | (current_mask[slot] & write0_high[slot]);
-        high_arriving1 = high_arriving1 | (current_mask[slot] & write1_high[slot]);
       end
     end
 
+    // halves arriving now
+    assign low_index = split ? next.index : current.index;
+    assign low_arriving0 = vret0_valid & ~vret0_half & (vret0_slot == low_index);
+    assign low_arriving1 = vret1_valid & ~vret1_half & (vret1_slot == low_index);
+    assign high_arriving0 = vret0_valid & vret0_half & (vret0_slot == current.index);
+    assign high_arriving1 = vret1_valid & vret1_half & (vret1_slot == current.index);
+
+    // Both slots of a beat belong to one command, so the lane picks the arriving
+    // word with the column of its own slot, which is known a cycle early.
+    assign arriving0 = vret0_data[32*word +: 32];
+    assign arriving1 = vret1_data[32*word +: 32];
+
     always_comb begin
       if (low_arriving0) begin
-        low_word = rotated0[32*lane +: 32];
+        low_word = arriving0;
       end else if (low_arriving1) begin
-        low_word = rotated1[32*lane +: 32];
+        low_word = arriving1;
       end else begin
         low_word = stored_low;
       end
       if (high_arriving0) begin
-        high_word = rotated0[32*lane +: 32];
+        high_word = arriving0;
       end else if (high_arriving1) begin
-        high_word = rotated1[32*lane +: 32];
+        high_word = arriving1;
       end else begin
         high_word = stored_high;
       end

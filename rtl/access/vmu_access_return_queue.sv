@@ -67,7 +67,7 @@ module vmu_access_return_queue
   logic [63:0]                 entry_data;
   logic [4:0]                  entry_uthread;
 
-  // allocation: lowest free entry
+  // allocation at the lowest free entry
   always_comb begin
     allocate_slot = '0;
     for (int index = DEPTH - 1; index >= 0; index--) begin

@@ -1,6 +1,7 @@
 // Vector splitter and the vector crossbar source (src4).
 // The oldest command that still has requests to issue is cut into one request per
-// cycle: a line load per line, or a store beat per line half that holds elements.
+// cycle, a line load for every line or a store beat for every line half that holds
+// elements.
 // A load reserves a return-buffer slot and tells the buffer which beats each lane
 // takes from that line. A store half waits until every lane with a word in it has
 // the word in its store buffer. The flush markers leave through the same register.
@@ -16,7 +17,8 @@ module vmu_access_splitter
   input  logic [26:0]             issue_first_line,
   input  logic [2:0]              issue_offset,
   input  logic [7:0]              issue_length,
-  input  logic [4:0]              issue_lines,
+  input  logic [4:0]              issue_last_line,
+  input  logic [5:0]              issue_last_half,
   input  logic                    older_pending,
   output logic                    issue_done,
   output logic                    grant_line,
@@ -57,8 +59,9 @@ module vmu_access_splitter
 
   logic [5:0]             position;
   logic [5:0]             half_index;
-  logic [7:0]             last_word;
   logic [4:0]             line_index;
+  logic [5:0]             line_low;
+  logic [21:0]            upper_plus_one;
   logic [26:0]            line;
   logic                   last;
   logic                   can_load;
@@ -73,14 +76,15 @@ module vmu_access_splitter
   logic                   data_clock;
 
   // where the command stands
-  assign last_word = {5'd0, issue_offset} + issue_length - 8'd1;
   assign half_index = position + {5'd0, issue_offset[2]};
   assign line_index = issue_store ? half_index[5:1] : position[4:0];
-  assign line = issue_first_line + {22'd0, line_index};
-  assign last = issue_store ? (half_index == 6'(last_word >> 2)) : (position[4:0] == issue_lines - 5'd1);
+  assign line_low = {1'b0, issue_first_line[4:0]} + {1'b0, line_index};
+  assign line = {line_low[5] ? upper_plus_one : issue_first_line[26:5], line_low[4:0]};
+  assign last = issue_store ? (half_index == issue_last_half) : (position[4:0] == issue_last_line);
 
-  // store half: each lane gives at most one word, the last one of an odd count
-  // also drops the unused upper word of its beat
+  // store halves
+  // Each lane gives at most one word to a half. The last word of an odd count
+  // also drops the unused upper word of its beat.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0] column;
@@ -153,6 +157,14 @@ module vmu_access_splitter
       end else if (src_ready) begin
         src_valid <= 1'b0;
       end
+    end
+  end
+
+  // A command crosses into the next block of 32 lines at the earliest with its
+  // second request, so the upper line bits plus one are taken a cycle before use.
+  always_ff @(posedge clk) begin
+    if (position == 6'd0) begin
+      upper_plus_one <= issue_first_line[26:5] + 22'd1;
     end
   end
 

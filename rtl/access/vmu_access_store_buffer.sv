@@ -1,4 +1,4 @@
-// One lane's vector store data: four words, filled two at a time from vsd
+// Vector store data of one lane, four words filled two at a time from vsd
 module vmu_access_store_buffer
   import vmu_pkg::*;
 #(
@@ -28,6 +28,7 @@ module vmu_access_store_buffer
   logic             write_pair;
   logic [2:0]       count;
   logic [2:0]       count_next;
+  logic [2:0]       count_unpopped;
   logic [6:0]       owed;
   logic [6:0]       owed_next;
   logic [6:0]       elements;
@@ -35,12 +36,15 @@ module vmu_access_store_buffer
   logic             push;
   logic [1:0]       pair_clock;
 
-  // beats that a new store command owes from this lane: ceil(n/2), n = ceil((len - LANE) / 4)
+  // beats owed for a new store command
   assign elements = 7'((store_length + 8'd3 - 8'(LANE)) >> 2);
   assign beats = (elements + 7'd1) >> 1;
 
+  // The ready leaves this cycle's pops out, to keep the splitter off its path. It
+  // still takes a beat every other cycle, which matches one word a cycle out.
   assign push = vsd_valid & vsd_ready;
-  assign count_next = count + (push ? 3'd2 : 3'd0) - 3'(pop) - 3'(pop_extra);
+  assign count_unpopped = count + (push ? 3'd2 : 3'd0);
+  assign count_next = count_unpopped - 3'(pop) - 3'(pop_extra);
   assign owed_next = owed + (store_accept ? beats : 7'd0) - 7'(push);
 
   always_ff @(posedge clk) begin
@@ -54,7 +58,7 @@ module vmu_access_store_buffer
       count <= count_next;
       read_pointer <= read_pointer + 2'(pop) + 2'(pop_extra);
       owed <= owed_next;
-      vsd_ready <= init_done & (owed_next != 7'd0) & (count_next < 3'd3);
+      vsd_ready <= init_done & (owed_next != 7'd0) & (count_unpopped < 3'd3);
       if (push) begin
         write_pair <= ~write_pair;
       end
