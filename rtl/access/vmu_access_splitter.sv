@@ -148,12 +148,14 @@ module vmu_access_splitter
     if (!rst_n) begin
       position <= '0;
       src_valid <= 1'b0;
+      src_flush <= 1'b0;
     end else begin
       if (fire) begin
         position <= last ? 6'd0 : position + 6'd1;
       end
       if (load) begin
         src_valid <= 1'b1;
+        src_flush <= marker_taken;
       end else if (src_ready) begin
         src_valid <= 1'b0;
       end
@@ -171,7 +173,6 @@ module vmu_access_splitter
   // source output register
   always_ff @(posedge clk) begin
     if (load) begin
-      src_flush <= marker_taken;
       src_bank <= marker_taken ? marker_bank : line[1:0];
       src_kind <= issue_store ? KIND_VSTORE : KIND_VLOAD;
       src_line <= line[26:2];
