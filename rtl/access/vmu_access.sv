@@ -267,6 +267,7 @@ module vmu_access
   logic                         issue_store;
   logic [NUMBER_BITS-1:0]       issue_number;
   logic [26:0]                  issue_first_line;
+  logic [21:0]                  issue_next_block;
   logic [2:0]                   issue_offset;
   logic [7:0]                   issue_length;
   logic [4:0]                   issue_last_line;
@@ -366,6 +367,7 @@ module vmu_access
     .issue_store        (issue_store),
     .issue_number       (issue_number),
     .issue_first_line   (issue_first_line),
+    .issue_next_block   (issue_next_block),
     .issue_offset       (issue_offset),
     .issue_length       (issue_length),
     .issue_last_line    (issue_last_line),
@@ -465,6 +467,7 @@ module vmu_access
     .issue_valid      (issue_valid),
     .issue_store      (issue_store),
     .issue_first_line (issue_first_line),
+    .issue_next_block (issue_next_block),
     .issue_offset     (issue_offset),
     .issue_length     (issue_length),
     .issue_last_line  (issue_last_line),

@@ -39,6 +39,7 @@ module vmu_access_command_queue
   output logic                             issue_store,
   output logic [NUMBER_BITS-1:0]           issue_number,
   output logic [26:0]                      issue_first_line,
+  output logic [21:0]                      issue_next_block,
   output logic [2:0]                       issue_offset,
   output logic [7:0]                       issue_length,
   output logic [4:0]                       issue_last_line,
@@ -142,7 +143,8 @@ module vmu_access_command_queue
   end
 
   // The block above the first line is taken from the stored command a cycle
-  // later, to keep the increment off the command port.
+  // later, to keep the increment off the command port. The splitter needs it
+  // at the earliest for its second request, a cycle after that.
   always_ff @(posedge clk) begin
     if (accept) begin
       accepted_index <= tail;
@@ -156,6 +158,7 @@ module vmu_access_command_queue
   assign issue_store = command_store[issue_pointer];
   assign issue_number = command_number[issue_pointer];
   assign issue_first_line = command_first_line[issue_pointer];
+  assign issue_next_block = command_next_block[issue_pointer];
   assign issue_offset = entry_offset[issue_pointer];
   assign issue_length = entry_length[issue_pointer];
   assign issue_last_line = command_last_line[issue_pointer];

@@ -15,6 +15,7 @@ module vmu_access_splitter
   input  logic                    issue_valid,
   input  logic                    issue_store,
   input  logic [26:0]             issue_first_line,
+  input  logic [21:0]             issue_next_block,
   input  logic [2:0]              issue_offset,
   input  logic [7:0]              issue_length,
   input  logic [4:0]              issue_last_line,
@@ -61,7 +62,6 @@ module vmu_access_splitter
   logic [5:0]             half_index;
   logic [4:0]             line_index;
   logic [5:0]             line_low;
-  logic [21:0]            upper_plus_one;
   logic [26:0]            line;
   logic                   last;
   logic                   can_load;
@@ -79,7 +79,7 @@ module vmu_access_splitter
   assign half_index = position + {5'd0, issue_offset[2]};
   assign line_index = issue_store ? half_index[5:1] : position[4:0];
   assign line_low = {1'b0, issue_first_line[4:0]} + {1'b0, line_index};
-  assign line = {line_low[5] ? upper_plus_one : issue_first_line[26:5], line_low[4:0]};
+  assign line = {line_low[5] ? issue_next_block : issue_first_line[26:5], line_low[4:0]};
   assign last = issue_store ? (half_index == issue_last_half) : (position[4:0] == issue_last_line);
 
   // store halves
@@ -159,14 +159,6 @@ module vmu_access_splitter
       end else if (src_ready) begin
         src_valid <= 1'b0;
       end
-    end
-  end
-
-  // A command crosses into the next block of 32 lines at the earliest with its
-  // second request, so the upper line bits plus one are taken a cycle before use.
-  always_ff @(posedge clk) begin
-    if (position == 6'd0) begin
-      upper_plus_one <= issue_first_line[26:5] + 22'd1;
     end
   end
 
