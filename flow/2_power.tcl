@@ -15,6 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow_dir/power/$power_grid.tcl
 pdngen
+if {[file exists $flow_dir/power/${power_grid}_bumps.tcl]} {
+  source $flow_dir/power/${power_grid}_bumps.tcl
+}
 
 set cells_legal 0
 source $flow_dir/checks/supply.tcl

@@ -11,8 +11,10 @@ proc centre_of {iterm} {
 }
 
 # Orders segments in 2N stripes of equal length across the pin edge, out from
-# the edge in one stripe and back in the next, and cuts the path into N
-# chains. Every chain then starts and ends at the pin edge.
+# the edge in one stripe and back in the next, and cuts that path into N
+# chains of equal length. Where every segment is one flop, each chain is one
+# stripe pair and starts and ends at the pin edge; a partition's chain, far
+# longer than one flop, only moves the cuts.
 proc order_in_stripes {segments chain_count across outward} {
   set along [expr {1 - $across}]
   set inward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]
@@ -33,12 +35,29 @@ proc order_in_stripes {segments chain_count across outward} {
     }
   }
   lappend stripes $stripe
-  set chains {}
-  foreach {up down} $stripes {
-    lappend chains [concat \
-      [lsort -integer $outward -index [expr {1 + $along}] $up] \
-      [lsort -integer $inward -index [expr {1 + $along}] $down]]
+  set path {}
+  foreach {out back} $stripes {
+    lappend path {*}[lsort -integer $outward -index [expr {1 + $along}] $out]
+    lappend path {*}[lsort -integer $inward -index [expr {1 + $along}] $back]
   }
+
+  set chains {}
+  set chain {}
+  set length 0
+  set left $total
+  foreach segment $path {
+    set target [expr {double($left) / ($chain_count - [llength $chains])}]
+    set size [lindex $segment 0]
+    if {[llength $chain] && $length + $size / 2.0 > $target && [llength $chains] < $chain_count - 1} {
+      lappend chains $chain
+      set left [expr {$left - $length}]
+      set chain {}
+      set length 0
+    }
+    lappend chain $segment
+    incr length $size
+  }
+  lappend chains $chain
   return $chains
 }
 
@@ -142,6 +161,18 @@ proc buffer_tree {block net master fanout across outward prefix} {
 }
 
 # Segments of this level
+# A partition brings its chains as segments, with the lengths that its own
+# stitching wrote.
+set chain_lengths {}
+foreach partition $scan_partitions {
+  set lengths {}
+  set report [open [file dirname $out]/$partition/scan_chains.txt]
+  foreach line [split [string trim [read $report]] "\n"] {
+    lappend lengths [lindex $line 1]
+  }
+  close $report
+  dict set chain_lengths $partition $lengths
+}
 set other_clock_flops {}
 if {$scan_other_clock ne ""} {
   foreach register [all_registers -clock $scan_other_clock] {
@@ -162,9 +193,9 @@ foreach inst [$block getInsts] {
     } else {
       lappend main_segments $segment
     }
-  } elseif {[$master isBlock] && [dict exists $scan_partitions [$master getName]]} {
+  } elseif {[dict exists $chain_lengths [$master getName]]} {
     set index 0
-    foreach length [dict get $scan_partitions [$master getName]] {
+    foreach length [dict get $chain_lengths [$master getName]] {
       set input [$inst findITerm "scan_in\[$index\]"]
       lappend main_segments [concat $length [centre_of $input] \
         [list $input [$inst findITerm "scan_out\[$index\]"] [$inst getName]/$index]]

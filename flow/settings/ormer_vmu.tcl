@@ -1,0 +1,62 @@
+# Top level: four banks and the access partition as blocks
+
+# Floorplan
+# West to east: a 2.16 um strip of port buffers, the access partition, the
+# 50 um crossbar column, the west banks, a 10.8 um channel, the east banks
+# and the 40 um east column. The banks leave a 34 um spine between their rows.
+set die_area  {0 0 413.532 216.54}
+set core_area {0.54 0.54 412.992 216.0}
+set macro_halo {0.54 0.54}
+set tap_distance 25
+
+# Blocks, lower left corners in microns
+set access_origin {2.70 0.54}
+set bank_columns {90.018 236.898}
+set bank_rows {0.54 125.28}
+
+# Pins
+# Lane bands line up with those of the access partition. APB enters at the
+# north end of the crossbar column, clock, reset and scan at its south end.
+set pin_groups {
+  lane3    {lane3_*}                          left   1.5   43.5
+  lane2    {lane2_*}                          left   44.5  87.5
+  vector   {vcmd_*}                           left   88.5  128.5
+  lane1    {lane1_*}                          left   129.5 172.5
+  lane0    {lane0_*}                          left   173.5 215.0
+  write    {axi_aw* axi_w* axi_b*}            right  1.0   95.0
+  read     {axi_ar* axi_r*}                   right  96.0  215.5
+  apb      {apb_*}                            top    40.0  90.0
+  test     {clk rst_n scan_*}                 bottom 40.0  90.0
+}
+set pin_layer_horizontal {M4 M6}
+set pin_layer_vertical {M5 M7}
+
+# Power grid
+# The partitions end on M6. M7 straps land on them and on the top's own M6
+# straps, M8 and M9 carry the mesh down from the bumps.
+set power_grid top
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
+set bump_pitch 50.0
+set bump_length 8.0
+
+# Placement
+set place_density 0.45
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+# Sixteen clk chains join the partitions' chains with the top's own flops,
+# and the apb_clk flops make chain 16.
+set scan_chains 16
+set scan_pin_edge bottom
+set scan_other_clock apb_clk
+set scan_partitions {vmu_bank vmu_access}
+set sync_first_stage *stage1*
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
