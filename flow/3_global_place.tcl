@@ -5,6 +5,9 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source $flow_dir/libraries.tcl
 source $flow_dir/settings/$level.tcl
+if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
+  source $::env(FLOW_SETTINGS_OVERRIDE)
+}
 read_db $out/2_power.odb
 set block [ord::get_db_block]
 source $flow_dir/sdc_read.tcl

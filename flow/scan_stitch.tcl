@@ -176,7 +176,7 @@ foreach partition $scan_partitions {
 set other_clock_flops {}
 if {$scan_other_clock ne ""} {
   foreach register [all_registers -clock $scan_other_clock] {
-    lappend other_clock_flops [get_full_name $register]
+    lappend other_clock_flops [[sta::sta_to_db_inst $register] getName]
   }
 }
 set across [expr {$scan_pin_edge in {bottom top} ? 0 : 1}]

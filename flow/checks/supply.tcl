@@ -20,6 +20,8 @@ if {$supply_faults} {
 # Cells count as joined to the rails only once they are legally placed.
 set grid_stage [expr {$cells_legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  check_power_grid -net $net {*}$grid_stage -error_file $out/grid_$net.rpt
+  if {[catch {check_power_grid -net $net {*}$grid_stage -error_file $out/grid_$net.rpt} message]} {
+    error "supply grid $net is open, see grid_$net.rpt: $message"
+  }
 }
 puts "supply: every supply pin connected, VDD and VSS grids closed"

@@ -12,13 +12,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # The macros bring their supply on M4 rails across the whole array, and the
 # core straps stop at the halo, so each macro gets M5 straps of its own.
-set sram_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ni $sram_masters} {
-    lappend sram_masters [$master getName]
-  }
-}
 if {[llength $sram_masters]} {
   define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
   add_pdn_stripe -grid sram -layer M5 {*}$sram_strap_m5

@@ -4,32 +4,32 @@
 # West to east: a 2.16 um strip of port buffers, the access partition, the
 # 50 um crossbar column, the west banks, a 10.8 um channel, the east banks
 # and the 40 um east column. The banks leave a 34 um spine between their rows.
-set die_area  {0 0 413.532 216.54}
-set core_area {0.54 0.54 412.992 216.0}
+set die_area  {0 0 419.958 216.54}
+set core_area {0.54 0.54 419.418 216.0}
 set macro_halo {0.54 0.54}
 set tap_distance 25
 
 # Blocks, lower left corners in microns
 set access_origin {2.70 0.54}
-set bank_columns {90.018 236.898}
+set bank_columns {96.444 243.324}
 set bank_rows {0.54 125.28}
 
 # Pins
 # Lane bands line up with those of the access partition. APB enters at the
 # north end of the crossbar column, clock, reset and scan at its south end.
 set pin_groups {
-  lane3    {lane3_*}                          left   1.5   43.5
-  lane2    {lane2_*}                          left   44.5  87.5
-  vector   {vcmd_*}                           left   88.5  128.5
-  lane1    {lane1_*}                          left   129.5 172.5
-  lane0    {lane0_*}                          left   173.5 215.0
+  lane3    {lane3_*}                          left   1.5   40.5
+  lane2    {lane2_*}                          left   41.5  80.5
+  vector   {vcmd_*}                           left   81.5  135.5
+  lane1    {lane1_*}                          left   136.5 175.5
+  lane0    {lane0_*}                          left   176.5 215.0
   write    {axi_aw* axi_w* axi_b*}            right  1.0   95.0
   read     {axi_ar* axi_r*}                   right  96.0  215.5
-  apb      {apb_*}                            top    40.0  90.0
-  test     {clk rst_n scan_*}                 bottom 40.0  90.0
+  apb      {apb_*}                            top    47.0  96.0
+  test     {clk rst_n scan_*}                 bottom 47.0  96.0
 }
-set pin_layer_horizontal {M4 M6}
-set pin_layer_vertical {M5 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
 
 # Power grid
 # The partitions end on M6. M7 straps land on them and on the top's own M6

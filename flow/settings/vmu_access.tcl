@@ -1,29 +1,31 @@
 # Access partition, the full height of the west side
 
 # Floorplan
-# 670 sites by 794 rows of core. The width comes from the first synthesis
-# at 58% (4,407 um2 of cells), a little wider than planned because the
-# return queues and the return buffer came to 8,783 flops.
-set die_area  {0 0 37.26 215.46}
-set core_area {0.54 0.54 36.72 214.92}
+# 790 sites by 794 rows of core, for 58% of the placed cell area (5,328 um2
+# with scan flops and repair buffers). The plan had 33 um, but the return
+# queues and the return buffer came to 8,783 flops.
+set die_area  {0 0 43.74 215.46}
+set core_area {0.54 0.54 43.2 214.92}
 set macro_halo {0 0}
 set tap_distance 25
 
 # Pins in bands, south to north: lanes 3 and 2, the vector band facing the
-# spine, lanes 1 and 0. Lane ports face west, crossbar ports face east.
+# spine, lanes 1 and 0. Lane ports face west, crossbar ports face east. The
+# vector band is the widest, because its east side holds src4, both vector
+# return channels, control and scan (472 pins).
 set pin_groups {
-  lane3_west  {lane3_*}                              left  1.0   43.0
-  lane3_east  {src3_* ret3_*}                        right 1.0   43.0
-  lane2_west  {lane2_*}                              left  44.0  87.0
-  lane2_east  {src2_* ret2_*}                        right 44.0  87.0
-  vector_west {vcmd_*}                               left  88.0  128.0
-  vector_east {src4_* vret0_* vret1_* ctl_* clk rst_n scan_*} right 88.0 128.0
-  lane1_west  {lane1_*}                              left  129.0 172.0
-  lane1_east  {src1_* ret1_*}                        right 129.0 172.0
-  lane0_west  {lane0_*}                              left  173.0 214.5
-  lane0_east  {src0_* ret0_*}                        right 173.0 214.5
+  lane3_west  {lane3_*}                              left  1.0   40.0
+  lane3_east  {src3_* ret3_*}                        right 1.0   40.0
+  lane2_west  {lane2_*}                              left  41.0  80.0
+  lane2_east  {src2_* ret2_*}                        right 41.0  80.0
+  vector_west {vcmd_*}                               left  81.0  135.0
+  vector_east {src4_* vret0_* vret1_* ctl_* clk rst_n scan_*} right 81.0 135.0
+  lane1_west  {lane1_*}                              left  136.0 175.0
+  lane1_east  {src1_* ret1_*}                        right 136.0 175.0
+  lane0_west  {lane0_*}                              left  176.0 214.5
+  lane0_east  {src0_* ret0_*}                        right 176.0 214.5
 }
-set pin_layer_horizontal {M4 M6}
+set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
@@ -31,6 +33,7 @@ set power_grid partition
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set sram_masters {}
 
 # Placement
 set place_density 0.70

@@ -31,6 +31,7 @@ set power_grid partition
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set sram_masters {fakeram_256x128 fakeram7_64x21}
 set sram_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 
 # Placement
