@@ -2,12 +2,22 @@
   "top": "ormer_vmu",
   "files": [
     "rtl/common/vmu_pkg.sv",
+    "rtl/bank/vmu_bank_pkg.sv",
     "rtl/common/vmu_clock_gate.sv",
     "rtl/common/vmu_reset_sync.sv",
     "rtl/common/vmu_sram_data.sv",
     "rtl/common/vmu_sram_tag.sv",
     "rtl/common/vmu_sync.sv",
     "rtl/bank/vmu_bank.sv",
+    "rtl/bank/vmu_bank_fill.sv",
+    "rtl/bank/vmu_bank_flush.sv",
+    "rtl/bank/vmu_bank_mshr.sv",
+    "rtl/bank/vmu_bank_pending.sv",
+    "rtl/bank/vmu_bank_plru.sv",
+    "rtl/bank/vmu_bank_replay.sv",
+    "rtl/bank/vmu_bank_response.sv",
+    "rtl/bank/vmu_bank_tags.sv",
+    "rtl/bank/vmu_bank_writeback.sv",
     "rtl/access/vmu_access.sv",
     "rtl/access/vmu_access_command_queue.sv",
     "rtl/access/vmu_access_control.sv",
