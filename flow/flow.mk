@@ -104,3 +104,37 @@ views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+
+# Bad inputs
+# Each case runs the bank stages in a folder of its own until one fails, and
+# passes only if the stage named fails with the check's own message.
+FLOW_CASES := unmatched_sdc macro_overlap supply_open unconstrained_sdc
+flow_case_unmatched_sdc = 1_floorplan FLOW_SDC=tests/cases/flow_unmatched.sdc "SDC queries match nothing"
+flow_case_macro_overlap = 1_floorplan FLOW_SETTINGS_OVERRIDE=tests/cases/flow_macro_overlap.tcl "macro fault"
+flow_case_supply_open = 2_power FLOW_SETTINGS_OVERRIDE=tests/cases/flow_supply_open.tcl "supply grid VDD is open"
+flow_case_unconstrained_sdc = 3_global_place FLOW_SDC=tests/cases/flow_unconstrained.sdc "unconstrained endpoint rsp_"
+
+flow-cases: $(FLOW_NETLIST_vmu_bank)
+	@failed=0; \
+	for case in $(FLOW_CASES); do \
+	  out=$(BUILD)/flow/cases/$$case; rm -rf $$out; mkdir -p $$out; \
+	  case $$case in \
+	    unmatched_sdc) set -- $(flow_case_unmatched_sdc) ;; \
+	    macro_overlap) set -- $(flow_case_macro_overlap) ;; \
+	    supply_open) set -- $(flow_case_supply_open) ;; \
+	    unconstrained_sdc) set -- $(flow_case_unconstrained_sdc) ;; \
+	  esac; \
+	  expected=$$1; override=$$2; message=$$3; failing=; \
+	  for stage in $(FLOW_STAGES); do \
+	    env $(call flow_env,vmu_bank) FLOW_OUT=$$out $$override \
+	      $(PNR) -exit flow/$$stage.tcl > $$out/$$stage.log 2>&1 || { failing=$$stage; break; }; \
+	    test $$stage = $$expected && break; \
+	  done; \
+	  if [ "$$failing" = "$$expected" ] && grep -q -- "$$message" $$out/$$stage.log; then \
+	    echo "flow case $$case: $$expected fails as it should ($$message)"; \
+	  else \
+	    echo "flow case $$case: WRONG, $${failing:-no stage} failed where $$expected should with '$$message' ($$out)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

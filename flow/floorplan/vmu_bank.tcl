@@ -20,7 +20,9 @@ proc place_on_tracks {inst x y orient} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set site 0.054
   set x [expr {round($x / $site) * $site}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  if {[catch {place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact} message]} {
+    error "macro fault: [$inst getName] cannot stand at $x $y: $message"
+  }
   set pitch [expr {round(0.048 * $units)}]
   set offset [expr {round(0.012 * $units)}]
   foreach iterm [$inst getITerms] {
