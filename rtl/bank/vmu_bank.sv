@@ -70,6 +70,9 @@ module vmu_bank
 
   localparam int RESPONSE_CAPACITY = RESPONSE_DEPTH + 1;
 
+  // Local copy of the reset, so that its tree to every register has a whole cycle
+  logic                  reset_n;
+
   // Pipeline registers
   logic                  s4_valid;
   op_t                   s4_op;
@@ -85,11 +88,23 @@ module vmu_bank
   logic                  pick_fill;
   logic                  pick_walk;
   logic                  pick_replay;
+  logic                  choose_data;
+  logic                  choose_tag;
+  logic                  choose_fill;
+  logic                  choose_walk;
+  logic                  choose_replay;
+  logic                  internal_valid;
+  op_t                   internal_op;
+  request_t              internal_request;
+  op_t                   request_op;
   logic                  next_valid;
   op_t                   next_op;
   request_t              next_request;
   logic [4:0]            committed_beats;
-  logic [1:0]            entering_beats;
+  logic [1:0]            request_beats;
+  logic [1:0]            internal_beats;
+  logic [2:0]            room_ready;
+  logic [2:0]            room_critical;
   logic [1:0]            fill_beats;
   logic [1:0]            replay_beats;
   logic                  internal_pending;
@@ -247,6 +262,10 @@ module vmu_bank
   logic                  walking;
   logic                  init_done;
 
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // The top records AXI errors, and the scan chains are stitched in layout
   logic unused_inputs;
 
@@ -263,125 +282,151 @@ module vmu_bank
   assign fill_beats = fill_op_install ? 2'd0 : beats_of(owner_target_data.kind, 1'b0);
   assign replay_beats = beats_of(replay_head.kind, replay_head.flush);
 
-  // Arbiter for the input register. A request that was promised this slot by
-  // req_ready takes it; otherwise internal operations go first, then replays.
+  // Arbiter for the input register. A slot promised by req_ready belongs to
+  // the request channel even when req_valid stays low, so that the late
+  // request inputs never steer the wide input mux. Otherwise internal
+  // operations go first, then replays.
   assign take_request = req_ready && req_valid;
 
   always_comb begin
-    pick_data = 1'b0;
-    pick_tag = 1'b0;
-    pick_fill = 1'b0;
-    pick_walk = 1'b0;
-    pick_replay = 1'b0;
-    if (!take_request) begin
-      if (data_issue_valid) begin
-        pick_data = 1'b1;
-      end else if (tag_issue_valid) begin
-        pick_tag = 1'b1;
-      end else if (fill_op_valid && committed_beats + 5'(fill_beats) <= 5'(RESPONSE_CAPACITY)) begin
-        pick_fill = 1'b1;
-      end else if (walk_op_valid) begin
-        pick_walk = 1'b1;
-      end else if (replay_ready && committed_beats + 5'(replay_beats) <= 5'(RESPONSE_CAPACITY)) begin
-        pick_replay = 1'b1;
-      end
+    choose_data = 1'b0;
+    choose_tag = 1'b0;
+    choose_fill = 1'b0;
+    choose_walk = 1'b0;
+    choose_replay = 1'b0;
+    if (data_issue_valid) begin
+      choose_data = 1'b1;
+    end else if (tag_issue_valid) begin
+      choose_tag = 1'b1;
+    end else if (fill_op_valid && committed_beats + 5'(fill_beats) <= 5'(RESPONSE_CAPACITY)) begin
+      choose_fill = 1'b1;
+    end else if (walk_op_valid) begin
+      choose_walk = 1'b1;
+    end else if (replay_ready && committed_beats + 5'(replay_beats) <= 5'(RESPONSE_CAPACITY)) begin
+      choose_replay = 1'b1;
     end
   end
 
-  assign next_valid = take_request || pick_data || pick_tag || pick_fill || pick_walk || pick_replay;
-  assign entering_beats = next_valid ? next_op.stage.beats : 2'd0;
+  assign internal_valid = choose_data || choose_tag || choose_fill || choose_walk || choose_replay;
+  assign pick_data = choose_data && !req_ready;
+  assign pick_tag = choose_tag && !req_ready;
+  assign pick_fill = choose_fill && !req_ready;
+  assign pick_walk = choose_walk && !req_ready;
+  assign pick_replay = choose_replay && !req_ready;
+  assign next_valid = req_ready ? req_valid : internal_valid;
+  assign request_beats = beats_of(req_kind, req_flush);
+  assign internal_beats = internal_valid && !req_ready ? internal_op.stage.beats : 2'd0;
+
+  // Room in the response queue, worked out for each number of beats that can
+  // enter the input register, so that the late request inputs only pick a result
+  always_comb begin
+    for (int beats = 0; beats < 3; beats++) begin
+      room_ready[beats] = committed_beats + 5'(beats) + 5'(critical_offer) + 5'd2 <= 5'(RESPONSE_CAPACITY);
+      room_critical[beats] = committed_beats + 5'(beats) + 5'd1 <= 5'(RESPONSE_CAPACITY);
+    end
+  end
 
   always_comb begin
-    next_request = '{
-      kind:   req_kind,
-      flush:  req_flush,
-      line:   req_line,
-      word:   req_word,
-      data:   req_data,
-      be:     req_be,
-      source: req_source,
-      slot:   req_slot
-    };
-    next_op = '0;
-    next_op.stage.code = OP_REQUEST;
-    next_op.stage.beats = beats_of(req_kind, req_flush);
-    next_op.tag_enable = !req_flush;
+    internal_request = replay_head;
+    internal_op = '0;
+    internal_op.stage.code = OP_REQUEST;
+    internal_op.stage.from_replay = 1'b1;
+    internal_op.stage.beats = replay_beats;
+    internal_op.tag_enable = !replay_head.flush;
 
-    if (pick_data) begin
-      next_request.line = {19'd0, data_issue_set};
-      next_request.word = {data_issue_half, 1'b0};
-      next_op.stage.code = OP_DATA_WRITE;
-      next_op.stage.beats = 2'd0;
-      next_op.tag_enable = 1'b0;
-      next_op.stage.entry = data_issue_index;
-      next_op.stage.way = data_issue_way;
+    if (choose_data) begin
+      internal_request.line = {19'd0, data_issue_set};
+      internal_request.word = {data_issue_half, 1'b0};
+      internal_op.stage.code = OP_DATA_WRITE;
+      internal_op.stage.from_replay = 1'b0;
+      internal_op.stage.beats = 2'd0;
+      internal_op.tag_enable = 1'b0;
+      internal_op.stage.entry = data_issue_index;
+      internal_op.stage.way = data_issue_way;
     end
 
-    if (pick_tag) begin
-      next_request.line = {tag_issue_value, tag_issue_set};
-      next_op.stage.code = OP_TAG_WRITE;
-      next_op.stage.beats = 2'd0;
-      next_op.stage.entry = tag_issue_index;
-      next_op.stage.way = tag_issue_way;
-      next_op.stage.victim_dirty = tag_issue_victim && tag_issue_victim_dirty;
-      next_op.tag_enable = 1'b1;
-      next_op.tag_write = 4'b0001 << tag_issue_way;
-      next_op.tag_word = tag_issue_victim ? 21'd0 : {2'b11, tag_issue_value};
+    if (choose_tag) begin
+      internal_request.line = {tag_issue_value, tag_issue_set};
+      internal_op.stage.code = OP_TAG_WRITE;
+      internal_op.stage.from_replay = 1'b0;
+      internal_op.stage.beats = 2'd0;
+      internal_op.stage.entry = tag_issue_index;
+      internal_op.stage.way = tag_issue_way;
+      internal_op.stage.victim_dirty = tag_issue_victim && tag_issue_victim_dirty;
+      internal_op.tag_enable = 1'b1;
+      internal_op.tag_write = 4'b0001 << tag_issue_way;
+      internal_op.tag_word = tag_issue_victim ? 21'd0 : {2'b11, tag_issue_value};
     end
 
-    if (pick_fill) begin
-      next_request.kind = owner_target_data.kind;
-      next_request.flush = 1'b0;
-      next_request.line = owner_line;
-      next_request.word = owner_target_data.word;
-      next_request.data = owner_target_data.data;
-      next_request.be = owner_target_data.be;
-      next_request.source = owner_target_data.source;
-      next_request.slot = owner_target_data.slot;
-      next_op.stage.way = owner_way;
+    if (choose_fill) begin
+      internal_request.kind = owner_target_data.kind;
+      internal_request.flush = 1'b0;
+      internal_request.line = owner_line;
+      internal_request.word = owner_target_data.word;
+      internal_request.data = owner_target_data.data;
+      internal_request.be = owner_target_data.be;
+      internal_request.source = owner_target_data.source;
+      internal_request.slot = owner_target_data.slot;
+      internal_op.stage.from_replay = 1'b0;
+      internal_op.stage.way = owner_way;
       if (fill_op_install) begin
-        next_op.stage.code = OP_INSTALL;
-        next_op.stage.beats = 2'd0;
-        next_op.tag_enable = 1'b1;
-        next_op.tag_write = 4'b0001 << owner_way;
-        next_op.tag_word = {1'b1, owner_has_store, owner_line[24:6]};
+        internal_op.stage.code = OP_INSTALL;
+        internal_op.stage.beats = 2'd0;
+        internal_op.tag_enable = 1'b1;
+        internal_op.tag_write = 4'b0001 << owner_way;
+        internal_op.tag_word = {1'b1, owner_has_store, owner_line[24:6]};
       end else begin
-        next_op.stage.code = OP_APPLY;
-        next_op.stage.beats = fill_beats;
-        next_op.tag_enable = 1'b0;
+        internal_op.stage.code = OP_APPLY;
+        internal_op.stage.beats = fill_beats;
+        internal_op.tag_enable = 1'b0;
       end
     end
 
-    if (pick_walk) begin
-      next_request.line = {19'd0, walk_op_set};
-      next_op.stage.beats = 2'd0;
-      next_op.stage.way = walk_op_way;
-      next_op.tag_enable = 1'b1;
+    if (choose_walk) begin
+      internal_request.line = {19'd0, walk_op_set};
+      internal_op.stage.from_replay = 1'b0;
+      internal_op.stage.beats = 2'd0;
+      internal_op.stage.way = walk_op_way;
+      internal_op.tag_enable = 1'b1;
       case (walk_op_kind)
         2'd1: begin
-          next_op.stage.code = OP_EVICT;
+          internal_op.stage.code = OP_EVICT;
         end
         2'd2: begin
-          next_op.stage.code = OP_CLEAR;
-          next_op.tag_write = 4'b1111;
+          internal_op.stage.code = OP_CLEAR;
+          internal_op.tag_write = 4'b1111;
         end
         default: begin
-          next_op.stage.code = OP_PROBE;
+          internal_op.stage.code = OP_PROBE;
         end
       endcase
     end
-
-    if (pick_replay) begin
-      next_request = replay_head;
-      next_op.stage.from_replay = 1'b1;
-      next_op.stage.beats = replay_beats;
-      next_op.tag_enable = !replay_head.flush;
-    end
   end
+
+  always_comb begin
+    request_op = '0;
+    request_op.stage.code = OP_REQUEST;
+    request_op.stage.beats = beats_of(req_kind, req_flush);
+    request_op.tag_enable = !req_flush;
+  end
+
+  assign next_op = req_ready ? request_op : internal_op;
+  assign next_request = req_ready
+                      ? '{
+                          kind:   req_kind,
+                          flush:  req_flush,
+                          line:   req_line,
+                          word:   req_word,
+                          data:   req_data,
+                          be:     req_be,
+                          source: req_source,
+                          slot:   req_slot
+                        }
+                      : internal_request;
 
   // Input register (edge 4)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= next_valid;
@@ -408,7 +453,7 @@ module vmu_bank
   // Tag macros sample the input register
   vmu_bank_tags u_tags (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .enable     (s4_valid && s4_op.tag_enable),
     .set        (s4_request.line[5:0]),
     .write      (s4_valid ? s4_op.tag_write : 4'b0000),
@@ -421,7 +466,7 @@ module vmu_bank
 
   // Tag stage register (edge 5)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s5_valid <= 1'b0;
     end else begin
       s5_valid <= s4_valid;
@@ -522,15 +567,15 @@ module vmu_bank
 
   vmu_bank_plru u_plru (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .set          (s5_request.line[5:0]),
+    .rst_n        (reset_n),
+    .read_set     (s4_request.line[5:0]),
     .reserved     (reserved_ways),
     .valid        (way_valid),
     .victim       (victim),
     .victim_found (victim_found),
-    .update       (hit_pass || do_allocate),
+    .update       (is_request && !squash && !marker),
     .update_set   (s5_request.line[5:0]),
-    .update_way   (hit_pass ? hit_index : victim)
+    .update_way   (hit ? hit_index : victim)
   );
 
   // Data macros, addressed in the tag stage
@@ -583,7 +628,7 @@ module vmu_bank
 
   // Data stage register (edge 6)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s6_beats <= 2'd0;
       s6_merge <= 1'b0;
       s6_capture <= 1'b0;
@@ -645,11 +690,11 @@ module vmu_bank
     data:   {critical_data[127:64], owner_first_word ? critical_data[127:64] : critical_data[63:0]}
   };
   assign critical_take = critical_offer && direct_free
-                      && committed_beats + 5'(entering_beats) + 5'd1 <= 5'(RESPONSE_CAPACITY);
+                      && (take_request ? room_critical[request_beats] : room_critical[internal_beats]);
 
   vmu_bank_response u_response (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat          (beat),
@@ -669,9 +714,9 @@ module vmu_bank
 
   vmu_bank_mshr u_mshr (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .lookup_line       (s5_request.line),
+    .next_line         (s4_request.line),
     .match             (mshr_match),
     .match_closed      (mshr_match_closed),
     .match_full        (mshr_match_full),
@@ -711,8 +756,9 @@ module vmu_bank
 
   vmu_bank_pending u_pending (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .scan_en                (scan_en),
+    .next_set               (s4_request.line[5:0]),
     .lookup_set             (s5_request.line[5:0]),
     .lookup_way             (lookup_way),
     .lookup_half            (s5_request.word[1]),
@@ -764,7 +810,7 @@ module vmu_bank
 
   vmu_bank_fill u_fill (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .init_done        (init_done),
     .r_valid          (r_valid),
@@ -803,7 +849,7 @@ module vmu_bank
 
   vmu_bank_writeback u_writeback (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .init_done       (init_done),
     .reserve         (writeback_reserve),
@@ -831,7 +877,7 @@ module vmu_bank
 
   vmu_bank_replay u_replay (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .push         (replay_now && !s5_op.from_replay),
     .push_request (s5_request),
@@ -851,7 +897,7 @@ module vmu_bank
 
   vmu_bank_flush u_flush (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .start          (pass && marker),
     .op_valid       (walk_op_valid),
     .op_kind        (walk_op_kind),
@@ -874,11 +920,10 @@ module vmu_bank
                      || (take_request && req_flush);
   assign ready_next = init_done && !walking && !marker_ahead && !replay_nonempty && !replay_now
                    && !internal_pending
-                   && committed_beats + 5'(entering_beats) + 5'(critical_offer) + 5'd2
-                      <= 5'(RESPONSE_CAPACITY);
+                   && (take_request ? room_ready[request_beats] : room_ready[internal_beats]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       req_ready <= 1'b0;
       evt_hit <= 1'b0;
       evt_miss <= 1'b0;

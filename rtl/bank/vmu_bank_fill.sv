@@ -62,6 +62,7 @@ module vmu_bank_fill
   logic [2:0]  next_target;
   logic [2:0]  apply_target;
   logic        apply_left;
+  logic        receiving;
 
   assign beat = r_valid && r_ready;
   assign refill_start = beat && state == FILL_FREE;
@@ -134,14 +135,17 @@ module vmu_bank_fill
     end
   end
 
-  // Buffer halves
+  // Buffer halves. Beats and merges never meet, so the data select comes from
+  // the state and r_valid only opens the clock gate.
+  assign receiving = state == FILL_FREE || state == FILL_HALF;
+
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic         beat_here;
     logic         merge_here;
     logic         half_clk;
     logic [127:0] stored;
 
-    assign beat_here = beat && (refill_start ? refill_half == 1'(h) : critical_half != 1'(h));
+    assign beat_here = beat && (state == FILL_FREE ? refill_half == 1'(h) : critical_half != 1'(h));
     assign merge_here = merge && merge_half == 1'(h);
 
     vmu_clock_gate u_gate (
@@ -152,7 +156,7 @@ module vmu_bank_fill
     );
 
     always_ff @(posedge half_clk) begin
-      stored <= beat_here ? r_data : merge_bytes(stored, merge_data, merge_be);
+      stored <= receiving ? r_data : merge_bytes(stored, merge_data, merge_be);
     end
 
     assign fill_data[h] = stored;

@@ -11,8 +11,8 @@ module vmu_bank_mshr
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // tag-stage search
-  input  logic [24:0]          lookup_line,
+  // tag-stage search, prepared from the input register a cycle early
+  input  logic [24:0]          next_line,
   output logic                 match,
   output logic                 match_closed,
   output logic                 match_full,
@@ -62,6 +62,7 @@ module vmu_bank_mshr
   logic [MSHR_COUNT-1:0]        issued;
   logic [MSHR_COUNT-1:0]        closed;
   logic [MSHR_COUNT-1:0]        answered;
+  logic [MSHR_COUNT-1:0]        held;
   logic [MSHR_COUNT-1:0]        has_store;
   logic [MSHR_COUNT-1:0]        half;
   logic [MSHR_COUNT-1:0][24:0]  line;
@@ -70,6 +71,9 @@ module vmu_bank_mshr
   target_t                      targets [MSHR_COUNT][MSHR_TARGETS];
 
   logic [MSHR_COUNT-1:0]        hits;
+  logic [MSHR_COUNT-1:0]        allocating;
+  logic [MSHR_COUNT-1:0]        releasing;
+  logic [3:0]                   reserved_next;
   logic [MSHR_BITS-1:0]         match_index;
   logic [MSHR_BITS-1:0]         free_index;
   logic [MSHR_COUNT-1:0]        ready;
@@ -83,23 +87,50 @@ module vmu_bank_mshr
   logic [MSHR_BITS-1:0]                 order_head;
   logic [MSHR_BITS-1:0]                 order_tail;
 
-  // Search
+  // Search. The line and set compares for the next tag-stage request are
+  // registered, taking in an allocation or release at the same edge.
   always_comb begin
-    match_index = '0;
     free_index = '0;
-    reserved_ways = 4'b0000;
-    for (int m = 0; m < MSHR_COUNT; m++) begin
-      hits[m] = valid[m] && line[m] == lookup_line;
-      if (hits[m]) begin
-        match_index = MSHR_BITS'(m);
-      end
-      if (valid[m] && line[m][5:0] == lookup_line[5:0]) begin
-        reserved_ways[way[m]] = 1'b1;
-      end
-    end
     for (int m = MSHR_COUNT - 1; m >= 0; m--) begin
       if (!valid[m]) begin
         free_index = MSHR_BITS'(m);
+      end
+    end
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      allocating[m] = allocate && free_index == MSHR_BITS'(m);
+      releasing[m] = release_owner && owner == MSHR_BITS'(m);
+    end
+  end
+
+  always_comb begin
+    reserved_next = 4'b0000;
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      if (allocating[m]) begin
+        if (target_line[5:0] == next_line[5:0]) begin
+          reserved_next[allocate_way] = 1'b1;
+        end
+      end else if (valid[m] && !releasing[m] && line[m][5:0] == next_line[5:0]) begin
+        reserved_next[way[m]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserved_ways <= reserved_next;
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      if (allocating[m]) begin
+        hits[m] <= target_line == next_line;
+      end else begin
+        hits[m] <= valid[m] && !releasing[m] && line[m] == next_line;
+      end
+    end
+  end
+
+  always_comb begin
+    match_index = '0;
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      if (hits[m]) begin
+        match_index = MSHR_BITS'(m);
       end
     end
   end
@@ -113,12 +144,14 @@ module vmu_bank_mshr
   assign target_store = target_in.kind == KIND_STORE || target_in.kind == KIND_VSTORE;
 
   // Pick a read to issue. A line still waiting for the B of its own writeback
-  // must not be read yet, because AXI does not order R after W.
+  // must not be read yet, because AXI does not order R after W. The check is
+  // registered, which is safe because the buffer never takes a line that an
+  // MSHR already holds: such a line is not resident, so it can't be a victim.
   always_comb begin
     issue_any = 1'b0;
     issue_index = '0;
     for (int m = MSHR_COUNT - 1; m >= 0; m--) begin
-      ready[m] = valid[m] && !issued[m] && !(writeback_busy && writeback_line == line[m]);
+      ready[m] = valid[m] && !issued[m] && !held[m];
       if (ready[m]) begin
         issue_any = 1'b1;
         issue_index = MSHR_BITS'(m);
@@ -126,12 +159,16 @@ module vmu_bank_mshr
     end
   end
 
-  assign ar_load = issue_any && (!ar_valid || ar_ready);
+  // A read is loaded only into an empty register, which keeps ar_ready off
+  // the issue logic at the cost of one idle cycle between reads.
+  assign ar_load = issue_any && !ar_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
-    end else if (!ar_valid || ar_ready) begin
+    end else if (ar_valid) begin
+      ar_valid <= !ar_ready;
+    end else begin
       ar_valid <= issue_any;
     end
   end
@@ -172,7 +209,7 @@ module vmu_bank_mshr
     logic allocate_here;
     logic append_here;
 
-    assign allocate_here = allocate && free_index == MSHR_BITS'(m);
+    assign allocate_here = allocating[m];
     assign append_here = append && match_index == MSHR_BITS'(m);
 
     always_ff @(posedge clk) begin
@@ -180,7 +217,7 @@ module vmu_bank_mshr
         valid[m] <= 1'b0;
       end else if (allocate_here) begin
         valid[m] <= 1'b1;
-      end else if (release_owner && owner == MSHR_BITS'(m)) begin
+      end else if (releasing[m]) begin
         valid[m] <= 1'b0;
       end
     end
@@ -195,7 +232,9 @@ module vmu_bank_mshr
         line[m] <= target_line;
         way[m] <= allocate_way;
         count[m] <= 3'd1;
+        held[m] <= writeback_busy && writeback_line == target_line;
       end else begin
+        held[m] <= writeback_busy && writeback_line == line[m];
         if (ar_load && issue_index == MSHR_BITS'(m)) begin
           issued[m] <= 1'b1;
         end

@@ -10,7 +10,8 @@ module vmu_bank_pending
   input  logic                            rst_n,
   input  logic                            scan_en,
 
-  // tag-stage checks
+  // tag-stage checks, with the set compares done a cycle early
+  input  logic [5:0]                      next_set,
   input  logic [5:0]                      lookup_set,
   input  logic [3:0]                      lookup_way,
   input  logic                            lookup_half,
@@ -87,6 +88,8 @@ module vmu_bank_pending
   logic [1:0]                   fold_index;
 
   logic [DATA_ENTRIES-1:0]      row_match;
+  logic [TAG_ENTRIES-1:0]       tag_near;
+  logic [DATA_ENTRIES-1:0]      data_near;
   logic [DATA_ENTRIES-1:0]      guard_match;
 
   // Tag entries
@@ -104,7 +107,7 @@ module vmu_bank_pending
       end
     end
     for (int e = 0; e < TAG_ENTRIES; e++) begin
-      if (tag_valid[e] && tag_set[e] == lookup_set) begin
+      if (tag_near[e]) begin
         tag_pending_ways[tag_row_way[e]] = 1'b1;
       end
     end
@@ -160,6 +163,25 @@ module vmu_bank_pending
     end
   end
 
+  // Entries at the set of the next tag-stage operation, counting the entries
+  // that are written or retired at the same edge
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < TAG_ENTRIES; e++) begin
+      if (tag_allocate && tag_free_index == 2'(e)) begin
+        tag_near[e] <= lookup_set == next_set;
+      end else begin
+        tag_near[e] <= tag_valid[e] && !(tag_retire && tag_retire_index == 2'(e)) && tag_set[e] == next_set;
+      end
+    end
+    for (int e = 0; e < DATA_ENTRIES; e++) begin
+      if (data_allocate && data_free_index == 2'(e)) begin
+        data_near[e] <= lookup_set == next_set;
+      end else begin
+        data_near[e] <= data_valid[e] && !(data_retire && data_retire_index == 2'(e)) && data_set[e] == next_set;
+      end
+    end
+  end
+
   // Data entries: search by row and half
   always_comb begin
     data_free_index = '0;
@@ -176,7 +198,7 @@ module vmu_bank_pending
       end
     end
     for (int e = 0; e < DATA_ENTRIES; e++) begin
-      row_match[e] = data_valid[e] && data_set[e] == lookup_set && lookup_way[data_row_way[e]];
+      row_match[e] = data_near[e] && lookup_way[data_row_way[e]];
       if (row_match[e] && data_half[e] == lookup_half) begin
         fold_index = 2'(e);
       end

@@ -2,7 +2,7 @@
 module vmu_bank_plru (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic [5:0] set,
+  input  logic [5:0] read_set,
   input  logic [3:0] reserved,
   input  logic [3:0] valid,
   output logic [1:0] victim,
@@ -14,6 +14,10 @@ module vmu_bank_plru (
 
   // Bit 0 points to the older pair, bit 1 into ways 0 and 1, bit 2 into ways 2 and 3
   logic [63:0][2:0] tree;
+  logic [2:0]       updated;
+  logic             pending;
+  logic [5:0]       pending_set;
+  logic [2:0]       pending_bits;
   logic [2:0]       bits;
   logic [3:0]       candidate;
   logic [3:0]       empty;
@@ -22,7 +26,49 @@ module vmu_bank_plru (
   logic             right;
   logic [1:0]       tree_way;
 
-  assign bits = tree[set];
+  // Point away from the way just used. The bits of the tag-stage set are
+  // already current, so the update starts from them.
+  always_comb begin
+    updated = bits;
+    updated[0] = !update_way[1];
+    if (update_way[1]) begin
+      updated[2] = !update_way[0];
+    end else begin
+      updated[1] = !update_way[0];
+    end
+  end
+
+  // The write into the array waits a cycle, which keeps the late way select
+  // off the 64 sets.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      tree <= '0;
+    end else begin
+      pending <= update;
+      if (pending) begin
+        tree[pending_set] <= pending_bits;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_set <= update_set;
+    pending_bits <= updated;
+  end
+
+  // The bits of the next tag-stage set are read a cycle early, taking in the
+  // update of this cycle and the one still on its way to the array.
+  always_ff @(posedge clk) begin
+    if (update && update_set == read_set) begin
+      bits <= updated;
+    end else if (pending && pending_set == read_set) begin
+      bits <= pending_bits;
+    end else begin
+      bits <= tree[read_set];
+    end
+  end
+
   assign candidate = ~reserved;
   assign empty = candidate & ~valid;
   assign victim_found = |candidate;
@@ -49,23 +95,17 @@ module vmu_bank_plru (
   // An invalid way goes first
   always_comb begin
     victim = tree_way;
-    if (empty[3]) victim = 2'd3;
-    if (empty[2]) victim = 2'd2;
-    if (empty[1]) victim = 2'd1;
-    if (empty[0]) victim = 2'd0;
-  end
-
-  // Point away from the way just used
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tree <= '0;
-    end else if (update) begin
-      tree[update_set][0] <= !update_way[1];
-      if (update_way[1]) begin
-        tree[update_set][2] <= !update_way[0];
-      end else begin
-        tree[update_set][1] <= !update_way[0];
-      end
+    if (empty[3]) begin
+      victim = 2'd3;
+    end
+    if (empty[2]) begin
+      victim = 2'd2;
+    end
+    if (empty[1]) begin
+      victim = 2'd1;
+    end
+    if (empty[0]) begin
+      victim = 2'd0;
     end
   end
 

@@ -24,16 +24,12 @@ module vmu_bank_response
   logic [POINTER_BITS-1:0]   head;
   logic [POINTER_BITS-1:0]   tail;
   logic [POINTER_BITS-1:0]   tail_second;
-  logic [POINTER_BITS-1:0]   head_next;
   logic [3:0]                count;
+  logic [3:0]                count_pushed;
   logic                      register_free;
-  logic                      from_queue;
-  logic                      from_beat;
+  logic                      waiting;
+  logic                      pop;
   logic                      load_register;
-  logic [1:0]                push_count;
-  logic                      push_first;
-  logic                      push_second;
-  response_t                 push_first_data;
   response_t                 register_next;
   logic                      register_clk;
 
@@ -41,30 +37,17 @@ module vmu_bank_response
     return pointer == POINTER_BITS'(RESPONSE_DEPTH - 1) ? '0 : pointer + 1'b1;
   endfunction
 
+  // Every beat is written into the queue. A beat that finds the queue empty and
+  // the register free leaves it again in the same cycle, which keeps the late
+  // rsp_ready away from the queue writes.
   assign register_free = !rsp_valid || rsp_ready;
-  assign from_queue = register_free && count != 4'd0;
-  assign from_beat = register_free && count == 4'd0 && beat_valid[0];
-  assign direct_free = register_free && count == 4'd0 && !beat_valid[0];
-  assign load_register = from_queue || from_beat || (direct_free && critical_take);
+  assign waiting = count != 4'd0 || beat_valid[0];
+  assign pop = register_free && waiting;
+  assign direct_free = register_free && !waiting;
+  assign load_register = pop || (direct_free && critical_take);
   assign occupancy = count + {3'd0, rsp_valid};
-
-  // A beat that does not go straight to the register is queued behind the others
-  always_comb begin
-    push_first = 1'b0;
-    push_second = 1'b0;
-    push_first_data = beat[0];
-    if (from_beat) begin
-      push_first = beat_valid[1];
-      push_first_data = beat[1];
-    end else begin
-      push_first = beat_valid[0];
-      push_second = beat_valid[1];
-    end
-    push_count = {1'b0, push_first} + {1'b0, push_second};
-  end
-
+  assign count_pushed = count + {3'd0, beat_valid[0]} + {3'd0, beat_valid[1]};
   assign tail_second = step(tail);
-  assign head_next = from_queue ? step(head) : head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,13 +56,15 @@ module vmu_bank_response
       count <= 4'd0;
       rsp_valid <= 1'b0;
     end else begin
-      head <= head_next;
-      if (push_second) begin
+      if (pop) begin
+        head <= step(head);
+      end
+      if (beat_valid[1]) begin
         tail <= step(tail_second);
-      end else if (push_first) begin
+      end else if (beat_valid[0]) begin
         tail <= tail_second;
       end
-      count <= count + {2'd0, push_count} - {3'd0, from_queue};
+      count <= pop ? count_pushed - 4'd1 : count_pushed;
       if (register_free) begin
         rsp_valid <= load_register;
       end
@@ -92,8 +77,8 @@ module vmu_bank_response
     logic      entry_clk;
     response_t stored;
 
-    assign first_here = push_first && tail == POINTER_BITS'(i);
-    assign second_here = push_second && tail_second == POINTER_BITS'(i);
+    assign first_here = beat_valid[0] && tail == POINTER_BITS'(i);
+    assign second_here = beat_valid[1] && tail_second == POINTER_BITS'(i);
 
     vmu_clock_gate u_gate (
       .clk       (clk),
@@ -103,7 +88,7 @@ module vmu_bank_response
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= first_here ? push_first_data : beat[1];
+      stored <= tail == POINTER_BITS'(i) ? beat[0] : beat[1];
     end
 
     assign queue[i] = stored;
@@ -112,9 +97,9 @@ module vmu_bank_response
   // Response register
   always_comb begin
     register_next = critical;
-    if (from_queue) begin
+    if (count != 4'd0) begin
       register_next = queue[head];
-    end else if (from_beat) begin
+    end else if (beat_valid[0]) begin
       register_next = beat[0];
     end
   end
