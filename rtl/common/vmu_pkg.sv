@@ -11,7 +11,7 @@ package vmu_pkg;
   localparam int DATA_ROWS = WAYS * SETS;
 
   // Miss-status registers per bank, set from the first synthesis (6 to 12)
-  localparam int MSHR_COUNT = 8;
+  localparam int MSHR_COUNT = 6;
   localparam int MSHR_TARGETS = 4;
 
   // Access partition
