@@ -922,6 +922,15 @@ module vmu_bank
                    && !internal_pending
                    && (take_request ? room_ready[request_beats] : room_ready[internal_beats]);
 
+  // Invariants
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) is_request |-> $onehot0(hit_way));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) committed_beats <= 5'(RESPONSE_CAPACITY));
+
+  // The pending-write table is sized so that a store hit always finds room
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   is_request && !squash && !marker && hit && !reserved_hit
+                   |-> !(need_entry && !data_free) && !(need_dirty && !tag_free));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       req_ready <= 1'b0;

@@ -163,6 +163,6 @@ module vmu_bank_fill
   end
 
   // Every refill is two beats, the second one last
-  assert property (@(posedge clk) disable iff (!rst_n) beat |-> r_last == (state == FILL_HALF));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat |-> r_last == (state == FILL_HALF));
 
 endmodule

@@ -88,4 +88,6 @@ module vmu_bank_replay
     assign entries[i] = stored;
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> count < 3'(REPLAY_DEPTH));
+
 endmodule

@@ -115,4 +115,6 @@ module vmu_bank_response
     rsp <= register_next;
   end
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 4'(RESPONSE_DEPTH));
+
 endmodule
