@@ -205,9 +205,56 @@ foreach inst [$block getInsts] {
 }
 
 # Chains
+set chains [order_in_stripes $main_segments $scan_chains $across $outward]
+
+# Chain ends
+# Each chain takes the flops nearest its own scan ports as its first and last
+# element. A port path has only the share of the cycle that the budget leaves,
+# while a long hop between two flops has the whole cycle.
+proc port_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {segment point} {
+  expr {abs([lindex $segment 1] - [lindex $point 0]) + abs([lindex $segment 2] - [lindex $point 1])}
+}
+set taken {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  foreach end {head tail} {
+    set port [expr {$end eq "head" ? "scan_in\[$index\]" : "scan_out\[$index\]"}]
+    set point [port_centre $block $port]
+    set best {}
+    set best_distance {}
+    foreach chain $chains {
+      foreach segment $chain {
+        if {[lindex $segment 0] != 1 || [lindex $segment 5] in $taken ||
+            [string match $sync_first_stage [lindex $segment 5]]} {
+          continue
+        }
+        set gap [distance $segment $point]
+        if {$best_distance eq "" || $gap < $best_distance} {
+          set best $segment
+          set best_distance $gap
+        }
+      }
+    }
+    if {![llength $best]} {
+      continue
+    }
+    lappend taken [lindex $best 5]
+    set moved {}
+    foreach chain $chains {
+      set position [lsearch -exact $chain $best]
+      lappend moved [expr {$position < 0 ? $chain : [lreplace $chain $position $position]}]
+    }
+    set chain [lindex $moved $index]
+    set chain [expr {$end eq "head" ? [linsert $chain 0 $best] : [concat $chain [list $best]]}]
+    set chains [lreplace $moved $index $index $chain]
+  }
+}
+
 # A synchronizer's first stage never ends a chain: it swaps with the segment
 # before it, so that scan_out is not driven from a metastable flop.
-set chains [order_in_stripes $main_segments $scan_chains $across $outward]
 if {[llength $other_segments]} {
   lappend chains [lindex [order_in_stripes $other_segments 1 $across $outward] 0]
 }
