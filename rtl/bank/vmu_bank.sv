@@ -70,16 +70,18 @@ module vmu_bank
 
   localparam int RESPONSE_CAPACITY = RESPONSE_DEPTH + 1;
 
-  // Local copy of the reset, so that its tree to every register has a whole cycle
   logic                  reset_n;
 
   // Pipeline registers
   logic                  s4_valid;
   op_t                   s4_op;
   request_t              s4_request;
+  logic                  s4_clk;
+  logic [5:0]            s4_plru_set;
   logic                  s5_valid;
   stage_t                s5_op;
   request_t              s5_request;
+  logic                  s5_clk;
 
   // Arbiter
   logic                  take_request;
@@ -103,8 +105,8 @@ module vmu_bank
   logic [4:0]            committed_beats;
   logic [1:0]            request_beats;
   logic [1:0]            internal_beats;
-  logic [2:0]            room_ready;
-  logic [2:0]            room_critical;
+  logic [3:0]            room_ready;
+  logic [3:0]            room_critical;
   logic [1:0]            fill_beats;
   logic [1:0]            replay_beats;
   logic                  internal_pending;
@@ -262,6 +264,7 @@ module vmu_bank
   logic                  walking;
   logic                  init_done;
 
+  // Local copy of the reset, so that its tree to every register has a whole cycle
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -302,7 +305,7 @@ module vmu_bank
       choose_fill = 1'b1;
     end else if (walk_op_valid) begin
       choose_walk = 1'b1;
-    end else if (replay_ready && committed_beats + 5'(replay_beats) <= 5'(RESPONSE_CAPACITY)) begin
+    end else if (replay_ready && !walking && committed_beats + 5'(replay_beats) <= 5'(RESPONSE_CAPACITY)) begin
       choose_replay = 1'b1;
     end
   end
@@ -320,7 +323,7 @@ module vmu_bank
   // Room in the response queue, worked out for each number of beats that can
   // enter the input register, so that the late request inputs only pick a result
   always_comb begin
-    for (int beats = 0; beats < 3; beats++) begin
+    for (int beats = 0; beats < 4; beats++) begin
       room_ready[beats] = committed_beats + 5'(beats) + 5'(critical_offer) + 5'd2 <= 5'(RESPONSE_CAPACITY);
       room_critical[beats] = committed_beats + 5'(beats) + 5'd1 <= 5'(RESPONSE_CAPACITY);
     end
@@ -333,6 +336,10 @@ module vmu_bank
     internal_op.stage.from_replay = 1'b1;
     internal_op.stage.beats = replay_beats;
     internal_op.tag_enable = !replay_head.flush;
+
+    if (!choose_replay) begin
+      internal_request.flush = 1'b0;
+    end
 
     if (choose_data) begin
       internal_request.line = {19'd0, data_issue_set};
@@ -437,8 +444,6 @@ module vmu_bank
     s4_op <= next_op;
   end
 
-  logic s4_clk;
-
   vmu_clock_gate u_s4_gate (
     .clk       (clk),
     .enable    (next_valid),
@@ -446,8 +451,11 @@ module vmu_bank
     .gated_clk (s4_clk)
   );
 
+  // The replacement bits are read through a 64-way mux, so they get their own
+  // copy of the set, away from the heavy load on the input register.
   always_ff @(posedge s4_clk) begin
     s4_request <= next_request;
+    s4_plru_set <= next_request.line[5:0];
   end
 
   // Tag macros sample the input register
@@ -476,8 +484,6 @@ module vmu_bank
   always_ff @(posedge clk) begin
     s5_op <= s4_op.stage;
   end
-
-  logic s5_clk;
 
   vmu_clock_gate u_s5_gate (
     .clk       (clk),
@@ -568,7 +574,7 @@ module vmu_bank
   vmu_bank_plru u_plru (
     .clk          (clk),
     .rst_n        (reset_n),
-    .read_set     (s4_request.line[5:0]),
+    .read_set     (s4_plru_set),
     .reserved     (reserved_ways),
     .valid        (way_valid),
     .victim       (victim),
@@ -586,8 +592,13 @@ module vmu_bank
     data_write_data[1] = entry_data[s5_op.entry];
     case (s5_op.code)
       OP_REQUEST: begin
-        if (!marker) begin
-          data_enable = s5_request.kind == KIND_VLOAD ? 2'b11 : 2'b01 << s5_request.word[1];
+        if (s5_request.kind == KIND_VLOAD) begin
+          data_enable = 2'b11;
+        end else if (!(store_kind && s5_request.be == 16'hFFFF)) begin
+          data_enable = 2'b01 << s5_request.word[1];
+        end
+        if (marker) begin
+          data_enable = 2'b00;
         end
       end
       OP_DATA_WRITE: begin

@@ -1,6 +1,6 @@
 // Fill buffer with the read data channel and the order of target application.
-// Both beats of a refill land here. The critical beat may answer the first
-// target straight away; after the last beat the targets are applied one per
+// Both beats of a refill land here, and the critical beat may answer the first
+// target straight away. After the last beat the targets are applied one per
 // pipeline slot and the line is installed, which frees the buffer for the next
 // refill.
 module vmu_bank_fill

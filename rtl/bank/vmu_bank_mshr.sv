@@ -69,11 +69,19 @@ module vmu_bank_mshr
   logic [MSHR_COUNT-1:0][1:0]   way;
   logic [MSHR_COUNT-1:0][2:0]   count;
   target_t                      targets [MSHR_COUNT][MSHR_TARGETS];
+  target_t                      owner_targets [MSHR_TARGETS];
 
   logic [MSHR_COUNT-1:0]        hits;
   logic [MSHR_COUNT-1:0]        allocating;
   logic [MSHR_COUNT-1:0]        releasing;
   logic [3:0]                   reserved_next;
+  logic [3:0]                   reserved_near;
+  logic [MSHR_COUNT-1:0]        line_near;
+  logic                         last_allocate;
+  logic [MSHR_BITS-1:0]         last_index;
+  logic [1:0]                   last_way;
+  logic                         last_same_line;
+  logic                         last_same_set;
   logic [MSHR_BITS-1:0]         match_index;
   logic [MSHR_BITS-1:0]         free_index;
   logic [MSHR_COUNT-1:0]        ready;
@@ -88,7 +96,9 @@ module vmu_bank_mshr
   logic [MSHR_BITS-1:0]                 order_tail;
 
   // Search. The line and set compares for the next tag-stage request are
-  // registered, taking in an allocation or release at the same edge.
+  // registered. An MSHR allocated at the same edge is left out of them and
+  // added in the tag stage from a record of the allocation, which keeps the
+  // late allocate decision off these registers.
   always_comb begin
     free_index = '0;
     for (int m = MSHR_COUNT - 1; m >= 0; m--) begin
@@ -105,24 +115,38 @@ module vmu_bank_mshr
   always_comb begin
     reserved_next = 4'b0000;
     for (int m = 0; m < MSHR_COUNT; m++) begin
-      if (allocating[m]) begin
-        if (target_line[5:0] == next_line[5:0]) begin
-          reserved_next[allocate_way] = 1'b1;
-        end
-      end else if (valid[m] && !releasing[m] && line[m][5:0] == next_line[5:0]) begin
+      if (valid[m] && !releasing[m] && line[m][5:0] == next_line[5:0]) begin
         reserved_next[way[m]] = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    reserved_ways <= reserved_next;
+    reserved_near <= reserved_next;
     for (int m = 0; m < MSHR_COUNT; m++) begin
-      if (allocating[m]) begin
-        hits[m] <= target_line == next_line;
-      end else begin
-        hits[m] <= valid[m] && !releasing[m] && line[m] == next_line;
-      end
+      line_near[m] <= valid[m] && !releasing[m] && line[m] == next_line;
+    end
+    last_index <= free_index;
+    last_way <= allocate_way;
+    last_same_line <= target_line == next_line;
+    last_same_set <= target_line[5:0] == next_line[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_allocate <= 1'b0;
+    end else begin
+      last_allocate <= allocate;
+    end
+  end
+
+  always_comb begin
+    reserved_ways = reserved_near;
+    if (last_allocate && last_same_set) begin
+      reserved_ways[last_way] = 1'b1;
+    end
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      hits[m] = line_near[m] || (last_allocate && last_same_line && last_index == MSHR_BITS'(m));
     end
   end
 
@@ -136,8 +160,17 @@ module vmu_bank_mshr
   end
 
   assign match = |hits;
-  assign match_closed = closed[match_index];
-  assign match_full = count[match_index] == 3'd4;
+  assign match_closed = |(hits & closed);
+
+  always_comb begin
+    match_full = 1'b0;
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      if (hits[m] && count[m] == 3'd4) begin
+        match_full = 1'b1;
+      end
+    end
+  end
+
   assign free_any = !(&valid);
   assign busy = |valid;
 
@@ -145,8 +178,8 @@ module vmu_bank_mshr
 
   // Pick a read to issue. A line still waiting for the B of its own writeback
   // must not be read yet, because AXI does not order R after W. The check is
-  // registered, which is safe because the buffer never takes a line that an
-  // MSHR already holds: such a line is not resident, so it can't be a victim.
+  // registered. That is safe because a line held by an MSHR is not resident,
+  // so it never becomes a victim and enters the buffer later.
   always_comb begin
     issue_any = 1'b0;
     issue_index = '0;
@@ -174,9 +207,11 @@ module vmu_bank_mshr
   end
 
   always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_line <= line[issue_index];
-      ar_half <= half[issue_index];
+    for (int m = 0; m < MSHR_COUNT; m++) begin
+      if (ar_load && issue_index == MSHR_BITS'(m)) begin
+        ar_line <= line[m];
+        ar_half <= half[m];
+      end
     end
   end
 
@@ -201,8 +236,22 @@ module vmu_bank_mshr
     end
   end
 
-  assign refill_index = order[order_head];
-  assign refill_half = half[refill_index];
+  // Reads of the MSHR arrays go through explicit muxes, because the index
+  // width can reach past the last MSHR
+  always_comb begin
+    refill_index = order[0];
+    for (int m = 1; m < MSHR_COUNT; m++) begin
+      if (order_head == MSHR_BITS'(m)) begin
+        refill_index = order[m];
+      end
+    end
+    refill_half = half[0];
+    for (int m = 1; m < MSHR_COUNT; m++) begin
+      if (refill_index == MSHR_BITS'(m)) begin
+        refill_half = half[m];
+      end
+    end
+  end
 
   // Entry state
   for (genvar m = 0; m < MSHR_COUNT; m++) begin : g_mshr
@@ -275,15 +324,29 @@ module vmu_bank_mshr
   end
 
   // Owner view
-  assign owner_target_data = targets[owner][owner_target];
-  assign owner_first_kind = targets[owner][0].kind;
-  assign owner_first_word = targets[owner][0].word[0];
-  assign owner_first_source = targets[owner][0].source;
-  assign owner_first_slot = targets[owner][0].slot;
-  assign owner_count = count[owner];
-  assign owner_first_done = answered[owner];
-  assign owner_has_store = has_store[owner];
-  assign owner_line = line[owner];
-  assign owner_way = way[owner];
+  always_comb begin
+    owner_targets = targets[0];
+    owner_count = count[0];
+    owner_first_done = answered[0];
+    owner_has_store = has_store[0];
+    owner_line = line[0];
+    owner_way = way[0];
+    for (int m = 1; m < MSHR_COUNT; m++) begin
+      if (owner == MSHR_BITS'(m)) begin
+        owner_targets = targets[m];
+        owner_count = count[m];
+        owner_first_done = answered[m];
+        owner_has_store = has_store[m];
+        owner_line = line[m];
+        owner_way = way[m];
+      end
+    end
+  end
+
+  assign owner_target_data = owner_targets[owner_target];
+  assign owner_first_kind = owner_targets[0].kind;
+  assign owner_first_word = owner_targets[0].word[0];
+  assign owner_first_source = owner_targets[0].source;
+  assign owner_first_slot = owner_targets[0].slot;
 
 endmodule

@@ -35,7 +35,14 @@ module vmu_bank_replay
   endfunction
 
   assign nonempty = count != 3'd0;
-  assign head = entries[head_pointer];
+  always_comb begin
+    head = entries[0];
+    for (int i = 1; i < REPLAY_DEPTH; i++) begin
+      if (head_pointer == POINTER_BITS'(i)) begin
+        head = entries[i];
+      end
+    end
+  end
   assign head_ready = nonempty && wake && !in_flight;
 
   always_ff @(posedge clk) begin

@@ -98,7 +98,12 @@ module vmu_bank_response
   always_comb begin
     register_next = critical;
     if (count != 4'd0) begin
-      register_next = queue[head];
+      register_next = queue[0];
+      for (int i = 1; i < RESPONSE_DEPTH; i++) begin
+        if (head == POINTER_BITS'(i)) begin
+          register_next = queue[i];
+        end
+      end
     end else if (beat_valid[0]) begin
       register_next = beat[0];
     end
