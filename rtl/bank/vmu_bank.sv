@@ -396,10 +396,10 @@ module vmu_bank
       internal_op.stage.way = walk_op_way;
       internal_op.tag_enable = 1'b1;
       case (walk_op_kind)
-        2'd1: begin
+        WALK_EVICT: begin
           internal_op.stage.code = OP_EVICT;
         end
-        2'd2: begin
+        WALK_CLEAR: begin
           internal_op.stage.code = OP_CLEAR;
           internal_op.tag_write = 4'b1111;
         end

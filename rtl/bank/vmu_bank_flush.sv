@@ -1,5 +1,7 @@
 // Flush walk: write back every dirty line and invalidate every set
-module vmu_bank_flush (
+module vmu_bank_flush
+  import vmu_bank_pkg::*;
+(
   input  logic       clk,
   input  logic       rst_n,
 
@@ -16,10 +18,6 @@ module vmu_bank_flush (
   output logic       walking,
   output logic       evt_flush_done
 );
-
-  localparam logic [1:0] WALK_PROBE = 2'd0;
-  localparam logic [1:0] WALK_EVICT = 2'd1;
-  localparam logic [1:0] WALK_CLEAR = 2'd2;
 
   typedef enum logic [2:0] {
     FLUSH_IDLE,

@@ -52,6 +52,11 @@ package vmu_bank_pkg;
     OP_CLEAR
   } op_e;
 
+  // Flush walk steps
+  localparam logic [1:0] WALK_PROBE = 2'd0;
+  localparam logic [1:0] WALK_EVICT = 2'd1;
+  localparam logic [1:0] WALK_CLEAR = 2'd2;
+
   // Control that travels beside the request fields. For internal operations
   // the set and tag ride in the request line.
   typedef struct packed {
