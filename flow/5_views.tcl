@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source $flow_dir/libraries.tcl
-read_db $out/4_place.odb
+read_db $out/$::env(FLOW_VIEW_SOURCE).odb
 source $flow_dir/sdc_read.tcl
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -86,15 +86,19 @@ $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 # Partition views
 # The Liberty models come from a copy of the SDC without set_driving_cell,
 # whose delay would otherwise be counted into every arc. Each corner is
-# written in a session of its own.
-define flow_views
-$(BUILD)/$(1)/views.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/4_place.odb flow/5_views.tcl FORCE
-	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/4_place.odb flow/5_views.tcl)
+# written in a session of its own. FLOW_VIEW_SOURCE names the stage whose
+# database they describe, the placed one until the layout goes further.
+FLOW_VIEW_SOURCE ?= 4_place
+FLOW_VIEW_CORNERS := SS TT FF
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib &: $(BUILD)/$(1)/views.inputs
+define flow_views
+$(BUILD)/$(1)/views.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/5_views.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/5_views.tcl)
+
+$(BUILD)/$(1)/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
 	@grep -v set_driving_cell $(FLOW_SDC_$(1)) > $(BUILD)/$(1)/views.sdc
-	@for corner in SS FF; do \
-	  $(call flow_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_CORNER=$$$$corner \
+	@for corner in $(FLOW_VIEW_CORNERS); do \
+	  $(call flow_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_CORNER=$$$$corner FLOW_VIEW_SOURCE=$(FLOW_VIEW_SOURCE) \
 	  $(PNR) -exit flow/5_views.tcl > $(BUILD)/$(1)/5_views_$$$$corner.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/5_views_$$$$corner.log; exit 1; }; \
 	done
