@@ -43,10 +43,32 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "ormer_vmu_tb",
+    "files": [
+      "tb/vmu_tb_pkg.sv",
+      "tb/vmu_handshake_check.sv",
+      "tb/vmu_axi_memory.sv",
+      "tb/ormer_vmu_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pressure=30",
+      "+test=stress",
+      "+test=ordering",
+      "+test=hazards",
+      "+test=flush",
+      "+test=errors",
+      "+test=reset",
+      "+test=vector"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram7_64x21", "fakeram_256x128"],
+  "macros": ["fakeram7_64x21", "fakeram_256x128", "vmu_bank", "vmu_access"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/ormer_vmu.sdc"]},
   "goal": {"figure": null, "claimed": null},

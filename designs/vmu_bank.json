@@ -20,7 +20,49 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "ormer_vmu_tb",
+    "files": [
+      "rtl/common/vmu_reset_sync.sv",
+      "rtl/common/vmu_sync.sv",
+      "rtl/access/vmu_access.sv",
+      "rtl/access/vmu_access_command_queue.sv",
+      "rtl/access/vmu_access_control.sv",
+      "rtl/access/vmu_access_lane_request.sv",
+      "rtl/access/vmu_access_return_buffer.sv",
+      "rtl/access/vmu_access_return_queue.sv",
+      "rtl/access/vmu_access_splitter.sv",
+      "rtl/access/vmu_access_store_buffer.sv",
+      "rtl/top/ormer_vmu.sv",
+      "rtl/top/vmu_top_apb_port.sv",
+      "rtl/top/vmu_top_arbiter.sv",
+      "rtl/top/vmu_top_memory_read.sv",
+      "rtl/top/vmu_top_memory_write.sv",
+      "rtl/top/vmu_top_registers.sv",
+      "rtl/top/vmu_top_request_crossbar.sv",
+      "rtl/top/vmu_top_response_crossbar.sv",
+      "rtl/top/vmu_top_station.sv",
+      "tb/vmu_tb_pkg.sv",
+      "tb/vmu_handshake_check.sv",
+      "tb/vmu_axi_memory.sv",
+      "tb/ormer_vmu_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pressure=30",
+      "+test=stress",
+      "+test=ordering",
+      "+test=hazards",
+      "+test=flush",
+      "+test=errors",
+      "+test=reset",
+      "+test=vector"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": ["fakeram7_64x21", "fakeram_256x128"],
