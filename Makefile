@@ -58,7 +58,7 @@ bench:
 	while IFS= read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(BENCH_DIR)/run$$run.log; \
-	  $(call simulate,$(BENCH_DIR)/files.f,$(call bench_field,ormer_vmu,top),1,$$plusargs +period_ns=$(CLK_PERIOD_NS)) > $$log 2>&1; \
+	  $(call simulate,$(BENCH_DIR)/files.f,$(call bench_field,ormer_vmu,top),1,$$plusargs +period_ns=$(CLK_PERIOD_NS)) > $$log 2> $$log.err; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "pass  $$plusargs"; \
