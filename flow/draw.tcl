@@ -13,10 +13,10 @@ foreach lef [split [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLO
 }
 read_def $::env(FLOW_DEF)
 
-# Cells and macros without the supply grid, which covers them at this scale
-set die [[ord::get_db_block] getDieArea]
-set microns_per_pixel [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-save_image -resolution $microns_per_pixel \
+# Cells and macros without the supply grid, which covers them at this scale.
+# Cells smaller than a few pixels are not drawn, so the scale stays at 0.1 um
+# a pixel at every level, and the top comes out about 4,200 pixels wide.
+save_image -resolution 0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(FLOW_IMAGE)
