@@ -4,14 +4,14 @@
 # West to east: a 2.16 um strip of port buffers, the access partition, the
 # 50 um crossbar column, the west banks, a 10.8 um channel, the east banks
 # and the 40 um east column. The banks leave a 34 um spine between their rows.
-set die_area  {0 0 419.958 216.54}
-set core_area {0.54 0.54 419.418 216.0}
+set die_area  {0 0 413.532 216.54}
+set core_area {0.54 0.54 412.992 216.0}
 set macro_halo {0.54 0.54}
 set tap_distance 25
 
 # Blocks, lower left corners in microns
 set access_origin {2.70 0.54}
-set bank_columns {96.444 243.324}
+set bank_columns {90.018 236.898}
 set bank_rows {0.54 125.28}
 
 # Pins
@@ -25,8 +25,8 @@ set pin_groups {
   lane0    {lane0_*}                          left   176.5 215.0
   write    {axi_aw* axi_w* axi_b*}            right  1.0   95.0
   read     {axi_ar* axi_r*}                   right  96.0  215.5
-  apb      {apb_*}                            top    47.0  96.0
-  test     {clk rst_n scan_*}                 bottom 47.0  96.0
+  apb      {apb_*}                            top    41.0  89.0
+  test     {clk rst_n scan_*}                 bottom 41.0  89.0
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5

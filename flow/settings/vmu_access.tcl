@@ -1,11 +1,12 @@
 # Access partition, the full height of the west side
 
 # Floorplan
-# 790 sites by 794 rows of core, for 58% of the placed cell area (5,328 um2
-# with scan flops and repair buffers). The plan had 33 um, but the return
-# queues and the return buffer came to 8,783 flops.
-set die_area  {0 0 43.74 215.46}
-set core_area {0.54 0.54 43.2 214.92}
+# 670 sites by 794 rows of core, for 58% of the synthesized cell area
+# (4,502 um2). The plan had 33 um, but the return queues and the return
+# buffer came to 8,875 flops. Scan flops and repair buffers take the placed
+# figure to about 69%.
+set die_area  {0 0 37.26 215.46}
+set core_area {0.54 0.54 36.72 214.92}
 set macro_halo {0 0}
 set tap_distance 25
 

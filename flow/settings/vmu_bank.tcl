@@ -1,8 +1,9 @@
 # Bank partition, placed four times
 
 # Floorplan
-# 2500 sites by 332 rows of core; the row count is even so that a copy mirrored
-# about x keeps VSS on both outer rails.
+# 2500 sites by 332 rows of core. The synthesized bank (3,637 um2 of cells and
+# 3,056 um2 of macros) starts at 55%. The row count is even, so a copy
+# mirrored about x keeps VSS on both outer rails.
 set die_area  {0 0 136.08 90.72}
 set core_area {0.54 0.54 135.54 90.18}
 set macro_halo {2.16 1.08}
