@@ -123,6 +123,9 @@ if {$level eq "ormer_vmu"} {
 
 # Keep-outs around the memory macros
 set macros [concat [instances_of $data_macro] [instances_of $tag_macro]]
+if {$level eq "vmu_access"} {
+  judge "memory macro count" [llength $macros] 0 [expr {[llength $macros] == 0}]
+}
 if {![llength $macros]} {
   note keep-outs "no memory macros at this level"
 } else {

@@ -11,8 +11,12 @@ if {![llength $core]} {
 lassign $core core_x0 core_y0 core_x1 core_y1
 
 # Utilization
+# The outline is sized for the starting utilization, which counts the cells of
+# the synthesized netlist, before scan flops, buffers and taps. The placed
+# figure is printed beside it.
 if {$level in $partitions} {
-  set cell_area 0
+  set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
+  set placed_area 0
   set macro_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -20,17 +24,43 @@ if {$level in $partitions} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[logic_cell $master]} {
-      set cell_area [expr {$cell_area + $area}]
+      set placed_area [expr {$placed_area + $area}]
     }
   }
-  set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
-  note cell_area_um2 [fmt $cell_area 0]
-  note macro_area_um2 [fmt $macro_area 0]
-  note core_area_um2 [fmt $core_area 0]
-  set target [dict get $utilization_target $level]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  judge utilization_pct [fmt $utilization 1] "$target +/- $utilization_tolerance" \
-    [expr {abs($utilization - $target) <= $utilization_tolerance}]
+
+  set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : ""}]
+  if {$netlist eq "" || ![file readable $netlist]} {
+    unreadable starting_utilization_pct "no synthesized netlist at '$netlist'"
+  } else {
+    set synth_area 0
+    set synth_cells 0
+    set channel [open $netlist]
+    while {[gets $channel line] >= 0} {
+      if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> name]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL" || [$master isBlock] || ![logic_cell $master]} {
+        continue
+      }
+      set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr synth_cells
+    }
+    close $channel
+    if {$synth_cells == 0} {
+      unreadable starting_utilization_pct "no cell of the kit found in $netlist"
+    } else {
+      note synthesized_cells $synth_cells
+      note synthesized_cell_area_um2 [fmt $synth_area 0]
+      note macro_area_um2 [fmt $macro_area 0]
+      note core_area_um2 [fmt $core_area 0]
+      set target [dict get $utilization_target $level]
+      set utilization [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
+      judge starting_utilization_pct [fmt $utilization 1] "$target +/- $utilization_tolerance" \
+        [expr {abs($utilization - $target) <= $utilization_tolerance}]
+    }
+  }
+  note placed_utilization_pct [fmt [expr {100.0 * ($placed_area + $macro_area) / $core_area}] 1]
 }
 
 # Die and aspect ratio

@@ -23,7 +23,7 @@ $(addprefix checks-,$(LEVELS)): checks-%:
 	@failed=0; \
 	for script in $(CHECK_SCRIPTS); do \
 	  log=$(CHECK_DIR)/$*/$$script.log; \
-	  CHECK_DEF=$(BUILD)/$*/$(CHECK_STAGE).def CHECK_LEFS="$(CHECK_LEFS_$*)" \
+	  CHECK_DEF=$(BUILD)/$*/$(CHECK_STAGE).def CHECK_LEFS="$(CHECK_LEFS_$*)" CHECK_NETLIST=$(FLOW_NETLIST_$*) \
 	    $(CHECK_TOOL) scripts/check_$$script.tcl < /dev/null > $$log 2>&1 || failed=$$((failed + 1)); \
 	  $(call CHECK_REPORT_LINES,$$script) $$log; \
 	done; \
@@ -37,7 +37,7 @@ check-scripts-fail:
 	  case "$$script" in ''|'#'*) continue ;; esac; \
 	  log=$(CHECK_DIR)/cases/$${input%.def}.$$script.log; \
 	  if [ "$$settings" = - ]; then settings=; else settings=tests/cases/$$settings; fi; \
-	  CHECK_DEF=tests/cases/$$input CHECK_SETTINGS=$$settings CHECK_LEFS="$(CHECK_CASE_LEFS)" \
+	  CHECK_DEF=tests/cases/$$input CHECK_SETTINGS=$$settings CHECK_LEFS="$(CHECK_CASE_LEFS)" CHECK_NETLIST=tests/cases/$${input%.def}.v \
 	    $(CHECK_TOOL) scripts/check_$$script.tcl < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  found=$$(grep -c ' MISS$$' $$log); \
