@@ -5,6 +5,7 @@ LEVEL ?= vmu_bank
 BUILD := build
 THREADS ?= 2
 SYNTH_THREADS ?= $(THREADS)
+SIGNOFF_JOBS ?= $(THREADS)
 CLK_PERIOD_NS := 1.176
 
 include tools/tools.mk
@@ -104,7 +105,7 @@ EARLY_ARGS_ormer_vmu = $(call without_views,vmu_bank,bank) $(call without_views,
 early: $(addprefix early-,$(LEVELS))
 
 early-%: $(BUILD)/syn/%/synth.v
-	signoff run signoff/$*.toml $(EARLY_ARGS_$*) --early $(EARLY_$*) --out $(BUILD)/signoff-early/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(EARLY_ARGS_$*) --early $(EARLY_$*) --out $(BUILD)/signoff-early/$*
 
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
@@ -113,7 +114,7 @@ ci: ci-design ci-flow ci-lec ci-early ci-checks
 
 ci-design:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff-ci/$$level || exit 1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-ci/$$level || exit 1; \
 	done
 
 ci-flow:

@@ -74,6 +74,15 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Memories of the banks, which the top-level bench simulates around this partition
+[[macro]]
+name = "fakeram7_64x21"
+model = ["sim/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
