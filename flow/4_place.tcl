@@ -15,6 +15,8 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Every port that switches gets a buffer of its own
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -8,15 +8,16 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_64x21 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
 }
-foreach lef [split [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLOCK_LEFS) : ""}]] {
-  read_lef $lef
+foreach view [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}] {
+  read_lef $view.lef
 }
 read_def $::env(FLOW_DEF)
 
 # Cells and macros without the supply grid, which covers them at this scale.
 # Cells smaller than a few pixels are not drawn, so the scale stays at 0.1 um
 # a pixel at every level, and the top comes out about 4,200 pixels wide.
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(FLOW_IMAGE)

@@ -1,14 +1,34 @@
-# Physical flow through placement: floorplan, power grid, scan and placement
+# Physical flow: floorplan to GDS, and the partition views
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_PARTITIONS := vmu_bank vmu_access
-FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place
+FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place 5_cts 6_global_route 7_route
+FLOW_ROUTED_STAGES := 5_cts 6_global_route 7_route final
 FLOW_NETLIST_vmu_bank ?= $(BUILD)/syn/vmu_bank/synth.v
 FLOW_NETLIST_vmu_access ?= $(BUILD)/syn/vmu_access/synth.v
 FLOW_NETLIST_ormer_vmu ?= $(BUILD)/syn/ormer_vmu/synth.v
 FLOW_SDC_vmu_bank ?= constraints/vmu_bank.sdc
 FLOW_SDC_vmu_access ?= constraints/vmu_access.sdc
 FLOW_SDC_ormer_vmu ?= constraints/ormer_vmu.sdc
+FLOW_KLAYOUT ?= klayout
+FLOW_PYTHON ?= python3
+
+# Kit views for the GDS
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram7_64x21.lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef
+FLOW_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_IN_ormer_vmu = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/final.gds)
+
+# The last stage before the final database: the route, or an ECO on it
+FLOW_LAST_vmu_bank ?= 7_route
+FLOW_LAST_vmu_access ?= 7_route
+FLOW_LAST_ormer_vmu ?= 7_route
+
+# Pictures at 0.1 um a pixel come out about 4,200 pixels wide at the top
+FLOW_PICTURE_RESOLUTION_vmu_bank ?= 0.1
+FLOW_PICTURE_RESOLUTION_vmu_access ?= 0.1
+FLOW_PICTURE_RESOLUTION_ormer_vmu ?= 0.1
 
 # CI takes the bank through global placement
 FLOW_CI_TARGET := flow-ci
@@ -17,21 +37,27 @@ FLOW_CI_DEF := $(BUILD)/vmu_bank/3_global_place.def
 
 .PHONY: flow-ci flow-all flow-cases flow-images
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) power-$(level) global-place-$(level) place-$(level) images-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) final-$(level) gds-$(level) picture-$(level))
 .PHONY: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
 
 flow-ci: $(BUILD)/vmu_bank/3_global_place.odb flow-cases
 
-flow-all: $(addprefix place-,$(LEVELS))
+flow-all: $(addprefix gds-,$(LEVELS)) $(addprefix views-,$(FLOW_PARTITIONS))
 
 flow-images: $(addprefix images-,$(LEVELS))
 
 # Partition views for the top: abstract and one Liberty model per corner
-flow_block_lefs = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/$(level).lef)
-flow_block_libs = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/$(level)_SS.lib)
+FLOW_VIEW_CORNERS := SS TT FF
+flow_block_views = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/$(level))
+flow_block_lefs = $(addsuffix .lef,$(flow_block_views))
+flow_block_libs = $(foreach corner,$(FLOW_VIEW_CORNERS),$(addsuffix _$(corner).lib,$(flow_block_views)))
 
+# Stages from the clock tree on are repaired and timed at the slow and fast
+# corners together.
 flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) \
   FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-  $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_LEFS="$(flow_block_lefs)" FLOW_BLOCK_LIBS="$(flow_block_libs)")
+  $(if $(filter $(FLOW_ROUTED_STAGES),$(2)),FLOW_CORNERS="SS FF") \
+  $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
 flow_common = flow/flow.mk flow/libraries.tcl flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
   $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs))
@@ -42,6 +68,9 @@ flow_inputs_2_power = $(BUILD)/$(1)/1_floorplan.odb flow/2_power.tcl flow/power/
 flow_inputs_3_global_place = $(BUILD)/$(1)/2_power.odb flow/3_global_place.tcl flow/scan_stitch.tcl \
   flow/checks/supply.tcl $(if $(filter ormer_vmu,$(1)),$(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/scan_chains.txt))
 flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/checks/supply.tcl
+flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/checks/supply.tcl
+flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/checks/supply.tcl
+flow_inputs_7_route = $(BUILD)/$(1)/6_global_route.odb flow/7_route.tcl
 
 # One stage of one level. A stage reruns when the content of its inputs
 # changes, so an unchanged database does not pull the stages behind it.
@@ -51,7 +80,7 @@ $(BUILD)/$(1)/$(2).inputs: $(call flow_common,$(1)) $(call flow_inputs_$(2),$(1)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@echo "flow: $(1) $(2)"
-	@$(call flow_env,$(1)) /usr/bin/time -f "flow: $(1) $(2) took %e s" \
+	@$(call flow_env,$(1),$(2)) /usr/bin/time -f "flow: $(1) $(2) took %e s, %M kB" \
 	  $(PNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/$(2).log
@@ -69,12 +98,59 @@ place-$(1): $(BUILD)/$(1)/4_place.odb
 $(BUILD)/$(1)/3_global_place.v $(BUILD)/$(1)/3_global_place.def $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/3_global_place.odb
 $(BUILD)/$(1)/2_power.def: $(BUILD)/$(1)/2_power.odb
 $(BUILD)/$(1)/4_place.def: $(BUILD)/$(1)/4_place.odb
+$(BUILD)/$(1)/6_global_route.guide: $(BUILD)/$(1)/6_global_route.odb
+
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+global-route-$(1): $(BUILD)/$(1)/6_global_route.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+
+# Final database, DEF, netlist and parasitics. The last stage of a level is
+# the routed one, or the ECO that follows it where the level has one.
+$(BUILD)/$(1)/final.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/checks/supply.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/checks/supply.tcl)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.inputs
+	@echo "flow: $(1) final from $(FLOW_LAST_$(1))"
+	@$(call flow_env,$(1),final) FLOW_FINAL_SOURCE=$(FLOW_LAST_$(1)) /usr/bin/time -f "flow: $(1) final took %e s, %M kB" \
+	  $(PNR) -exit flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/final.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/final.log
+
+final-$(1): $(BUILD)/$(1)/final.odb
+	@cat $(BUILD)/$(1)/final.summary
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cell
+# layouts, as the stock flow does. The technology file names its LEFs
+# relative to the DEF's folder, or the GDS loses its vias.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(FLOW_GDS_IN_$(1)) flow/flow.mk
+	@$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(FLOW_LEFS) $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs))
+	@GDS_ALLOW_EMPTY='fakeram.*' $(FLOW_KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(FLOW_GDS) $(FLOW_GDS_IN_$(1))" -rd seal_file= -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/final_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/final_gds.log; rm -f $$@; exit 1; }
+	@if grep -q ERROR $(BUILD)/$(1)/final_gds.log; then grep ERROR $(BUILD)/$(1)/final_gds.log | head; rm -f $$@; exit 1; fi
+	@echo "flow: $$@"
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+# Picture of the routed level for the run records
+picture-$(1): $(BUILD)/$(1)/final.def
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DEF=$$< FLOW_IMAGE=$(BUILD)/$(1)/final.png \
+	  FLOW_IMAGE_RESOLUTION=$(FLOW_PICTURE_RESOLUTION_$(1)) \
+	  $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)") \
+	  $(OPENROAD) -exit flow/draw.tcl > $(BUILD)/$(1)/final.draw.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/final.draw.log; exit 1; }
+	@echo "flow: $(BUILD)/$(1)/final.png"
 
 images-$(1): $(BUILD)/$(1)/2_power.def $(BUILD)/$(1)/4_place.def
 	@for stage in 2_power 4_place; do \
 	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  FLOW_DEF=$(BUILD)/$(1)/$$$$stage.def FLOW_IMAGE=$(BUILD)/$(1)/$$$$stage.png \
-	  $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_LEFS="$(flow_block_lefs)") \
+	  $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)") \
 	  $(OPENROAD) -exit flow/draw.tcl > $(BUILD)/$(1)/$$$$stage.draw.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/$$$$stage.draw.log; exit 1; }; \
 	  echo "flow: $(BUILD)/$(1)/$$$$stage.png"; \
@@ -84,23 +160,19 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
 # Partition views
-# The Liberty models come from a copy of the SDC without set_driving_cell,
-# whose delay would otherwise be counted into every arc. Each corner is
-# written in a session of its own. FLOW_VIEW_SOURCE names the stage whose
-# database they describe, the placed one until the layout goes further.
-FLOW_VIEW_SOURCE ?= 4_place
-FLOW_VIEW_CORNERS := SS TT FF
-
+# Written from the final database and its extracted parasitics, each corner
+# in a session of its own and from a copy of the SDC without set_driving_cell,
+# whose delay would otherwise be counted into every arc.
 define flow_views
-$(BUILD)/$(1)/views.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/5_views.tcl FORCE
-	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_VIEW_SOURCE).odb flow/5_views.tcl)
+$(BUILD)/$(1)/views.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl)
 
 $(BUILD)/$(1)/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
 	@grep -v set_driving_cell $(FLOW_SDC_$(1)) > $(BUILD)/$(1)/views.sdc
 	@for corner in $(FLOW_VIEW_CORNERS); do \
-	  $(call flow_env,$(1)) FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_CORNER=$$$$corner FLOW_VIEW_SOURCE=$(FLOW_VIEW_SOURCE) \
-	  $(PNR) -exit flow/5_views.tcl > $(BUILD)/$(1)/5_views_$$$$corner.log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/5_views_$$$$corner.log; exit 1; }; \
+	  $(call flow_env,$(1),views) FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_CORNER=$$$$corner \
+	  $(PNR) -exit flow/views.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 	@echo "flow: $(1) views written"
 

@@ -1,7 +1,8 @@
-# ASAP7 views for one corner
+# ASAP7 views for one corner or several
 
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
 set thread_count 4
 set_thread_count $thread_count
 
@@ -13,21 +14,33 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_64x21 fakeram_256x128} {
   read_lef $platform/lef/$macro.lef
 }
-foreach lef [split [expr {[info exists ::env(FLOW_BLOCK_LEFS)] ? $::env(FLOW_BLOCK_LEFS) : ""}]] {
-  read_lef $lef
+
+# A partition is given as the path of its views without the suffix, so that
+# build/vmu_bank/vmu_bank stands for vmu_bank.lef and vmu_bank_SS.lib.
+set block_views [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}]
+foreach view $block_views {
+  read_lef $view.lef
 }
 
 # Timing
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+# With several corners each library is read into its own corner. The SRAM
+# views are typical only, so the same file serves every corner.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner_name $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram7_64x21 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lib [split [expr {[info exists ::env(FLOW_BLOCK_LIBS)] ? $::env(FLOW_BLOCK_LIBS) : ""}]] {
-  read_liberty $lib
+  foreach macro {fakeram7_64x21 fakeram_256x128} {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach view $block_views {
+    read_liberty {*}$corner_option ${view}_$corner_name.lib
+  }
 }

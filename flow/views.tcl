@@ -4,10 +4,12 @@ set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source $flow_dir/libraries.tcl
-read_db $out/$::env(FLOW_VIEW_SOURCE).odb
+read_db $out/final.odb
+
+set ::clock_tree_built 1
 source $flow_dir/sdc_read.tcl
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "SS"} {

@@ -1,0 +1,119 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(FLOW_LEVEL)
+set out $::env(FLOW_OUT)
+source $flow_dir/libraries.tcl
+source $flow_dir/settings/$level.tcl
+if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
+  source $::env(FLOW_SETTINGS_OVERRIDE)
+}
+read_db $out/4_place.odb
+set block [ord::get_db_block]
+source $flow_dir/sdc_read.tcl
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform prices clock wires at the average of all layers. The tree is
+# routed on the clock layers, whose upper half is far less resistive.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# before the flops around them. They are taken off the clock net here and
+# hung on the nearest leaf of the register tree once it stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# Tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# SRAMs onto the leaves
+# A leaf is a clock net that a tree cell drives and that reaches flops. Each
+# macro clock pin joins the leaf whose flops lie nearest to it on average.
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict lappend leaf_flops $net [box_centre [$inst getBBox]]
+  }
+}
+set leaves {}
+dict for {net points} $leaf_flops {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  lappend leaves [list $net [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+foreach iterm $sram_clock_pins {
+  lassign [box_centre [$iterm getBBox]] x y
+  set best ""
+  set best_distance ""
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [lindex $leaf 0]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the clock tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its flops"
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+source $flow_dir/sdc_read.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $out/5_clock_skew.rpt
+report_clock_latency >> $out/5_clock_skew.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/5_hold_tree.rpt
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $out/5_check_placement.rpt
+global_connect
+set cells_legal 1
+source $flow_dir/checks/supply.tcl
+
+# Timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/5_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $out/5_hold.rpt
+report_clock_skew >> $out/5_clock_skew.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $out/5_cts.odb
