@@ -60,12 +60,16 @@ budget input 0.42 [get_ports $lane_inputs]
 budget output 0.42 [get_ports $lane_outputs]
 
 # Request crossbar sources
-# A request crosses the crossbar column and its five-way arbiter, then runs
-# along the spine to the station at the farthest bank edge, about 250 um.
-budget output 0.65 [get_ports {src*_valid src*_bank src*_kind src*_flush src*_line src*_word src*_data src*_be src*_slot}]
-# srcS_ready is the crossbar grant, combinational from the source registers,
-# so it makes the round trip of about 50 um each way to the crossbar column.
-budget input 0.35 [get_ports src*_ready]
+# srcS_valid and srcS_bank feed the crossbar's combinational grant, so they
+# must leave the partition early, with 80% of the period outside.
+budget output 0.80 [get_ports {src*_valid src*_bank}]
+# The rest of a request crosses the crossbar column and its five-way mux,
+# then runs along the spine to the station at the farthest bank edge, about 250 um.
+budget output 0.65 [get_ports {src*_kind src*_flush src*_line src*_word src*_data src*_be src*_slot}]
+# srcS_ready is the grant. One cycle holds the source register (20%), the
+# arbiter with about 50 um of wire each way (35%) and the register that
+# takes the grant, which keeps the rest.
+budget input 0.55 [get_ports src*_ready]
 
 # Returns
 # The response crossbar stations stand beside the east edge. Their

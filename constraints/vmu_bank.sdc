@@ -55,12 +55,16 @@ budget input 0.50 [get_ports {req_valid req_kind req_flush req_line req_word req
 budget output 0.50 [get_ports req_ready]
 
 # Response channel
+# rsp_valid and rsp_source feed the response crossbar's combinational grant,
+# so they must leave the bank early, with 80% of the period outside.
+budget output 0.80 [get_ports {rsp_valid rsp_source}]
 # An east bank is about 200 um along the spine from the response crossbar,
 # which adds a four-way mux and the station setup.
-budget output 0.60 [get_ports {rsp_valid rsp_source rsp_slot rsp_half rsp_data}]
-# rsp_ready is the crossbar grant, combinational from every bank's rsp_valid,
-# so it travels the spine both ways within the cycle.
-budget input 0.45 [get_ports rsp_ready]
+budget output 0.60 [get_ports {rsp_slot rsp_half rsp_data}]
+# rsp_ready is the grant. One cycle holds the response register (20%), the
+# spine both ways with the arbiter (40%) and the bank logic that takes the
+# grant, which keeps the rest.
+budget input 0.60 [get_ports rsp_ready]
 
 # Memory read and write channels
 # A west bank is about 300 um along the spine from the arbiter in the east column.

@@ -36,7 +36,17 @@ output_pct = [0, 42]
 [[timing.port]]
 name = "src*_ready"
 modes = ["func"]
-input_pct = [0, 35]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = "src*_valid"
+modes = ["func"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "src*_bank"
+modes = ["func"]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = "src*"

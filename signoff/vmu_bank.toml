@@ -24,7 +24,17 @@ output_pct = [0, 40]
 [[timing.port]]
 name = "rsp_ready"
 modes = ["func"]
-input_pct = [0, 45]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "rsp_valid"
+modes = ["func"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "rsp_source"
+modes = ["func"]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = "rsp_*"
