@@ -39,8 +39,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # SRAMs onto the leaves
-# A leaf is a clock net that a tree cell drives and that reaches flops. Each
-# macro clock pin joins the leaf whose flops lie nearest to it on average.
+# A leaf is a clock net that a tree buffer drives and that reaches flops. Each
+# macro clock pin gets a buffer of its own at the pin, fed from the same net
+# as the leaf buffer whose flops lie nearest to it on average, so that the
+# macro is clocked with those flops. Its 25 fF pin on the leaf itself would slow the
+# edge at every flop there.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -54,10 +57,23 @@ foreach inst [$block getInsts] {
     dict lappend leaf_flops $net [box_centre [$inst getBBox]]
   }
 }
+# Only leaves that reach the clock port through tree buffers alone count. A
+# leaf behind a clock gate would stop the macro clock with the gate.
+proc ungated_leaf {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    if {![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return [llength [$net getBTerms]]
+}
 set leaves {}
 dict for {net points} $leaf_flops {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![ungated_leaf $net]} {
     continue
   }
   set x 0
@@ -66,8 +82,9 @@ dict for {net points} $leaf_flops {
     incr x [lindex $point 0]
     incr y [lindex $point 1]
   }
-  lappend leaves [list $net [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  lappend leaves [list [$driver getInst] [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
+set index 0
 foreach iterm $sram_clock_pins {
   lassign [box_centre [$iterm getBBox]] x y
   set best ""
@@ -82,9 +99,18 @@ foreach iterm $sram_clock_pins {
   if {$best eq ""} {
     error "no leaf of the clock tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its flops"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+  set output [odb::dbNet_create $block sram_clock_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock: [[$iterm getInst] getName] with [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its flops"
+  incr index
 }
+detailed_placement
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -135,7 +135,7 @@ proc buffer_tree {block net master fanout across outward prefix} {
         set group [lrange $chain $first [expr {$first + $fanout - 1}]]
         set name ${prefix}_${level}_[llength $next]
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_out]
         set x 0
         set y 0
         foreach load $group {

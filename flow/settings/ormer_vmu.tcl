@@ -60,3 +60,23 @@ set scan_partitions {vmu_bank vmu_access}
 set sync_first_stage *stage1*
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
+
+# Clock tree
+# The partitions are sinks with their own insertion delay from their views,
+# so the top's flops are clocked late enough to meet the partitions' flops.
+set sram_masters {}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

@@ -56,6 +56,8 @@ set scan_enable_fanout 32
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Each SRAM clock pin gets a buffer of its own beside a leaf of the tree
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
 set clock_cluster_size 24
