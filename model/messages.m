@@ -395,6 +395,13 @@ rule "finished, start again"
   Finished()
 ==>
 begin
+  for line : Line do
+    if way[SetOf(line)].valid & way[SetOf(line)].line = line then
+      assert way[SetOf(line)].data = golden[line] "cache image at the end";
+    else
+      assert memory[line] = golden[line] "memory image at the end";
+    end;
+  end;
   Start();
 end;
 
