@@ -110,7 +110,20 @@ early-%: $(BUILD)/syn/%/synth.v
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
 # the floorplan and scan checks
-ci: ci-design ci-flow ci-lec ci-early ci-checks
+CI_STEPS := ci-design ci-flow ci-lec ci-early ci-checks
+
+# Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-design:
 	@for level in $(LEVELS); do \
