@@ -74,7 +74,8 @@ module vmu_top_memory_read
   end
 
   vmu_top_station #(
-    .WIDTH (AR_BITS)
+    .WIDTH      (AR_BITS),
+    .RESET_MASK (AR_BITS'(3'b110))
   ) u_ar_station (
     .clk       (clk),
     .rst_n     (rst_n),

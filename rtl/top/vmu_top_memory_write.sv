@@ -76,7 +76,8 @@ module vmu_top_memory_write
   end
 
   vmu_top_station #(
-    .WIDTH (AW_BITS)
+    .WIDTH      (AW_BITS),
+    .RESET_MASK (AW_BITS'(2'b11))
   ) u_aw_station (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -159,7 +160,8 @@ module vmu_top_memory_write
   assign w_ready = writer & {BANKS{w_station_ready}};
 
   vmu_top_station #(
-    .WIDTH (129)
+    .WIDTH      (129),
+    .RESET_MASK ({1'b1, 128'b0})
   ) u_w_station (
     .clk       (clk),
     .rst_n     (rst_n),

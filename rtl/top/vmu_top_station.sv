@@ -1,6 +1,7 @@
 // Two-entry pipeline station with registered outputs and a registered ready
 module vmu_top_station #(
-  parameter int WIDTH = 8
+  parameter int             WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,6 +25,8 @@ module vmu_top_station #(
   logic             skid_valid_next;
   logic             out_clk;
   logic             skid_clk;
+  logic             out_enable;
+  logic [WIDTH-1:0] out_clear;
 
   assign in_fire = in_valid & in_ready;
   assign out_fire = out_valid & out_ready;
@@ -49,9 +52,14 @@ module vmu_top_station #(
   end
 
   // Entry data
+  // Payload bits in RESET_MASK are cleared in reset, so that control fields
+  // such as an AXI ID or last flag are known before the first transfer.
+  assign out_enable = load_out | (~rst_n & (|RESET_MASK));
+  assign out_clear = RESET_MASK & {WIDTH{~rst_n}};
+
   vmu_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (load_out),
+    .enable    (out_enable),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
@@ -64,7 +72,7 @@ module vmu_top_station #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data <= (skid_valid ? skid_data : in_data) & ~out_clear;
   end
 
   always_ff @(posedge skid_clk) begin
