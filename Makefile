@@ -15,7 +15,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-all bench model lec early ci ci-design ci-flow ci-lec ci-early ci-checks versions FORCE
+.PHONY: all synth synth-all bench xcheck model lec early ci ci-design ci-flow ci-lec ci-early ci-checks versions FORCE
 
 all: synth-all
 
@@ -69,6 +69,21 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
+# Four-state reset check: no control output of the top is unknown after reset
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_FILES := tb/vmu_tb_pkg.sv tb/vmu_axi_memory.sv tb/ormer_vmu_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(call design_files,ormer_vmu) $(SIM_MODELS) $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	@$(call simulate,$(XCHECK_DIR)/files.f,ormer_vmu_xcheck_tb,1,) > $(XCHECK_DIR)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/run.log)" = "BENCH PASS" ]; then \
+	  echo "four-state reset check: pass"; \
+	else \
+	  grep -m 5 "BENCH FAIL" $(XCHECK_DIR)/run.log; echo "four-state reset check: FAIL (exit $$status, $(XCHECK_DIR)/run.log)"; exit 1; \
+	fi
+
 # Protocol models
 model:
 	$(MAKE) -C model model
@@ -110,7 +125,7 @@ early-%: $(BUILD)/syn/%/synth.v
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
 # the floorplan and scan checks
-CI_STEPS := ci-design ci-flow ci-lec ci-early ci-checks
+CI_STEPS := ci-design xcheck ci-flow ci-lec ci-early ci-checks
 
 # Every step runs, and the last line counts them.
 ci:
