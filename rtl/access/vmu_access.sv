@@ -282,6 +282,7 @@ module vmu_access
 
   // vector return buffer
   logic                         reserve;
+  logic                         reserve_port;
   logic [1:0]                   reserve_rotation;
   logic [LANES-1:0]             reserve_beat;
   logic [LANES-1:0]             reserve_high;
@@ -478,6 +479,7 @@ module vmu_access
     .slot_room        (slot_room),
     .slot_tail        (slot_tail),
     .reserve          (reserve),
+    .reserve_port     (reserve_port),
     .reserve_rotation (reserve_rotation),
     .reserve_beat     (reserve_beat),
     .reserve_high     (reserve_high),
@@ -508,6 +510,7 @@ module vmu_access
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .reserve          (reserve),
+    .reserve_port     (reserve_port),
     .reserve_rotation (reserve_rotation),
     .reserve_beat     (reserve_beat),
     .reserve_high     (reserve_high),

@@ -1,9 +1,10 @@
 // Vector return buffer with twelve line slots between the banks and the lanes.
-// The splitter reserves the slots in order, one per line request, and writes with
-// each reservation what every lane takes from that line. Line halves from the two
-// vector return channels are stored rotated by the command's word offset, so each
-// lane reads its own 32-bit column. Each lane walks the slots in order with its own
-// pointer, and the oldest slot is released once it is full and no lane still needs it.
+// The splitter reserves the slots in order, one per line request, and the tail slot
+// always holds what every lane would take from the line now being offered. A line
+// half lands in a register of its channel and is stored a cycle later, rotated by
+// the command's word offset so that each lane reads its own 32-bit column. Each lane
+// walks the slots in order and takes a half from the channel, the landing register
+// or the slot; the oldest slot is released once it is full and no lane needs it.
 module vmu_access_return_buffer
   import vmu_pkg::*;
 (
@@ -13,6 +14,7 @@ module vmu_access_return_buffer
 
   // reservation by the splitter
   input  logic                 reserve,
+  input  logic                 reserve_port,
   input  logic [1:0]           reserve_rotation,
   input  logic [LANES-1:0]     reserve_beat,
   input  logic [LANES-1:0]     reserve_high,
@@ -67,46 +69,55 @@ module vmu_access_return_buffer
   endfunction
 
   // slot state
-  logic [SLOTS-1:0]             filled_low;
-  logic [SLOTS-1:0]             filled_high;
-  logic [SLOTS-1:0][LANES-1:0][1:0] column;
-  logic [SLOTS-1:0][LANES-1:0]  has_beat;
-  logic [SLOTS-1:0][LANES-1:0]  has_high;
-  logic [SLOTS-1:0][LANES-1:0]  straddle;
+  logic [SLOTS-1:0]                 port;
+  logic [SLOTS-1:0][3:0]            rotation;
+  logic [SLOTS-1:0][LANES-1:0]      has_beat;
+  logic [SLOTS-1:0][LANES-1:0]      has_high;
+  logic [SLOTS-1:0][LANES-1:0]      straddle;
   logic [SLOTS-1:0][LANES-1:0][3:0] beat_index;
-  logic [SLOTS-1:0][127:0]      low_half;
-  logic [SLOTS-1:0][127:0]      high_half;
+  logic [SLOTS-1:0]                 filled_low;
+  logic [SLOTS-1:0]                 filled_high;
+  logic [SLOTS-1:0][127:0]          low_half;
+  logic [SLOTS-1:0][127:0]          high_half;
 
-  pointer_t                     head;
-  pointer_t                     tail;
-  pointer_t [LANES-1:0]         lane_pointer;
-  logic [4:0]                   occupancy;
-  logic                         release_head;
-  logic [SLOTS-1:0]             tail_mask;
+  pointer_t                         head;
+  pointer_t                         tail;
+  pointer_t [LANES-1:0]             lane_pointer;
+  logic [LANES-1:0][SLOTS-1:0]      lane_mask;
+  logic [4:0]                       occupancy;
+  logic [4:0]                       occupancy_up;
+  logic [4:0]                       occupancy_down;
+  logic                             release_head;
+  logic [SLOTS-1:0]                 tail_mask;
+  logic [SLOTS-1:0]                 head_mask;
 
-  logic [127:0]                 rotated0;
-  logic [127:0]                 rotated1;
-  logic [SLOTS-1:0]             write0_low;
-  logic [SLOTS-1:0]             write0_high;
-  logic [SLOTS-1:0]             write1_low;
-  logic [SLOTS-1:0]             write1_high;
-  logic [SLOTS-1:0]             low_clock;
-  logic [SLOTS-1:0]             high_clock;
-
-  logic [LANES-1:0]             lane_at_head;
-  logic [LANES-1:0]             lane_advance;
-  logic [SLOTS-1:0]             head_mask;
-  logic [SLOTS-1:0]             port0_mask;
-  logic [SLOTS-1:0]             port1_mask;
+  logic                             land0_valid;
+  logic [3:0]                       land0_slot;
+  logic                             land0_half;
+  logic [127:0]                     land0_data;
+  logic                             land1_valid;
+  logic [3:0]                       land1_slot;
+  logic                             land1_half;
+  logic [127:0]                     land1_data;
+  logic                             land0_clock;
+  logic                             land1_clock;
+  logic [SLOTS-1:0]                 land0_mask;
+  logic [SLOTS-1:0]                 land1_mask;
+  logic [SLOTS-1:0]                 write_low;
+  logic [SLOTS-1:0]                 write_high;
+  logic [127:0]                     rotated0;
+  logic [127:0]                     rotated1;
+  logic [SLOTS-1:0]                 low_clock;
+  logic [SLOTS-1:0]                 high_clock;
+  logic [LANES-1:0]                 lane_at_head;
+  logic [LANES-1:0]                 lane_advance;
 
   assign tail_slot = tail.index;
   assign tail_mask = decode(tail.index);
   assign head_mask = decode(head.index);
-  assign port0_mask = decode(vret0_slot);
-  assign port1_mask = decode(vret1_slot);
   assign room = (occupancy != 5'(SLOTS));
 
-  // release the oldest slot once both halves are in and no lane points at it
+  // pointers and occupancy
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_at_head[lane] = (lane_pointer[lane] == head);
@@ -117,12 +128,14 @@ module vmu_access_return_buffer
                       & (|(head_mask & filled_low & filled_high))
                       & ~(|lane_at_head);
 
+  assign occupancy_up = occupancy + 5'd1;
+  assign occupancy_down = occupancy - 5'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       occupancy <= '0;
-      lane_pointer <= '0;
     end else begin
       if (reserve) begin
         tail <= advance(tail);
@@ -130,11 +143,104 @@ module vmu_access_return_buffer
       if (release_head) begin
         head <= advance(head);
       end
-      occupancy <= occupancy + 5'(reserve) - 5'(release_head);
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_advance[lane]) begin
-          lane_pointer[lane] <= advance(lane_pointer[lane]);
-        end
+      if (reserve & ~release_head) begin
+        occupancy <= occupancy_up;
+      end else if (~reserve & release_head) begin
+        occupancy <= occupancy_down;
+      end
+    end
+  end
+
+  // what each lane takes from the line
+  // The tail slot is written every cycle while it is free, so a reservation only
+  // moves the tail pointer and the crossbar grant stays off these enables.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (room && tail_mask[slot]) begin
+        port[slot] <= reserve_port;
+        rotation[slot] <= 4'b0001 << reserve_rotation;
+        has_beat[slot] <= reserve_beat;
+        has_high[slot] <= reserve_high;
+        straddle[slot] <= reserve_straddle;
+        beat_index[slot] <= reserve_index;
+      end
+    end
+  end
+
+  // landing registers
+  // A half is stored a cycle after it arrives, which keeps the slot decode and the
+  // rotation off the short path from the crossbar station.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land0_valid <= 1'b0;
+      land1_valid <= 1'b0;
+    end else begin
+      land0_valid <= vret0_valid;
+      land1_valid <= vret1_valid;
+    end
+  end
+
+  vmu_clock_gate u_land0_gate (
+    .clk       (clk),
+    .enable    (vret0_valid),
+    .scan_en   (scan_en),
+    .gated_clk (land0_clock)
+  );
+
+  vmu_clock_gate u_land1_gate (
+    .clk       (clk),
+    .enable    (vret1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (land1_clock)
+  );
+
+  always_ff @(posedge land0_clock) begin
+    land0_slot <= vret0_slot;
+    land0_half <= vret0_half;
+    land0_data <= vret0_data;
+  end
+
+  always_ff @(posedge land1_clock) begin
+    land1_slot <= vret1_slot;
+    land1_half <= vret1_half;
+    land1_data <= vret1_data;
+  end
+
+  // landed halves, rotated into lane columns
+  // Word c of a half belongs to lane (c - offset) mod 4. A line comes back on the
+  // channel of its bank pair, which the slot records.
+  assign land0_mask = decode(land0_slot);
+  assign land1_mask = decode(land1_slot);
+
+  always_comb begin
+    logic [3:0] select0;
+    logic [3:0] select1;
+    select0 = '0;
+    select1 = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      select0 = select0 | ({4{land0_mask[slot]}} & rotation[slot]);
+      select1 = select1 | ({4{land1_mask[slot]}} & rotation[slot]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rotated0[32*lane +: 32] = '0;
+      rotated1[32*lane +: 32] = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        rotated0[32*lane +: 32] = rotated0[32*lane +: 32]
+                                | ({32{select0[shift]}} & land0_data[32*((lane + shift) % 4) +: 32]);
+        rotated1[32*lane +: 32] = rotated1[32*lane +: 32]
+                                | ({32{select1[shift]}} & land1_data[32*((lane + shift) % 4) +: 32]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (port[slot]) begin
+        write_low[slot] = land1_valid & ~land1_half & land1_mask[slot];
+        write_high[slot] = land1_valid & land1_half & land1_mask[slot];
+      end else begin
+        write_low[slot] = land0_valid & ~land0_half & land0_mask[slot];
+        write_high[slot] = land0_valid & land0_half & land0_mask[slot];
       end
     end
   end
@@ -145,14 +251,14 @@ module vmu_access_return_buffer
       filled_high <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (reserve && tail_mask[slot]) begin
+        if (release_head && head_mask[slot]) begin
           filled_low[slot] <= 1'b0;
           filled_high[slot] <= 1'b0;
         end else begin
-          if (write0_low[slot] || write1_low[slot]) begin
+          if (write_low[slot]) begin
             filled_low[slot] <= 1'b1;
           end
-          if (write0_high[slot] || write1_high[slot]) begin
+          if (write_high[slot]) begin
             filled_high[slot] <= 1'b1;
           end
         end
@@ -160,54 +266,17 @@ module vmu_access_return_buffer
     end
   end
 
-  // what each lane takes from the line, written with the reservation
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (reserve && tail_mask[slot]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          column[slot][lane] <= 2'(lane) + reserve_rotation;
-        end
-        has_beat[slot] <= reserve_beat;
-        has_high[slot] <= reserve_high;
-        straddle[slot] <= reserve_straddle;
-        beat_index[slot] <= reserve_index;
-      end
-    end
-  end
-
-  // line halves, rotated into lane columns
-  // Word c of a half belongs to lane (c - offset) mod 4. Every slot keeps the
-  // column of each lane, which splits the select of the rotation four ways.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] column0;
-      logic [1:0] column1;
-      column0 = '0;
-      column1 = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        column0 = column0 | ({2{port0_mask[slot]}} & column[slot][lane]);
-        column1 = column1 | ({2{port1_mask[slot]}} & column[slot][lane]);
-      end
-      rotated0[32*lane +: 32] = vret0_data[32*column0 +: 32];
-      rotated1[32*lane +: 32] = vret1_data[32*column1 +: 32];
-    end
-  end
-  assign write0_low = {SLOTS{vret0_valid & ~vret0_half}} & port0_mask;
-  assign write0_high = {SLOTS{vret0_valid & vret0_half}} & port0_mask;
-  assign write1_low = {SLOTS{vret1_valid & ~vret1_half}} & port1_mask;
-  assign write1_high = {SLOTS{vret1_valid & vret1_half}} & port1_mask;
-
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     vmu_clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (write0_low[slot] | write1_low[slot]),
+      .enable    (write_low[slot]),
       .scan_en   (scan_en),
       .gated_clk (low_clock[slot])
     );
 
     vmu_clock_gate u_high_gate (
       .clk       (clk),
-      .enable    (write0_high[slot] | write1_high[slot]),
+      .enable    (write_high[slot]),
       .scan_en   (scan_en),
       .gated_clk (high_clock[slot])
     );
@@ -216,15 +285,32 @@ module vmu_access_return_buffer
     logic [127:0] high_value;
 
     always_ff @(posedge low_clock[slot]) begin
-      low_value <= write0_low[slot] ? rotated0 : rotated1;
+      low_value <= port[slot] ? rotated1 : rotated0;
     end
 
     always_ff @(posedge high_clock[slot]) begin
-      high_value <= write0_high[slot] ? rotated0 : rotated1;
+      high_value <= port[slot] ? rotated1 : rotated0;
     end
 
     assign low_half[slot] = low_value;
     assign high_half[slot] = high_value;
+  end
+
+  // lane pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_pointer[lane] <= '0;
+        lane_mask[lane] <= SLOTS'(1);
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_advance[lane]) begin
+          lane_pointer[lane] <= advance(lane_pointer[lane]);
+          lane_mask[lane] <= {lane_mask[lane][SLOTS-2:0], lane_mask[lane][SLOTS-1]};
+        end
+      end
+    end
   end
 
   // lane readers
@@ -237,25 +323,36 @@ module vmu_access_return_buffer
     pointer_t         next;
     logic [SLOTS-1:0] current_mask;
     logic [SLOTS-1:0] next_mask;
-    logic [SLOTS-1:0] low_half_mask;
+    logic [SLOTS-1:0] low_mask;
     logic             reserved;
     logic             next_reserved;
     logic             beat;
     logic             high;
     logic             split;
     logic [3:0]       index;
-    logic [1:0]       word;
-    logic [31:0]      arriving0;
-    logic [31:0]      arriving1;
+    logic [3:0]       slot_rotation;
+    logic [3:0]       word;
     logic [31:0]      stored_low;
     logic [31:0]      stored_high;
     logic             low_filled;
     logic             high_filled;
     logic [3:0]       low_index;
+    logic             low_landed0;
+    logic             low_landed1;
+    logic             high_landed0;
+    logic             high_landed1;
+    logic             current0;
+    logic             current1;
+    logic             next0;
+    logic             next1;
     logic             low_arriving0;
     logic             low_arriving1;
     logic             high_arriving0;
     logic             high_arriving1;
+    logic [31:0]      arriving0;
+    logic [31:0]      arriving1;
+    logic [31:0]      low_kept;
+    logic [31:0]      high_kept;
     logic [31:0]      low_word;
     logic [31:0]      high_word;
     logic             low_present;
@@ -265,8 +362,8 @@ module vmu_access_return_buffer
 
     assign current = lane_pointer[lane];
     assign next = advance(current);
-    assign current_mask = decode(current.index);
-    assign next_mask = decode(next.index);
+    assign current_mask = lane_mask[lane];
+    assign next_mask = {current_mask[SLOTS-2:0], current_mask[SLOTS-1]};
     assign reserved = (current != tail);
     assign next_reserved = (next != tail);
 
@@ -275,42 +372,83 @@ module vmu_access_return_buffer
       high = 1'b0;
       split = 1'b0;
       index = '0;
-      word = '0;
+      slot_rotation = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        word = word | ({2{current_mask[slot]}} & column[slot][lane]);
         beat = beat | (current_mask[slot] & has_beat[slot][lane]);
         high = high | (current_mask[slot] & has_high[slot][lane]);
         split = split | (current_mask[slot] & straddle[slot][lane]);
         index = index | ({4{current_mask[slot]}} & beat_index[slot][lane]);
+        slot_rotation = slot_rotation | ({4{current_mask[slot]}} & rotation[slot]);
       end
     end
 
-    assign low_half_mask = split ? next_mask : current_mask;
+    // column of this lane, one-hot
+    always_comb begin
+      for (int column = 0; column < 4; column++) begin
+        word[column] = slot_rotation[(column - lane + 4) % 4];
+      end
+    end
 
+    assign low_mask = split ? next_mask : current_mask;
+    assign low_index = split ? next.index : current.index;
+
+    // halves already stored
     always_comb begin
       stored_low = '0;
       stored_high = '0;
       low_filled = 1'b0;
       high_filled = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        stored_low = stored_low | ({32{low_half_mask[slot]}} & low_half[slot][32*lane +: 32]);
+        stored_low = stored_low | ({32{low_mask[slot]}} & low_half[slot][32*lane +: 32]);
         stored_high = stored_high | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
-        low_filled = low_filled | (low_half_mask[slot] & filled_low[slot]);
+        low_filled = low_filled | (low_mask[slot] & filled_low[slot]);
         high_filled = high_filled | (current_mask[slot] & filled_high[slot]);
       end
     end
 
-    // halves arriving now
-    assign low_index = split ? next.index : current.index;
-    assign low_arriving0 = vret0_valid & ~vret0_half & (vret0_slot == low_index);
-    assign low_arriving1 = vret1_valid & ~vret1_half & (vret1_slot == low_index);
-    assign high_arriving0 = vret0_valid & vret0_half & (vret0_slot == current.index);
-    assign high_arriving1 = vret1_valid & vret1_half & (vret1_slot == current.index);
+    // halves in the landing registers
+    assign low_landed0 = land0_valid & ~land0_half & (land0_slot == low_index);
+    assign low_landed1 = land1_valid & ~land1_half & (land1_slot == low_index);
+    assign high_landed0 = land0_valid & land0_half & (land0_slot == current.index);
+    assign high_landed1 = land1_valid & land1_half & (land1_slot == current.index);
+
+    always_comb begin
+      if (low_landed0) begin
+        low_kept = rotated0[32*lane +: 32];
+      end else if (low_landed1) begin
+        low_kept = rotated1[32*lane +: 32];
+      end else begin
+        low_kept = stored_low;
+      end
+      if (high_landed0) begin
+        high_kept = rotated0[32*lane +: 32];
+      end else if (high_landed1) begin
+        high_kept = rotated1[32*lane +: 32];
+      end else begin
+        high_kept = stored_high;
+      end
+    end
+
+    // halves arriving now, compared against both slot numbers
+    assign current0 = vret0_valid & (vret0_slot == current.index);
+    assign current1 = vret1_valid & (vret1_slot == current.index);
+    assign next0 = vret0_valid & (vret0_slot == next.index);
+    assign next1 = vret1_valid & (vret1_slot == next.index);
+    assign low_arriving0 = ~vret0_half & (split ? next0 : current0);
+    assign low_arriving1 = ~vret1_half & (split ? next1 : current1);
+    assign high_arriving0 = vret0_half & current0;
+    assign high_arriving1 = vret1_half & current1;
 
     // Both slots of a beat belong to one command, so the lane picks the arriving
-    // word with the column of its own slot, which is known a cycle early.
-    assign arriving0 = vret0_data[32*word +: 32];
-    assign arriving1 = vret1_data[32*word +: 32];
+    // word with the column of its own slot.
+    always_comb begin
+      arriving0 = '0;
+      arriving1 = '0;
+      for (int column = 0; column < 4; column++) begin
+        arriving0 = arriving0 | ({32{word[column]}} & vret0_data[32*column +: 32]);
+        arriving1 = arriving1 | ({32{word[column]}} & vret1_data[32*column +: 32]);
+      end
+    end
 
     always_comb begin
       if (low_arriving0) begin
@@ -318,19 +456,19 @@ module vmu_access_return_buffer
       end else if (low_arriving1) begin
         low_word = arriving1;
       end else begin
-        low_word = stored_low;
+        low_word = low_kept;
       end
       if (high_arriving0) begin
         high_word = arriving0;
       end else if (high_arriving1) begin
         high_word = arriving1;
       end else begin
-        high_word = stored_high;
+        high_word = high_kept;
       end
     end
 
-    assign low_present = low_filled | low_arriving0 | low_arriving1;
-    assign high_present = high_filled | high_arriving0 | high_arriving1;
+    assign low_present = low_filled | low_landed0 | low_landed1 | low_arriving0 | low_arriving1;
+    assign high_present = high_filled | high_landed0 | high_landed1 | high_arriving0 | high_arriving1;
     assign first_present = split ? high_present : low_present;
     assign second_present = split ? low_present : high_present;
 
@@ -343,5 +481,9 @@ module vmu_access_return_buffer
     assign beat_mask[lane] = {high, 1'b1};
     assign lane_advance[lane] = reserved & (~beat | (beat_valid[lane] & beat_accept[lane]));
   end
+
+  // A line half always comes back on the channel of its bank pair
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vret0_valid |-> !port[vret0_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vret1_valid |-> port[vret1_slot]);
 
 endmodule

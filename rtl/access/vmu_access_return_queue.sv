@@ -51,21 +51,25 @@ module vmu_access_return_queue
   logic [DEPTH-1:0]            blocked;
   logic [DEPTH-1:0]            eligible;
   logic [DEPTH-1:0]            pick_mask;
+  logic [DEPTH-1:0]            queue_mask;
   logic [DEPTH-1:0]            leave_mask;
   logic [DEPTH-1:0]            same_uthread;
   logic [3:0]                  free_count;
 
   logic                        load;
+  logic                        any_eligible;
   logic                        queue_wants;
   logic                        bypass_ok;
   logic                        take_beat;
-  logic                        take_entry;
-  logic                        take_bypass;
+  logic                        take_queue;
   logic                        take_any;
   logic                        prefer_beat;
   logic                        rsp_clock;
   logic [63:0]                 entry_data;
   logic [4:0]                  entry_uthread;
+  logic [4:0]                  return_uthread;
+  logic [63:0]                 queue_data;
+  logic [4:0]                  queue_uthread;
 
   // allocation at the lowest free entry
   always_comb begin
@@ -97,26 +101,22 @@ module vmu_access_return_queue
   end
 
   assign eligible = complete & ~blocked;
+  assign any_eligible = |eligible;
   assign pick_mask = eligible & (~eligible + DEPTH'(1));
   assign bypass_ok = ret_valid & ~blocked[ret_slot];
 
+  // The queue offers its oldest eligible entry, or else the return arriving now.
+  // Both are chosen without the vector beat, which is weighed in last.
+  assign queue_mask = any_eligible ? pick_mask : (return_mask & {DEPTH{bypass_ok}});
+
   // lane return register arbitration
   assign load = ~rsp_valid | rsp_ready;
-  assign queue_wants = (|eligible) | bypass_ok;
+  assign queue_wants = any_eligible | bypass_ok;
   assign take_beat = load & beat_valid & (~queue_wants | prefer_beat);
-  assign take_entry = load & ~take_beat & (|eligible);
-  assign take_bypass = load & ~take_beat & ~(|eligible) & bypass_ok;
-  assign take_any = take_beat | take_entry | take_bypass;
+  assign take_queue = load & queue_wants & ~(beat_valid & prefer_beat);
+  assign take_any = take_beat | take_queue;
   assign beat_accept = take_beat;
-
-  always_comb begin
-    leave_mask = '0;
-    if (take_entry) begin
-      leave_mask = pick_mask;
-    end else if (take_bypass) begin
-      leave_mask = return_mask;
-    end
-  end
+  assign leave_mask = queue_mask & {DEPTH{take_queue}};
 
   // entry state
   always_ff @(posedge clk) begin
@@ -144,7 +144,7 @@ module vmu_access_return_queue
 
       if (take_beat & queue_wants) begin
         prefer_beat <= 1'b0;
-      end else if ((take_entry | take_bypass) & beat_valid) begin
+      end else if (take_queue & beat_valid) begin
         prefer_beat <= 1'b1;
       end
     end
@@ -179,11 +179,16 @@ module vmu_access_return_queue
   always_comb begin
     entry_data = '0;
     entry_uthread = '0;
+    return_uthread = '0;
     for (int index = 0; index < DEPTH; index++) begin
       entry_data = entry_data | ({64{pick_mask[index]}} & data[index]);
-      entry_uthread = entry_uthread | ({5{leave_mask[index]}} & uthread[index]);
+      entry_uthread = entry_uthread | ({5{pick_mask[index]}} & uthread[index]);
+      return_uthread = return_uthread | ({5{return_mask[index]}} & uthread[index]);
     end
   end
+
+  assign queue_data = any_eligible ? entry_data : ret_data;
+  assign queue_uthread = any_eligible ? entry_uthread : return_uthread;
 
   // lane return register
   always_ff @(posedge clk) begin
@@ -203,8 +208,8 @@ module vmu_access_return_queue
 
   always_ff @(posedge rsp_clock) begin
     rsp_vector <= take_beat;
-    rsp_data <= take_beat ? beat_data : (take_entry ? entry_data : ret_data);
-    rsp_uthread <= take_beat ? beat_uthread : entry_uthread;
+    rsp_data <= take_beat ? beat_data : queue_data;
+    rsp_uthread <= take_beat ? beat_uthread : queue_uthread;
     rsp_mask <= take_beat ? beat_mask : 2'b11;
   end
 

@@ -28,6 +28,7 @@ module vmu_access_splitter
   input  logic                    slot_room,
   input  logic [3:0]              slot_tail,
   output logic                    reserve,
+  output logic                    reserve_port,
   output logic [1:0]              reserve_rotation,
   output logic [LANES-1:0]        reserve_beat,
   output logic [LANES-1:0]        reserve_high,
@@ -127,6 +128,7 @@ module vmu_access_splitter
     end
   end
 
+  assign reserve_port = line[1];
   assign reserve_rotation = issue_offset[1:0];
 
   // issue
