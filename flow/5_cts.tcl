@@ -118,14 +118,56 @@ source $flow_dir/sdc_read.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Partition clock pins
+# The tree builder leaves the top's flops later than the partitions' own
+# flops, which it sees only through the insertion delay of their views. Each
+# partition clock pin gets delay buffers in front of it until the partition's
+# registers, at the mean latency that its view was written with, come within
+# half a buffer delay of the top's registers at the slow corner.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $sram_masters} {
+    continue
+  }
+  set view [lsearch -inline -glob $block_views */[$master getName]]
+  set stream [open ${view}_SS.latency]
+  set inside [string trim [read $stream]]
+  close $stream
+  set pin [get_pins [$inst getName]/clk]
+  lassign [box_centre [[$inst findITerm clk] getBBox]] x y
+  set added 0
+  while {1} {
+    set gap [expr {[mean_clock_arrival clk SS] - [pin_arrival $pin SS] - $inside}]
+    if {$gap < $partition_delay_step / 2 || $added >= 8} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $partition_delay_buffer -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr added
+  }
+  puts "clock: [$inst getName] gets $added delay buffers, [format %.1f $gap] ps from the top's registers"
+}
+detailed_placement
+
 report_clock_skew > $out/5_clock_skew.rpt
 report_clock_latency >> $out/5_clock_skew.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/5_hold_tree.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/5_hold_tree.rpt
 
 # Repair
+# Hold is left to the global route stage. On placement estimates it was
+# padded at ends whose setup then fell short on the routed estimates.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $out/5_check_placement.rpt
 global_connect
@@ -134,8 +176,8 @@ source $flow_dir/checks/supply.tcl
 
 # Timing
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/5_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/5_hold.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/5_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/5_hold.rpt
 report_clock_skew >> $out/5_clock_skew.rpt
 report_worst_slack -max
 report_worst_slack -min

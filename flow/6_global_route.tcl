@@ -29,6 +29,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
 
 global_route -start_incremental
 detailed_placement
@@ -45,8 +46,8 @@ source $flow_dir/checks/supply.tcl
 
 # Timing on the routed estimates
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/6_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/6_hold.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/6_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/6_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_limits.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -28,8 +28,8 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/8_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/8_hold.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/8_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/8_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/8_limits.rpt
 report_clock_skew > $out/8_clock_skew.rpt
 

@@ -51,6 +51,7 @@ FLOW_VIEW_CORNERS := SS TT FF
 flow_block_views = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/$(level))
 flow_block_lefs = $(addsuffix .lef,$(flow_block_views))
 flow_block_libs = $(foreach corner,$(FLOW_VIEW_CORNERS),$(addsuffix _$(corner).lib,$(flow_block_views)))
+flow_block_latencies = $(addsuffix _SS.latency,$(flow_block_views))
 
 # Stages from the clock tree on are repaired and timed at the slow and fast
 # corners together.
@@ -60,7 +61,7 @@ flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) 
   $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
 flow_common = flow/flow.mk flow/libraries.tcl flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
-  $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs))
+  $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs) $(flow_block_latencies))
 
 flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/1_floorplan.tcl $(wildcard flow/floorplan/$(1).tcl) \
   flow/checks/macros.tcl flow/scan_swap.tcl
@@ -167,7 +168,7 @@ define flow_views
 $(BUILD)/$(1)/views.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl FORCE
 	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/views.tcl)
 
-$(BUILD)/$(1)/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/views.inputs
+$(BUILD)/$(1)/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).latency) &: $(BUILD)/$(1)/views.inputs
 	@grep -v set_driving_cell $(FLOW_SDC_$(1)) > $(BUILD)/$(1)/views.sdc
 	@for corner in $(FLOW_VIEW_CORNERS); do \
 	  $(call flow_env,$(1),views) FLOW_SDC=$(BUILD)/$(1)/views.sdc FLOW_CORNER=$$$$corner \

@@ -4,14 +4,20 @@
 # West to east: a 2.16 um strip of port buffers, the access partition, the
 # 50 um crossbar column, the west banks, a 10.8 um channel, the east banks
 # and the 40 um east column. The banks leave a 34 um spine between their rows.
-set die_area  {0 0 413.532 216.54}
-set core_area {0.54 0.54 412.992 216.0}
+set die_area  {0 0 413.532 216.81}
+set core_area {0.54 0.54 412.992 216.27}
 set macro_halo {0.54 0.54}
 set tap_distance 25
 
 # Blocks, lower left corners in microns
-set access_origin {2.70 0.54}
-set bank_columns {90.018 236.898}
+# Every origin is a multiple of the 0.048 um pitch of M4 and M5 in the
+# direction that its pins need, so that the partitions' pins, which sit on
+# the partitions' own tracks, land on the top's tracks too. The access
+# partition (pins on M4, west and east) is lifted by 36 nm for it, which
+# costs the top one more row, and the banks (pins on M5, facing the spine)
+# move 18 nm west.
+set access_origin {2.70 0.576}
+set bank_columns {90.0 236.88}
 set bank_rows {0.54 125.28}
 
 # Pins
@@ -78,5 +84,13 @@ set setup_margin 10
 set hold_margin 10
 
 # Routing
-set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Only M2 keeps a reserve for pin access. With the partitions' 20% on every
+# layer the spine and the crossbar column ran 16,000 gcell edges over the
+# reduced capacity, though the detailed route found room on every one.
+set route_adjustments {M2 0.2 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# Delay buffers in front of the partition clock pins, about 20 ps each at
+# the slow corner
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_step 20
