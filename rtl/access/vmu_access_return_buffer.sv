@@ -353,12 +353,13 @@ module vmu_access_return_buffer
     logic [31:0]      arriving1;
     logic [31:0]      low_kept;
     logic [31:0]      high_kept;
+    logic             low_port;
+    logic             high_port;
     logic [31:0]      low_word;
     logic [31:0]      high_word;
-    logic             low_present;
-    logic             high_present;
-    logic             first_present;
-    logic             second_present;
+    logic             base;
+    logic             low_early;
+    logic             high_early;
 
     assign current = lane_pointer[lane];
     assign next = advance(current);
@@ -398,11 +399,15 @@ module vmu_access_return_buffer
       stored_high = '0;
       low_filled = 1'b0;
       high_filled = 1'b0;
+      low_port = 1'b0;
+      high_port = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         stored_low = stored_low | ({32{low_mask[slot]}} & low_half[slot][32*lane +: 32]);
         stored_high = stored_high | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
         low_filled = low_filled | (low_mask[slot] & filled_low[slot]);
         high_filled = high_filled | (current_mask[slot] & filled_high[slot]);
+        low_port = low_port | (low_mask[slot] & port[slot]);
+        high_port = high_port | (current_mask[slot] & port[slot]);
       end
     end
 
@@ -450,36 +455,35 @@ module vmu_access_return_buffer
       end
     end
 
+    // A half that is neither stored nor landed can only be arriving, on the
+    // channel of its slot, so the word is chosen without the slot compare.
     always_comb begin
-      if (low_arriving0) begin
-        low_word = arriving0;
-      end else if (low_arriving1) begin
-        low_word = arriving1;
-      end else begin
+      if (low_filled | low_landed0 | low_landed1) begin
         low_word = low_kept;
-      end
-      if (high_arriving0) begin
-        high_word = arriving0;
-      end else if (high_arriving1) begin
-        high_word = arriving1;
       end else begin
+        low_word = low_port ? arriving1 : arriving0;
+      end
+      if (high_filled | high_landed0 | high_landed1) begin
         high_word = high_kept;
+      end else begin
+        high_word = high_port ? arriving1 : arriving0;
       end
     end
 
-    assign low_present = low_filled | low_landed0 | low_landed1 | low_arriving0 | low_arriving1;
-    assign high_present = high_filled | high_landed0 | high_landed1 | high_arriving0 | high_arriving1;
-    assign first_present = split ? high_present : low_present;
-    assign second_present = split ? low_present : high_present;
+    // A beat needs its low half unless it straddles alone, its high half if it
+    // straddles or has two words, and a straddling pair needs the next slot. All
+    // of it but the arrivals is settled from registers.
+    assign base = reserved & beat & (~(split & high) | next_reserved);
+    assign low_early = (split & ~high) | low_filled | low_landed0 | low_landed1;
+    assign high_early = (~split & ~high) | high_filled | high_landed0 | high_landed1;
 
-    assign beat_valid[lane] = reserved
-                            & beat
-                            & first_present
-                            & (~high | (second_present & (~split | next_reserved)));
+    assign beat_valid[lane] = base
+                            & (low_early | low_arriving0 | low_arriving1)
+                            & (high_early | high_arriving0 | high_arriving1);
     assign beat_data[lane] = split ? {low_word, high_word} : {high_word, low_word};
     assign beat_uthread[lane] = {index, 1'b0};
     assign beat_mask[lane] = {high, 1'b1};
-    assign lane_advance[lane] = reserved & (~beat | (beat_valid[lane] & beat_accept[lane]));
+    assign lane_advance[lane] = (reserved & ~beat) | beat_accept[lane];
   end
 
   // A line half always comes back on the channel of its bank pair
