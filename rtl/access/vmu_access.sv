@@ -240,6 +240,15 @@ module vmu_access
   assign {src4_be, src3_be, src2_be, src1_be, src0_be} = src_be;
   assign {src4_slot, src3_slot, src2_slot, src1_slot, src0_slot} = src_slot;
 
+  // local resets
+  logic                         control_reset_n;
+  logic                         command_reset_n;
+  logic                         splitter_reset_n;
+  logic                         buffer_reset_n;
+  logic [LANES-1:0]             request_reset_n;
+  logic [LANES-1:0]             return_reset_n;
+  logic [LANES-1:0]             store_reset_n;
+
   // control
   logic                         lane_open_next;
   logic                         command_open_next;
@@ -260,7 +269,7 @@ module vmu_access
   logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number;
   logic [COMMANDS-1:0][26:0]    command_first_line;
   logic [COMMANDS-1:0][21:0]    command_next_block;
-  logic [COMMANDS-1:0]          command_block_known;
+  logic [COMMANDS-1:0]          command_known;
   logic [COMMANDS-1:0][4:0]     command_last_line;
   logic [COMMANDS-1:0][4:0]     command_granted;
   logic                         issue_valid;
@@ -270,8 +279,6 @@ module vmu_access
   logic [21:0]                  issue_next_block;
   logic [2:0]                   issue_offset;
   logic [7:0]                   issue_length;
-  logic [4:0]                   issue_last_line;
-  logic [5:0]                   issue_last_half;
 
   // lanes
   logic [LANES-1:0]             lane_accept;
@@ -308,8 +315,20 @@ module vmu_access
   logic                         store_accepted;
   logic [7:0]                   store_length;
 
+  // Each block takes its own registered copy of the reset, so no reset net spans
+  // the partition. The ports therefore go quiet one cycle later, as in the bank.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    control_reset_n <= rst_n;
+    command_reset_n <= rst_n;
+    splitter_reset_n <= rst_n;
+    buffer_reset_n <= rst_n;
+    request_reset_n <= {LANES{rst_n}};
+    return_reset_n <= {LANES{rst_n}};
+    store_reset_n <= {LANES{rst_n}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!command_reset_n) begin
       store_accepted <= 1'b0;
     end else begin
       store_accepted <= command_accept & vcmd_store;
@@ -325,7 +344,7 @@ module vmu_access
 
   vmu_access_control u_control (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (control_reset_n),
     .ctl_init_done     (ctl_init_done),
     .ctl_flush_start   (ctl_flush_start),
     .ctl_flush_done    (ctl_flush_done),
@@ -343,7 +362,8 @@ module vmu_access
     .NUMBER_BITS (NUMBER_BITS)
   ) u_command_queue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (command_reset_n),
+    .scan_en            (scan_en),
     .vcmd_valid         (vcmd_valid),
     .vcmd_ready         (vcmd_ready),
     .vcmd_store         (vcmd_store),
@@ -361,7 +381,7 @@ module vmu_access
     .command_number     (command_number),
     .command_first_line (command_first_line),
     .command_next_block (command_next_block),
-    .command_block_known (command_block_known),
+    .command_known      (command_known),
     .command_last_line  (command_last_line),
     .command_granted    (command_granted),
     .issue_valid        (issue_valid),
@@ -370,9 +390,7 @@ module vmu_access
     .issue_first_line   (issue_first_line),
     .issue_next_block   (issue_next_block),
     .issue_offset       (issue_offset),
-    .issue_length       (issue_length),
-    .issue_last_line    (issue_last_line),
-    .issue_last_half    (issue_last_half)
+    .issue_length       (issue_length)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -381,7 +399,7 @@ module vmu_access
       .NUMBER_BITS (NUMBER_BITS)
     ) u_request (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (request_reset_n[lane]),
       .scan_en            (scan_en),
       .req_valid          (lane_req_valid[lane]),
       .req_ready          (lane_req_ready[lane]),
@@ -399,7 +417,7 @@ module vmu_access
       .command_number     (command_number),
       .command_first_line (command_first_line),
       .command_next_block (command_next_block),
-      .command_block_known (command_block_known),
+      .command_known      (command_known),
       .command_last_line  (command_last_line),
       .command_granted    (command_granted),
       .issue_number       (issue_number),
@@ -419,7 +437,7 @@ module vmu_access
 
     vmu_access_return_queue u_return (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (return_reset_n[lane]),
       .scan_en          (scan_en),
       .allocate         (lane_accept[lane] & ~lane_req_write[lane]),
       .allocate_uthread (lane_req_uthread[lane]),
@@ -445,7 +463,7 @@ module vmu_access
       .LANE (lane)
     ) u_store (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (store_reset_n[lane]),
       .scan_en      (scan_en),
       .vsd_valid    (lane_vsd_valid[lane]),
       .vsd_ready    (lane_vsd_ready[lane]),
@@ -463,7 +481,7 @@ module vmu_access
 
   vmu_access_splitter u_splitter (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (splitter_reset_n),
     .scan_en          (scan_en),
     .issue_valid      (issue_valid),
     .issue_store      (issue_store),
@@ -471,8 +489,6 @@ module vmu_access
     .issue_next_block (issue_next_block),
     .issue_offset     (issue_offset),
     .issue_length     (issue_length),
-    .issue_last_line  (issue_last_line),
-    .issue_last_half  (issue_last_half),
     .older_pending    (|lane_older_pending),
     .issue_done       (issue_done),
     .grant_line       (grant_line),
@@ -507,7 +523,7 @@ module vmu_access
 
   vmu_access_return_buffer u_return_buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (buffer_reset_n),
     .scan_en          (scan_en),
     .reserve          (reserve),
     .reserve_port     (reserve_port),

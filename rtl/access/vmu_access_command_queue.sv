@@ -1,4 +1,10 @@
-// Vector command queue, command numbers and grant progress
+// Vector command queue, command numbers and grant progress.
+// The free entry at the tail takes the command port every cycle, so an accept only
+// moves the tail and sets the entry valid. The last line and the block above the
+// first line are worked out a cycle later and mark the entry known. Lines are
+// granted in command order, so only the head command has a grant count. The
+// command that the splitter works on is copied into issue registers, from the port
+// when the queue holds no other command to issue and from its entry otherwise.
 module vmu_access_command_queue
   import vmu_pkg::*;
 #(
@@ -7,6 +13,7 @@ module vmu_access_command_queue
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             vcmd_valid,
   output logic                             vcmd_ready,
@@ -30,7 +37,7 @@ module vmu_access_command_queue
   output logic [DEPTH-1:0][NUMBER_BITS-1:0] command_number,
   output logic [DEPTH-1:0][26:0]           command_first_line,
   output logic [DEPTH-1:0][21:0]           command_next_block,
-  output logic [DEPTH-1:0]                 command_block_known,
+  output logic [DEPTH-1:0]                 command_known,
   output logic [DEPTH-1:0][4:0]            command_last_line,
   output logic [DEPTH-1:0][4:0]            command_granted,
 
@@ -41,127 +48,256 @@ module vmu_access_command_queue
   output logic [26:0]                      issue_first_line,
   output logic [21:0]                      issue_next_block,
   output logic [2:0]                       issue_offset,
-  output logic [7:0]                       issue_length,
-  output logic [4:0]                       issue_last_line,
-  output logic [5:0]                       issue_last_half
+  output logic [7:0]                       issue_length
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [DEPTH-1:0]                  entry_issued;
   logic [DEPTH-1:0][2:0]             entry_offset;
   logic [DEPTH-1:0][7:0]             entry_length;
-  logic [DEPTH-1:0][5:0]             entry_last_half;
 
   logic [POINTER_BITS-1:0]           head;
   logic [POINTER_BITS-1:0]           tail;
-  logic [POINTER_BITS-1:0]           issue_pointer;
+  logic [DEPTH-1:0]                  head_mask;
+  logic [DEPTH-1:0]                  tail_mask;
+  logic [DEPTH-1:0]                  issue_mask;
+  logic [DEPTH-1:0]                  following_mask;
+  logic                              following_at_tail;
+  logic                              following_store;
+  logic [NUMBER_BITS-1:0]            following_number;
+  logic [26:0]                       following_first_line;
+  logic [2:0]                        following_offset;
+  logic [7:0]                        following_length;
+  logic                              issue_load;
+  logic                              issue_from_port;
+  logic                              issue_clock;
   logic [POINTER_BITS:0]             occupancy;
-  logic [POINTER_BITS:0]             occupancy_next;
+  logic [POINTER_BITS:0]             occupancy_up;
+  logic [POINTER_BITS:0]             occupancy_down;
+  logic                              tail_free;
   logic [NUMBER_BITS-1:0]            number;
+  logic [4:0]                        head_granted;
+  logic                              head_last;
   logic                              retire;
   logic                              accepted;
   logic [POINTER_BITS-1:0]           accepted_index;
+  logic [21:0]                       accepted_block;
+  logic                              accepted_low_full;
+  logic                              accepted_middle_full;
+  logic [7:0]                        accepted_length;
+  logic [2:0]                        accepted_offset;
+  logic [7:0]                        accepted_last_word;
+  logic [21:0]                       next_block;
 
   logic [7:0]                        length;
   logic [2:0]                        offset;
-  logic [7:0]                        last_word;
   logic [1:0]                        unused_address;
 
   // decode the new command
   assign accept = vcmd_valid & vcmd_ready;
   assign length = (vcmd_len == 7'd0) ? 8'd128 : {1'b0, vcmd_len};
   assign offset = vcmd_addr[4:2];
-  assign last_word = {5'd0, offset} + length - 8'd1;
   assign unused_address = vcmd_addr[1:0];
   assign accept_length = length;
   assign number_next = number + NUMBER_BITS'(accept);
 
-  // the head command leaves with the grant of its last line
-  assign retire = grant_line & (command_granted[head] == command_last_line[head]);
-  assign occupancy_next = occupancy + (POINTER_BITS+1)'(accept) - (POINTER_BITS+1)'(retire);
+  // queue pointers
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      head_mask[index] = (head == POINTER_BITS'(index));
+      tail_mask[index] = (tail == POINTER_BITS'(index));
+    end
+  end
 
+  assign tail_free = (occupancy != (POINTER_BITS+1)'(DEPTH));
+  assign occupancy_up = occupancy + (POINTER_BITS+1)'(1);
+  assign occupancy_down = occupancy - (POINTER_BITS+1)'(1);
+
+  // the head command leaves with the grant of its last line
+  assign head_last = (head_granted == command_last_line[head]);
+  assign retire = grant_line & head_last;
+
+  // The ready and idle flags are worked out for both outcomes of the crossbar
+  // grant, which then only picks one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
-      issue_pointer <= '0;
       occupancy <= '0;
       number <= '0;
+      head_granted <= '0;
       command_valid <= '0;
-      command_granted <= '0;
-      command_block_known <= '0;
       accepted <= 1'b0;
-      entry_issued <= '0;
       vcmd_ready <= 1'b0;
       vcmd_idle <= 1'b1;
     end else begin
-      occupancy <= occupancy_next;
       number <= number_next;
-      vcmd_ready <= open_next & (occupancy_next < (POINTER_BITS+1)'(DEPTH));
-      vcmd_idle <= (occupancy_next == '0);
-
       accepted <= accept;
-      if (accepted) begin
-        command_block_known[accepted_index] <= 1'b1;
-      end
+
+      case ({accept, retire})
+        2'b10: begin
+          occupancy <= occupancy_up;
+          vcmd_ready <= open_next & (occupancy_up != (POINTER_BITS+1)'(DEPTH));
+          vcmd_idle <= 1'b0;
+        end
+        2'b01: begin
+          occupancy <= occupancy_down;
+          vcmd_ready <= open_next;
+          vcmd_idle <= (occupancy == (POINTER_BITS+1)'(1));
+        end
+        default: begin
+          vcmd_ready <= open_next & tail_free;
+          vcmd_idle <= (occupancy == '0) & ~accept;
+        end
+      endcase
 
       if (accept) begin
         command_valid[tail] <= 1'b1;
-        command_granted[tail] <= 5'd0;
-        command_block_known[tail] <= 1'b0;
-        entry_issued[tail] <= 1'b0;
         tail <= tail + POINTER_BITS'(1);
-      end
-
-      if (grant_line) begin
-        command_granted[head] <= command_granted[head] + 5'd1;
-      end
-
-      if (issue_done) begin
-        entry_issued[issue_pointer] <= 1'b1;
-        issue_pointer <= issue_pointer + POINTER_BITS'(1);
       end
 
       if (retire) begin
         command_valid[head] <= 1'b0;
         head <= head + POINTER_BITS'(1);
+        head_granted <= '0;
+      end else if (grant_line) begin
+        head_granted <= head_granted + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      command_granted[index] = head_mask[index] ? head_granted : 5'd0;
+    end
+  end
+
+  // the free tail entry
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (tail_free && tail_mask[index]) begin
+        command_store[index] <= vcmd_store;
+        command_number[index] <= number + NUMBER_BITS'(1);
+        command_first_line[index] <= vcmd_addr[31:5];
+        entry_offset[index] <= offset;
+        entry_length[index] <= length;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      command_store[tail] <= vcmd_store;
-      command_number[tail] <= number_next;
-      command_first_line[tail] <= vcmd_addr[31:5];
-      command_last_line[tail] <= 5'(last_word >> 3);
-      entry_offset[tail] <= offset;
-      entry_length[tail] <= length;
-      entry_last_half[tail] <= 6'(last_word >> 2);
+    if (!rst_n) begin
+      command_known <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (tail_free && tail_mask[index]) begin
+          command_known[index] <= 1'b0;
+        end else if (accepted && accepted_index == POINTER_BITS'(index)) begin
+          command_known[index] <= 1'b1;
+        end
+      end
     end
   end
 
-  // The block above the first line is taken from the stored command a cycle
-  // later, to keep the increment off the command port. The splitter needs it
-  // at the earliest for its second request, a cycle after that.
+  // last line and next block
+  // Both are worked out a cycle after the accept, to keep the arithmetic off the
+  // command port. The splitter needs the next block at the earliest for its second
+  // request, and the last line only for the grant count, which starts later still.
+  // The carries into the upper two groups of the block are registered with it, so
+  // no carry chain spans the groups.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      accepted_index <= tail;
-    end
-    if (accepted) begin
-      command_next_block[accepted_index] <= command_first_line[accepted_index][26:5] + 22'd1;
+    accepted_index <= tail;
+    accepted_block <= vcmd_addr[31:10];
+    accepted_low_full <= &vcmd_addr[17:10];
+    accepted_middle_full <= &vcmd_addr[24:18];
+    accepted_length <= length;
+    accepted_offset <= offset;
+  end
+
+  assign accepted_last_word = {5'd0, accepted_offset} + accepted_length - 8'd1;
+
+  assign next_block[7:0] = accepted_block[7:0] + 8'd1;
+  assign next_block[14:8] = accepted_block[14:8] + 7'(accepted_low_full);
+  assign next_block[21:15] = accepted_block[21:15] + 7'(accepted_low_full & accepted_middle_full);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (accepted && accepted_index == POINTER_BITS'(index)) begin
+        command_last_line[index] <= accepted_last_word[7:3];
+        command_next_block[index] <= next_block;
+      end
     end
   end
 
-  assign issue_valid = command_valid[issue_pointer] & ~entry_issued[issue_pointer];
-  assign issue_store = command_store[issue_pointer];
-  assign issue_number = command_number[issue_pointer];
-  assign issue_first_line = command_first_line[issue_pointer];
-  assign issue_next_block = command_next_block[issue_pointer];
-  assign issue_offset = entry_offset[issue_pointer];
-  assign issue_length = entry_length[issue_pointer];
-  assign issue_last_line = command_last_line[issue_pointer];
-  assign issue_last_half = entry_last_half[issue_pointer];
+  // issue registers
+  // With no command to issue, the pointer rests on the free tail entry, and the
+  // next accept loads the registers from the port. When the command finishes, the
+  // following entry is loaded, or the port if that entry is the tail.
+  assign following_mask = {issue_mask[DEPTH-2:0], issue_mask[DEPTH-1]};
+  assign following_at_tail = |(following_mask & tail_mask);
+
+  always_comb begin
+    following_store = 1'b0;
+    following_number = '0;
+    following_first_line = '0;
+    following_offset = '0;
+    following_length = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      following_store = following_store | (following_mask[index] & command_store[index]);
+      following_number = following_number | ({NUMBER_BITS{following_mask[index]}} & command_number[index]);
+      following_first_line = following_first_line | ({27{following_mask[index]}} & command_first_line[index]);
+      following_offset = following_offset | ({3{following_mask[index]}} & entry_offset[index]);
+      following_length = following_length | ({8{following_mask[index]}} & entry_length[index]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_mask <= DEPTH'(1);
+    end else if (!issue_valid) begin
+      issue_valid <= accept;
+    end else if (issue_done) begin
+      issue_valid <= ~following_at_tail | accept;
+      issue_mask <= following_mask;
+    end
+  end
+
+  // The crossbar grant reaches these registers only through the clock gate. The
+  // choice of source is settled from registers.
+  assign issue_load = ~issue_valid | issue_done;
+  assign issue_from_port = ~issue_valid | following_at_tail;
+
+  vmu_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue_load),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    if (issue_from_port) begin
+      issue_store <= vcmd_store;
+      issue_number <= number + NUMBER_BITS'(1);
+      issue_first_line <= vcmd_addr[31:5];
+      issue_offset <= offset;
+      issue_length <= length;
+    end else begin
+      issue_store <= following_store;
+      issue_number <= following_number;
+      issue_first_line <= following_first_line;
+      issue_offset <= following_offset;
+      issue_length <= following_length;
+    end
+  end
+
+  // The entry has the next block a cycle after the accept, which is in time for
+  // the second request.
+  always_comb begin
+    issue_next_block = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      issue_next_block = issue_next_block | ({22{issue_mask[index]}} & command_next_block[index]);
+    end
+  end
 
 endmodule

@@ -31,7 +31,7 @@ module vmu_access_lane_request
   input  logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number,
   input  logic [COMMANDS-1:0][26:0]           command_first_line,
   input  logic [COMMANDS-1:0][21:0]           command_next_block,
-  input  logic [COMMANDS-1:0]                 command_block_known,
+  input  logic [COMMANDS-1:0]                 command_known,
   input  logic [COMMANDS-1:0][4:0]            command_last_line,
   input  logic [COMMANDS-1:0][4:0]            command_granted,
   input  logic [NUMBER_BITS-1:0]              issue_number,
@@ -90,8 +90,9 @@ module vmu_access_lane_request
   // A command spans at most 17 lines, so the distance from its first line is
   // taken on the low five line bits, and the bits above must match the first
   // line's block or the next one. This keeps a 27-bit subtraction off the path
-  // to the source register. The next block is known from the second cycle of a
-  // command, and until then a line that may lie in it is held.
+  // to the source register. The next block and the last line are known from the
+  // second cycle of a command, and until then a line that may lie in the command
+  // is held.
   always_comb begin
     for (int index = 0; index < COMMANDS; index++) begin
       logic [NUMBER_BITS-1:0] age;
@@ -101,13 +102,13 @@ module vmu_access_lane_request
       age = head.number - command_number[index];
       distance = {1'b0, head.address[9:5]} - {1'b0, command_first_line[index][4:0]};
       same_block = (head.address[31:10] == command_first_line[index][26:5]);
-      next_block = ~command_block_known[index] | (head.address[31:10] == command_next_block[index]);
+      next_block = ~command_known[index] | (head.address[31:10] == command_next_block[index]);
       hold_by[index] = command_valid[index]
                      & ~age[NUMBER_BITS-1]
                      & (command_store[index] | head.write)
                      & (distance[5] ? next_block : same_block)
                      & (distance[4:0] >= command_granted[index])
-                     & (distance[4:0] <= command_last_line[index]);
+                     & (~command_known[index] | (distance[4:0] <= command_last_line[index]));
     end
   end
 

@@ -1,7 +1,8 @@
 // Vector splitter and the vector crossbar source (src4).
 // The oldest command that still has requests to issue is cut into one request per
 // cycle, a line load for every line or a store beat for every line half that holds
-// elements.
+// elements. We count the position in lines (loads) or line halves (stores) and the
+// elements remaining from there, so each lane's share is a small compare.
 // A load reserves a return-buffer slot and tells the buffer which beats each lane
 // takes from that line. A store half waits until every lane with a word in it has
 // the word in its store buffer. The flush markers leave through the same register.
@@ -18,8 +19,6 @@ module vmu_access_splitter
   input  logic [21:0]             issue_next_block,
   input  logic [2:0]              issue_offset,
   input  logic [7:0]              issue_length,
-  input  logic [4:0]              issue_last_line,
-  input  logic [5:0]              issue_last_half,
   input  logic                    older_pending,
   output logic                    issue_done,
   output logic                    grant_line,
@@ -59,13 +58,21 @@ module vmu_access_splitter
   output logic [3:0]              src_slot
 );
 
+  // A store starts at the half that holds its first word, a load at line 0.
+  logic                   first;
   logic [5:0]             position;
-  logic [5:0]             half_index;
+  logic signed [8:0]      remaining;
+  logic [5:0]             position_now;
+  logic signed [8:0]      remaining_now;
+  logic signed [8:0]      step;
+  logic signed [8:0]      room_left;
+
   logic [4:0]             line_index;
   logic [5:0]             line_low;
   logic [26:0]            line;
   logic                   last;
   logic                   can_load;
+  logic                   ready_to_fire;
   logic                   fire;
   logic                   load;
   logic                   words_ready;
@@ -74,28 +81,37 @@ module vmu_access_splitter
   logic [127:0]           store_data;
   logic [15:0]            store_be;
   logic                   src_line_end;
-  logic                   data_clock;
+  logic                   source_clock;
+  logic                   progress_clock;
 
   // where the command stands
-  assign half_index = position + {5'd0, issue_offset[2]};
-  assign line_index = issue_store ? half_index[5:1] : position[4:0];
+  assign position_now = first ? {5'd0, issue_store & issue_offset[2]} : position;
+  assign remaining_now = first ? $signed({1'b0, issue_length}) : remaining;
+  assign step = issue_store ? 9'sd4 : 9'sd8;
+  assign line_index = issue_store ? position_now[5:1] : position_now[4:0];
   assign line_low = {1'b0, issue_first_line[4:0]} + {1'b0, line_index};
   assign line = {line_low[5] ? issue_next_block : issue_first_line[26:5], line_low[4:0]};
-  assign last = issue_store ? (half_index == issue_last_half) : (position[4:0] == issue_last_line);
+
+  // The request is the command's last when the elements remaining fit in what is
+  // left of its half or line.
+  assign room_left = issue_store ? 9'(3'd4 - {1'b0, issue_offset[1:0]}) : 9'(4'd8 - {1'b0, issue_offset});
+  assign last = (remaining_now <= room_left);
 
   // store halves
-  // Each lane gives at most one word to a half. The last word of an odd count
-  // also drops the unused upper word of its beat.
+  // Column c of a half holds the word of lane (c - offset) mod 4, element
+  // 4 * half + c - offset of the command, so a lane whose column wraps below the
+  // offset is one element behind. Each lane gives at most one word to a half. The
+  // last word of an odd count also drops the unused upper word of its beat.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] column;
-      logic [8:0] element;
-      logic [7:0] after;
-      column = 2'(lane) + issue_offset[1:0];
-      element = {1'b0, half_index, 2'b00} + {7'd0, column} - {6'd0, issue_offset};
-      after = element[7:0] + 8'd4;
-      need[lane] = ~element[8] & (element[7:0] < issue_length);
-      extra[lane] = need[lane] & (after >= issue_length) & ~element[2];
+      logic               behind;
+      logic signed [8:0]  shift;
+      behind = (3'(lane) + {1'b0, issue_offset[1:0]}) >= 3'd4;
+      shift = behind ? 9'(lane - 4) : 9'(lane);
+      need[lane] = ~(behind & first) & (remaining_now > shift);
+      extra[lane] = need[lane]
+                  & (remaining_now <= shift + 9'sd4)
+                  & ~(position_now[0] ^ issue_offset[2] ^ behind);
     end
   end
 
@@ -111,20 +127,20 @@ module vmu_access_splitter
   assign words_ready = &(~need | store_available);
 
   // what each lane takes from a loaded line
+  // Element 8 * beat + lane starts a lane beat. Its word lies in the next line when
+  // offset + lane reaches 8, so the beat starts a line later.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0] start;
-      logic       next_line;
-      logic [4:0] beat;
-      logic [7:0] first_element;
+      logic [3:0]         start;
+      logic               next_line;
+      logic signed [8:0]  shift;
       start = {1'b0, issue_offset} + 4'(lane);
       next_line = (start >= 4'd8);
-      beat = position[4:0] - {4'd0, next_line};
-      first_element = {beat, 3'b000} + 8'(lane);
-      reserve_beat[lane] = ~(next_line & (position[4:0] == 5'd0)) & (first_element < issue_length);
-      reserve_high[lane] = (first_element + 8'd4) < issue_length;
+      shift = next_line ? 9'(lane - 8) : 9'(lane);
+      reserve_beat[lane] = ~(next_line & first) & (remaining_now > shift);
+      reserve_high[lane] = remaining_now > shift + 9'sd4;
       reserve_straddle[lane] = (start >= 4'd4) & ~next_line;
-      reserve_index[lane] = beat[3:0];
+      reserve_index[lane] = position_now[3:0] - {3'd0, next_line};
     end
   end
 
@@ -132,13 +148,15 @@ module vmu_access_splitter
   assign reserve_rotation = issue_offset[1:0];
 
   // issue
+  // Everything but the crossbar grant is settled first, so the grant only
+  // qualifies the result.
   assign can_load = ~src_valid | src_ready;
+  assign ready_to_fire = ~marker_request
+                       & issue_valid
+                       & ~older_pending
+                       & (issue_store ? words_ready : slot_room);
+  assign fire = ready_to_fire & can_load;
   assign marker_taken = marker_request & can_load;
-  assign fire = ~marker_request
-              & issue_valid
-              & ~older_pending
-              & can_load
-              & (issue_store ? words_ready : slot_room);
   assign load = fire | marker_taken;
   assign issue_done = fire & last;
   assign reserve = fire & ~issue_store;
@@ -148,43 +166,51 @@ module vmu_access_splitter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position <= '0;
+      first <= 1'b1;
       src_valid <= 1'b0;
       src_flush <= 1'b0;
     end else begin
       if (fire) begin
-        position <= last ? 6'd0 : position + 6'd1;
+        first <= last;
       end
       if (load) begin
         src_valid <= 1'b1;
-        src_flush <= marker_taken;
+        src_flush <= marker_request;
       end else if (src_ready) begin
         src_valid <= 1'b0;
       end
     end
   end
 
-  // source output register
-  always_ff @(posedge clk) begin
-    if (load) begin
-      src_bank <= marker_taken ? marker_bank : line[1:0];
-      src_kind <= issue_store ? KIND_VSTORE : KIND_VLOAD;
-      src_line <= line[26:2];
-      src_word <= {issue_store & half_index[0], 1'b0};
-      src_slot <= slot_tail;
-      src_be <= store_be;
-      src_line_end <= ~marker_taken & (~issue_store | half_index[0] | last);
-    end
+  // The grant reaches the wide registers only through their clock gates.
+  vmu_clock_gate u_progress_gate (
+    .clk       (clk),
+    .enable    (fire),
+    .scan_en   (scan_en),
+    .gated_clk (progress_clock)
+  );
+
+  always_ff @(posedge progress_clock) begin
+    position <= position_now + 6'd1;
+    remaining <= remaining_now - step;
   end
 
-  vmu_clock_gate u_data_gate (
+  // source output register
+  vmu_clock_gate u_source_gate (
     .clk       (clk),
     .enable    (load),
     .scan_en   (scan_en),
-    .gated_clk (data_clock)
+    .gated_clk (source_clock)
   );
 
-  always_ff @(posedge data_clock) begin
+  always_ff @(posedge source_clock) begin
+    src_bank <= marker_request ? marker_bank : line[1:0];
+    src_kind <= issue_store ? KIND_VSTORE : KIND_VLOAD;
+    src_line <= line[26:2];
+    src_word <= {issue_store & position_now[0], 1'b0};
+    src_slot <= slot_tail;
+    src_be <= store_be;
+    src_line_end <= ~marker_request & (~issue_store | position_now[0] | last);
     src_data <= store_data;
   end
 
