@@ -1101,11 +1101,22 @@ begin
   next_pass := 1;
 end;
 
--- Line 0 starts dirty and line 1 clean in set 0, and set 1 is empty.
--- Three requests then reach every replay cause.
-startstate "start"
+-- Three starts: line 0 dirty and line 1 clean with set 1 empty, from which
+-- three requests reach every replay cause; every way resident; line 0
+-- absent with line 1 dirty and line 3 clean, which fills the op queue.
+startstate "line 0 dirty, line 1 clean"
 begin
   Start(2, 1, 0);
+end;
+
+startstate "all resident"
+begin
+  Start(1, 2, 2);
+end;
+
+startstate "line 0 absent"
+begin
+  Start(0, 2, 1);
 end;
 
 -- The flush is the only event that returns the model to a start, so a
