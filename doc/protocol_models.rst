@@ -54,23 +54,24 @@ grant, written independently of the hold logic.
 ============================== ==================================================
 Check                          How it is checked
 ============================== ==================================================
-Data                           each load and vector line returns the reference
-                               value at its grant; after a flush the memory
-                               equals the reference and no line is valid; at the
+Data                           Each load and vector line returns the reference
+                               value at its grant. After a flush the memory
+                               equals the reference and no line is valid. At the
                                end of a run every line equals the reference in
-                               the cache or in memory
-Order                          each microthread's loads leave the return queue in
-                               the order they were accepted; no request is
+                               the cache or in memory.
+Order                          Each microthread's loads leave the return queue in
+                               the order they were accepted. No request is
                                granted before a command it must follow (rules 2,
-                               3 and 4)
-Ownership                      a line is never in two of: the cache way, a fill
-                               whose AR has been sent, a writeback awaiting its B
-Unexpected messages            an R without a read in flight, a B without a
+                               3 and 4).
+Ownership                      A line is never in more than one of the cache
+                               way, a fill whose AR has been sent and a
+                               writeback awaiting its B.
+Unexpected messages            An R without a read in flight, a B without a
                                writeback, a return for a queue entry or vector
                                slot that is not waiting, a flush done without a
-                               flush, and a station overrun are assertion
-                               failures
-Deadlock                       see below
+                               flush and a station overrun are assertion
+                               failures.
+Deadlock                       See below.
 ============================== ==================================================
 
 Every counter in the model (requests issued, commands, flushes) only grows, and
@@ -126,19 +127,19 @@ Word                  one 128-bit macro word per line, made of two bytes. A
                       vector store beat writes both
 Requests              three per run: load, store of one byte, vector store or
                       flush marker, to any line
-Start states          line 0 dirty and line 1 clean with set 1 empty; every way
-                      resident (line 0 clean, lines 1 and 3 dirty); line 0 absent
-                      with line 1 dirty and line 3 clean
+Start states          three: line 0 dirty and line 1 clean with set 1 empty,
+                      every way resident (line 0 clean, lines 1 and 3 dirty), and
+                      line 0 absent with line 1 dirty and line 3 clean
 MSHRs                 two, with two targets each
-Fill buffer           one, written by the first beat; the second beat closes the
-                      MSHR
+Fill buffer           one, written by the first beat, and the second beat closes
+                      the MSHR
 Writeback buffer      one line, from victim choice until its B
 Pending-write table   tag writes are the queued tag and install operations. Three
                       data entries hold the bytes written so far
-Internal operations   FIFO of eight; tag write, data write, victim read, install,
-                      walk step
-Replay register       one request with its cause; it counts the replays of that
-                      request
+Internal operations   FIFO of eight holding tag writes, data writes, victim reads,
+                      installs and walk steps
+Replay register       one request with its cause and the number of times it has
+                      replayed
 ===================== ===========================================================
 
 Two lines in a two-way set are too few because both stay resident, so set 0
@@ -198,9 +199,9 @@ RTL should do the same or say why not.
 * An AR waits while the writeback buffer holds the same line in any state,
   from the victim choice until the B, not only after the AW.
 * A victim read is forwarded from the pending-write table like a load. The
-  model shows that this path is never used while internal operations leave in
-  order: a store's data write is queued no later than the operations of a miss
-  decided one cycle after it, and a miss decided earlier makes the store
+  model never needs this path while internal operations leave in order,
+  because a store's data write is queued no later than the operations of a
+  miss decided one cycle after it, and a miss decided earlier makes the store
   replay. A copy without the forwarding passed. The RTL may drop the path only
   if it keeps both orders.
 * The flush walk retries a dirty way until the writeback buffer is free.
@@ -214,10 +215,10 @@ Findings
 
 With the decisions above the pipeline model found no fault in the plan's
 rules, but it gives sizes that the RTL must meet. The message model found one
-deadlock that no rule of the interface prevents. The bench scenarios below use one bank and one
-set. Lines L0 to L7 are ``0x0000_0000 + k * 0x2000`` (bank 0, set 0, tags 0
-to 7). "Next cycle" means that the second request reaches the lane port one
-cycle after the first, on an otherwise idle unit.
+deadlock that no rule of the interface prevents. The bench scenarios below use
+one bank and one set. Lines L0 to L7 are ``0x0000_0000 + k * 0x2000`` (bank 0,
+set 0, tags 0 to 7). "Next cycle" means that the second request reaches the
+lane port one cycle after the first, on an otherwise idle unit.
 
 Held request blocks the data of a vector store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +236,7 @@ rule. The other fix, letting a lane's later requests to other lines pass a
 held one, costs a bypass path in every lane and was not taken.
 
 Bench scenario (legal order, must complete): vector store of 8 words at L0.
-Lane 0 loads L1 and sends its vsd beat only after that load returns; lanes 1
+Lane 0 loads L1 and sends its vsd beat only after that load returns. Lanes 1
 to 3 send theirs at once. After the vsd beat lane 0 loads L0, which must
 return the vector data. Repeat with the APB FLUSH write one cycle after the
 vector command is accepted. The lane ports must still accept the load of L1,
@@ -249,11 +250,13 @@ absent, line 1 dirty and line 3 clean, three requests on consecutive cycles
 (a store to line 1, a store to line 3, a load of line 0 that evicts line 1)
 leave two operations queued, and one edge then adds three more: the data write
 of the store to line 3, the tag invalidation of line 1 and its victim read.
-One leaves at the same edge, so four wait after it, and no run left more.
-The queue must accept three operations in one cycle and hold four.
-All three data entries were in use at once (one for each word of the model).
-The plan's four data entries are therefore the least for the bank, not a
-margin.
+One leaves at the same edge, so four wait after it, and no state of the model
+has more. The queue must accept three operations in one cycle and hold at
+least four. All three data entries were in use at once, one for each store
+between its tag stage and its macro write. The model runs only three requests,
+so it cannot tell whether the plan's four data entries are enough for the
+bank. If four turn out too few, a store that finds the table full must be
+replayed.
 
 A request can also replay three times with three causes (pending tag write,
 all ways reserved, writeback buffer busy), each waiting on a different event.
@@ -292,9 +295,10 @@ model found the failure. The bench should replay each case.
   send five loads of L0 on consecutive cycles, so that the fifth finds the
   four-entry target list full and replays. The line install must still happen
   and all five loads must return.
-* Command numbers (review case R4). Lane 0 loads L0 and lane 1 loads L1, and
-  a vector store of L0 and L1 is accepted on the next cycle, before either load
-  is granted. Both loads must return the old data and the store must land.
+* Command numbers (review case R4). Lane 0 loads ``0x0000_0000`` and lane 1
+  loads ``0x0000_0020``, and a vector store of 16 words at ``0x0000_0000``
+  (both lines) is accepted on the next cycle, before either load is granted.
+  Both loads must return the old data and the store must land.
 
 Results
 -------
