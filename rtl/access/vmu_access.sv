@@ -298,6 +298,7 @@ module vmu_access
   logic [3:0]                   slot_tail;
   logic                         slot_room;
   logic [LANES-1:0]             beat_valid;
+  logic [LANES-1:0]             beat_ready;
   logic [LANES-1:0][63:0]       beat_data;
   logic [LANES-1:0][4:0]        beat_uthread;
   logic [LANES-1:0][1:0]        beat_mask;
@@ -447,6 +448,7 @@ module vmu_access
       .ret_slot         (ret_slot[lane]),
       .ret_data         (ret_data[lane]),
       .beat_valid       (beat_valid[lane]),
+      .beat_ready       (beat_ready[lane]),
       .beat_data        (beat_data[lane]),
       .beat_uthread     (beat_uthread[lane]),
       .beat_mask        (beat_mask[lane]),
@@ -543,6 +545,7 @@ module vmu_access
     .vret1_half       (vret1_half),
     .vret1_data       (vret1_data),
     .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
     .beat_data        (beat_data),
     .beat_uthread     (beat_uthread),
     .beat_mask        (beat_mask),

@@ -35,6 +35,7 @@ module vmu_access_return_buffer
 
   // lane beats
   output logic [LANES-1:0]       beat_valid,
+  output logic [LANES-1:0]       beat_ready,
   output logic [LANES-1:0][63:0] beat_data,
   output logic [LANES-1:0][4:0]  beat_uthread,
   output logic [LANES-1:0][1:0]  beat_mask,
@@ -99,10 +100,16 @@ module vmu_access_return_buffer
   logic [3:0]                       land1_slot;
   logic                             land1_half;
   logic [127:0]                     land1_data;
+  logic [LANES-1:0][3:0]            land0_rotation;
+  logic [LANES-1:0][3:0]            land1_rotation;
   logic                             land0_clock;
   logic                             land1_clock;
   logic [SLOTS-1:0]                 land0_mask;
   logic [SLOTS-1:0]                 land1_mask;
+  logic [3:0]                       arriving_rotation0;
+  logic [3:0]                       arriving_rotation1;
+  logic [SLOTS-1:0]                 arrive_low;
+  logic [SLOTS-1:0]                 arrive_high;
   logic [SLOTS-1:0]                 write_low;
   logic [SLOTS-1:0]                 write_high;
   logic [127:0]                     rotated0;
@@ -194,16 +201,33 @@ module vmu_access_return_buffer
     .gated_clk (land1_clock)
   );
 
+  // The rotation of the arriving slot is landed once for every lane, so each copy
+  // selects only that lane's column.
+  always_comb begin
+    logic [SLOTS-1:0] slot0;
+    logic [SLOTS-1:0] slot1;
+    slot0 = decode(vret0_slot);
+    slot1 = decode(vret1_slot);
+    arriving_rotation0 = '0;
+    arriving_rotation1 = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      arriving_rotation0 = arriving_rotation0 | ({4{slot0[slot]}} & rotation[slot]);
+      arriving_rotation1 = arriving_rotation1 | ({4{slot1[slot]}} & rotation[slot]);
+    end
+  end
+
   always_ff @(posedge land0_clock) begin
     land0_slot <= vret0_slot;
     land0_half <= vret0_half;
     land0_data <= vret0_data;
+    land0_rotation <= {LANES{arriving_rotation0}};
   end
 
   always_ff @(posedge land1_clock) begin
     land1_slot <= vret1_slot;
     land1_half <= vret1_half;
     land1_data <= vret1_data;
+    land1_rotation <= {LANES{arriving_rotation1}};
   end
 
   // landed halves, rotated into lane columns
@@ -213,22 +237,32 @@ module vmu_access_return_buffer
   assign land1_mask = decode(land1_slot);
 
   always_comb begin
-    logic [3:0] select0;
-    logic [3:0] select1;
-    select0 = '0;
-    select1 = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      select0 = select0 | ({4{land0_mask[slot]}} & rotation[slot]);
-      select1 = select1 | ({4{land1_mask[slot]}} & rotation[slot]);
-    end
     for (int lane = 0; lane < LANES; lane++) begin
       rotated0[32*lane +: 32] = '0;
       rotated1[32*lane +: 32] = '0;
       for (int shift = 0; shift < 4; shift++) begin
         rotated0[32*lane +: 32] = rotated0[32*lane +: 32]
-                                | ({32{select0[shift]}} & land0_data[32*((lane + shift) % 4) +: 32]);
+                                | ({32{land0_rotation[lane][shift]}} & land0_data[32*((lane + shift) % 4) +: 32]);
         rotated1[32*lane +: 32] = rotated1[32*lane +: 32]
-                                | ({32{select1[shift]}} & land1_data[32*((lane + shift) % 4) +: 32]);
+                                | ({32{land1_rotation[lane][shift]}} & land1_data[32*((lane + shift) % 4) +: 32]);
+      end
+    end
+  end
+
+  // A half counts as present from the cycle after it arrives, when it is still in
+  // the landing register, so the readers need no compare against that register.
+  always_comb begin
+    logic [SLOTS-1:0] slot0;
+    logic [SLOTS-1:0] slot1;
+    slot0 = decode(vret0_slot);
+    slot1 = decode(vret1_slot);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (port[slot]) begin
+        arrive_low[slot] = vret1_valid & ~vret1_half & slot1[slot];
+        arrive_high[slot] = vret1_valid & vret1_half & slot1[slot];
+      end else begin
+        arrive_low[slot] = vret0_valid & ~vret0_half & slot0[slot];
+        arrive_high[slot] = vret0_valid & vret0_half & slot0[slot];
       end
     end
   end
@@ -255,10 +289,10 @@ module vmu_access_return_buffer
           filled_low[slot] <= 1'b0;
           filled_high[slot] <= 1'b0;
         end else begin
-          if (write_low[slot]) begin
+          if (arrive_low[slot]) begin
             filled_low[slot] <= 1'b1;
           end
-          if (write_high[slot]) begin
+          if (arrive_high[slot]) begin
             filled_high[slot] <= 1'b1;
           end
         end
@@ -337,10 +371,8 @@ module vmu_access_return_buffer
     logic             low_filled;
     logic             high_filled;
     logic [3:0]       low_index;
-    logic             low_landed0;
-    logic             low_landed1;
-    logic             high_landed0;
-    logic             high_landed1;
+    logic             low_landed;
+    logic             high_landed;
     logic             current0;
     logic             current1;
     logic             next0;
@@ -411,24 +443,20 @@ module vmu_access_return_buffer
       end
     end
 
-    // halves in the landing registers
-    assign low_landed0 = land0_valid & ~land0_half & (land0_slot == low_index);
-    assign low_landed1 = land1_valid & ~land1_half & (land1_slot == low_index);
-    assign high_landed0 = land0_valid & land0_half & (land0_slot == current.index);
-    assign high_landed1 = land1_valid & land1_half & (land1_slot == current.index);
+    // halves in the landing registers, on the channel of their slot
+    assign low_landed = low_port ? (land1_valid & ~land1_half & (land1_slot == low_index))
+                                 : (land0_valid & ~land0_half & (land0_slot == low_index));
+    assign high_landed = high_port ? (land1_valid & land1_half & (land1_slot == current.index))
+                                   : (land0_valid & land0_half & (land0_slot == current.index));
 
     always_comb begin
-      if (low_landed0) begin
-        low_kept = rotated0[32*lane +: 32];
-      end else if (low_landed1) begin
-        low_kept = rotated1[32*lane +: 32];
+      if (low_landed) begin
+        low_kept = low_port ? rotated1[32*lane +: 32] : rotated0[32*lane +: 32];
       end else begin
         low_kept = stored_low;
       end
-      if (high_landed0) begin
-        high_kept = rotated0[32*lane +: 32];
-      end else if (high_landed1) begin
-        high_kept = rotated1[32*lane +: 32];
+      if (high_landed) begin
+        high_kept = high_port ? rotated1[32*lane +: 32] : rotated0[32*lane +: 32];
       end else begin
         high_kept = stored_high;
       end
@@ -455,15 +483,15 @@ module vmu_access_return_buffer
       end
     end
 
-    // A half that is neither stored nor landed can only be arriving, on the
-    // channel of its slot, so the word is chosen without the slot compare.
+    // A half that is not present yet can only be arriving, on the channel of its
+    // slot, so the word is chosen without the slot compare.
     always_comb begin
-      if (low_filled | low_landed0 | low_landed1) begin
+      if (low_filled) begin
         low_word = low_kept;
       end else begin
         low_word = low_port ? arriving1 : arriving0;
       end
-      if (high_filled | high_landed0 | high_landed1) begin
+      if (high_filled) begin
         high_word = high_kept;
       end else begin
         high_word = high_port ? arriving1 : arriving0;
@@ -474,9 +502,10 @@ module vmu_access_return_buffer
     // straddles or has two words, and a straddling pair needs the next slot. All
     // of it but the arrivals is settled from registers.
     assign base = reserved & beat & (~(split & high) | next_reserved);
-    assign low_early = (split & ~high) | low_filled | low_landed0 | low_landed1;
-    assign high_early = (~split & ~high) | high_filled | high_landed0 | high_landed1;
+    assign low_early = (split & ~high) | low_filled;
+    assign high_early = (~split & ~high) | high_filled;
 
+    assign beat_ready[lane] = base & low_early & high_early;
     assign beat_valid[lane] = base
                             & (low_early | low_arriving0 | low_arriving1)
                             & (high_early | high_arriving0 | high_arriving1);

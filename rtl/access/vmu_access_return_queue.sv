@@ -24,6 +24,7 @@ module vmu_access_return_queue
 
   // vector beats from the return buffer
   input  logic        beat_valid,
+  input  logic        beat_ready,
   input  logic [63:0] beat_data,
   input  logic [4:0]  beat_uthread,
   input  logic [1:0]  beat_mask,
@@ -60,6 +61,7 @@ module vmu_access_return_queue
   logic                        any_eligible;
   logic                        queue_wants;
   logic                        bypass_ok;
+  logic                        select_beat;
   logic                        take_beat;
   logic                        take_queue;
   logic                        take_any;
@@ -106,14 +108,19 @@ module vmu_access_return_queue
   assign bypass_ok = ret_valid & ~blocked[ret_slot];
 
   // The queue offers its oldest eligible entry, or else the return arriving now.
-  // Both are chosen without the vector beat, which is weighed in last.
   assign queue_mask = any_eligible ? pick_mask : (return_mask & {DEPTH{bypass_ok}});
 
   // lane return register arbitration
+  // The register takes the vector beat when the queue offers nothing, or when it
+  // is the beat's turn and the beat is complete without a half arriving now. The
+  // choice is thus made without the vector slot compare, which only decides
+  // whether a beat is taken. A beat that waits for its turn is complete a cycle
+  // later.
   assign load = ~rsp_valid | rsp_ready;
   assign queue_wants = any_eligible | bypass_ok;
-  assign take_beat = load & beat_valid & (~queue_wants | prefer_beat);
-  assign take_queue = load & queue_wants & ~(beat_valid & prefer_beat);
+  assign select_beat = ~queue_wants | (prefer_beat & beat_ready);
+  assign take_beat = load & beat_valid & select_beat;
+  assign take_queue = load & queue_wants & ~select_beat;
   assign take_any = take_beat | take_queue;
   assign beat_accept = take_beat;
   assign leave_mask = queue_mask & {DEPTH{take_queue}};
@@ -207,10 +214,10 @@ module vmu_access_return_queue
   );
 
   always_ff @(posedge rsp_clock) begin
-    rsp_vector <= take_beat;
-    rsp_data <= take_beat ? beat_data : queue_data;
-    rsp_uthread <= take_beat ? beat_uthread : queue_uthread;
-    rsp_mask <= take_beat ? beat_mask : 2'b11;
+    rsp_vector <= select_beat;
+    rsp_data <= select_beat ? beat_data : queue_data;
+    rsp_uthread <= select_beat ? beat_uthread : queue_uthread;
+    rsp_mask <= select_beat ? beat_mask : 2'b11;
   end
 
 endmodule
