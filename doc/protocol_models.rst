@@ -313,8 +313,10 @@ messages   13,497,455      45,879,788       163 s     pass, 7 covers reached
 pipeline   2,960,832       6,939,570        86 s      pass, 12 covers reached
 ========== =============== ================ ========= ============================
 
-``make model-faults`` runs 18 broken copies, 9 of each model, and each fails
-with the error named in ``model/faults.tsv``.
+``make model-faults`` runs 19 broken copies, 9 of the message model and 10 of
+the pipeline model, and each fails with the error named in
+``model/faults.tsv``. The last one shows that a cover that is never reached
+fails the run.
 
 ==================================================== ===============================
 Broken rule                                          Reported as
@@ -339,4 +341,5 @@ victim with a pending tag write not replayed         load value breaks request o
 younger request passes a replay                      request left the tag stage out
                                                      of order
 merge into an MSHR that is installing                deadlock
+dirty eviction made unreachable                      cover not hit
 ==================================================== ===============================

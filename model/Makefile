@@ -10,6 +10,7 @@ RUMUR ?= rumur
 CC ?= cc
 
 MODELS := messages pipeline
+FAULTS ?= faults.tsv
 
 .PHONY: model model-faults tool $(MODELS)
 
@@ -50,11 +51,12 @@ model-faults: tool
 	  $(CC) -O2 -mcx16 -o $$name $$name.c -lpthread; \
 	  status=0; timeout $(TIME_LIMIT) $$name > $$name.log 2>&1 || status=$$?; \
 	  found=$$(awk '/error trace for the error/ {found = 1; next} found && NF {sub(/^[ \t]+/, ""); print; exit}' $$name.log); \
+	  [ -n "$$found" ] || found=$$(grep -m1 'not hit' $$name.log | sed 's/^\s*//'); \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qE "$$expect" <<< "$$found"; then \
 	    echo "fault $$count ($$model, $$fault): caught: $$found"; \
 	  else \
 	    echo "fault $$count ($$model, $$fault): NOT caught (exit $$status) $$found"; failed=1; \
 	  fi; \
-	done < faults.tsv; \
+	done < $(FAULTS); \
 	[ $$count -gt 0 ] || { echo "no faults listed"; exit 1; }; \
 	exit $$failed

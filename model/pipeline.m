@@ -1101,9 +1101,8 @@ begin
   next_pass := 1;
 end;
 
--- Three starts: line 0 dirty and line 1 clean with set 1 empty, from which
--- three requests reach every replay cause; every way resident; line 0
--- absent with line 1 dirty and line 3 clean, which fills the op queue.
+-- From the first start three requests reach every replay cause. The third
+-- start is the one that fills the internal operation queue.
 startstate "line 0 dirty, line 1 clean"
 begin
   Start(2, 1, 0);
