@@ -272,6 +272,11 @@ module vmu_access
   logic [COMMANDS-1:0]          command_known;
   logic [COMMANDS-1:0][4:0]     command_last_line;
   logic [COMMANDS-1:0][4:0]     command_granted;
+  logic                         issue_load;
+  logic                         load_store;
+  logic [2:0]                   load_offset;
+  logic [7:0]                   load_length;
+  logic [4:0]                   load_first_low;
   logic                         issue_valid;
   logic                         issue_store;
   logic [NUMBER_BITS-1:0]       issue_number;
@@ -288,7 +293,8 @@ module vmu_access
   logic [LANES-1:0][2:0]        queue_slot;
 
   // vector return buffer
-  logic                         reserve;
+  logic                         reserve_granted;
+  logic                         reserve_waiting;
   logic                         reserve_port;
   logic [1:0]                   reserve_rotation;
   logic [LANES-1:0]             reserve_beat;
@@ -308,8 +314,9 @@ module vmu_access
   logic [LANES-1:0][31:0]       store_word;
   logic [LANES-1:0]             store_available;
   logic [LANES-1:0]             store_gathered;
-  logic [LANES-1:0]             store_pop;
-  logic [LANES-1:0]             store_pop_extra;
+  logic                         store_take;
+  logic [LANES-1:0]             store_need;
+  logic [LANES-1:0]             store_extra;
   logic                         splitter_empty;
 
   // The store buffers count a new command's beats a cycle after acceptance.
@@ -385,6 +392,11 @@ module vmu_access
     .command_known      (command_known),
     .command_last_line  (command_last_line),
     .command_granted    (command_granted),
+    .issue_load         (issue_load),
+    .load_store         (load_store),
+    .load_offset        (load_offset),
+    .load_length        (load_length),
+    .load_first_low     (load_first_low),
     .issue_valid        (issue_valid),
     .issue_store        (issue_store),
     .issue_number       (issue_number),
@@ -473,8 +485,9 @@ module vmu_access
       .init_done    (ctl_init_done),
       .store_accept (store_accepted),
       .store_length (store_length),
-      .pop          (store_pop[lane]),
-      .pop_extra    (store_pop_extra[lane]),
+      .take         (store_take),
+      .need         (store_need[lane]),
+      .extra        (store_extra[lane]),
       .front_word   (store_word[lane]),
       .available    (store_available[lane]),
       .gathered     (store_gathered[lane])
@@ -485,6 +498,11 @@ module vmu_access
     .clk              (clk),
     .rst_n            (splitter_reset_n),
     .scan_en          (scan_en),
+    .issue_load       (issue_load),
+    .load_store       (load_store),
+    .load_offset      (load_offset),
+    .load_length      (load_length),
+    .load_first_low   (load_first_low),
     .issue_valid      (issue_valid),
     .issue_store      (issue_store),
     .issue_first_line (issue_first_line),
@@ -496,7 +514,8 @@ module vmu_access
     .grant_line       (grant_line),
     .slot_room        (slot_room),
     .slot_tail        (slot_tail),
-    .reserve          (reserve),
+    .reserve_granted  (reserve_granted),
+    .reserve_waiting  (reserve_waiting),
     .reserve_port     (reserve_port),
     .reserve_rotation (reserve_rotation),
     .reserve_beat     (reserve_beat),
@@ -505,8 +524,9 @@ module vmu_access
     .reserve_index    (reserve_index),
     .store_word       (store_word),
     .store_available  (store_available),
-    .store_pop        (store_pop),
-    .store_pop_extra  (store_pop_extra),
+    .store_take       (store_take),
+    .store_need       (store_need),
+    .store_extra      (store_extra),
     .marker_request   (marker_request),
     .marker_bank      (marker_bank),
     .marker_taken     (marker_taken),
@@ -527,7 +547,9 @@ module vmu_access
     .clk              (clk),
     .rst_n            (buffer_reset_n),
     .scan_en          (scan_en),
-    .reserve          (reserve),
+    .grant            (src_ready[VECTOR_SOURCE]),
+    .reserve_granted  (reserve_granted),
+    .reserve_waiting  (reserve_waiting),
     .reserve_port     (reserve_port),
     .reserve_rotation (reserve_rotation),
     .reserve_beat     (reserve_beat),

@@ -41,6 +41,13 @@ module vmu_access_command_queue
   output logic [DEPTH-1:0][4:0]            command_last_line,
   output logic [DEPTH-1:0][4:0]            command_granted,
 
+  // command to be loaded into the issue registers at this edge
+  output logic                             issue_load,
+  output logic                             load_store,
+  output logic [2:0]                       load_offset,
+  output logic [7:0]                       load_length,
+  output logic [4:0]                       load_first_low,
+
   // oldest command that still has requests to issue
   output logic                             issue_valid,
   output logic                             issue_store,
@@ -68,8 +75,9 @@ module vmu_access_command_queue
   logic [26:0]                       following_first_line;
   logic [2:0]                        following_offset;
   logic [7:0]                        following_length;
-  logic                              issue_load;
   logic                              issue_from_port;
+  logic [NUMBER_BITS-1:0]            load_number;
+  logic [26:0]                       load_first_line;
   logic                              issue_clock;
   logic [POINTER_BITS:0]             occupancy;
   logic [POINTER_BITS:0]             occupancy_up;
@@ -232,8 +240,9 @@ module vmu_access_command_queue
   // issue registers
   // With no command to issue, the pointer rests on the free tail entry, and the
   // next accept loads the registers from the port. When the command finishes, the
-  // following entry is loaded, or the port if that entry is the tail.
-  assign following_mask = {issue_mask[DEPTH-2:0], issue_mask[DEPTH-1]};
+  // following entry is loaded, or the port if that entry is the tail. The pointer
+  // to the following entry is a register of its own, because it selects every
+  // field of that entry.
   assign following_at_tail = |(following_mask & tail_mask);
 
   always_comb begin
@@ -255,11 +264,13 @@ module vmu_access_command_queue
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_mask <= DEPTH'(1);
+      following_mask <= DEPTH'(2);
     end else if (!issue_valid) begin
       issue_valid <= accept;
     end else if (issue_done) begin
       issue_valid <= ~following_at_tail | accept;
       issue_mask <= following_mask;
+      following_mask <= {following_mask[DEPTH-2:0], following_mask[DEPTH-1]};
     end
   end
 
@@ -275,20 +286,19 @@ module vmu_access_command_queue
     .gated_clk (issue_clock)
   );
 
+  assign load_store = issue_from_port ? vcmd_store : following_store;
+  assign load_number = issue_from_port ? number + NUMBER_BITS'(1) : following_number;
+  assign load_first_line = issue_from_port ? vcmd_addr[31:5] : following_first_line;
+  assign load_offset = issue_from_port ? offset : following_offset;
+  assign load_length = issue_from_port ? length : following_length;
+  assign load_first_low = load_first_line[4:0];
+
   always_ff @(posedge issue_clock) begin
-    if (issue_from_port) begin
-      issue_store <= vcmd_store;
-      issue_number <= number + NUMBER_BITS'(1);
-      issue_first_line <= vcmd_addr[31:5];
-      issue_offset <= offset;
-      issue_length <= length;
-    end else begin
-      issue_store <= following_store;
-      issue_number <= following_number;
-      issue_first_line <= following_first_line;
-      issue_offset <= following_offset;
-      issue_length <= following_length;
-    end
+    issue_store <= load_store;
+    issue_number <= load_number;
+    issue_first_line <= load_first_line;
+    issue_offset <= load_offset;
+    issue_length <= load_length;
   end
 
   // The entry has the next block a cycle after the accept, which is in time for

@@ -12,8 +12,10 @@ module vmu_access_return_buffer
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  // reservation by the splitter
-  input  logic                 reserve,
+  // reservation by the splitter, with and without this cycle's crossbar grant
+  input  logic                 grant,
+  input  logic                 reserve_granted,
+  input  logic                 reserve_waiting,
   input  logic                 reserve_port,
   input  logic [1:0]           reserve_rotation,
   input  logic [LANES-1:0]     reserve_beat,
@@ -88,6 +90,10 @@ module vmu_access_return_buffer
   logic [4:0]                       occupancy;
   logic [4:0]                       occupancy_up;
   logic [4:0]                       occupancy_down;
+  pointer_t                         tail_granted;
+  pointer_t                         tail_waiting;
+  logic [4:0]                       occupancy_granted;
+  logic [4:0]                       occupancy_waiting;
   logic                             release_head;
   logic [SLOTS-1:0]                 tail_mask;
   logic [SLOTS-1:0]                 head_mask;
@@ -138,22 +144,33 @@ module vmu_access_return_buffer
   assign occupancy_up = occupancy + 5'd1;
   assign occupancy_down = occupancy - 5'd1;
 
+  // Both outcomes of the crossbar grant are worked out, and the grant picks one.
+  assign tail_granted = reserve_granted ? advance(tail) : tail;
+  assign tail_waiting = reserve_waiting ? advance(tail) : tail;
+
+  always_comb begin
+    if (reserve_granted) begin
+      occupancy_granted = release_head ? occupancy : occupancy_up;
+    end else begin
+      occupancy_granted = release_head ? occupancy_down : occupancy;
+    end
+    if (reserve_waiting) begin
+      occupancy_waiting = release_head ? occupancy : occupancy_up;
+    end else begin
+      occupancy_waiting = release_head ? occupancy_down : occupancy;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
       occupancy <= '0;
     end else begin
-      if (reserve) begin
-        tail <= advance(tail);
-      end
+      tail <= grant ? tail_granted : tail_waiting;
+      occupancy <= grant ? occupancy_granted : occupancy_waiting;
       if (release_head) begin
         head <= advance(head);
-      end
-      if (reserve & ~release_head) begin
-        occupancy <= occupancy_up;
-      end else if (~reserve & release_head) begin
-        occupancy <= occupancy_down;
       end
     end
   end

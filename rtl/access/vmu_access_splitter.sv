@@ -1,8 +1,9 @@
 // Vector splitter and the vector crossbar source (src4).
 // The oldest command that still has requests to issue is cut into one request per
 // cycle, a line load for every line or a store beat for every line half that holds
-// elements. We count the position in lines (loads) or line halves (stores) and the
-// elements remaining from there, so each lane's share is a small compare.
+// elements. What each lane puts into or takes from a request is worked out a cycle
+// ahead and kept in registers: for the first request while the command is loaded,
+// and for each later one when the request before it leaves.
 // A load reserves a return-buffer slot and tells the buffer which beats each lane
 // takes from that line. A store half waits until every lane with a word in it has
 // the word in its store buffer. The flush markers leave through the same register.
@@ -12,6 +13,13 @@ module vmu_access_splitter
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
+
+  // command loaded into the issue registers at this edge
+  input  logic                    issue_load,
+  input  logic                    load_store,
+  input  logic [2:0]              load_offset,
+  input  logic [7:0]              load_length,
+  input  logic [4:0]              load_first_low,
 
   input  logic                    issue_valid,
   input  logic                    issue_store,
@@ -26,7 +34,8 @@ module vmu_access_splitter
   // return-buffer reservation
   input  logic                    slot_room,
   input  logic [3:0]              slot_tail,
-  output logic                    reserve,
+  output logic                    reserve_granted,
+  output logic                    reserve_waiting,
   output logic                    reserve_port,
   output logic [1:0]              reserve_rotation,
   output logic [LANES-1:0]        reserve_beat,
@@ -37,8 +46,9 @@ module vmu_access_splitter
   // store data
   input  logic [LANES-1:0][31:0]  store_word,
   input  logic [LANES-1:0]        store_available,
-  output logic [LANES-1:0]        store_pop,
-  output logic [LANES-1:0]        store_pop_extra,
+  output logic                    store_take,
+  output logic [LANES-1:0]        store_need,
+  output logic [LANES-1:0]        store_extra,
 
   // flush markers
   input  logic                    marker_request,
@@ -58,17 +68,111 @@ module vmu_access_splitter
   output logic [3:0]              src_slot
 );
 
+  typedef struct packed {
+    logic [LANES-1:0] need;
+    logic [LANES-1:0] extra;
+    logic [LANES-1:0] enable;
+    logic [LANES-1:0] beat;
+    logic [LANES-1:0] high;
+    logic             last;
+  } share_t;
+
+  // Share of each lane in a request with the given number of elements from its
+  // start, counted in halves (stores) or lines (loads) from the command's start.
+  // Store: column c of a half holds the word of lane (c - offset) mod 4, element
+  // 4 * half + c - offset, so a lane whose column wraps below the offset is one
+  // element behind. Each lane gives at most one word to a half, and the last word
+  // of an odd count also drops the unused upper word of its beat. Load: element
+  // 8 * beat + lane starts a lane beat, and its word lies in the next line when
+  // offset + lane reaches 8. The request is the last when the elements remaining
+  // fit in what is left of its half or line. Every bound lies within 8 of zero,
+  // so the count is clipped to five bits before it is compared.
+  function automatic share_t share_of(logic store, logic [2:0] offset, logic signed [8:0] remaining,
+                                      logic first, logic odd);
+    share_t            result;
+    logic signed [4:0] near;
+    logic signed [4:0] room;
+    if (!remaining[8] && (|remaining[7:4])) begin
+      near = 5'sd15;
+    end else if (remaining[8] && !(&remaining[7:4])) begin
+      near = -5'sd16;
+    end else begin
+      near = remaining[4:0];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic behind;
+      logic next_line;
+      behind = (3'(lane) + {1'b0, offset[1:0]}) >= 3'd4;
+      next_line = ({1'b0, offset} + 4'(lane)) >= 4'd8;
+      if (behind) begin
+        result.need[lane] = ~first & (near > $signed(5'(lane - 4)));
+        result.extra[lane] = result.need[lane] & (near <= $signed(5'(lane))) & odd;
+      end else begin
+        result.need[lane] = near > $signed(5'(lane));
+        result.extra[lane] = result.need[lane] & (near <= $signed(5'(lane + 4))) & ~odd;
+      end
+      if (next_line) begin
+        result.beat[lane] = ~first & (near > $signed(5'(lane - 8)));
+        result.high[lane] = near > $signed(5'(lane - 4));
+      end else begin
+        result.beat[lane] = near > $signed(5'(lane));
+        result.high[lane] = near > $signed(5'(lane + 4));
+      end
+    end
+    for (int column = 0; column < LANES; column++) begin
+      result.enable[column] = result.need[2'(column) - offset[1:0]];
+    end
+    room = store ? 5'(3'd4 - {1'b0, offset[1:0]}) : 5'(4'd8 - {1'b0, offset});
+    result.last = near <= room;
+    return result;
+  endfunction
+
+  // Share in the first request, where the count is the command's length. A lane
+  // whose column wraps below the offset, or whose first word lies in the next
+  // line, has no part in it.
+  function automatic share_t first_share_of(logic store, logic [2:0] offset, logic [7:0] length);
+    share_t     result;
+    logic [8:0] above;
+    logic [3:0] room;
+    for (int bound = 0; bound < 9; bound++) begin
+      above[bound] = (|length[7:4]) | (length[3:0] > 4'(bound));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic behind;
+      logic next_line;
+      behind = (3'(lane) + {1'b0, offset[1:0]}) >= 3'd4;
+      next_line = ({1'b0, offset} + 4'(lane)) >= 4'd8;
+      result.need[lane] = ~behind & above[lane];
+      result.extra[lane] = ~behind & above[lane] & ~above[lane + 4];
+      result.beat[lane] = ~next_line & above[lane];
+      result.high[lane] = next_line | above[lane + 4];
+    end
+    for (int column = 0; column < LANES; column++) begin
+      result.enable[column] = result.need[2'(column) - offset[1:0]];
+    end
+    room = store ? 4'(3'd4 - {1'b0, offset[1:0]}) : 4'd8 - {1'b0, offset};
+    result.last = ~(|length[7:4]) & (length[3:0] <= room);
+    return result;
+  endfunction
+
+  // Progress through the command
+  // These registers hold the request about to be issued. They take the next
+  // request when one fires and the first request of the loaded command when the
+  // last one fires or none is loaded, so the choice is known before the grant.
   // A store starts at the half that holds its first word, a load at line 0.
-  logic                   first;
   logic [5:0]             position;
   logic signed [8:0]      remaining;
-  logic [5:0]             position_now;
-  logic signed [8:0]      remaining_now;
-  logic signed [8:0]      step;
-  logic signed [8:0]      room_left;
-
-  logic [4:0]             line_index;
+  logic                   odd;
   logic [5:0]             line_low;
+  share_t                 share;
+  logic [LANES-1:0][3:0]  index;
+  logic [LANES-1:0][3:0]  column_lane;
+  logic [LANES-1:0]       straddle;
+  logic                   stepping;
+  logic signed [8:0]      remaining_step;
+  logic                   advance;
+  logic [LANES-1:0]       next_line;
+
   logic [26:0]            line;
   logic                   last;
   logic                   can_load;
@@ -76,74 +180,74 @@ module vmu_access_splitter
   logic                   fire;
   logic                   load;
   logic                   words_ready;
-  logic [LANES-1:0]       need;
-  logic [LANES-1:0]       extra;
   logic [127:0]           store_data;
-  logic [15:0]            store_be;
   logic                   src_line_end;
   logic                   source_clock;
   logic                   progress_clock;
 
-  // where the command stands
-  assign position_now = first ? {5'd0, issue_store & issue_offset[2]} : position;
-  assign remaining_now = first ? $signed({1'b0, issue_length}) : remaining;
-  assign step = issue_store ? 9'sd4 : 9'sd8;
-  assign line_index = issue_store ? position_now[5:1] : position_now[4:0];
-  assign line_low = {1'b0, issue_first_line[4:0]} + {1'b0, line_index};
   assign line = {line_low[5] ? issue_next_block : issue_first_line[26:5], line_low[4:0]};
+  assign last = share.last;
+  assign stepping = issue_valid & ~share.last;
+  assign remaining_step = remaining - (issue_store ? 9'sd4 : 9'sd8);
 
-  // The request is the command's last when the elements remaining fit in what is
-  // left of its half or line.
-  assign room_left = issue_store ? 9'(3'd4 - {1'b0, issue_offset[1:0]}) : 9'(4'd8 - {1'b0, issue_offset});
-  assign last = (remaining_now <= room_left);
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_line[lane] = ({1'b0, issue_offset} + 4'(lane)) >= 4'd8;
+    end
+  end
+
+  vmu_clock_gate u_progress_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (progress_clock)
+  );
+
+  // A store moves to the next line after the upper half of a line.
+  always_ff @(posedge progress_clock) begin
+    if (stepping) begin
+      position <= position + 6'd1;
+      remaining <= remaining_step;
+      odd <= ~odd;
+      line_low <= line_low + {5'd0, ~issue_store | position[0]};
+      share <= share_of(issue_store, issue_offset, remaining_step, 1'b0, ~odd);
+      for (int lane = 0; lane < LANES; lane++) begin
+        index[lane] <= position[3:0] + 4'd1 - {3'd0, next_line[lane]};
+      end
+    end else begin
+      position <= {5'd0, load_store & load_offset[2]};
+      remaining <= $signed({1'b0, load_length});
+      odd <= 1'b0;
+      line_low <= {1'b0, load_first_low};
+      share <= first_share_of(load_store, load_offset, load_length);
+      for (int lane = 0; lane < LANES; lane++) begin
+        index[lane] <= 4'd0;
+        straddle[lane] <= ({1'b0, load_offset} + 4'(lane) >= 4'd4) & ({1'b0, load_offset} + 4'(lane) < 4'd8);
+      end
+      for (int column = 0; column < LANES; column++) begin
+        column_lane[column] <= 4'b0001 << (2'(column) - load_offset[1:0]);
+      end
+    end
+  end
 
   // store halves
-  // Column c of a half holds the word of lane (c - offset) mod 4, element
-  // 4 * half + c - offset of the command, so a lane whose column wraps below the
-  // offset is one element behind. Each lane gives at most one word to a half. The
-  // last word of an odd count also drops the unused upper word of its beat.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic               behind;
-      logic signed [8:0]  shift;
-      behind = (3'(lane) + {1'b0, issue_offset[1:0]}) >= 3'd4;
-      shift = behind ? 9'(lane - 4) : 9'(lane);
-      need[lane] = ~(behind & first) & (remaining_now > shift);
-      extra[lane] = need[lane]
-                  & (remaining_now <= shift + 9'sd4)
-                  & ~(position_now[0] ^ issue_offset[2] ^ behind);
-    end
-  end
-
   always_comb begin
     for (int column = 0; column < LANES; column++) begin
-      logic [1:0] lane;
-      lane = 2'(column) - issue_offset[1:0];
-      store_data[32*column +: 32] = store_word[lane];
-      store_be[4*column +: 4] = {4{need[lane]}};
+      store_data[32*column +: 32] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        store_data[32*column +: 32] = store_data[32*column +: 32]
+                                    | ({32{column_lane[column][lane]}} & store_word[lane]);
+      end
     end
   end
 
-  assign words_ready = &(~need | store_available);
+  assign words_ready = &(~share.need | store_available);
 
   // what each lane takes from a loaded line
-  // Element 8 * beat + lane starts a lane beat. Its word lies in the next line when
-  // offset + lane reaches 8, so the beat starts a line later.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0]         start;
-      logic               next_line;
-      logic signed [8:0]  shift;
-      start = {1'b0, issue_offset} + 4'(lane);
-      next_line = (start >= 4'd8);
-      shift = next_line ? 9'(lane - 8) : 9'(lane);
-      reserve_beat[lane] = ~(next_line & first) & (remaining_now > shift);
-      reserve_high[lane] = remaining_now > shift + 9'sd4;
-      reserve_straddle[lane] = (start >= 4'd4) & ~next_line;
-      reserve_index[lane] = position_now[3:0] - {3'd0, next_line};
-    end
-  end
-
+  assign reserve_beat = share.beat;
+  assign reserve_high = share.high;
+  assign reserve_straddle = straddle;
+  assign reserve_index = index;
   assign reserve_port = line[1];
   assign reserve_rotation = issue_offset[1:0];
 
@@ -156,23 +260,22 @@ module vmu_access_splitter
                        & ~older_pending
                        & (issue_store ? words_ready : slot_room);
   assign fire = ready_to_fire & can_load;
+  assign advance = fire | ~issue_valid;
   assign marker_taken = marker_request & can_load;
   assign load = fire | marker_taken;
   assign issue_done = fire & last;
-  assign reserve = fire & ~issue_store;
-  assign store_pop = {LANES{fire & issue_store}} & need;
-  assign store_pop_extra = {LANES{fire & issue_store}} & extra;
+  assign reserve_granted = ready_to_fire & ~issue_store;
+  assign reserve_waiting = ready_to_fire & ~src_valid & ~issue_store;
+  assign store_take = fire & issue_store;
+  assign store_need = share.need;
+  assign store_extra = share.extra;
   assign grant_line = src_valid & src_ready & src_line_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= 1'b1;
       src_valid <= 1'b0;
       src_flush <= 1'b0;
     end else begin
-      if (fire) begin
-        first <= last;
-      end
       if (load) begin
         src_valid <= 1'b1;
         src_flush <= marker_request;
@@ -182,20 +285,8 @@ module vmu_access_splitter
     end
   end
 
-  // The grant reaches the wide registers only through their clock gates.
-  vmu_clock_gate u_progress_gate (
-    .clk       (clk),
-    .enable    (fire),
-    .scan_en   (scan_en),
-    .gated_clk (progress_clock)
-  );
-
-  always_ff @(posedge progress_clock) begin
-    position <= position_now + 6'd1;
-    remaining <= remaining_now - step;
-  end
-
   // source output register
+  // The grant reaches the wide registers only through their clock gates.
   vmu_clock_gate u_source_gate (
     .clk       (clk),
     .enable    (load),
@@ -207,10 +298,12 @@ module vmu_access_splitter
     src_bank <= marker_request ? marker_bank : line[1:0];
     src_kind <= issue_store ? KIND_VSTORE : KIND_VLOAD;
     src_line <= line[26:2];
-    src_word <= {issue_store & position_now[0], 1'b0};
+    src_word <= {issue_store & position[0], 1'b0};
     src_slot <= slot_tail;
-    src_be <= store_be;
-    src_line_end <= ~marker_request & (~issue_store | position_now[0] | last);
+    for (int column = 0; column < LANES; column++) begin
+      src_be[4*column +: 4] <= {4{share.enable[column]}};
+    end
+    src_line_end <= ~marker_request & (~issue_store | position[0] | last);
     src_data <= store_data;
   end
 

@@ -16,8 +16,10 @@ module vmu_access_store_buffer
   input  logic        store_accept,
   input  logic [7:0]  store_length,
 
-  input  logic        pop,
-  input  logic        pop_extra,
+  // a store half leaves with this lane's word, and with the unused word after it
+  input  logic        take,
+  input  logic        need,
+  input  logic        extra,
   output logic [31:0] front_word,
   output logic        available,
   output logic        gathered
@@ -29,8 +31,8 @@ module vmu_access_store_buffer
   logic [2:0]       count;
   logic [2:0]       count_next;
   logic [2:0]       count_unpopped;
-  logic [2:0]       count_less_one;
-  logic [2:0]       count_less_two;
+  logic [2:0]       count_taken;
+  logic [1:0]       pointer_taken;
   logic [6:0]       owed;
   logic [6:0]       owed_next;
   logic [6:0]       elements;
@@ -44,19 +46,12 @@ module vmu_access_store_buffer
 
   // The ready leaves this cycle's pops out, to keep the splitter off its path. It
   // still takes a beat every other cycle, which matches one word a cycle out.
-  // The splitter's pops come late, so they only pick one of the counts below.
+  // The take comes with the crossbar grant, so it only picks one of two counts.
   assign push = vsd_valid & vsd_ready;
   assign count_unpopped = count + (push ? 3'd2 : 3'd0);
-  assign count_less_one = count_unpopped - 3'd1;
-  assign count_less_two = count_unpopped - 3'd2;
-
-  always_comb begin
-    case ({pop, pop_extra})
-      2'b11: count_next = count_less_two;
-      2'b10, 2'b01: count_next = count_less_one;
-      default: count_next = count_unpopped;
-    endcase
-  end
+  assign count_taken = count_unpopped - 3'(need) - 3'(extra);
+  assign pointer_taken = read_pointer + 2'(need) + 2'(extra);
+  assign count_next = take ? count_taken : count_unpopped;
   assign owed_next = owed + (store_accept ? beats : 7'd0) - 7'(push);
 
   always_ff @(posedge clk) begin
@@ -68,11 +63,9 @@ module vmu_access_store_buffer
       vsd_ready <= 1'b0;
     end else begin
       count <= count_next;
-      case ({pop, pop_extra})
-        2'b11: read_pointer <= read_pointer + 2'd2;
-        2'b10, 2'b01: read_pointer <= read_pointer + 2'd1;
-        default: read_pointer <= read_pointer;
-      endcase
+      if (take) begin
+        read_pointer <= pointer_taken;
+      end
       owed <= owed_next;
       vsd_ready <= init_done & (owed_next != 7'd0) & (count_unpopped < 3'd3);
       if (push) begin
