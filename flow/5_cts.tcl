@@ -112,6 +112,9 @@ foreach iterm $sram_clock_pins {
 }
 detailed_placement
 
+# Scan chains by clock leaf
+source $flow_dir/scan_reorder.tcl
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 source $flow_dir/sdc_read.tcl

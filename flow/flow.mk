@@ -69,7 +69,7 @@ flow_inputs_2_power = $(BUILD)/$(1)/1_floorplan.odb flow/2_power.tcl flow/power/
 flow_inputs_3_global_place = $(BUILD)/$(1)/2_power.odb flow/3_global_place.tcl flow/scan_stitch.tcl \
   flow/checks/supply.tcl $(if $(filter ormer_vmu,$(1)),$(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/scan_chains.txt))
 flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/checks/supply.tcl
-flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/checks/supply.tcl
+flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/checks/supply.tcl
 flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/checks/supply.tcl
 flow_inputs_7_route = $(BUILD)/$(1)/6_global_route.odb flow/7_route.tcl
 

@@ -1,0 +1,137 @@
+# Scan chains reordered by clock leaf
+
+# Buffers and inverters that placement and repair put on flop outputs
+proc repeater {master} {
+  foreach pattern {BUF* INV* CKINV* HB*} {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The scan input pin of the next element behind a net, through repeaters
+proc scan_successor {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+        lappend found $iterm
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found $iterm
+      } elseif {[repeater $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+# Output net of a chain element, given by its scan input pin
+proc scan_output {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    regsub {scan_in} [[$iterm getMTerm] getName] scan_out pin
+    return [[$inst findITerm $pin] getNet]
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+set moved_flops 0
+set same_leaf_after 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  # Trace the chain from its input port
+  set elements {}
+  set next [scan_successor [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while {[llength $next] == 1 && [string match *dbITerm [lindex $next 0]]} {
+    lappend elements [lindex $next 0]
+    if {[llength $elements] > [llength [$block getInsts]]} {
+      error "scan chain $index does not end"
+    }
+    set next [scan_successor [scan_output [lindex $next 0]]]
+  }
+  if {[llength $next] != 1 || [[lindex $next 0] getName] ne "scan_out\[$index\]"} {
+    error "scan chain $index does not trace to scan_out\[$index\]"
+  }
+
+  # Runs of flops between fixed elements
+  # The chains were cut by location before the tree existed, so most hops
+  # joined flops on different leaves, and each such hop needed hold buffers
+  # in shift. The flops between two fixed elements (the chain ends and the
+  # partitions' chains) are grouped by the leaf that clocks them, the groups
+  # in the order in which the chain first met them.
+  set order {}
+  set run {}
+  set last [expr {[llength $elements] - 1}]
+  set position 0
+  foreach iterm $elements {
+    set fixed [expr {$position == 0 || $position == $last || [[[$iterm getInst] getMaster] isBlock]}]
+    incr position
+    if {!$fixed} {
+      lappend run $iterm
+      continue
+    }
+    if {[llength $run]} {
+      set groups {}
+      foreach member $run {
+        dict lappend groups [[[$member getInst] findITerm CLK] getNet] $member
+      }
+      foreach {leaf members} $groups {
+        lappend order {*}$members
+      }
+      set run {}
+    }
+    lappend order $iterm
+  }
+
+  # Rewire every scan input whose predecessor changed
+  set previous_output ""
+  set previous_leaf ""
+  foreach old $elements new $order {
+    set leaf [expr {[[[$new getInst] getMaster] isBlock] ? "" : [[[$new getInst] findITerm CLK] getNet]}]
+    if {$previous_leaf ne "" && $leaf eq $previous_leaf} {
+      incr same_leaf_after
+    }
+    if {$old ne $new} {
+      incr moved_flops
+    }
+    if {$previous_output ne "" && [$new getNet] ne $previous_output} {
+      $new disconnect
+      $new connect $previous_output
+    }
+    set previous_output [scan_output $new]
+    set previous_leaf $leaf
+  }
+}
+
+# Repeaters that drove only a scan input before are left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![repeater [$inst getMaster]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+}
+puts "scan: $moved_flops flops reordered, $same_leaf_after hops now stay on one clock leaf"
