@@ -263,15 +263,15 @@ module vmu_access
   logic [7:0]                   command_length;
   logic [NUMBER_BITS-1:0]       number_next;
   logic                         issue_done;
-  logic                         grant_line;
+  logic                         line_offered;
   logic [COMMANDS-1:0]          command_valid;
   logic [COMMANDS-1:0]          command_store;
   logic [COMMANDS-1:0][NUMBER_BITS-1:0] command_number;
   logic [COMMANDS-1:0][26:0]    command_first_line;
   logic [COMMANDS-1:0][21:0]    command_next_block;
   logic [COMMANDS-1:0]          command_known;
-  logic [COMMANDS-1:0][4:0]     command_last_line;
-  logic [COMMANDS-1:0][4:0]     command_granted;
+  logic [COMMANDS-1:0][5:0]     command_low;
+  logic [COMMANDS-1:0][5:0]     command_high;
   logic                         issue_load;
   logic                         load_store;
   logic [2:0]                   load_offset;
@@ -383,15 +383,16 @@ module vmu_access
     .accept_length      (command_length),
     .number_next        (number_next),
     .issue_done         (issue_done),
-    .grant_line         (grant_line),
+    .grant              (src_ready[VECTOR_SOURCE]),
+    .line_offered       (line_offered),
     .command_valid      (command_valid),
     .command_store      (command_store),
     .command_number     (command_number),
     .command_first_line (command_first_line),
     .command_next_block (command_next_block),
     .command_known      (command_known),
-    .command_last_line  (command_last_line),
-    .command_granted    (command_granted),
+    .command_low        (command_low),
+    .command_high       (command_high),
     .issue_load         (issue_load),
     .load_store         (load_store),
     .load_offset        (load_offset),
@@ -431,8 +432,8 @@ module vmu_access
       .command_first_line (command_first_line),
       .command_next_block (command_next_block),
       .command_known      (command_known),
-      .command_last_line  (command_last_line),
-      .command_granted    (command_granted),
+      .command_low        (command_low),
+      .command_high       (command_high),
       .issue_number       (issue_number),
       .older_pending      (lane_older_pending[lane]),
       .empty              (lane_empty[lane]),
@@ -511,7 +512,7 @@ module vmu_access
     .issue_length     (issue_length),
     .older_pending    (|lane_older_pending),
     .issue_done       (issue_done),
-    .grant_line       (grant_line),
+    .line_offered     (line_offered),
     .slot_room        (slot_room),
     .slot_tail        (slot_tail),
     .reserve_granted  (reserve_granted),

@@ -2,7 +2,7 @@
 // The free entry at the tail takes the command port every cycle, so an accept only
 // moves the tail and sets the entry valid. The last line and the block above the
 // first line are worked out a cycle later and mark the entry known. Lines are
-// granted in command order, so only the head command has a grant count. The
+// granted in command order, so only the head command counts its grants. The
 // command that the splitter works on is copied into issue registers, from the port
 // when the queue holds no other command to issue and from its entry otherwise.
 module vmu_access_command_queue
@@ -29,7 +29,8 @@ module vmu_access_command_queue
 
   // progress of the splitter and the crossbar
   input  logic                             issue_done,
-  input  logic                             grant_line,
+  input  logic                             grant,
+  input  logic                             line_offered,
 
   // every queued command, for the ordering checks
   output logic [DEPTH-1:0]                 command_valid,
@@ -38,8 +39,8 @@ module vmu_access_command_queue
   output logic [DEPTH-1:0][26:0]           command_first_line,
   output logic [DEPTH-1:0][21:0]           command_next_block,
   output logic [DEPTH-1:0]                 command_known,
-  output logic [DEPTH-1:0][4:0]            command_last_line,
-  output logic [DEPTH-1:0][4:0]            command_granted,
+  output logic [DEPTH-1:0][5:0]            command_low,
+  output logic [DEPTH-1:0][5:0]            command_high,
 
   // command to be loaded into the issue registers at this edge
   output logic                             issue_load,
@@ -63,30 +64,33 @@ module vmu_access_command_queue
   logic [DEPTH-1:0][2:0]             entry_offset;
   logic [DEPTH-1:0][7:0]             entry_length;
 
-  logic [POINTER_BITS-1:0]           head;
-  logic [POINTER_BITS-1:0]           tail;
+  logic [POINTER_BITS:0]             head;
+  logic [POINTER_BITS:0]             tail;
+  logic                              head_clock;
   logic [DEPTH-1:0]                  head_mask;
   logic [DEPTH-1:0]                  tail_mask;
   logic [DEPTH-1:0]                  issue_mask;
   logic [DEPTH-1:0]                  following_mask;
+  logic                              issue_from_port;
   logic                              following_at_tail;
   logic                              following_store;
   logic [NUMBER_BITS-1:0]            following_number;
   logic [26:0]                       following_first_line;
   logic [2:0]                        following_offset;
   logic [7:0]                        following_length;
-  logic                              issue_from_port;
   logic [NUMBER_BITS-1:0]            load_number;
   logic [26:0]                       load_first_line;
   logic                              issue_clock;
   logic [POINTER_BITS:0]             occupancy;
-  logic [POINTER_BITS:0]             occupancy_up;
-  logic [POINTER_BITS:0]             occupancy_down;
   logic                              tail_free;
   logic [NUMBER_BITS-1:0]            number;
-  logic [4:0]                        head_granted;
-  logic                              head_last;
+  logic                              head_done;
+  logic                              retire_granted;
   logic                              retire;
+  logic                              ready_kept;
+  logic                              ready_retired;
+  logic                              idle_kept;
+  logic                              idle_retired;
   logic                              accepted;
   logic [POINTER_BITS-1:0]           accepted_index;
   logic [21:0]                       accepted_block;
@@ -94,6 +98,7 @@ module vmu_access_command_queue
   logic                              accepted_middle_full;
   logic [7:0]                        accepted_length;
   logic [2:0]                        accepted_offset;
+  logic [4:0]                        accepted_first_low;
   logic [7:0]                        accepted_last_word;
   logic [21:0]                       next_block;
 
@@ -110,30 +115,64 @@ module vmu_access_command_queue
   assign number_next = number + NUMBER_BITS'(accept);
 
   // queue pointers
+  // The pointers carry a wrap bit, so the fill follows from them. The head moves
+  // with the grant of a command's last line and is clocked only then, which keeps
+  // the grant to a clock gate.
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      head_mask[index] = (head == POINTER_BITS'(index));
-      tail_mask[index] = (tail == POINTER_BITS'(index));
+      head_mask[index] = (head[POINTER_BITS-1:0] == POINTER_BITS'(index));
+      tail_mask[index] = (tail[POINTER_BITS-1:0] == POINTER_BITS'(index));
     end
   end
 
+  assign occupancy = tail - head;
   assign tail_free = (occupancy != (POINTER_BITS+1)'(DEPTH));
-  assign occupancy_up = occupancy + (POINTER_BITS+1)'(1);
-  assign occupancy_down = occupancy - (POINTER_BITS+1)'(1);
+
 
   // the head command leaves with the grant of its last line
-  assign head_last = (head_granted == command_last_line[head]);
-  assign retire = grant_line & head_last;
+  always_comb begin
+    head_done = 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_done = head_done | (head_mask[index] & (command_low[index] == command_high[index]));
+    end
+  end
+
+  assign retire_granted = line_offered & head_done;
+  assign retire = grant & retire_granted;
+
+  vmu_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (retire | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head <= head + (POINTER_BITS+1)'(1);
+    end
+  end
 
   // The ready and idle flags are worked out for both outcomes of the crossbar
   // grant, which then only picks one.
+  always_comb begin
+    if (accept) begin
+      ready_kept = open_next & (occupancy != (POINTER_BITS+1)'(DEPTH - 1));
+      ready_retired = open_next & tail_free;
+    end else begin
+      ready_kept = open_next & tail_free;
+      ready_retired = open_next;
+    end
+    idle_kept = ~accept & (occupancy == '0);
+    idle_retired = ~accept & (occupancy == (POINTER_BITS+1)'(1));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
       tail <= '0;
-      occupancy <= '0;
       number <= '0;
-      head_granted <= '0;
       command_valid <= '0;
       accepted <= 1'b0;
       vcmd_ready <= 1'b0;
@@ -141,42 +180,46 @@ module vmu_access_command_queue
     end else begin
       number <= number_next;
       accepted <= accept;
-
-      case ({accept, retire})
-        2'b10: begin
-          occupancy <= occupancy_up;
-          vcmd_ready <= open_next & (occupancy_up != (POINTER_BITS+1)'(DEPTH));
-          vcmd_idle <= 1'b0;
-        end
-        2'b01: begin
-          occupancy <= occupancy_down;
-          vcmd_ready <= open_next;
-          vcmd_idle <= (occupancy == (POINTER_BITS+1)'(1));
-        end
-        default: begin
-          vcmd_ready <= open_next & tail_free;
-          vcmd_idle <= (occupancy == '0) & ~accept;
-        end
-      endcase
-
+      vcmd_ready <= retire ? ready_retired : ready_kept;
+      vcmd_idle <= retire ? idle_retired : idle_kept;
       if (accept) begin
-        command_valid[tail] <= 1'b1;
-        tail <= tail + POINTER_BITS'(1);
+        tail <= tail + (POINTER_BITS+1)'(1);
       end
-
-      if (retire) begin
-        command_valid[head] <= 1'b0;
-        head <= head + POINTER_BITS'(1);
-        head_granted <= '0;
-      end else if (grant_line) begin
-        head_granted <= head_granted + 5'd1;
+      for (int index = 0; index < DEPTH; index++) begin
+        if (accept && tail_mask[index]) begin
+          command_valid[index] <= 1'b1;
+        end else if (retire && head_mask[index]) begin
+          command_valid[index] <= 1'b0;
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      command_granted[index] = head_mask[index] ? head_granted : 5'd0;
+  // Lines are counted relative to the first line's block of 32 lines, so the
+  // ordering checks compare the line with the next ungranted one and the last one
+  // directly. The free tail entry starts at its first line, and the head entry
+  // counts its grants behind a clock gate of its own.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic start;
+    logic count;
+    logic low_clock;
+
+    assign start = tail_free & tail_mask[index];
+    assign count = grant & line_offered & head_mask[index];
+
+    vmu_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (start | count),
+      .scan_en   (scan_en),
+      .gated_clk (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      if (start) begin
+        command_low[index] <= {1'b0, vcmd_addr[9:5]};
+      end else begin
+        command_low[index] <= command_low[index] + 6'd1;
+      end
     end
   end
 
@@ -214,12 +257,13 @@ module vmu_access_command_queue
   // The carries into the upper two groups of the block are registered with it, so
   // no carry chain spans the groups.
   always_ff @(posedge clk) begin
-    accepted_index <= tail;
+    accepted_index <= tail[POINTER_BITS-1:0];
     accepted_block <= vcmd_addr[31:10];
     accepted_low_full <= &vcmd_addr[17:10];
     accepted_middle_full <= &vcmd_addr[24:18];
     accepted_length <= length;
     accepted_offset <= offset;
+    accepted_first_low <= vcmd_addr[9:5];
   end
 
   assign accepted_last_word = {5'd0, accepted_offset} + accepted_length - 8'd1;
@@ -231,7 +275,7 @@ module vmu_access_command_queue
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (accepted && accepted_index == POINTER_BITS'(index)) begin
-        command_last_line[index] <= accepted_last_word[7:3];
+        command_high[index] <= {1'b0, accepted_first_low} + {1'b0, accepted_last_word[7:3]};
         command_next_block[index] <= next_block;
       end
     end

@@ -78,8 +78,15 @@ module vmu_access_control (
     end
   end
 
-  assign lane_open_next = ctl_init_done & ((state_next == OPEN) | (state_next == GATHER));
-  assign command_open_next = ctl_init_done & (state_next == OPEN);
+  // The open flags follow state_next, written out so that the marker handshake,
+  // which never opens a port, stays off their paths.
+  assign lane_open_next = ctl_init_done
+                        & ((state == OPEN)
+                         | ((state == GATHER) & ~stores_gathered)
+                         | ((state == WAIT_DONE) & ctl_flush_done));
+  assign command_open_next = ctl_init_done
+                           & (((state == OPEN) & ~ctl_flush_start)
+                            | ((state == WAIT_DONE) & ctl_flush_done));
   assign marker_request = (state == MARKERS);
 
 endmodule

@@ -32,8 +32,8 @@ module vmu_access_lane_request
   input  logic [COMMANDS-1:0][26:0]           command_first_line,
   input  logic [COMMANDS-1:0][21:0]           command_next_block,
   input  logic [COMMANDS-1:0]                 command_known,
-  input  logic [COMMANDS-1:0][4:0]            command_last_line,
-  input  logic [COMMANDS-1:0][4:0]            command_granted,
+  input  logic [COMMANDS-1:0][5:0]            command_low,
+  input  logic [COMMANDS-1:0][5:0]            command_high,
   input  logic [NUMBER_BITS-1:0]              issue_number,
   output logic                                older_pending,
   output logic                                empty,
@@ -62,8 +62,11 @@ module vmu_access_lane_request
   request_t                   incoming;
   request_t                   head;
   request_t                   second;
-  logic [1:0]                 count;
-  logic [1:0]                 count_next;
+  logic                       has_head;
+  logic                       has_second;
+  logic                       ready_if_pop;
+  logic                       ready_if_stay;
+  logic                       source_full;
   logic                       pop;
   logic                       held;
   logic                       head_load;
@@ -87,46 +90,61 @@ module vmu_access_lane_request
   assign incoming.slot = queue_slot;
 
   // ordering holds
-  // A command spans at most 17 lines, so the distance from its first line is
-  // taken on the low five line bits, and the bits above must match the first
-  // line's block or the next one. This keeps a 27-bit subtraction off the path
-  // to the source register. The next block and the last line are known from the
-  // second cycle of a command, and until then a line that may lie in the command
-  // is held.
+  // A command spans at most 17 lines, so its lines lie in the block of 32 lines
+  // that holds its first line or in the next block. The command counts its next
+  // ungranted line and its last line from the start of the first block, and the
+  // head line is placed in that count by its block and compared with both. This
+  // keeps a 27-bit subtraction off the path to the source register. The next
+  // block and the last line are known from the second cycle of a command, and
+  // until then every request that the command may hold is held.
   always_comb begin
     for (int index = 0; index < COMMANDS; index++) begin
       logic [NUMBER_BITS-1:0] age;
-      logic [5:0]             distance;
       logic                   same_block;
       logic                   next_block;
+      logic                   in_same;
+      logic                   in_next;
       age = head.number - command_number[index];
-      distance = {1'b0, head.address[9:5]} - {1'b0, command_first_line[index][4:0]};
       same_block = (head.address[31:10] == command_first_line[index][26:5]);
-      next_block = ~command_known[index] | (head.address[31:10] == command_next_block[index]);
+      next_block = (head.address[31:10] == command_next_block[index]);
+      in_same = same_block
+              & ({1'b0, head.address[9:5]} >= command_low[index])
+              & ({1'b0, head.address[9:5]} <= command_high[index]);
+      in_next = next_block
+              & ({1'b1, head.address[9:5]} >= command_low[index])
+              & ({1'b1, head.address[9:5]} <= command_high[index]);
       hold_by[index] = command_valid[index]
                      & ~age[NUMBER_BITS-1]
                      & (command_store[index] | head.write)
-                     & (distance[5] ? next_block : same_block)
-                     & (distance[4:0] >= command_granted[index])
-                     & (~command_known[index] | (distance[4:0] <= command_last_line[index]));
+                     & (~command_known[index] | in_same | in_next);
     end
   end
 
   assign held = |hold_by;
 
   // input queue
-  assign pop = (count != 2'd0) & ~held & (~src_valid | src_ready);
-  assign count_next = count + 2'(accept) - 2'(pop);
-  assign head_load = (accept & ((count == 2'd0) | ((count == 2'd1) & pop))) | (pop & (count == 2'd2));
-  assign second_load = accept & (count == 2'd1) & ~pop;
+  // The fill is kept as two flags, and each is worked out for both outcomes of
+  // the pop, which comes last with the crossbar grant.
+  assign pop = has_head & ~held & (~source_full | src_ready);
+  assign head_load = (accept & (~has_head | (~has_second & pop))) | (pop & has_second);
+  assign second_load = accept & has_head & ~has_second & ~pop;
+  assign ready_if_pop = ~(has_second & accept);
+  assign ready_if_stay = ~has_head | (~has_second & ~accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      has_head <= 1'b0;
+      has_second <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      req_ready <= open_next & queue_room_next & (count_next < 2'd2);
+      if (pop) begin
+        has_head <= has_second | accept;
+        has_second <= has_second & accept;
+      end else begin
+        has_head <= has_head | accept;
+        has_second <= has_second | (has_head & accept);
+      end
+      req_ready <= open_next & queue_room_next & (pop ? ready_if_pop : ready_if_stay);
     end
   end
 
@@ -145,7 +163,7 @@ module vmu_access_lane_request
   );
 
   always_ff @(posedge head_clock) begin
-    head <= (count == 2'd2) ? second : incoming;
+    head <= has_second ? second : incoming;
   end
 
   always_ff @(posedge second_clock) begin
@@ -153,13 +171,17 @@ module vmu_access_lane_request
   end
 
   // source output register
+  // The valid is kept twice, so that the port copy drives the port alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_valid <= 1'b0;
+      source_full <= 1'b0;
     end else if (pop) begin
       src_valid <= 1'b1;
+      source_full <= 1'b1;
     end else if (src_ready) begin
       src_valid <= 1'b0;
+      source_full <= 1'b0;
     end
   end
 
@@ -193,11 +215,11 @@ module vmu_access_lane_request
     head_age = head.number - issue_number;
     second_age = second.number - issue_number;
     src_age = src_number - issue_number;
-    older_pending = ((count != 2'd0) & head_age[NUMBER_BITS-1])
-                  | ((count == 2'd2) & second_age[NUMBER_BITS-1])
-                  | (src_valid & src_age[NUMBER_BITS-1]);
+    older_pending = (has_head & head_age[NUMBER_BITS-1])
+                  | (has_second & second_age[NUMBER_BITS-1])
+                  | (source_full & src_age[NUMBER_BITS-1]);
   end
 
-  assign empty = (count == 2'd0) & ~src_valid;
+  assign empty = ~has_head & ~source_full;
 
 endmodule

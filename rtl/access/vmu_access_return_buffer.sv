@@ -87,13 +87,8 @@ module vmu_access_return_buffer
   pointer_t                         tail;
   pointer_t [LANES-1:0]             lane_pointer;
   logic [LANES-1:0][SLOTS-1:0]      lane_mask;
-  logic [4:0]                       occupancy;
-  logic [4:0]                       occupancy_up;
-  logic [4:0]                       occupancy_down;
   pointer_t                         tail_granted;
   pointer_t                         tail_waiting;
-  logic [4:0]                       occupancy_granted;
-  logic [4:0]                       occupancy_waiting;
   logic                             release_head;
   logic [SLOTS-1:0]                 tail_mask;
   logic [SLOTS-1:0]                 head_mask;
@@ -128,47 +123,30 @@ module vmu_access_return_buffer
   assign tail_slot = tail.index;
   assign tail_mask = decode(tail.index);
   assign head_mask = decode(head.index);
-  assign room = (occupancy != 5'(SLOTS));
+  assign room = (head.index != tail.index) | (head.wrap == tail.wrap);
 
-  // pointers and occupancy
+  // pointers
+  // The wrap bits tell a full buffer from an empty one.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_at_head[lane] = (lane_pointer[lane] == head);
     end
   end
 
-  assign release_head = (occupancy != 5'd0)
+  assign release_head = (head != tail)
                       & (|(head_mask & filled_low & filled_high))
                       & ~(|lane_at_head);
-
-  assign occupancy_up = occupancy + 5'd1;
-  assign occupancy_down = occupancy - 5'd1;
 
   // Both outcomes of the crossbar grant are worked out, and the grant picks one.
   assign tail_granted = reserve_granted ? advance(tail) : tail;
   assign tail_waiting = reserve_waiting ? advance(tail) : tail;
 
-  always_comb begin
-    if (reserve_granted) begin
-      occupancy_granted = release_head ? occupancy : occupancy_up;
-    end else begin
-      occupancy_granted = release_head ? occupancy_down : occupancy;
-    end
-    if (reserve_waiting) begin
-      occupancy_waiting = release_head ? occupancy : occupancy_up;
-    end else begin
-      occupancy_waiting = release_head ? occupancy_down : occupancy;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       tail <= '0;
-      occupancy <= '0;
     end else begin
       tail <= grant ? tail_granted : tail_waiting;
-      occupancy <= grant ? occupancy_granted : occupancy_waiting;
       if (release_head) begin
         head <= advance(head);
       end

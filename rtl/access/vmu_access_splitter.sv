@@ -1,9 +1,9 @@
 // Vector splitter and the vector crossbar source (src4).
 // The oldest command that still has requests to issue is cut into one request per
 // cycle, a line load for every line or a store beat for every line half that holds
-// elements. What each lane puts into or takes from a request is worked out a cycle
-// ahead and kept in registers: for the first request while the command is loaded,
-// and for each later one when the request before it leaves.
+// elements. What each lane puts into or takes from a request is worked out from
+// the issue registers for the first request, and a cycle ahead for each later one,
+// when the request before it leaves.
 // A load reserves a return-buffer slot and tells the buffer which beats each lane
 // takes from that line. A store half waits until every lane with a word in it has
 // the word in its store buffer. The flush markers leave through the same register.
@@ -29,7 +29,7 @@ module vmu_access_splitter
   input  logic [7:0]              issue_length,
   input  logic                    older_pending,
   output logic                    issue_done,
-  output logic                    grant_line,
+  output logic                    line_offered,
 
   // return-buffer reservation
   input  logic                    slot_room,
@@ -164,6 +164,8 @@ module vmu_access_splitter
   logic signed [8:0]      remaining;
   logic                   odd;
   logic [5:0]             line_low;
+  logic                   fresh;
+  share_t                 step_share;
   share_t                 share;
   logic [LANES-1:0][3:0]  index;
   logic [LANES-1:0][3:0]  column_lane;
@@ -182,10 +184,12 @@ module vmu_access_splitter
   logic                   words_ready;
   logic [127:0]           store_data;
   logic                   src_line_end;
+  logic                   source_full;
   logic                   source_clock;
   logic                   progress_clock;
 
   assign line = {line_low[5] ? issue_next_block : issue_first_line[26:5], line_low[4:0]};
+  assign share = fresh ? first_share_of(issue_store, issue_offset, issue_length) : step_share;
   assign last = share.last;
   assign stepping = issue_valid & ~share.last;
   assign remaining_step = remaining - (issue_store ? 9'sd4 : 9'sd8);
@@ -210,7 +214,8 @@ module vmu_access_splitter
       remaining <= remaining_step;
       odd <= ~odd;
       line_low <= line_low + {5'd0, ~issue_store | position[0]};
-      share <= share_of(issue_store, issue_offset, remaining_step, 1'b0, ~odd);
+      fresh <= 1'b0;
+      step_share <= share_of(issue_store, issue_offset, remaining_step, 1'b0, ~odd);
       for (int lane = 0; lane < LANES; lane++) begin
         index[lane] <= position[3:0] + 4'd1 - {3'd0, next_line[lane]};
       end
@@ -219,7 +224,7 @@ module vmu_access_splitter
       remaining <= $signed({1'b0, load_length});
       odd <= 1'b0;
       line_low <= {1'b0, load_first_low};
-      share <= first_share_of(load_store, load_offset, load_length);
+      fresh <= 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         index[lane] <= 4'd0;
         straddle[lane] <= ({1'b0, load_offset} + 4'(lane) >= 4'd4) & ({1'b0, load_offset} + 4'(lane) < 4'd8);
@@ -254,7 +259,7 @@ module vmu_access_splitter
   // issue
   // Everything but the crossbar grant is settled first, so the grant only
   // qualifies the result.
-  assign can_load = ~src_valid | src_ready;
+  assign can_load = ~source_full | src_ready;
   assign ready_to_fire = ~marker_request
                        & issue_valid
                        & ~older_pending
@@ -265,22 +270,26 @@ module vmu_access_splitter
   assign load = fire | marker_taken;
   assign issue_done = fire & last;
   assign reserve_granted = ready_to_fire & ~issue_store;
-  assign reserve_waiting = ready_to_fire & ~src_valid & ~issue_store;
+  assign reserve_waiting = ready_to_fire & ~source_full & ~issue_store;
   assign store_take = fire & issue_store;
   assign store_need = share.need;
   assign store_extra = share.extra;
-  assign grant_line = src_valid & src_ready & src_line_end;
+  assign line_offered = source_full & src_line_end;
 
+  // The valid is kept twice, so that the port copy drives the port alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_valid <= 1'b0;
+      source_full <= 1'b0;
       src_flush <= 1'b0;
     end else begin
       if (load) begin
         src_valid <= 1'b1;
+        source_full <= 1'b1;
         src_flush <= marker_request;
       end else if (src_ready) begin
         src_valid <= 1'b0;
+        source_full <= 1'b0;
       end
     end
   end
@@ -307,6 +316,6 @@ module vmu_access_splitter
     src_data <= store_data;
   end
 
-  assign empty = ~src_valid;
+  assign empty = ~source_full;
 
 endmodule

@@ -26,13 +26,11 @@ module vmu_access_store_buffer
 );
 
   logic [3:0][31:0] word;
-  logic [1:0]       read_pointer;
-  logic             write_pair;
+  logic [1:0]       pairs_written;
+  logic [2:0]       words_read;
+  logic             read_clock;
   logic [2:0]       count;
-  logic [2:0]       count_next;
   logic [2:0]       count_unpopped;
-  logic [2:0]       count_taken;
-  logic [1:0]       pointer_taken;
   logic [6:0]       owed;
   logic [6:0]       owed_next;
   logic [6:0]       elements;
@@ -44,40 +42,51 @@ module vmu_access_store_buffer
   assign elements = 7'((store_length + 8'd3 - 8'(LANE)) >> 2);
   assign beats = (elements + 7'd1) >> 1;
 
-  // The ready leaves this cycle's pops out, to keep the splitter off its path. It
-  // still takes a beat every other cycle, which matches one word a cycle out.
-  // The take comes with the crossbar grant, so it only picks one of two counts.
+  // word counts
+  // Words written and words read are counted apart, modulo 8, and the read count
+  // is clocked only when a half takes words. The take comes with the crossbar
+  // grant, which thus reaches nothing but that clock gate.
   assign push = vsd_valid & vsd_ready;
-  assign count_unpopped = count + (push ? 3'd2 : 3'd0);
-  assign count_taken = count_unpopped - 3'(need) - 3'(extra);
-  assign pointer_taken = read_pointer + 2'(need) + 2'(extra);
-  assign count_next = take ? count_taken : count_unpopped;
+  assign count = {pairs_written, 1'b0} - words_read;
   assign owed_next = owed + (store_accept ? beats : 7'd0) - 7'(push);
+
+  // The ready leaves this cycle's reads out, to keep the splitter off its path. It
+  // still takes a beat every other cycle, which matches one word a cycle out.
+  assign count_unpopped = count + (push ? 3'd2 : 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      read_pointer <= '0;
-      write_pair <= 1'b0;
+      pairs_written <= '0;
       owed <= '0;
       vsd_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      if (take) begin
-        read_pointer <= pointer_taken;
-      end
       owed <= owed_next;
       vsd_ready <= init_done & (owed_next != 7'd0) & (count_unpopped < 3'd3);
       if (push) begin
-        write_pair <= ~write_pair;
+        pairs_written <= pairs_written + 2'd1;
       end
+    end
+  end
+
+  vmu_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (take | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n) begin
+      words_read <= '0;
+    end else begin
+      words_read <= words_read + 3'(need) + 3'(extra);
     end
   end
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     vmu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (write_pair == 1'(pair))),
+      .enable    (push & (pairs_written[0] == 1'(pair))),
       .scan_en   (scan_en),
       .gated_clk (pair_clock[pair])
     );
@@ -92,7 +101,7 @@ module vmu_access_store_buffer
     assign word[2*pair+1] = value[63:32];
   end
 
-  assign front_word = word[read_pointer];
+  assign front_word = word[words_read[1:0]];
   assign available = (count != 3'd0);
   assign gathered = (owed == 7'd0);
 
