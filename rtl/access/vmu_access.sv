@@ -277,6 +277,7 @@ module vmu_access
   logic [2:0]                   load_offset;
   logic [7:0]                   load_length;
   logic [4:0]                   load_first_low;
+  logic                         load_single;
   logic                         issue_valid;
   logic                         issue_store;
   logic [NUMBER_BITS-1:0]       issue_number;
@@ -304,7 +305,6 @@ module vmu_access
   logic [3:0]                   slot_tail;
   logic                         slot_room;
   logic [LANES-1:0]             beat_valid;
-  logic [LANES-1:0]             beat_ready;
   logic [LANES-1:0][63:0]       beat_data;
   logic [LANES-1:0][4:0]        beat_uthread;
   logic [LANES-1:0][1:0]        beat_mask;
@@ -398,6 +398,7 @@ module vmu_access
     .load_offset        (load_offset),
     .load_length        (load_length),
     .load_first_low     (load_first_low),
+    .load_single        (load_single),
     .issue_valid        (issue_valid),
     .issue_store        (issue_store),
     .issue_number       (issue_number),
@@ -461,7 +462,6 @@ module vmu_access
       .ret_slot         (ret_slot[lane]),
       .ret_data         (ret_data[lane]),
       .beat_valid       (beat_valid[lane]),
-      .beat_ready       (beat_ready[lane]),
       .beat_data        (beat_data[lane]),
       .beat_uthread     (beat_uthread[lane]),
       .beat_mask        (beat_mask[lane]),
@@ -504,6 +504,7 @@ module vmu_access
     .load_offset      (load_offset),
     .load_length      (load_length),
     .load_first_low   (load_first_low),
+    .load_single      (load_single),
     .issue_valid      (issue_valid),
     .issue_store      (issue_store),
     .issue_first_line (issue_first_line),
@@ -568,7 +569,6 @@ module vmu_access
     .vret1_half       (vret1_half),
     .vret1_data       (vret1_data),
     .beat_valid       (beat_valid),
-    .beat_ready       (beat_ready),
     .beat_data        (beat_data),
     .beat_uthread     (beat_uthread),
     .beat_mask        (beat_mask),

@@ -48,6 +48,7 @@ module vmu_access_command_queue
   output logic [2:0]                       load_offset,
   output logic [7:0]                       load_length,
   output logic [4:0]                       load_first_low,
+  output logic                             load_single,
 
   // oldest command that still has requests to issue
   output logic                             issue_valid,
@@ -63,6 +64,7 @@ module vmu_access_command_queue
 
   logic [DEPTH-1:0][2:0]             entry_offset;
   logic [DEPTH-1:0][7:0]             entry_length;
+  logic [DEPTH-1:0]                  entry_single;
 
   logic [POINTER_BITS:0]             head;
   logic [POINTER_BITS:0]             tail;
@@ -71,13 +73,16 @@ module vmu_access_command_queue
   logic [DEPTH-1:0]                  tail_mask;
   logic [DEPTH-1:0]                  issue_mask;
   logic [DEPTH-1:0]                  following_mask;
+  logic [DEPTH-1:0]                  following_shape_mask;
   logic                              issue_from_port;
   logic                              following_at_tail;
+  logic                              shape_from_port;
   logic                              following_store;
   logic [NUMBER_BITS-1:0]            following_number;
   logic [26:0]                       following_first_line;
   logic [2:0]                        following_offset;
   logic [7:0]                        following_length;
+  logic                              following_single;
   logic [NUMBER_BITS-1:0]            load_number;
   logic [26:0]                       load_first_line;
   logic                              issue_clock;
@@ -104,6 +109,8 @@ module vmu_access_command_queue
 
   logic [7:0]                        length;
   logic [2:0]                        offset;
+  logic [3:0]                        first_room;
+  logic                              single;
   logic [1:0]                        unused_address;
 
   // decode the new command
@@ -113,6 +120,11 @@ module vmu_access_command_queue
   assign unused_address = vcmd_addr[1:0];
   assign accept_length = length;
   assign number_next = number + NUMBER_BITS'(accept);
+
+  // A command needs a single request when its words fit in the rest of its first
+  // half (store) or line (load).
+  assign first_room = vcmd_store ? 4'(3'd4 - {1'b0, offset[1:0]}) : 4'd8 - {1'b0, offset};
+  assign single = (vcmd_len != 7'd0) & (vcmd_len[6:4] == 3'd0) & (vcmd_len[3:0] <= first_room);
 
   // queue pointers
   // The pointers carry a wrap bit, so the fill follows from them. The head moves
@@ -223,16 +235,24 @@ module vmu_access_command_queue
     end
   end
 
-  // the free tail entry
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (tail_free && tail_mask[index]) begin
-        command_store[index] <= vcmd_store;
-        command_number[index] <= number + NUMBER_BITS'(1);
-        command_first_line[index] <= vcmd_addr[31:5];
-        entry_offset[index] <= offset;
-        entry_length[index] <= length;
-      end
+  // the free tail entry, one clock gate per entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_fields
+    logic field_clock;
+
+    vmu_clock_gate u_field_gate (
+      .clk       (clk),
+      .enable    (tail_free & tail_mask[index]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clock)
+    );
+
+    always_ff @(posedge field_clock) begin
+      command_store[index] <= vcmd_store;
+      command_number[index] <= number + NUMBER_BITS'(1);
+      command_first_line[index] <= vcmd_addr[31:5];
+      entry_offset[index] <= offset;
+      entry_length[index] <= length;
+      entry_single[index] <= single;
     end
   end
 
@@ -286,8 +306,10 @@ module vmu_access_command_queue
   // next accept loads the registers from the port. When the command finishes, the
   // following entry is loaded, or the port if that entry is the tail. The pointer
   // to the following entry is a register of its own, because it selects every
-  // field of that entry.
+  // field of that entry, and a second copy selects the fields that shape the
+  // splitter's first request, each with a port select of its own.
   assign following_at_tail = |(following_mask & tail_mask);
+  assign shape_from_port = ~issue_valid | (|(following_shape_mask & tail_mask));
 
   always_comb begin
     following_store = 1'b0;
@@ -295,47 +317,59 @@ module vmu_access_command_queue
     following_first_line = '0;
     following_offset = '0;
     following_length = '0;
+    following_single = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
-      following_store = following_store | (following_mask[index] & command_store[index]);
+      following_store = following_store | (following_shape_mask[index] & command_store[index]);
       following_number = following_number | ({NUMBER_BITS{following_mask[index]}} & command_number[index]);
       following_first_line = following_first_line | ({27{following_mask[index]}} & command_first_line[index]);
-      following_offset = following_offset | ({3{following_mask[index]}} & entry_offset[index]);
-      following_length = following_length | ({8{following_mask[index]}} & entry_length[index]);
+      following_offset = following_offset | ({3{following_shape_mask[index]}} & entry_offset[index]);
+      following_length = following_length | ({8{following_shape_mask[index]}} & entry_length[index]);
+      following_single = following_single | (following_shape_mask[index] & entry_single[index]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_mask <= DEPTH'(1);
-      following_mask <= DEPTH'(2);
     end else if (!issue_valid) begin
       issue_valid <= accept;
     end else if (issue_done) begin
       issue_valid <= ~following_at_tail | accept;
-      issue_mask <= following_mask;
-      following_mask <= {following_mask[DEPTH-2:0], following_mask[DEPTH-1]};
     end
   end
 
-  // The crossbar grant reaches these registers only through the clock gate. The
-  // choice of source is settled from registers.
+  // The crossbar grant reaches the issue registers and the pointers only through
+  // the clock gate. The choice of source is settled from registers, and with no
+  // command to issue the pointers keep their place.
   assign issue_load = ~issue_valid | issue_done;
   assign issue_from_port = ~issue_valid | following_at_tail;
 
   vmu_clock_gate u_issue_gate (
     .clk       (clk),
-    .enable    (issue_load),
+    .enable    (issue_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (issue_clock)
   );
 
-  assign load_store = issue_from_port ? vcmd_store : following_store;
+  always_ff @(posedge issue_clock) begin
+    if (!rst_n) begin
+      issue_mask <= DEPTH'(1);
+      following_mask <= DEPTH'(2);
+      following_shape_mask <= DEPTH'(2);
+    end else if (issue_valid) begin
+      issue_mask <= following_mask;
+      following_mask <= {following_mask[DEPTH-2:0], following_mask[DEPTH-1]};
+      following_shape_mask <= {following_shape_mask[DEPTH-2:0], following_shape_mask[DEPTH-1]};
+    end
+  end
+
+  assign load_store = shape_from_port ? vcmd_store : following_store;
   assign load_number = issue_from_port ? number + NUMBER_BITS'(1) : following_number;
   assign load_first_line = issue_from_port ? vcmd_addr[31:5] : following_first_line;
-  assign load_offset = issue_from_port ? offset : following_offset;
-  assign load_length = issue_from_port ? length : following_length;
+  assign load_offset = shape_from_port ? offset : following_offset;
+  assign load_length = shape_from_port ? length : following_length;
   assign load_first_low = load_first_line[4:0];
+  assign load_single = shape_from_port ? single : following_single;
 
   always_ff @(posedge issue_clock) begin
     issue_store <= load_store;

@@ -51,9 +51,7 @@ module vmu_access_control (
         end
       end
       MARKERS: begin
-        if (marker_taken && marker_bank == 2'd3) begin
-          state_next = WAIT_DONE;
-        end
+        state_next = MARKERS;
       end
       WAIT_DONE: begin
         if (ctl_flush_done) begin
@@ -71,9 +69,12 @@ module vmu_access_control (
       state <= OPEN;
       marker_bank <= 2'd0;
     end else begin
-      state <= state_next;
+      // The marker handshake carries the crossbar grant, so it comes last.
       if (marker_taken) begin
+        state <= (marker_bank == 2'd3) ? WAIT_DONE : MARKERS;
         marker_bank <= marker_bank + 2'd1;
+      end else begin
+        state <= state_next;
       end
     end
   end

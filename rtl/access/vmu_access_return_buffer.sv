@@ -37,7 +37,6 @@ module vmu_access_return_buffer
 
   // lane beats
   output logic [LANES-1:0]       beat_valid,
-  output logic [LANES-1:0]       beat_ready,
   output logic [LANES-1:0][63:0] beat_data,
   output logic [LANES-1:0][4:0]  beat_uthread,
   output logic [LANES-1:0][1:0]  beat_mask,
@@ -87,6 +86,7 @@ module vmu_access_return_buffer
   pointer_t                         tail;
   pointer_t [LANES-1:0]             lane_pointer;
   logic [LANES-1:0][SLOTS-1:0]      lane_mask;
+  logic [LANES-1:0][SLOTS-1:0]      lane_data_mask;
   pointer_t                         tail_granted;
   pointer_t                         tail_waiting;
   logic                             release_head;
@@ -326,18 +326,27 @@ module vmu_access_return_buffer
   end
 
   // lane pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
+  // Each lane's pointer registers are clocked only when the lane moves on, so the
+  // accepted beat, which comes late, drives a clock gate alone.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pointer
+    logic pointer_clock;
+
+    vmu_clock_gate u_pointer_gate (
+      .clk       (clk),
+      .enable    (lane_advance[lane] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock) begin
+      if (!rst_n) begin
         lane_pointer[lane] <= '0;
         lane_mask[lane] <= SLOTS'(1);
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_advance[lane]) begin
-          lane_pointer[lane] <= advance(lane_pointer[lane]);
-          lane_mask[lane] <= {lane_mask[lane][SLOTS-2:0], lane_mask[lane][SLOTS-1]};
-        end
+        lane_data_mask[lane] <= SLOTS'(1);
+      end else begin
+        lane_pointer[lane] <= advance(lane_pointer[lane]);
+        lane_mask[lane] <= {lane_mask[lane][SLOTS-2:0], lane_mask[lane][SLOTS-1]};
+        lane_data_mask[lane] <= {lane_data_mask[lane][SLOTS-2:0], lane_data_mask[lane][SLOTS-1]};
       end
     end
   end
@@ -353,6 +362,8 @@ module vmu_access_return_buffer
     logic [SLOTS-1:0] current_mask;
     logic [SLOTS-1:0] next_mask;
     logic [SLOTS-1:0] low_mask;
+    logic [SLOTS-1:0] data_mask;
+    logic [SLOTS-1:0] low_data_mask;
     logic             reserved;
     logic             next_reserved;
     logic             beat;
@@ -417,7 +428,11 @@ module vmu_access_return_buffer
       end
     end
 
+    // The words are selected by a copy of the pointer, which keeps their 64 loads
+    // off the control fields.
+    assign data_mask = lane_data_mask[lane];
     assign low_mask = split ? next_mask : current_mask;
+    assign low_data_mask = split ? {data_mask[SLOTS-2:0], data_mask[SLOTS-1]} : data_mask;
     assign low_index = split ? next.index : current.index;
 
     // halves already stored
@@ -429,8 +444,8 @@ module vmu_access_return_buffer
       low_port = 1'b0;
       high_port = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        stored_low = stored_low | ({32{low_mask[slot]}} & low_half[slot][32*lane +: 32]);
-        stored_high = stored_high | ({32{current_mask[slot]}} & high_half[slot][32*lane +: 32]);
+        stored_low = stored_low | ({32{low_data_mask[slot]}} & low_half[slot][32*lane +: 32]);
+        stored_high = stored_high | ({32{data_mask[slot]}} & high_half[slot][32*lane +: 32]);
         low_filled = low_filled | (low_mask[slot] & filled_low[slot]);
         high_filled = high_filled | (current_mask[slot] & filled_high[slot]);
         low_port = low_port | (low_mask[slot] & port[slot]);
@@ -500,7 +515,6 @@ module vmu_access_return_buffer
     assign low_early = (split & ~high) | low_filled;
     assign high_early = (~split & ~high) | high_filled;
 
-    assign beat_ready[lane] = base & low_early & high_early;
     assign beat_valid[lane] = base
                             & (low_early | low_arriving0 | low_arriving1)
                             & (high_early | high_arriving0 | high_arriving1);

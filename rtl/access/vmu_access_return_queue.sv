@@ -24,7 +24,6 @@ module vmu_access_return_queue
 
   // vector beats from the return buffer
   input  logic        beat_valid,
-  input  logic        beat_ready,
   input  logic [63:0] beat_data,
   input  logic [4:0]  beat_uthread,
   input  logic [1:0]  beat_mask,
@@ -62,6 +61,7 @@ module vmu_access_return_queue
   logic                        queue_wants;
   logic                        bypass_ok;
   logic                        select_beat;
+  logic                        beat_pending;
   logic                        take_beat;
   logic                        take_queue;
   logic                        take_any;
@@ -102,23 +102,28 @@ module vmu_access_return_queue
     end
   end
 
-  assign eligible = complete & ~blocked;
   assign any_eligible = |eligible;
-  assign pick_mask = eligible & (~eligible + DEPTH'(1));
+  // lowest eligible entry, each from its own prefix
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      pick_mask[index] = eligible[index] & ~(|(eligible & DEPTH'((1 << index) - 1)));
+    end
+  end
   assign bypass_ok = ret_valid & ~blocked[ret_slot];
 
   // The queue offers its oldest eligible entry, or else the return arriving now.
   assign queue_mask = any_eligible ? pick_mask : (return_mask & {DEPTH{bypass_ok}});
 
   // lane return register arbitration
-  // The register takes the vector beat when the queue offers nothing, or when it
-  // is the beat's turn and the beat is complete without a half arriving now. The
-  // choice is thus made without the vector slot compare, which only decides
-  // whether a beat is taken. A beat that waits for its turn is complete a cycle
-  // later.
+  // The register takes the vector beat when no entry is eligible and no return
+  // arrives, or when it is the beat's turn and the beat was already offered in
+  // the last cycle, which leaves it complete now. The choice is thus made from
+  // registers and the return valid alone. A return that arrives blocked makes
+  // the beat wait a cycle too, and the vector side only decides whether a beat
+  // is taken.
   assign load = ~rsp_valid | rsp_ready;
   assign queue_wants = any_eligible | bypass_ok;
-  assign select_beat = ~queue_wants | (prefer_beat & beat_ready);
+  assign select_beat = ~(any_eligible | ret_valid) | (prefer_beat & beat_pending);
   assign take_beat = load & beat_valid & select_beat;
   assign take_queue = load & queue_wants & ~select_beat;
   assign take_any = take_beat | take_queue;
@@ -126,12 +131,17 @@ module vmu_access_return_queue
   assign leave_mask = queue_mask & {DEPTH{take_queue}};
 
   // entry state
+  // An entry may leave when it is complete and no older entry of its microthread
+  // is open. That is kept as a register of its own, worked out from the state
+  // that the entries take at this edge, so the selects start from a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open <= '0;
       complete <= '0;
       older <= '0;
+      eligible <= '0;
       prefer_beat <= 1'b0;
+      beat_pending <= 1'b0;
     end else begin
       for (int index = 0; index < DEPTH; index++) begin
         if (allocate_mask[index]) begin
@@ -147,8 +157,13 @@ module vmu_access_return_queue
           end
           older[index] <= older[index] & ~leave_mask;
         end
+        eligible[index] <= ~allocate_mask[index]
+                         & ~leave_mask[index]
+                         & (complete[index] | return_mask[index])
+                         & ~(|(older[index] & ~leave_mask));
       end
 
+      beat_pending <= beat_valid & ~take_beat;
       if (take_beat & queue_wants) begin
         prefer_beat <= 1'b0;
       end else if (take_queue & beat_valid) begin

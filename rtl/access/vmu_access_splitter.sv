@@ -20,6 +20,7 @@ module vmu_access_splitter
   input  logic [2:0]              load_offset,
   input  logic [7:0]              load_length,
   input  logic [4:0]              load_first_low,
+  input  logic                    load_single,
 
   input  logic                    issue_valid,
   input  logic                    issue_store,
@@ -74,45 +75,40 @@ module vmu_access_splitter
     logic [LANES-1:0] enable;
     logic [LANES-1:0] beat;
     logic [LANES-1:0] high;
-    logic             last;
   } share_t;
 
-  // Share of each lane in a request with the given number of elements from its
-  // start, counted in halves (stores) or lines (loads) from the command's start.
-  // Store: column c of a half holds the word of lane (c - offset) mod 4, element
-  // 4 * half + c - offset, so a lane whose column wraps below the offset is one
-  // element behind. Each lane gives at most one word to a half, and the last word
-  // of an odd count also drops the unused upper word of its beat. Load: element
-  // 8 * beat + lane starts a lane beat, and its word lies in the next line when
-  // offset + lane reaches 8. The request is the last when the elements remaining
-  // fit in what is left of its half or line. Every bound lies within 8 of zero,
-  // so the count is clipped to five bits before it is compared.
-  function automatic share_t share_of(logic store, logic [2:0] offset, logic signed [8:0] remaining,
-                                      logic first, logic odd);
-    share_t            result;
-    logic signed [4:0] near;
-    logic signed [4:0] room;
+  // Share of each lane in a later request of the command, with the given number of
+  // elements from its start (near, clipped to five bits, since every bound lies
+  // within 8 of zero). Store: column c of a half holds the word of lane
+  // (c - offset) mod 4, element 4 * half + c - offset, so a lane whose column
+  // wraps below the offset (behind) is one element behind. Each lane gives at most
+  // one word to a half, and the last word of an odd count also drops the unused
+  // upper word of its beat. Load: element 8 * beat + lane starts a lane beat, and
+  // its word lies in the next line when offset + lane reaches 8.
+  function automatic logic signed [4:0] near_of(logic signed [8:0] remaining);
     if (!remaining[8] && (|remaining[7:4])) begin
-      near = 5'sd15;
+      return 5'sd15;
     end else if (remaining[8] && !(&remaining[7:4])) begin
-      near = -5'sd16;
+      return -5'sd16;
     end else begin
-      near = remaining[4:0];
+      return remaining[4:0];
     end
+  endfunction
+
+  function automatic share_t step_share_of(logic signed [4:0] near, logic odd,
+                                           logic [LANES-1:0] behind, logic [LANES-1:0] next_line,
+                                           logic [LANES-1:0][3:0] column_lane);
+    share_t result;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic behind;
-      logic next_line;
-      behind = (3'(lane) + {1'b0, offset[1:0]}) >= 3'd4;
-      next_line = ({1'b0, offset} + 4'(lane)) >= 4'd8;
-      if (behind) begin
-        result.need[lane] = ~first & (near > $signed(5'(lane - 4)));
+      if (behind[lane]) begin
+        result.need[lane] = near > $signed(5'(lane - 4));
         result.extra[lane] = result.need[lane] & (near <= $signed(5'(lane))) & odd;
       end else begin
         result.need[lane] = near > $signed(5'(lane));
         result.extra[lane] = result.need[lane] & (near <= $signed(5'(lane + 4))) & ~odd;
       end
-      if (next_line) begin
-        result.beat[lane] = ~first & (near > $signed(5'(lane - 8)));
+      if (next_line[lane]) begin
+        result.beat[lane] = near > $signed(5'(lane - 8));
         result.high[lane] = near > $signed(5'(lane - 4));
       end else begin
         result.beat[lane] = near > $signed(5'(lane));
@@ -120,38 +116,27 @@ module vmu_access_splitter
       end
     end
     for (int column = 0; column < LANES; column++) begin
-      result.enable[column] = result.need[2'(column) - offset[1:0]];
+      result.enable[column] = |(column_lane[column] & result.need);
     end
-    room = store ? 5'(3'd4 - {1'b0, offset[1:0]}) : 5'(4'd8 - {1'b0, offset});
-    result.last = near <= room;
     return result;
   endfunction
 
-  // Share in the first request, where the count is the command's length. A lane
-  // whose column wraps below the offset, or whose first word lies in the next
-  // line, has no part in it.
-  function automatic share_t first_share_of(logic store, logic [2:0] offset, logic [7:0] length);
-    share_t     result;
-    logic [8:0] above;
-    logic [3:0] room;
-    for (int bound = 0; bound < 9; bound++) begin
-      above[bound] = (|length[7:4]) | (length[3:0] > 4'(bound));
-    end
+  // Share in the first request, from bounds on the command's length taken when it
+  // is loaded. A lane that is behind, or whose first word lies in the next line,
+  // has no part in it.
+  function automatic share_t first_share_of(logic [8:0] above,
+                                            logic [LANES-1:0] behind, logic [LANES-1:0] next_line,
+                                            logic [LANES-1:0][3:0] column_lane);
+    share_t result;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic behind;
-      logic next_line;
-      behind = (3'(lane) + {1'b0, offset[1:0]}) >= 3'd4;
-      next_line = ({1'b0, offset} + 4'(lane)) >= 4'd8;
-      result.need[lane] = ~behind & above[lane];
-      result.extra[lane] = ~behind & above[lane] & ~above[lane + 4];
-      result.beat[lane] = ~next_line & above[lane];
-      result.high[lane] = next_line | above[lane + 4];
+      result.need[lane] = ~behind[lane] & above[lane];
+      result.extra[lane] = ~behind[lane] & above[lane] & ~above[lane + 4];
+      result.beat[lane] = ~next_line[lane] & above[lane];
+      result.high[lane] = next_line[lane] | above[lane + 4];
     end
     for (int column = 0; column < LANES; column++) begin
-      result.enable[column] = result.need[2'(column) - offset[1:0]];
+      result.enable[column] = |(column_lane[column] & result.need);
     end
-    room = store ? 4'(3'd4 - {1'b0, offset[1:0]}) : 4'd8 - {1'b0, offset};
-    result.last = ~(|length[7:4]) & (length[3:0] <= room);
     return result;
   endfunction
 
@@ -159,7 +144,10 @@ module vmu_access_splitter
   // These registers hold the request about to be issued. They take the next
   // request when one fires and the first request of the loaded command when the
   // last one fires or none is loaded, so the choice is known before the grant.
-  // A store starts at the half that holds its first word, a load at line 0.
+  // A store starts at the half that holds its first word, a load at line 0. The
+  // count kept is that of the following request. A request is the last when the
+  // elements remaining fit in what is left of its half or line (room), and whether
+  // more follow is kept as a flag of its own, since it selects every register here.
   logic [5:0]             position;
   logic signed [8:0]      remaining;
   logic                   odd;
@@ -170,10 +158,16 @@ module vmu_access_splitter
   logic [LANES-1:0][3:0]  index;
   logic [LANES-1:0][3:0]  column_lane;
   logic [LANES-1:0]       straddle;
-  logic                   stepping;
-  logic signed [8:0]      remaining_step;
-  logic                   advance;
+  logic [LANES-1:0]       behind;
   logic [LANES-1:0]       next_line;
+  logic [8:0]             above;
+  logic [3:0]             room;
+  logic                   more;
+  logic signed [4:0]      near;
+  logic                   stepping;
+  logic                   advance;
+  logic [3:0]             load_room;
+  logic signed [8:0]      load_step;
 
   logic [26:0]            line;
   logic                   last;
@@ -189,16 +183,12 @@ module vmu_access_splitter
   logic                   progress_clock;
 
   assign line = {line_low[5] ? issue_next_block : issue_first_line[26:5], line_low[4:0]};
-  assign share = fresh ? first_share_of(issue_store, issue_offset, issue_length) : step_share;
-  assign last = share.last;
-  assign stepping = issue_valid & ~share.last;
-  assign remaining_step = remaining - (issue_store ? 9'sd4 : 9'sd8);
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      next_line[lane] = ({1'b0, issue_offset} + 4'(lane)) >= 4'd8;
-    end
-  end
+  assign share = fresh ? first_share_of(above, behind, next_line, column_lane) : step_share;
+  assign last = ~more;
+  assign stepping = issue_valid & more;
+  assign near = near_of(remaining);
+  assign load_room = load_store ? 4'(3'd4 - {1'b0, load_offset[1:0]}) : 4'd8 - {1'b0, load_offset};
+  assign load_step = load_store ? 9'sd4 : 9'sd8;
 
   vmu_clock_gate u_progress_gate (
     .clk       (clk),
@@ -211,22 +201,30 @@ module vmu_access_splitter
   always_ff @(posedge progress_clock) begin
     if (stepping) begin
       position <= position + 6'd1;
-      remaining <= remaining_step;
+      remaining <= remaining - (issue_store ? 9'sd4 : 9'sd8);
       odd <= ~odd;
       line_low <= line_low + {5'd0, ~issue_store | position[0]};
       fresh <= 1'b0;
-      step_share <= share_of(issue_store, issue_offset, remaining_step, 1'b0, ~odd);
+      more <= near > $signed({1'b0, room});
+      step_share <= step_share_of(near, ~odd, behind, next_line, column_lane);
       for (int lane = 0; lane < LANES; lane++) begin
         index[lane] <= position[3:0] + 4'd1 - {3'd0, next_line[lane]};
       end
     end else begin
       position <= {5'd0, load_store & load_offset[2]};
-      remaining <= $signed({1'b0, load_length});
+      remaining <= $signed({1'b0, load_length}) - load_step;
       odd <= 1'b0;
       line_low <= {1'b0, load_first_low};
       fresh <= 1'b1;
+      room <= load_room;
+      more <= ~load_single;
+      for (int bound = 0; bound < 9; bound++) begin
+        above[bound] <= (|load_length[7:4]) | (load_length[3:0] > 4'(bound));
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         index[lane] <= 4'd0;
+        behind[lane] <= (3'(lane) + {1'b0, load_offset[1:0]}) >= 3'd4;
+        next_line[lane] <= ({1'b0, load_offset} + 4'(lane)) >= 4'd8;
         straddle[lane] <= ({1'b0, load_offset} + 4'(lane) >= 4'd4) & ({1'b0, load_offset} + 4'(lane) < 4'd8);
       end
       for (int column = 0; column < LANES; column++) begin

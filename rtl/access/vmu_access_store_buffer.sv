@@ -33,14 +33,17 @@ module vmu_access_store_buffer
   logic [2:0]       count_unpopped;
   logic [6:0]       owed;
   logic [6:0]       owed_next;
-  logic [6:0]       elements;
+  logic             still_owed;
+  logic             some_beats;
   logic [6:0]       beats;
   logic             push;
   logic [1:0]       pair_clock;
 
   // beats owed for a new store command
-  assign elements = 7'((store_length + 8'd3 - 8'(LANE)) >> 2);
-  assign beats = (elements + 7'd1) >> 1;
+  // The lane holds ceil((length - LANE) / 4) elements, two to a beat, which is
+  // ceil((length - LANE) / 8) beats.
+  assign some_beats = (store_length[7:3] != 5'd0) | (store_length[2:0] > 3'(LANE));
+  assign beats = 7'(store_length[7:3]) + 7'(store_length[2:0] > 3'(LANE));
 
   // word counts
   // Words written and words read are counted apart, modulo 8, and the read count
@@ -49,6 +52,11 @@ module vmu_access_store_buffer
   assign push = vsd_valid & vsd_ready;
   assign count = {pairs_written, 1'b0} - words_read;
   assign owed_next = owed + (store_accept ? beats : 7'd0) - 7'(push);
+
+  // Beats remain owed when a new command brings some, or when more than the one
+  // taken now were owed. A beat is taken only while some are owed, so the two
+  // cannot cancel.
+  assign still_owed = (store_accept & some_beats) | (owed > 7'(push));
 
   // The ready leaves this cycle's reads out, to keep the splitter off its path. It
   // still takes a beat every other cycle, which matches one word a cycle out.
@@ -61,7 +69,7 @@ module vmu_access_store_buffer
       vsd_ready <= 1'b0;
     end else begin
       owed <= owed_next;
-      vsd_ready <= init_done & (owed_next != 7'd0) & (count_unpopped < 3'd3);
+      vsd_ready <= init_done & still_owed & (count_unpopped < 3'd3);
       if (push) begin
         pairs_written <= pairs_written + 2'd1;
       end
