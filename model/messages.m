@@ -131,7 +131,7 @@ var
   -- reference image in grant order
   golden : array [Line] of Value;
 
--- Helpers
+-- Functions
 
 function Budget(l : Lane) : 0..LANE_REQUESTS;
 begin

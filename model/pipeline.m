@@ -544,7 +544,7 @@ begin
   return r;
 end;
 
--- Helpers that change state
+-- Procedures that change state
 
 procedure Respond(word : Word; expect : Word);
 begin
