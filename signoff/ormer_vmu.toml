@@ -16,6 +16,85 @@ synth = "build/syn/ormer_vmu/synth.v"
 def = "build/ormer_vmu/final.def"
 gds = "build/ormer_vmu/final.gds"
 
+# Supply enters at the bump sites, which the power grid stage lists
+[power]
+sources.VDD = [
+  ["M9", 6.540, 16.500],
+  ["M9", 6.540, 66.500],
+  ["M9", 6.540, 116.500],
+  ["M9", 6.540, 166.500],
+  ["M9", 56.540, 16.500],
+  ["M9", 56.540, 66.500],
+  ["M9", 56.540, 116.500],
+  ["M9", 56.540, 166.500],
+  ["M9", 106.540, 16.500],
+  ["M9", 106.540, 66.500],
+  ["M9", 106.540, 116.500],
+  ["M9", 106.540, 166.500],
+  ["M9", 156.540, 16.500],
+  ["M9", 156.540, 66.500],
+  ["M9", 156.540, 116.500],
+  ["M9", 156.540, 166.500],
+  ["M9", 206.540, 16.500],
+  ["M9", 206.540, 66.500],
+  ["M9", 206.540, 116.500],
+  ["M9", 206.540, 166.500],
+  ["M9", 256.540, 16.500],
+  ["M9", 256.540, 66.500],
+  ["M9", 256.540, 116.500],
+  ["M9", 256.540, 166.500],
+  ["M9", 306.540, 16.500],
+  ["M9", 306.540, 66.500],
+  ["M9", 306.540, 116.500],
+  ["M9", 306.540, 166.500],
+  ["M9", 356.540, 16.500],
+  ["M9", 356.540, 66.500],
+  ["M9", 356.540, 116.500],
+  ["M9", 356.540, 166.500],
+  ["M9", 406.540, 16.500],
+  ["M9", 406.540, 66.500],
+  ["M9", 406.540, 116.500],
+  ["M9", 406.540, 166.500],
+]
+sources.VSS = [
+  ["M9", 9.740, 41.500],
+  ["M9", 9.740, 91.500],
+  ["M9", 9.740, 141.500],
+  ["M9", 9.740, 191.500],
+  ["M9", 59.740, 41.500],
+  ["M9", 59.740, 91.500],
+  ["M9", 59.740, 141.500],
+  ["M9", 59.740, 191.500],
+  ["M9", 109.740, 41.500],
+  ["M9", 109.740, 91.500],
+  ["M9", 109.740, 141.500],
+  ["M9", 109.740, 191.500],
+  ["M9", 159.740, 41.500],
+  ["M9", 159.740, 91.500],
+  ["M9", 159.740, 141.500],
+  ["M9", 159.740, 191.500],
+  ["M9", 209.740, 41.500],
+  ["M9", 209.740, 91.500],
+  ["M9", 209.740, 141.500],
+  ["M9", 209.740, 191.500],
+  ["M9", 259.740, 41.500],
+  ["M9", 259.740, 91.500],
+  ["M9", 259.740, 141.500],
+  ["M9", 259.740, 191.500],
+  ["M9", 309.740, 41.500],
+  ["M9", 309.740, 91.500],
+  ["M9", 309.740, 141.500],
+  ["M9", 309.740, 191.500],
+  ["M9", 359.740, 41.500],
+  ["M9", 359.740, 91.500],
+  ["M9", 359.740, 141.500],
+  ["M9", 359.740, 191.500],
+  ["M9", 409.740, 41.500],
+  ["M9", 409.740, 91.500],
+  ["M9", 409.740, 141.500],
+  ["M9", 409.740, 191.500],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ormer_vmu.sdc"]
