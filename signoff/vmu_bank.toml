@@ -120,3 +120,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["r_resp", "b_resp", "r_last"]
+reason = "the top records AXI error responses, and the bank counts the two beats of each refill itself, as the partition interface of the plan states"
