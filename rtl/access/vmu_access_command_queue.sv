@@ -1,10 +1,8 @@
 // Vector command queue, command numbers and grant progress.
-// The free entry at the tail takes the command port every cycle, so an accept only
-// moves the tail and sets the entry valid. The last line and the block above the
-// first line are worked out a cycle later and mark the entry known. Lines are
-// granted in command order, so only the head command counts its grants. The
-// command that the splitter works on is copied into issue registers, from the port
-// when the queue holds no other command to issue and from its entry otherwise.
+// The free tail entry takes the command port every cycle, so an accept only moves
+// the tail, and the command's last line and next block follow a cycle later. Lines
+// are granted in command order, so only the head command counts grants. The
+// command being issued is copied into issue registers from the port or its entry.
 module vmu_access_command_queue
   import vmu_pkg::*;
 #(
@@ -139,7 +137,6 @@ module vmu_access_command_queue
 
   assign occupancy = tail - head;
   assign tail_free = (occupancy != (POINTER_BITS+1)'(DEPTH));
-
 
   // the head command leaves with the grant of its last line
   always_comb begin

@@ -1,10 +1,9 @@
 // Vector return buffer with twelve line slots between the banks and the lanes.
-// The splitter reserves the slots in order, one per line request, and the tail slot
-// always holds what every lane would take from the line now being offered. A line
-// half lands in a register of its channel and is stored a cycle later, rotated by
-// the command's word offset so that each lane reads its own 32-bit column. Each lane
-// walks the slots in order and takes a half from the channel, the landing register
-// or the slot; the oldest slot is released once it is full and no lane needs it.
+// The splitter reserves the slots in order, one per line request. A line half
+// lands in a register of its channel and is stored a cycle later, rotated so that
+// each lane reads its own 32-bit column. Each lane walks the slots in order, taking
+// halves from the channel, the landing register or the slot, and the oldest slot is
+// released once it is full and no lane needs it.
 module vmu_access_return_buffer
   import vmu_pkg::*;
 (

@@ -103,6 +103,7 @@ module vmu_access_return_queue
   end
 
   assign any_eligible = |eligible;
+
   // lowest eligible entry, each from its own prefix
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
@@ -111,16 +112,14 @@ module vmu_access_return_queue
   end
   assign bypass_ok = ret_valid & ~blocked[ret_slot];
 
-  // The queue offers its oldest eligible entry, or else the return arriving now.
+  // The queue offers an eligible entry, or else the return arriving now.
   assign queue_mask = any_eligible ? pick_mask : (return_mask & {DEPTH{bypass_ok}});
 
   // lane return register arbitration
   // The register takes the vector beat when no entry is eligible and no return
-  // arrives, or when it is the beat's turn and the beat was already offered in
-  // the last cycle, which leaves it complete now. The choice is thus made from
-  // registers and the return valid alone. A return that arrives blocked makes
-  // the beat wait a cycle too, and the vector side only decides whether a beat
-  // is taken.
+  // arrives, or on the beat's turn once it was offered the cycle before (it is
+  // then complete). So the choice uses registers and the return valid only, and
+  // a return that arrives blocked also makes the beat wait a cycle.
   assign load = ~rsp_valid | rsp_ready;
   assign queue_wants = any_eligible | bypass_ok;
   assign select_beat = ~(any_eligible | ret_valid) | (prefer_beat & beat_pending);

@@ -1,12 +1,8 @@
 // Vector splitter and the vector crossbar source (src4).
-// The oldest command that still has requests to issue is cut into one request per
-// cycle, a line load for every line or a store beat for every line half that holds
-// elements. What each lane puts into or takes from a request is worked out from
-// the issue registers for the first request, and a cycle ahead for each later one,
-// when the request before it leaves.
-// A load reserves a return-buffer slot and tells the buffer which beats each lane
-// takes from that line. A store half waits until every lane with a word in it has
-// the word in its store buffer. The flush markers leave through the same register.
+// We cut the oldest command with requests left into one request a cycle: a line
+// load for every line, or a store beat for every line half that holds elements.
+// Each lane's share of a request is worked out a cycle ahead, so the crossbar grant
+// only picks between outcomes. The flush markers leave through the same register.
 module vmu_access_splitter
   import vmu_pkg::*;
 (
@@ -140,14 +136,12 @@ module vmu_access_splitter
     return result;
   endfunction
 
-  // Progress through the command
-  // These registers hold the request about to be issued. They take the next
-  // request when one fires and the first request of the loaded command when the
-  // last one fires or none is loaded, so the choice is known before the grant.
-  // A store starts at the half that holds its first word, a load at line 0. The
-  // count kept is that of the following request. A request is the last when the
-  // elements remaining fit in what is left of its half or line (room), and whether
-  // more follow is kept as a flag of its own, since it selects every register here.
+  // progress through the command
+  // These registers describe the request about to issue. They step when one fires
+  // and take the loaded command's first request when the last fires or none is
+  // loaded. The element count is that of the following request. A request is the
+  // last when its elements fit in the rest of its half or line (room), and the
+  // flag for more requests is kept apart because it selects every register here.
   logic [5:0]             position;
   logic signed [8:0]      remaining;
   logic                   odd;
