@@ -11,6 +11,7 @@ CLK_PERIOD_NS := 1.176
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
