@@ -1,0 +1,208 @@
+# Flat timing of the top with each partition's own netlist and parasitics
+
+set platform $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set top $::env(FLAT_TOP)
+set partitions $::env(FLAT_PARTITIONS)
+set out $::env(FLAT_OUT)
+set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}]
+set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}]
+file mkdir $out
+
+proc readable {path} {
+  if {![file isfile $path] || ![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+# Technology and cells
+read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+  read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+set macros {fakeram7_64x21 fakeram_256x128}
+foreach macro $macros {
+  read_lef [readable $platform/lef/$macro.lef]
+}
+
+# Liberty of one corner
+# The partitions' own views are never read, so every partition links to its
+# netlist and its paths are timed cell by cell.
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
+  }
+  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+}
+foreach macro $macros {
+  read_liberty [readable $platform/lib/NLDM/$macro.lib]
+}
+
+# Netlists
+read_verilog [readable $::env(FLAT_NETLIST_$top)]
+foreach partition $partitions {
+  read_verilog [readable $::env(FLAT_NETLIST_$partition)]
+}
+link_design -hier $top
+
+# Parasitics
+# The linker gives each further copy of a partition a module of its own
+# (vmu_bank_u_bank1), and every copy reads the same file under its own path.
+read_spef [readable $::env(FLAT_SPEF_$top)]
+set copies {}
+set copies_of {}
+foreach instance [get_cells -quiet -filter "is_hierarchical == 1" *] {
+  set name [get_full_name $instance]
+  set module [get_property $instance ref_name]
+  set partition ""
+  foreach candidate $partitions {
+    if {$module eq $candidate || $module eq "${candidate}_$name"} {
+      set partition $candidate
+    }
+  }
+  if {$partition eq ""} {
+    error "$name is of $module, which is no partition"
+  }
+  read_spef -path $name [readable $::env(FLAT_SPEF_$partition)]
+  lappend copies $name
+  dict lappend copies_of $partition $name
+}
+foreach partition $partitions {
+  if {![dict exists $copies_of $partition]} {
+    error "$top has no instance of $partition"
+  }
+}
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc [readable $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+# The SRAMs have typical views only. Their own partitions' constraints take
+# 10% each way on them, and the top's constraints never see them, so the
+# same derate is set here.
+set sram_cells [get_lib_cells [lmap macro $macros { string cat */ $macro }]]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Parasitic coverage
+# A driver counts as annotated when any piece of its net across the levels
+# has parasitics, so each level's nets are held to the nets of its own file.
+# The nets of one copy stand for every copy of a partition, which reads the
+# same file. A net with fewer than two pins, a port counting as one, has no
+# wire and needs none.
+proc spef_nets {path} {
+  set names {}
+  set map {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set net [lindex [split $line] 1]
+      if {[dict exists $map $net]} {
+        set net [dict get $map $net]
+      }
+      dict set names [string map {\\ {}} $net] 1
+    } elseif {[regexp {^\*(\d+) (\S+)} $line -> index name]} {
+      dict set map *$index $name
+    }
+  }
+  close $file
+  return $names
+}
+
+proc unannotated_nets {pattern prefix spef} {
+  set annotated [spef_nets $spef]
+  set ports {}
+  foreach pin [get_pins -quiet $pattern] {
+    dict set ports [get_full_name $pin] 1
+  }
+  set missing {}
+  foreach net [get_nets -quiet $pattern] {
+    set name [get_full_name $net]
+    if {[dict exists $annotated [string map {\\ {}} [string range $name [string length $prefix] end]]]} {
+      continue
+    }
+    set pins [llength [get_pins -quiet -of_objects $net]]
+    if {[dict exists $ports $name] || [llength [get_ports -quiet -of_objects $net]]} {
+      incr pins
+    }
+    if {$pins >= 2} {
+      lappend missing $name
+    }
+  }
+  return $missing
+}
+
+set unannotated_top [unannotated_nets * "" $::env(FLAT_SPEF_$top)]
+set unannotated_partitions {}
+dict for {partition names} $copies_of {
+  set copy [lindex $names 0]
+  lappend unannotated_partitions {*}[unannotated_nets $copy/* $copy/ $::env(FLAT_SPEF_$partition)]
+}
+set file [open $out/unannotated.rpt w]
+puts $file [join [concat $unannotated_partitions $unannotated_top] "\n"]
+close $file
+
+# Unconstrained endpoints
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -verbose}
+set file [open $out/unconstrained.rpt w]
+puts $file $unconstrained
+close $file
+set unconstrained_count 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^\s+\S} $line]} {
+    incr unconstrained_count
+  }
+}
+
+# Setup and hold
+report_checks -path_delay max -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count $path_count -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+set worst {}
+foreach {check delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  if {$path ne ""} {
+    lappend worst [format "%-6s %-3s worst %-5s %8.1f ps  %s -> %s" $mode $corner $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Summary
+set failures {}
+if {$setup_wns < 0} {
+  lappend failures "setup slack [format %.1f $setup_wns] ps"
+}
+if {$hold_wns < 0} {
+  lappend failures "hold slack [format %.1f $hold_wns] ps"
+}
+if {[llength $unannotated_partitions]} {
+  lappend failures "[llength $unannotated_partitions] partition nets without parasitics"
+}
+if {[llength $unannotated_top]} {
+  lappend failures "[llength $unannotated_top] top nets without parasitics"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
+set row [format "%-6s %-3s %9.1f %11.1f %9.1f %11.1f %8d %11d %6d  %s" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unconstrained_count \
+  [llength $unannotated_partitions] [llength $unannotated_top] $verdict]
+set file [open $out/summary.txt w]
+puts $file $row
+close $file
+set file [open $out/worst.txt w]
+puts $file [join $worst "\n"]
+close $file
+puts "mode   cor  setup_ps setup_tns_ps   hold_ps  hold_tns_ps unconstr no_parasit top_no  verdict"
+puts $row
+puts [join $worst "\n"]
+foreach pin [lrange [concat $unannotated_partitions $unannotated_top] 0 9] {
+  puts "no parasitics: $pin"
+}
+if {[llength $failures]} {
+  error "flat timing $mode $corner: [join $failures {, }]"
+}

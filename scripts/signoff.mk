@@ -1,0 +1,213 @@
+# Sign-off of every level, the project's own sign-off scripts and the hand-off views
+
+SIGNOFF_LEVELS := vmu_bank vmu_access ormer_vmu
+SIGNOFF_PARTITIONS := vmu_bank vmu_access
+SIGNOFF_TOP := ormer_vmu
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN_DIR := $(BUILD)/scripts
+OWN_CORNERS := SS FF
+OWN_MODES := func shift
+OWN_PLATFORM ?= $(FLOW_PLATFORM)
+OWN_THREADS ?= $(THREADS)
+TIMING_TOOL ?= $(PNR) -no_init -exit
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: signoff handoff flat-timing scan-shift port-skew own-scripts-fail
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix scan-shift-,$(SIGNOFF_LEVELS))
+.PHONY: $(addprefix port-skew-,$(SIGNOFF_PARTITIONS))
+
+# Layouts that the scripts read
+# OWN_SOURCE=signoff takes each level's netlist, layout and parasitics from
+# its last sign-off run (SIGNOFF_RUN_<level> names another run folder), and
+# OWN_SOURCE=flow takes them from the flow's own results.
+OWN_SOURCE ?= signoff
+own_run = $(or $(SIGNOFF_RUN_$(1)),$(SIGNOFF_OUT)/$(1))
+own_netlist = $(if $(filter signoff,$(OWN_SOURCE)),$(call own_run,$(1))/layout/final.v,$(BUILD)/$(1)/final.v)
+own_spef = $(if $(filter signoff,$(OWN_SOURCE)),$(call own_run,$(1))/parasitics/$(2).spef,$(BUILD)/$(1)/final.spef)
+own_layout = $(if $(filter signoff,$(OWN_SOURCE)),$(call own_run,$(1))/layout/final.def,$(BUILD)/$(1)/final.odb)
+
+# Whole sign-off
+# Every step runs, even after a failure, and the last line counts them. A
+# level passes only with the verdict SIGNOFF PASS.
+SIGNOFF_STEPS := flow-all $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) flat-timing scan-shift port-skew checks
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step OWN_SOURCE=signoff; then \
+	    passed=$$((passed + 1)); echo "signoff step $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff step $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1); \
+	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
+	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
+
+# Flat timing
+# One session for each mode and corner, with the partitions linked as their
+# netlists and their parasitics read into every copy.
+flat_env = PLATFORM_DIR=$(OWN_PLATFORM) FLAT_TOP=$(SIGNOFF_TOP) FLAT_PARTITIONS="$(SIGNOFF_PARTITIONS)" \
+  FLAT_SDC=constraints/$(SIGNOFF_TOP).sdc FLAT_THREADS=$(OWN_THREADS) \
+  $(foreach level,$(SIGNOFF_LEVELS),FLAT_NETLIST_$(level)=$(call own_netlist,$(level)) \
+    FLAT_SPEF_$(level)=$(call own_spef,$(level),$(1)))
+
+flat-timing:
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+	  $(foreach corner,$(OWN_CORNERS),out=$(OWN_DIR)/flat/$$mode/$(corner); rm -rf $$out; mkdir -p $$out; \
+	  env $(call flat_env,$(corner)) SIGNOFF_MODE=$$mode FLAT_CORNER=$(corner) FLAT_OUT=$$out \
+	    $(TIMING_TOOL) scripts/flat_timing.tcl < /dev/null > $$out/flat.log 2>&1 || failed=$$((failed + 1));) \
+	done; \
+	echo "mode   cor  setup_ps setup_tns_ps   hold_ps  hold_tns_ps unconstr no_parasit top_no  verdict"; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    out=$(OWN_DIR)/flat/$$mode/$$corner; \
+	    if [ -s $$out/summary.txt ]; then cat $$out/summary.txt; \
+	    else echo "$$mode $$corner did not finish: $$(grep -m 1 Error $$out/flat.log)"; failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	cat $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat/$(mode)/$(corner)/worst.txt)) 2>/dev/null; \
+	test $$failed -eq 0 || { echo "flat timing: $$failed sessions failed ($(OWN_DIR)/flat)"; exit 1; }
+
+# Scan shift
+# The simulator shifts a pattern through every chain of the final netlist.
+# The top runs with the partitions' netlists, whose chains it joins.
+scan_partitions_$(SIGNOFF_TOP) = $(foreach level,$(SIGNOFF_PARTITIONS),\
+  --partition $(level) $(call own_netlist,$(level)) $(BUILD)/$(level)/scan_chains.txt)
+
+scan-shift:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$level || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "scan shift: $$failed levels failed"; exit 1; }
+
+$(addprefix scan-shift-,$(SIGNOFF_LEVELS)): scan-shift-%:
+	@out=$(OWN_DIR)/scan/$*; rm -rf $$out; mkdir -p $$out; \
+	python3 scripts/scan_shift.py --level $* --netlist $(call own_netlist,$*) --chains $(BUILD)/$*/scan_chains.txt \
+	  $(scan_partitions_$*) --platform $(OWN_PLATFORM) --models $(SIM_MODELS) --out $$out > $$out/trace.log 2>&1; \
+	traced=$$?; \
+	grep -v "^$*\|^vmu_" $$out/trace.log; \
+	if [ -f $$out/files.f ]; then \
+	  $(call simulate,$$out/files.f,scan_shift_tb,1,) > $$out/shift.log 2>&1; \
+	  simulated=$$?; \
+	else \
+	  simulated=1; echo "scan shift $*: no testbench written"; \
+	fi; \
+	grep -E "^(chain|MISMATCH)" $$out/shift.log 2>/dev/null | sed "s/^/$* /"; \
+	if [ $$traced -eq 0 ] && [ $$simulated -eq 0 ] && [ "$$(grep -c '^SCAN PASS' $$out/shift.log)" -eq 1 ]; then \
+	  echo "scan shift $*: pass"; \
+	else \
+	  echo "scan shift $*: FAIL (trace exit $$traced, simulation exit $$simulated, $$out)"; exit 1; \
+	fi
+
+# Port skew
+# Each partition's routed layout with its parasitics, one session for each
+# mode and corner.
+port-skew:
+	@echo "level      mode   cor mean_ps worst_ps limit_ps verdict"; \
+	failed=0; \
+	for level in $(SIGNOFF_PARTITIONS); do \
+	  $(MAKE) --no-print-directory port-skew-$$level || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "port skew: $$failed partitions failed"; exit 1; }
+
+$(addprefix port-skew-,$(SIGNOFF_PARTITIONS)): port-skew-%:
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+	  $(foreach corner,$(OWN_CORNERS),out=$(OWN_DIR)/skew/$*/$$mode/$(corner); rm -rf $$out; mkdir -p $$out; \
+	  env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=$$mode SKEW_CORNER=$(corner) SKEW_LEVEL=$* SKEW_OUT=$$out \
+	    SKEW_DB=$(call own_layout,$*) SKEW_SPEF=$(call own_spef,$*,$(corner)) SKEW_SDC=constraints/$*.sdc \
+	    $(TIMING_TOOL) scripts/port_skew.tcl < /dev/null > $$out/skew.log 2>&1 || failed=$$((failed + 1)); \
+	  if [ -s $$out/summary.txt ]; then \
+	    grep OVER $$out/port_skew.rpt; cat $$out/summary.txt; \
+	  else \
+	    echo "$* $$mode $(corner) did not finish: $$(grep -m 1 Error $$out/skew.log)"; \
+	  fi;) \
+	done; \
+	test $$failed -eq 0 || { echo "port skew $*: $$failed sessions failed ($(OWN_DIR)/skew/$*)"; exit 1; }
+
+# Bad inputs
+# Each bad case must fail with the text named in its log, and each good case
+# must pass, so that a failure is seen to come from the fault alone.
+CASE_DIR := $(OWN_DIR)/cases
+flat_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func FLAT_CORNER=SS FLAT_TOP=flat_case_top \
+  FLAT_PARTITIONS=flat_case_block FLAT_NETLIST_flat_case_top=tests/cases/flat_case_top.v \
+  FLAT_NETLIST_flat_case_block=tests/cases/flat_case_block.v FLAT_SPEF_flat_case_top=tests/cases/flat_case_top.spef \
+  FLAT_SPEF_flat_case_block=tests/cases/flat_case_block.spef FLAT_SDC=tests/cases/flat_case.sdc \
+  FLAT_OUT=$(CASE_DIR)/$(1) $(2) $(TIMING_TOOL) scripts/flat_timing.tcl
+skew_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func SKEW_CORNER=SS SKEW_LEVEL=skew_case \
+  SKEW_DB=tests/cases/skew_late_register.def SKEW_SPEF=$(or $(2),tests/cases/skew_case.spef) \
+  SKEW_SDC=tests/cases/skew_case.sdc SKEW_OUT=$(CASE_DIR)/$(1) $(TIMING_TOOL) scripts/port_skew.tcl
+scan_case = python3 scripts/scan_shift.py --level scan_case --netlist tests/cases/$(2) --chains tests/cases/$(3) \
+  --platform $(OWN_PLATFORM) --models $(SIM_MODELS) --out $(CASE_DIR)/$(1) \
+  && $(call simulate,$(CASE_DIR)/$(1)/files.f,scan_shift_tb,1,)
+
+# own_case: name, pass or fail, text of its log, command
+own_case = { $(4); } < /dev/null > $(CASE_DIR)/$(1).log 2>&1; status=$$?; \
+  if [ $(2) = pass ]; then right=$$((status == 0)); else right=$$((status != 0)); fi; \
+  if [ $$right -eq 1 ] && grep -F -q -- '$(3)' $(CASE_DIR)/$(1).log; then \
+    echo "$(1): exit $$status as it should, with '$(3)'"; \
+  else \
+    echo "$(1): WRONG, exit $$status where it should $(2) with '$(3)' ($(CASE_DIR)/$(1).log)"; \
+    touch $(CASE_DIR)/$(1).wrong; \
+  fi
+
+own-scripts-fail:
+	@rm -rf $(CASE_DIR); mkdir -p $(CASE_DIR)
+	@$(call own_case,flat_good,pass,func   SS,$(call flat_case,flat_good,))
+	@$(call own_case,flat_open_net,fail,1 partition nets without parasitics,$(call flat_case,flat_open_net,FLAT_SPEF_flat_case_block=tests/cases/flat_case_block_open.spef))
+	@$(call own_case,flat_negative,fail,setup slack -,$(call flat_case,flat_negative,FLAT_SDC=tests/cases/flat_case_fast.sdc))
+	@$(call own_case,flat_missing,fail,cannot read tests/cases/no_such.spef,$(call flat_case,flat_missing,FLAT_SPEF_flat_case_top=tests/cases/no_such.spef))
+	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
+	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
+	@$(call own_case,scan_good,pass,SCAN PASS,$(call scan_case,scan_good,scan_case.v,scan_case_chains.txt))
+	@$(call own_case,scan_crossed,fail,chain 0 ends at scan_out[1],$(call scan_case,scan_crossed,scan_case_crossed.v,scan_case_chains.txt))
+	@$(call own_case,scan_enable_low,fail,scan_case: 49 scan_out bits wrong,$(call scan_case,scan_enable_low,scan_case_enable_low.v,scan_case_chains.txt))
+	@$(call own_case,scan_stale,fail,chain 1: 4 flops in tests/cases/scan_case_chains_stale.txt,$(call scan_case,scan_stale,scan_case.v,scan_case_chains_stale.txt))
+	@wrong=$$(find $(CASE_DIR) -name '*.wrong' | wc -l); \
+	test $$wrong -eq 0 || { echo "own scripts: $$wrong cases wrong"; exit 1; }
+
+# Hand-off
+# Each level's views go to build/handoff/LEVEL with a manifest of sizes and
+# hashes. The top has no abstract or timing model of its own.
+handoff_views_partition = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+  $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+  constraints/$(1).sdc
+handoff_views_$(SIGNOFF_TOP) = $(BUILD)/$(SIGNOFF_TOP)/final.gds $(BUILD)/$(SIGNOFF_TOP)/final.v \
+  $(BUILD)/$(SIGNOFF_TOP)/final.spef constraints/$(SIGNOFF_TOP).sdc
+$(foreach level,$(SIGNOFF_PARTITIONS),$(eval handoff_views_$(level) = $(call handoff_views_partition,$(level))))
+
+handoff:
+	@rm -rf $(HANDOFF_DIR); \
+	missing=0; \
+	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
+	for view in $(handoff_views_$(level)); do \
+	  name=$$(basename $$view); \
+	  case $$name in final.*) name=$(level).$${name#final.} ;; esac; \
+	  if [ -s $$view ]; then cp $$view $(HANDOFF_DIR)/$(level)/$$name; \
+	  else echo "handoff $(level): missing $$view"; missing=$$((missing + 1)); fi; \
+	done;) \
+	if [ -d $(OWN_DIR)/flat ]; then \
+	  for report in $(OWN_DIR)/flat/*/*/setup.rpt $(OWN_DIR)/flat/*/*/hold.rpt $(OWN_DIR)/flat/*/*/summary.txt; do \
+	    [ -f $$report ] || continue; \
+	    relative=$${report#$(OWN_DIR)/flat/}; \
+	    mkdir -p $(HANDOFF_DIR)/$(SIGNOFF_TOP)/flat_timing/$$(dirname $$relative); \
+	    cp $$report $(HANDOFF_DIR)/$(SIGNOFF_TOP)/flat_timing/$$relative; \
+	  done; \
+	else \
+	  echo "handoff: no flat timing reports ($(OWN_DIR)/flat)"; missing=$$((missing + 1)); \
+	fi; \
+	cd $(HANDOFF_DIR) && find . -type f ! -name manifest.txt | sort | while read -r file; do \
+	  printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$${file#./}"; \
+	done > manifest.txt; \
+	echo "handoff: $$(wc -l < $(abspath $(HANDOFF_DIR))/manifest.txt) files in $(HANDOFF_DIR), $$missing missing"; \
+	test $$missing -eq 0
