@@ -177,22 +177,18 @@ own-scripts-fail:
 	test $$wrong -eq 0 || { echo "own scripts: $$wrong cases wrong"; exit 1; }
 
 # Hand-off
-# Each level's views go to build/handoff/LEVEL with a manifest of sizes and
-# hashes. The top has no abstract or timing model of its own.
-handoff_views_partition = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+# Each level's views go to build/handoff/LEVEL, and the flat timing reports
+# go with the top. The manifest lists every file with its size and hash.
+handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
   $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
   constraints/$(1).sdc
-handoff_views_$(SIGNOFF_TOP) = $(BUILD)/$(SIGNOFF_TOP)/final.gds $(BUILD)/$(SIGNOFF_TOP)/final.v \
-  $(BUILD)/$(SIGNOFF_TOP)/final.spef constraints/$(SIGNOFF_TOP).sdc
-$(foreach level,$(SIGNOFF_PARTITIONS),$(eval handoff_views_$(level) = $(call handoff_views_partition,$(level))))
 
 handoff:
 	@rm -rf $(HANDOFF_DIR); \
 	missing=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
-	for view in $(handoff_views_$(level)); do \
-	  name=$$(basename $$view); \
-	  case $$name in final.*) name=$(level).$${name#final.} ;; esac; \
+	for view in $(call handoff_views,$(level)); do \
+	  name=$$(basename $$view | sed 's/^final\./$(level)./'); \
 	  if [ -s $$view ]; then cp $$view $(HANDOFF_DIR)/$(level)/$$name; \
 	  else echo "handoff $(level): missing $$view"; missing=$$((missing + 1)); fi; \
 	done;) \
