@@ -2,8 +2,8 @@
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_PARTITIONS := vmu_bank vmu_access
-FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place 5_cts 6_global_route 7_route
-FLOW_ROUTED_STAGES := 5_cts 6_global_route 7_route final
+FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place 5_cts 6_global_route 7_route 8_eco
+FLOW_ROUTED_STAGES := 5_cts 6_global_route 7_route 8_eco final
 FLOW_NETLIST_vmu_bank ?= $(BUILD)/syn/vmu_bank/synth.v
 FLOW_NETLIST_vmu_access ?= $(BUILD)/syn/vmu_access/synth.v
 FLOW_NETLIST_ormer_vmu ?= $(BUILD)/syn/ormer_vmu/synth.v
@@ -20,10 +20,11 @@ FLOW_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 FLOW_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 FLOW_GDS_IN_ormer_vmu = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/final.gds)
 
-# The last stage before the final database: the route, or an ECO on it
+# The last stage before the final database: the route, or the timing ECO on
+# it where extracted timing fell short of the flow's margins
 FLOW_LAST_vmu_bank ?= 7_route
 FLOW_LAST_vmu_access ?= 7_route
-FLOW_LAST_ormer_vmu ?= 7_route
+FLOW_LAST_ormer_vmu ?= 8_eco
 
 # Pictures at 0.1 um a pixel come out about 4,200 pixels wide at the top
 FLOW_PICTURE_RESOLUTION_vmu_bank ?= 0.1
@@ -37,7 +38,7 @@ FLOW_CI_DEF := $(BUILD)/vmu_bank/3_global_place.def
 
 .PHONY: flow-ci flow-all flow-cases flow-images
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) power-$(level) global-place-$(level) place-$(level) images-$(level))
-.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) final-$(level) gds-$(level) picture-$(level))
+.PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) picture-$(level))
 .PHONY: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
 
 flow-ci: $(BUILD)/vmu_bank/3_global_place.odb flow-cases
@@ -72,6 +73,7 @@ flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/che
 flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/checks/supply.tcl
 flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/checks/supply.tcl
 flow_inputs_7_route = $(BUILD)/$(1)/6_global_route.odb flow/7_route.tcl
+flow_inputs_8_eco = $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl
 
 # One stage of one level. A stage reruns when the content of its inputs
 # changes, so an unchanged database does not pull the stages behind it.
@@ -104,6 +106,7 @@ $(BUILD)/$(1)/6_global_route.guide: $(BUILD)/$(1)/6_global_route.odb
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 global-route-$(1): $(BUILD)/$(1)/6_global_route.odb
 route-$(1): $(BUILD)/$(1)/7_route.odb
+eco-$(1): $(BUILD)/$(1)/8_eco.odb
 
 # Final database, DEF, netlist and parasitics. The last stage of a level is
 # the routed one, or the ECO that follows it where the level has one.

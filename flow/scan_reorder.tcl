@@ -76,10 +76,15 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   # in the order in which the chain first met them.
   set order {}
   set run {}
+  # A synchronizer's two stages stay together where they are.
   set last [expr {[llength $elements] - 1}]
   set position 0
+  set after_first_stage 0
   foreach iterm $elements {
-    set fixed [expr {$position == 0 || $position == $last || [[[$iterm getInst] getMaster] isBlock]}]
+    set first_stage [string match $sync_first_stage [[$iterm getInst] getName]]
+    set fixed [expr {$position == 0 || $position == $last || [[[$iterm getInst] getMaster] isBlock]
+      || $first_stage || $after_first_stage}]
+    set after_first_stage $first_stage
     incr position
     if {!$fixed} {
       lappend run $iterm

@@ -181,11 +181,41 @@ if {$scan_other_clock ne ""} {
 }
 set across [expr {$scan_pin_edge in {bottom top} ? 0 : 1}]
 set outward [expr {$scan_pin_edge in {bottom left} ? "-increasing" : "-decreasing"}]
+# A synchronizer's two stages form one segment, with the second stage's scan
+# input on the first stage's output. The first stage then feeds its second
+# stage and nothing else, and no chain can end on it.
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [string match $sync_first_stage [$inst getName]]} {
+    set second [$block findInst [string map {stage1 stage2} [$inst getName]]]
+    if {$second eq "NULL"} {
+      error "synchronizer stage [$inst getName] has no second stage"
+    }
+    dict set second_stages [$inst getName] $second
+  }
+}
+set paired {}
+dict for {first second} $second_stages {
+  lappend paired [$second getName]
+}
+
 set main_segments {}
 set other_segments {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match SDF* [$master getName]]} {
+  if {[string match SDF* [$master getName]] && [$inst getName] in $paired} {
+    continue
+  } elseif {[string match SDF* [$master getName]] && [dict exists $second_stages [$inst getName]]} {
+    set second [dict get $second_stages [$inst getName]]
+    [$second findITerm SI] connect [output_net $block [$inst findITerm QN]]
+    set segment [concat 2 [centre_of [$inst findITerm QN]] \
+      [list [$inst findITerm SI] [$second findITerm QN] [$second getName]]]
+    if {[$inst getName] in $other_clock_flops} {
+      lappend other_segments $segment
+    } else {
+      lappend main_segments $segment
+    }
+  } elseif {[string match SDF* [$master getName]]} {
     set segment [concat 1 [centre_of [$inst findITerm QN]] \
       [list [$inst findITerm SI] [$inst findITerm QN] [$inst getName]]]
     if {[$inst getName] in $other_clock_flops} {
@@ -253,17 +283,12 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   }
 }
 
-# A synchronizer's first stage never ends a chain: it swaps with the segment
-# before it, so that scan_out is not driven from a metastable flop.
 if {[llength $other_segments]} {
   lappend chains [lindex [order_in_stripes $other_segments 1 $across $outward] 0]
 }
 set report [open $out/scan_chains.txt w]
 set index 0
 foreach chain $chains {
-  if {[string match $sync_first_stage [lindex $chain end 5]]} {
-    set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
-  }
   if {[string match $sync_first_stage [lindex $chain end 5]]} {
     error "scan chain $index ends on the synchronizer stage [lindex $chain end 5]"
   }

@@ -1,5 +1,6 @@
-# Bump sites: supply pins on the M9 straps, every other strap pair and every
-# bump pitch along it, VSS half a pitch from VDD. The list feeds IR analysis.
+# Bump sites: supply pins on the M9 straps one bump pitch apart and every
+# bump pitch along them, VSS half a pitch from VDD. The list of feed points
+# goes to IR analysis.
 
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
@@ -24,10 +25,11 @@ foreach net_name {VDD VSS} {
     }
   }
   set phase [expr {$net_name eq "VDD" ? 0 : $pitch / 2}]
-  set index 0
-  foreach strap [lsort -integer -index 0 $straps] {
+  set straps [lsort -integer -index 0 $straps]
+  set first [lindex $straps 0 0]
+  foreach strap $straps {
     lassign $strap x1 x2 y1 y2
-    if {$index % 2 == 0} {
+    if {($x1 - $first) % $pitch == 0} {
       for {set y [expr {[$die yMin] + $pitch / 4 + $phase}]} {$y + $length < $y2} {incr y $pitch} {
         if {$y < $y1} {
           continue
@@ -35,11 +37,15 @@ foreach net_name {VDD VSS} {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $m9 $x1 $y $x2 [expr {$y + $length}]
         $bpin setPlacementStatus FIRM
-        puts $sites [format "%s M9 %.3f %.3f" $net_name \
-          [expr {($x1 + $x2) / 2.0 / $units}] [expr {($y + $length / 2.0) / $units}]]
+        # One feed point for each strap width along the pad, so that the
+        # analysis feeds the whole pad and not one square of it
+        set width [expr {$x2 - $x1}]
+        for {set point [expr {$y + $width / 2}]} {$point < $y + $length} {incr point $width} {
+          puts $sites [format "%s M9 %.3f %.3f" $net_name \
+            [expr {($x1 + $x2) / 2.0 / $units}] [expr {double($point) / $units}]]
+        }
       }
     }
-    incr index
   }
 }
 close $sites

@@ -45,10 +45,14 @@ set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0}
+# M8 and M9 carry 2 um straps, the widest the kit allows, every 12.5 um. The
+# kit gives these layers 0.4 ohm a square, and with 1.6 um straps every 25 um
+# and bumps that touched one 8 um piece of strap the drop reached 7% on VDD
+# and 9% on VSS, against the 2% that the top may spend.
+set strap_m8 {-width 2.0 -spacing 2.0 -pitch 12.5 -offset 6.0}
+set strap_m9 {-width 2.0 -spacing 2.0 -pitch 12.5 -offset 6.0}
 set bump_pitch 50.0
-set bump_length 8.0
+set bump_length 16.0
 
 # Placement
 set place_density 0.45
@@ -94,3 +98,9 @@ set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # the slow corner
 set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 20
+
+# ECO
+# The routed database is repaired once more on extracted parasitics, with
+# the same margins, where the global route estimates fell short.
+set eco_setup_margin 10
+set eco_hold_margin 10

@@ -67,3 +67,9 @@ set hold_margin 10
 # Routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
 set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# ECO
+# The routed database is repaired once more on extracted parasitics, with
+# the same margins, where the global route estimates fell short.
+set eco_setup_margin 10
+set eco_hold_margin 10
