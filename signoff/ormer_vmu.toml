@@ -16,83 +16,588 @@ synth = "build/syn/ormer_vmu/synth.v"
 def = "build/ormer_vmu/final.def"
 gds = "build/ormer_vmu/final.gds"
 
-# Supply enters at the bump sites, which the power grid stage lists
+# Supply enters at the bump pads, one feed point for each strap width along
+# each pad, as the power grid stage lists them in bumps.txt
 [power]
 sources.VDD = [
-  ["M9", 6.540, 16.500],
-  ["M9", 6.540, 66.500],
-  ["M9", 6.540, 116.500],
-  ["M9", 6.540, 166.500],
-  ["M9", 56.540, 16.500],
-  ["M9", 56.540, 66.500],
-  ["M9", 56.540, 116.500],
-  ["M9", 56.540, 166.500],
-  ["M9", 106.540, 16.500],
-  ["M9", 106.540, 66.500],
-  ["M9", 106.540, 116.500],
-  ["M9", 106.540, 166.500],
-  ["M9", 156.540, 16.500],
-  ["M9", 156.540, 66.500],
-  ["M9", 156.540, 116.500],
-  ["M9", 156.540, 166.500],
-  ["M9", 206.540, 16.500],
-  ["M9", 206.540, 66.500],
-  ["M9", 206.540, 116.500],
-  ["M9", 206.540, 166.500],
-  ["M9", 256.540, 16.500],
-  ["M9", 256.540, 66.500],
-  ["M9", 256.540, 116.500],
-  ["M9", 256.540, 166.500],
-  ["M9", 306.540, 16.500],
-  ["M9", 306.540, 66.500],
-  ["M9", 306.540, 116.500],
-  ["M9", 306.540, 166.500],
-  ["M9", 356.540, 16.500],
-  ["M9", 356.540, 66.500],
-  ["M9", 356.540, 116.500],
-  ["M9", 356.540, 166.500],
-  ["M9", 406.540, 16.500],
-  ["M9", 406.540, 66.500],
-  ["M9", 406.540, 116.500],
-  ["M9", 406.540, 166.500],
+  ["M9", 6.540, 13.500],
+  ["M9", 6.540, 15.500],
+  ["M9", 6.540, 17.500],
+  ["M9", 6.540, 19.500],
+  ["M9", 6.540, 21.500],
+  ["M9", 6.540, 23.500],
+  ["M9", 6.540, 25.500],
+  ["M9", 6.540, 27.500],
+  ["M9", 6.540, 63.500],
+  ["M9", 6.540, 65.500],
+  ["M9", 6.540, 67.500],
+  ["M9", 6.540, 69.500],
+  ["M9", 6.540, 71.500],
+  ["M9", 6.540, 73.500],
+  ["M9", 6.540, 75.500],
+  ["M9", 6.540, 77.500],
+  ["M9", 6.540, 113.500],
+  ["M9", 6.540, 115.500],
+  ["M9", 6.540, 117.500],
+  ["M9", 6.540, 119.500],
+  ["M9", 6.540, 121.500],
+  ["M9", 6.540, 123.500],
+  ["M9", 6.540, 125.500],
+  ["M9", 6.540, 127.500],
+  ["M9", 6.540, 163.500],
+  ["M9", 6.540, 165.500],
+  ["M9", 6.540, 167.500],
+  ["M9", 6.540, 169.500],
+  ["M9", 6.540, 171.500],
+  ["M9", 6.540, 173.500],
+  ["M9", 6.540, 175.500],
+  ["M9", 6.540, 177.500],
+  ["M9", 56.540, 13.500],
+  ["M9", 56.540, 15.500],
+  ["M9", 56.540, 17.500],
+  ["M9", 56.540, 19.500],
+  ["M9", 56.540, 21.500],
+  ["M9", 56.540, 23.500],
+  ["M9", 56.540, 25.500],
+  ["M9", 56.540, 27.500],
+  ["M9", 56.540, 63.500],
+  ["M9", 56.540, 65.500],
+  ["M9", 56.540, 67.500],
+  ["M9", 56.540, 69.500],
+  ["M9", 56.540, 71.500],
+  ["M9", 56.540, 73.500],
+  ["M9", 56.540, 75.500],
+  ["M9", 56.540, 77.500],
+  ["M9", 56.540, 113.500],
+  ["M9", 56.540, 115.500],
+  ["M9", 56.540, 117.500],
+  ["M9", 56.540, 119.500],
+  ["M9", 56.540, 121.500],
+  ["M9", 56.540, 123.500],
+  ["M9", 56.540, 125.500],
+  ["M9", 56.540, 127.500],
+  ["M9", 56.540, 163.500],
+  ["M9", 56.540, 165.500],
+  ["M9", 56.540, 167.500],
+  ["M9", 56.540, 169.500],
+  ["M9", 56.540, 171.500],
+  ["M9", 56.540, 173.500],
+  ["M9", 56.540, 175.500],
+  ["M9", 56.540, 177.500],
+  ["M9", 106.540, 13.500],
+  ["M9", 106.540, 15.500],
+  ["M9", 106.540, 17.500],
+  ["M9", 106.540, 19.500],
+  ["M9", 106.540, 21.500],
+  ["M9", 106.540, 23.500],
+  ["M9", 106.540, 25.500],
+  ["M9", 106.540, 27.500],
+  ["M9", 106.540, 63.500],
+  ["M9", 106.540, 65.500],
+  ["M9", 106.540, 67.500],
+  ["M9", 106.540, 69.500],
+  ["M9", 106.540, 71.500],
+  ["M9", 106.540, 73.500],
+  ["M9", 106.540, 75.500],
+  ["M9", 106.540, 77.500],
+  ["M9", 106.540, 113.500],
+  ["M9", 106.540, 115.500],
+  ["M9", 106.540, 117.500],
+  ["M9", 106.540, 119.500],
+  ["M9", 106.540, 121.500],
+  ["M9", 106.540, 123.500],
+  ["M9", 106.540, 125.500],
+  ["M9", 106.540, 127.500],
+  ["M9", 106.540, 163.500],
+  ["M9", 106.540, 165.500],
+  ["M9", 106.540, 167.500],
+  ["M9", 106.540, 169.500],
+  ["M9", 106.540, 171.500],
+  ["M9", 106.540, 173.500],
+  ["M9", 106.540, 175.500],
+  ["M9", 106.540, 177.500],
+  ["M9", 156.540, 13.500],
+  ["M9", 156.540, 15.500],
+  ["M9", 156.540, 17.500],
+  ["M9", 156.540, 19.500],
+  ["M9", 156.540, 21.500],
+  ["M9", 156.540, 23.500],
+  ["M9", 156.540, 25.500],
+  ["M9", 156.540, 27.500],
+  ["M9", 156.540, 63.500],
+  ["M9", 156.540, 65.500],
+  ["M9", 156.540, 67.500],
+  ["M9", 156.540, 69.500],
+  ["M9", 156.540, 71.500],
+  ["M9", 156.540, 73.500],
+  ["M9", 156.540, 75.500],
+  ["M9", 156.540, 77.500],
+  ["M9", 156.540, 113.500],
+  ["M9", 156.540, 115.500],
+  ["M9", 156.540, 117.500],
+  ["M9", 156.540, 119.500],
+  ["M9", 156.540, 121.500],
+  ["M9", 156.540, 123.500],
+  ["M9", 156.540, 125.500],
+  ["M9", 156.540, 127.500],
+  ["M9", 156.540, 163.500],
+  ["M9", 156.540, 165.500],
+  ["M9", 156.540, 167.500],
+  ["M9", 156.540, 169.500],
+  ["M9", 156.540, 171.500],
+  ["M9", 156.540, 173.500],
+  ["M9", 156.540, 175.500],
+  ["M9", 156.540, 177.500],
+  ["M9", 206.540, 13.500],
+  ["M9", 206.540, 15.500],
+  ["M9", 206.540, 17.500],
+  ["M9", 206.540, 19.500],
+  ["M9", 206.540, 21.500],
+  ["M9", 206.540, 23.500],
+  ["M9", 206.540, 25.500],
+  ["M9", 206.540, 27.500],
+  ["M9", 206.540, 63.500],
+  ["M9", 206.540, 65.500],
+  ["M9", 206.540, 67.500],
+  ["M9", 206.540, 69.500],
+  ["M9", 206.540, 71.500],
+  ["M9", 206.540, 73.500],
+  ["M9", 206.540, 75.500],
+  ["M9", 206.540, 77.500],
+  ["M9", 206.540, 113.500],
+  ["M9", 206.540, 115.500],
+  ["M9", 206.540, 117.500],
+  ["M9", 206.540, 119.500],
+  ["M9", 206.540, 121.500],
+  ["M9", 206.540, 123.500],
+  ["M9", 206.540, 125.500],
+  ["M9", 206.540, 127.500],
+  ["M9", 206.540, 163.500],
+  ["M9", 206.540, 165.500],
+  ["M9", 206.540, 167.500],
+  ["M9", 206.540, 169.500],
+  ["M9", 206.540, 171.500],
+  ["M9", 206.540, 173.500],
+  ["M9", 206.540, 175.500],
+  ["M9", 206.540, 177.500],
+  ["M9", 256.540, 13.500],
+  ["M9", 256.540, 15.500],
+  ["M9", 256.540, 17.500],
+  ["M9", 256.540, 19.500],
+  ["M9", 256.540, 21.500],
+  ["M9", 256.540, 23.500],
+  ["M9", 256.540, 25.500],
+  ["M9", 256.540, 27.500],
+  ["M9", 256.540, 63.500],
+  ["M9", 256.540, 65.500],
+  ["M9", 256.540, 67.500],
+  ["M9", 256.540, 69.500],
+  ["M9", 256.540, 71.500],
+  ["M9", 256.540, 73.500],
+  ["M9", 256.540, 75.500],
+  ["M9", 256.540, 77.500],
+  ["M9", 256.540, 113.500],
+  ["M9", 256.540, 115.500],
+  ["M9", 256.540, 117.500],
+  ["M9", 256.540, 119.500],
+  ["M9", 256.540, 121.500],
+  ["M9", 256.540, 123.500],
+  ["M9", 256.540, 125.500],
+  ["M9", 256.540, 127.500],
+  ["M9", 256.540, 163.500],
+  ["M9", 256.540, 165.500],
+  ["M9", 256.540, 167.500],
+  ["M9", 256.540, 169.500],
+  ["M9", 256.540, 171.500],
+  ["M9", 256.540, 173.500],
+  ["M9", 256.540, 175.500],
+  ["M9", 256.540, 177.500],
+  ["M9", 306.540, 13.500],
+  ["M9", 306.540, 15.500],
+  ["M9", 306.540, 17.500],
+  ["M9", 306.540, 19.500],
+  ["M9", 306.540, 21.500],
+  ["M9", 306.540, 23.500],
+  ["M9", 306.540, 25.500],
+  ["M9", 306.540, 27.500],
+  ["M9", 306.540, 63.500],
+  ["M9", 306.540, 65.500],
+  ["M9", 306.540, 67.500],
+  ["M9", 306.540, 69.500],
+  ["M9", 306.540, 71.500],
+  ["M9", 306.540, 73.500],
+  ["M9", 306.540, 75.500],
+  ["M9", 306.540, 77.500],
+  ["M9", 306.540, 113.500],
+  ["M9", 306.540, 115.500],
+  ["M9", 306.540, 117.500],
+  ["M9", 306.540, 119.500],
+  ["M9", 306.540, 121.500],
+  ["M9", 306.540, 123.500],
+  ["M9", 306.540, 125.500],
+  ["M9", 306.540, 127.500],
+  ["M9", 306.540, 163.500],
+  ["M9", 306.540, 165.500],
+  ["M9", 306.540, 167.500],
+  ["M9", 306.540, 169.500],
+  ["M9", 306.540, 171.500],
+  ["M9", 306.540, 173.500],
+  ["M9", 306.540, 175.500],
+  ["M9", 306.540, 177.500],
+  ["M9", 356.540, 13.500],
+  ["M9", 356.540, 15.500],
+  ["M9", 356.540, 17.500],
+  ["M9", 356.540, 19.500],
+  ["M9", 356.540, 21.500],
+  ["M9", 356.540, 23.500],
+  ["M9", 356.540, 25.500],
+  ["M9", 356.540, 27.500],
+  ["M9", 356.540, 63.500],
+  ["M9", 356.540, 65.500],
+  ["M9", 356.540, 67.500],
+  ["M9", 356.540, 69.500],
+  ["M9", 356.540, 71.500],
+  ["M9", 356.540, 73.500],
+  ["M9", 356.540, 75.500],
+  ["M9", 356.540, 77.500],
+  ["M9", 356.540, 113.500],
+  ["M9", 356.540, 115.500],
+  ["M9", 356.540, 117.500],
+  ["M9", 356.540, 119.500],
+  ["M9", 356.540, 121.500],
+  ["M9", 356.540, 123.500],
+  ["M9", 356.540, 125.500],
+  ["M9", 356.540, 127.500],
+  ["M9", 356.540, 163.500],
+  ["M9", 356.540, 165.500],
+  ["M9", 356.540, 167.500],
+  ["M9", 356.540, 169.500],
+  ["M9", 356.540, 171.500],
+  ["M9", 356.540, 173.500],
+  ["M9", 356.540, 175.500],
+  ["M9", 356.540, 177.500],
+  ["M9", 406.540, 13.500],
+  ["M9", 406.540, 15.500],
+  ["M9", 406.540, 17.500],
+  ["M9", 406.540, 19.500],
+  ["M9", 406.540, 21.500],
+  ["M9", 406.540, 23.500],
+  ["M9", 406.540, 25.500],
+  ["M9", 406.540, 27.500],
+  ["M9", 406.540, 63.500],
+  ["M9", 406.540, 65.500],
+  ["M9", 406.540, 67.500],
+  ["M9", 406.540, 69.500],
+  ["M9", 406.540, 71.500],
+  ["M9", 406.540, 73.500],
+  ["M9", 406.540, 75.500],
+  ["M9", 406.540, 77.500],
+  ["M9", 406.540, 113.500],
+  ["M9", 406.540, 115.500],
+  ["M9", 406.540, 117.500],
+  ["M9", 406.540, 119.500],
+  ["M9", 406.540, 121.500],
+  ["M9", 406.540, 123.500],
+  ["M9", 406.540, 125.500],
+  ["M9", 406.540, 127.500],
+  ["M9", 406.540, 163.500],
+  ["M9", 406.540, 165.500],
+  ["M9", 406.540, 167.500],
+  ["M9", 406.540, 169.500],
+  ["M9", 406.540, 171.500],
+  ["M9", 406.540, 173.500],
+  ["M9", 406.540, 175.500],
+  ["M9", 406.540, 177.500],
 ]
 sources.VSS = [
-  ["M9", 9.740, 41.500],
-  ["M9", 9.740, 91.500],
-  ["M9", 9.740, 141.500],
-  ["M9", 9.740, 191.500],
-  ["M9", 59.740, 41.500],
-  ["M9", 59.740, 91.500],
-  ["M9", 59.740, 141.500],
-  ["M9", 59.740, 191.500],
-  ["M9", 109.740, 41.500],
-  ["M9", 109.740, 91.500],
-  ["M9", 109.740, 141.500],
-  ["M9", 109.740, 191.500],
-  ["M9", 159.740, 41.500],
-  ["M9", 159.740, 91.500],
-  ["M9", 159.740, 141.500],
-  ["M9", 159.740, 191.500],
-  ["M9", 209.740, 41.500],
-  ["M9", 209.740, 91.500],
-  ["M9", 209.740, 141.500],
-  ["M9", 209.740, 191.500],
-  ["M9", 259.740, 41.500],
-  ["M9", 259.740, 91.500],
-  ["M9", 259.740, 141.500],
-  ["M9", 259.740, 191.500],
-  ["M9", 309.740, 41.500],
-  ["M9", 309.740, 91.500],
-  ["M9", 309.740, 141.500],
-  ["M9", 309.740, 191.500],
-  ["M9", 359.740, 41.500],
-  ["M9", 359.740, 91.500],
-  ["M9", 359.740, 141.500],
-  ["M9", 359.740, 191.500],
-  ["M9", 409.740, 41.500],
-  ["M9", 409.740, 91.500],
-  ["M9", 409.740, 141.500],
-  ["M9", 409.740, 191.500],
+  ["M9", 10.540, 38.500],
+  ["M9", 10.540, 40.500],
+  ["M9", 10.540, 42.500],
+  ["M9", 10.540, 44.500],
+  ["M9", 10.540, 46.500],
+  ["M9", 10.540, 48.500],
+  ["M9", 10.540, 50.500],
+  ["M9", 10.540, 52.500],
+  ["M9", 10.540, 88.500],
+  ["M9", 10.540, 90.500],
+  ["M9", 10.540, 92.500],
+  ["M9", 10.540, 94.500],
+  ["M9", 10.540, 96.500],
+  ["M9", 10.540, 98.500],
+  ["M9", 10.540, 100.500],
+  ["M9", 10.540, 102.500],
+  ["M9", 10.540, 138.500],
+  ["M9", 10.540, 140.500],
+  ["M9", 10.540, 142.500],
+  ["M9", 10.540, 144.500],
+  ["M9", 10.540, 146.500],
+  ["M9", 10.540, 148.500],
+  ["M9", 10.540, 150.500],
+  ["M9", 10.540, 152.500],
+  ["M9", 10.540, 188.500],
+  ["M9", 10.540, 190.500],
+  ["M9", 10.540, 192.500],
+  ["M9", 10.540, 194.500],
+  ["M9", 10.540, 196.500],
+  ["M9", 10.540, 198.500],
+  ["M9", 10.540, 200.500],
+  ["M9", 10.540, 202.500],
+  ["M9", 60.540, 38.500],
+  ["M9", 60.540, 40.500],
+  ["M9", 60.540, 42.500],
+  ["M9", 60.540, 44.500],
+  ["M9", 60.540, 46.500],
+  ["M9", 60.540, 48.500],
+  ["M9", 60.540, 50.500],
+  ["M9", 60.540, 52.500],
+  ["M9", 60.540, 88.500],
+  ["M9", 60.540, 90.500],
+  ["M9", 60.540, 92.500],
+  ["M9", 60.540, 94.500],
+  ["M9", 60.540, 96.500],
+  ["M9", 60.540, 98.500],
+  ["M9", 60.540, 100.500],
+  ["M9", 60.540, 102.500],
+  ["M9", 60.540, 138.500],
+  ["M9", 60.540, 140.500],
+  ["M9", 60.540, 142.500],
+  ["M9", 60.540, 144.500],
+  ["M9", 60.540, 146.500],
+  ["M9", 60.540, 148.500],
+  ["M9", 60.540, 150.500],
+  ["M9", 60.540, 152.500],
+  ["M9", 60.540, 188.500],
+  ["M9", 60.540, 190.500],
+  ["M9", 60.540, 192.500],
+  ["M9", 60.540, 194.500],
+  ["M9", 60.540, 196.500],
+  ["M9", 60.540, 198.500],
+  ["M9", 60.540, 200.500],
+  ["M9", 60.540, 202.500],
+  ["M9", 110.540, 38.500],
+  ["M9", 110.540, 40.500],
+  ["M9", 110.540, 42.500],
+  ["M9", 110.540, 44.500],
+  ["M9", 110.540, 46.500],
+  ["M9", 110.540, 48.500],
+  ["M9", 110.540, 50.500],
+  ["M9", 110.540, 52.500],
+  ["M9", 110.540, 88.500],
+  ["M9", 110.540, 90.500],
+  ["M9", 110.540, 92.500],
+  ["M9", 110.540, 94.500],
+  ["M9", 110.540, 96.500],
+  ["M9", 110.540, 98.500],
+  ["M9", 110.540, 100.500],
+  ["M9", 110.540, 102.500],
+  ["M9", 110.540, 138.500],
+  ["M9", 110.540, 140.500],
+  ["M9", 110.540, 142.500],
+  ["M9", 110.540, 144.500],
+  ["M9", 110.540, 146.500],
+  ["M9", 110.540, 148.500],
+  ["M9", 110.540, 150.500],
+  ["M9", 110.540, 152.500],
+  ["M9", 110.540, 188.500],
+  ["M9", 110.540, 190.500],
+  ["M9", 110.540, 192.500],
+  ["M9", 110.540, 194.500],
+  ["M9", 110.540, 196.500],
+  ["M9", 110.540, 198.500],
+  ["M9", 110.540, 200.500],
+  ["M9", 110.540, 202.500],
+  ["M9", 160.540, 38.500],
+  ["M9", 160.540, 40.500],
+  ["M9", 160.540, 42.500],
+  ["M9", 160.540, 44.500],
+  ["M9", 160.540, 46.500],
+  ["M9", 160.540, 48.500],
+  ["M9", 160.540, 50.500],
+  ["M9", 160.540, 52.500],
+  ["M9", 160.540, 88.500],
+  ["M9", 160.540, 90.500],
+  ["M9", 160.540, 92.500],
+  ["M9", 160.540, 94.500],
+  ["M9", 160.540, 96.500],
+  ["M9", 160.540, 98.500],
+  ["M9", 160.540, 100.500],
+  ["M9", 160.540, 102.500],
+  ["M9", 160.540, 138.500],
+  ["M9", 160.540, 140.500],
+  ["M9", 160.540, 142.500],
+  ["M9", 160.540, 144.500],
+  ["M9", 160.540, 146.500],
+  ["M9", 160.540, 148.500],
+  ["M9", 160.540, 150.500],
+  ["M9", 160.540, 152.500],
+  ["M9", 160.540, 188.500],
+  ["M9", 160.540, 190.500],
+  ["M9", 160.540, 192.500],
+  ["M9", 160.540, 194.500],
+  ["M9", 160.540, 196.500],
+  ["M9", 160.540, 198.500],
+  ["M9", 160.540, 200.500],
+  ["M9", 160.540, 202.500],
+  ["M9", 210.540, 38.500],
+  ["M9", 210.540, 40.500],
+  ["M9", 210.540, 42.500],
+  ["M9", 210.540, 44.500],
+  ["M9", 210.540, 46.500],
+  ["M9", 210.540, 48.500],
+  ["M9", 210.540, 50.500],
+  ["M9", 210.540, 52.500],
+  ["M9", 210.540, 88.500],
+  ["M9", 210.540, 90.500],
+  ["M9", 210.540, 92.500],
+  ["M9", 210.540, 94.500],
+  ["M9", 210.540, 96.500],
+  ["M9", 210.540, 98.500],
+  ["M9", 210.540, 100.500],
+  ["M9", 210.540, 102.500],
+  ["M9", 210.540, 138.500],
+  ["M9", 210.540, 140.500],
+  ["M9", 210.540, 142.500],
+  ["M9", 210.540, 144.500],
+  ["M9", 210.540, 146.500],
+  ["M9", 210.540, 148.500],
+  ["M9", 210.540, 150.500],
+  ["M9", 210.540, 152.500],
+  ["M9", 210.540, 188.500],
+  ["M9", 210.540, 190.500],
+  ["M9", 210.540, 192.500],
+  ["M9", 210.540, 194.500],
+  ["M9", 210.540, 196.500],
+  ["M9", 210.540, 198.500],
+  ["M9", 210.540, 200.500],
+  ["M9", 210.540, 202.500],
+  ["M9", 260.540, 38.500],
+  ["M9", 260.540, 40.500],
+  ["M9", 260.540, 42.500],
+  ["M9", 260.540, 44.500],
+  ["M9", 260.540, 46.500],
+  ["M9", 260.540, 48.500],
+  ["M9", 260.540, 50.500],
+  ["M9", 260.540, 52.500],
+  ["M9", 260.540, 88.500],
+  ["M9", 260.540, 90.500],
+  ["M9", 260.540, 92.500],
+  ["M9", 260.540, 94.500],
+  ["M9", 260.540, 96.500],
+  ["M9", 260.540, 98.500],
+  ["M9", 260.540, 100.500],
+  ["M9", 260.540, 102.500],
+  ["M9", 260.540, 138.500],
+  ["M9", 260.540, 140.500],
+  ["M9", 260.540, 142.500],
+  ["M9", 260.540, 144.500],
+  ["M9", 260.540, 146.500],
+  ["M9", 260.540, 148.500],
+  ["M9", 260.540, 150.500],
+  ["M9", 260.540, 152.500],
+  ["M9", 260.540, 188.500],
+  ["M9", 260.540, 190.500],
+  ["M9", 260.540, 192.500],
+  ["M9", 260.540, 194.500],
+  ["M9", 260.540, 196.500],
+  ["M9", 260.540, 198.500],
+  ["M9", 260.540, 200.500],
+  ["M9", 260.540, 202.500],
+  ["M9", 310.540, 38.500],
+  ["M9", 310.540, 40.500],
+  ["M9", 310.540, 42.500],
+  ["M9", 310.540, 44.500],
+  ["M9", 310.540, 46.500],
+  ["M9", 310.540, 48.500],
+  ["M9", 310.540, 50.500],
+  ["M9", 310.540, 52.500],
+  ["M9", 310.540, 88.500],
+  ["M9", 310.540, 90.500],
+  ["M9", 310.540, 92.500],
+  ["M9", 310.540, 94.500],
+  ["M9", 310.540, 96.500],
+  ["M9", 310.540, 98.500],
+  ["M9", 310.540, 100.500],
+  ["M9", 310.540, 102.500],
+  ["M9", 310.540, 138.500],
+  ["M9", 310.540, 140.500],
+  ["M9", 310.540, 142.500],
+  ["M9", 310.540, 144.500],
+  ["M9", 310.540, 146.500],
+  ["M9", 310.540, 148.500],
+  ["M9", 310.540, 150.500],
+  ["M9", 310.540, 152.500],
+  ["M9", 310.540, 188.500],
+  ["M9", 310.540, 190.500],
+  ["M9", 310.540, 192.500],
+  ["M9", 310.540, 194.500],
+  ["M9", 310.540, 196.500],
+  ["M9", 310.540, 198.500],
+  ["M9", 310.540, 200.500],
+  ["M9", 310.540, 202.500],
+  ["M9", 360.540, 38.500],
+  ["M9", 360.540, 40.500],
+  ["M9", 360.540, 42.500],
+  ["M9", 360.540, 44.500],
+  ["M9", 360.540, 46.500],
+  ["M9", 360.540, 48.500],
+  ["M9", 360.540, 50.500],
+  ["M9", 360.540, 52.500],
+  ["M9", 360.540, 88.500],
+  ["M9", 360.540, 90.500],
+  ["M9", 360.540, 92.500],
+  ["M9", 360.540, 94.500],
+  ["M9", 360.540, 96.500],
+  ["M9", 360.540, 98.500],
+  ["M9", 360.540, 100.500],
+  ["M9", 360.540, 102.500],
+  ["M9", 360.540, 138.500],
+  ["M9", 360.540, 140.500],
+  ["M9", 360.540, 142.500],
+  ["M9", 360.540, 144.500],
+  ["M9", 360.540, 146.500],
+  ["M9", 360.540, 148.500],
+  ["M9", 360.540, 150.500],
+  ["M9", 360.540, 152.500],
+  ["M9", 360.540, 188.500],
+  ["M9", 360.540, 190.500],
+  ["M9", 360.540, 192.500],
+  ["M9", 360.540, 194.500],
+  ["M9", 360.540, 196.500],
+  ["M9", 360.540, 198.500],
+  ["M9", 360.540, 200.500],
+  ["M9", 360.540, 202.500],
+  ["M9", 410.540, 38.500],
+  ["M9", 410.540, 40.500],
+  ["M9", 410.540, 42.500],
+  ["M9", 410.540, 44.500],
+  ["M9", 410.540, 46.500],
+  ["M9", 410.540, 48.500],
+  ["M9", 410.540, 50.500],
+  ["M9", 410.540, 52.500],
+  ["M9", 410.540, 88.500],
+  ["M9", 410.540, 90.500],
+  ["M9", 410.540, 92.500],
+  ["M9", 410.540, 94.500],
+  ["M9", 410.540, 96.500],
+  ["M9", 410.540, 98.500],
+  ["M9", 410.540, 100.500],
+  ["M9", 410.540, 102.500],
+  ["M9", 410.540, 138.500],
+  ["M9", 410.540, 140.500],
+  ["M9", 410.540, 142.500],
+  ["M9", 410.540, 144.500],
+  ["M9", 410.540, 146.500],
+  ["M9", 410.540, 148.500],
+  ["M9", 410.540, 150.500],
+  ["M9", 410.540, 152.500],
+  ["M9", 410.540, 188.500],
+  ["M9", 410.540, 190.500],
+  ["M9", 410.540, 192.500],
+  ["M9", 410.540, 194.500],
+  ["M9", 410.540, 196.500],
+  ["M9", 410.540, 198.500],
+  ["M9", 410.540, 200.500],
+  ["M9", 410.540, 202.500],
 ]
 
 [[mode]]
