@@ -164,6 +164,8 @@ set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
 set hold_tns [sta::total_negative_slack -min]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing [sta::endpoint_violation_count min]
 set worst {}
 foreach {check delay} {setup max hold min} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
@@ -188,8 +190,8 @@ if {[llength $unannotated_top]} {
   lappend failures "[llength $unannotated_top] top nets without parasitics"
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "pass"}]
-set row [format "%-6s %-3s %9.1f %11.1f %9.1f %11.1f %8d %11d %6d  %s" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unconstrained_count \
+set row [format "%-6s %-3s %8.1f %9.1f %6d %8.1f %9.1f %6d %8d %7d %7d  %s" \
+  $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing $unconstrained_count \
   [llength $unannotated_partitions] [llength $unannotated_top] $verdict]
 set file [open $out/summary.txt w]
 puts $file $row
@@ -197,7 +199,10 @@ close $file
 set file [open $out/worst.txt w]
 puts $file [join $worst "\n"]
 close $file
-puts "mode   cor  setup_ps setup_tns_ps   hold_ps  hold_tns_ps unconstr no_parasit top_no  verdict"
+
+# Slacks in ps, failing endpoints, unconstrained endpoints, and nets without
+# parasitics in the partitions and at the top
+puts "mode   cor  setup_ps    tns_ps failed  hold_ps  hold_tns failed unconstr part_no  top_no  verdict"
 puts $row
 puts [join $worst "\n"]
 foreach pin [lrange [concat $unannotated_partitions $unannotated_top] 0 9] {

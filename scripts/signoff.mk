@@ -66,7 +66,7 @@ flat-timing:
 	  env $(call flat_env,$(corner)) SIGNOFF_MODE=$$mode FLAT_CORNER=$(corner) FLAT_OUT=$$out \
 	    $(TIMING_TOOL) scripts/flat_timing.tcl < /dev/null > $$out/flat.log 2>&1 || failed=$$((failed + 1));) \
 	done; \
-	echo "mode   cor  setup_ps setup_tns_ps   hold_ps  hold_tns_ps unconstr no_parasit top_no  verdict"; \
+	echo "mode   cor  setup_ps    tns_ps failed  hold_ps  hold_tns failed unconstr part_no  top_no  verdict"; \
 	for mode in $(OWN_MODES); do \
 	  for corner in $(OWN_CORNERS); do \
 	    out=$(OWN_DIR)/flat/$$mode/$$corner; \
