@@ -1,0 +1,127 @@
+Flat timing of the top
+======================
+
+These runs time the routed top with the four banks and the access partition
+as netlists, each level with its own extracted parasitics
+(``make flat-timing OWN_SOURCE=flow``). No level had a sign-off run of its own
+yet, so the netlists and SPEF files are the flow's, extracted without the via
+resistances that the sign-off extraction adds. The figures are estimates,
+since every path through an SRAM uses the kit's typical-only views with a 10%
+derate.
+
+Runs
+----
+
+===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
+Run   Layouts                          Mode  Corner Setup ps TNS ps   Failing Hold ps Failing Nets without
+                                                                      setup           hold    parasitics
+===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
+1     top laid out against an earlier  func  SS     -36.5    -204.4   15      24.1    0       0
+      view of the access partition     func  FF     313.1    0.0      0       5.5     0       0
+                                       shift SS     879.4    0.0      0       24.1    0       0
+                                       shift FF     1,037.3  0.0      0       5.5     0       0
+2     top rebuilt against the views    func  SS     -21.3    -114.7   9       24.1    0       0
+      of the same partition layouts    func  FF     291.8    0.0      0       10.4    0       0
+                                       shift SS     861.8    0.0      0       24.1    0       0
+                                       shift FF     1,028.2  0.0      0       10.4    0       0
+===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
+
+Every session also counts 31 unconstrained endpoints: the 29 bits of
+``apb_pwdata`` above bit 2, which nothing reads, and the first stage of each
+reset synchronizer.
+
+Run 1, responses into the access partition
+------------------------------------------
+
+The top of run 1 had been laid out against the views of an earlier access
+layout. Its worst paths ran from the response crossbar's vector station to
+the lane return registers in the access partition, and from the lane and
+vector command inputs into the same partition::
+
+  Startpoint: u_response_crossbar.g_vector[1].payload[118]$_DFF_P_
+  Endpoint: u_access/g_lane[0].u_return.rsp_data[54]$_DFF_P_
+                        480.5  480.5   clock network delay (propagated)
+                        417.8 1593.8   clock network delay (propagated)
+                               -36.5   slack (VIOLATED)
+
+The launch register at the top was clocked 63 ps after the capture register
+in the partition. The top's tree balances each partition to the mean latency
+written beside its view, and that view was the older one.
+
+Run 2, lane and vector command inputs
+-------------------------------------
+
+The top was rebuilt against the views of the same partition layouts. The
+response paths now pass. All nine failing paths start at an input port of
+the top (``vcmd_len``, ``vcmd_addr``, ``lane0_req_valid`` and
+``lane3_req_valid``) and end in the access partition, in the splitter or in a
+return queue::
+
+  Startpoint: vcmd_addr[3] (input port clocked by clk)
+  Endpoint: u_access/u_splitter.more$_DFF_P_
+                        553.3  553.3   clock network delay (propagated)
+                        470.0 1023.3 v input external delay
+       1    1.0   12.4   28.7 1071.3 v hold29292/Y (BUFx2_ASAP7_75t_R)
+       1    0.6   10.8   29.1 1100.4 v u_access/hold7477/Y (BUFx2_ASAP7_75t_R)
+       1    0.6   15.1   39.2 1139.6 v u_access/hold7478/Y (BUFx4_ASAP7_75t_R)
+                        468.7 1644.7   clock network delay (propagated)
+                               -21.3   slack (VIOLATED)
+
+The input delay counts from the late arrival of the register that stands for
+the mean of the whole design (553.3 ps), and the capture register takes its
+early arrival (468.7 ps), with no common path credited between them. Three
+hold buffers, one at the top and two in the partition, add 97 ps before the
+partition's input buffer. The flow's own timing of the same top, with the
+partitions as their Liberty views, read 4.1 ps of setup slack. The mid arrivals
+at SS show how the levels are balanced:
+
+========== ========= ======= ======= =======
+Registers  Count     Mean ps Min ps  Max ps
+========== ========= ======= ======= =======
+top        5,108     511.6   493.9   526.8
+u_access   9,438     507.8   497.3   523.4
+u_bank0    7,514     522.5   510.8   572.0
+u_bank1    7,514     522.4   510.7   571.9
+u_bank2    7,514     504.3   492.6   553.7
+u_bank3    7,514     528.8   517.1   578.3
+all        44,602    516.1
+========== ========= ======= ======= =======
+
+These paths are still open. The hold buffers on the ``vcmd_`` inputs and
+the port budget of those inputs inside the access partition are where they
+can be won back. Hold is met at both corners, with 10.4 ps at FF on a
+``lane1_vsd_valid`` input.
+
+Cross-check and what was not run
+--------------------------------
+
+The layouts of run 1 were also timed (``func``, SS) in the standalone
+OpenSTA. Hold agreed to 0.1 ps, and setup read -21.8 ps against -36.5 ps.
+On the worst path the two timers differed only at the two cells that take
+one net on two inputs, which the router timed about 7 ps slower each.
+
+OpenROAD's own hierarchical link could not be used. In a trial on an
+earlier access layout it left 2,587 nets at the partition boundaries without
+parasitics, and read 77.9 ps of setup slack where the router read 58.1 ps on
+the same files.
+
+The flow's SPEF of the access partition holds several entries for ten nets,
+which the timer sums.
+
+Scan shift and port skew on the same layouts
+--------------------------------------------
+
+On the layouts of run 1 every chain shifted the pattern, but the top's chain
+report gave chains 0 to 3 between 45 and 48 flops fewer than the netlist
+holds, so the scan shift failed. On the layouts of run 2 every chain of the
+bank (8), the access partition (8) and the top (17) shifted the pattern, and
+every chain report agrees with its netlist.
+
+Both runs share the partition layouts, so port skew is the same for both:
+
+================ ========== ========== ========
+Partition        SS ps      FF ps      Bar ps
+================ ========== ========== ========
+``vmu_bank``     49.5       24.7       58.8
+``vmu_access``   15.6       11.4       58.8
+================ ========== ========== ========
