@@ -49,6 +49,7 @@ Variable                        Use
                                 ``parasitics/SS.spef`` or ``FF.spef`` (the default)
 ``OWN_SOURCE=flow``             ``build/LEVEL/final.v``, ``final.odb`` and ``final.spef``
 ``SIGNOFF_RUN_vmu_bank=DIR``    takes that level from another sign-off run folder
+``SIGNOFF_ARGS``                further options of each sign-off run (``-D NAME=VALUE``)
 ``TIMING_TOOL``                 the program that runs the two timing scripts
 ``OWN_THREADS``                 threads of each timing session (default ``THREADS``)
 =============================== ===============================================================

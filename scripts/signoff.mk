@@ -4,6 +4,7 @@ SIGNOFF_LEVELS := vmu_bank vmu_access ormer_vmu
 SIGNOFF_PARTITIONS := vmu_bank vmu_access
 SIGNOFF_TOP := ormer_vmu
 SIGNOFF_OUT ?= $(BUILD)/signoff
+SIGNOFF_ARGS ?=
 OWN_DIR := $(BUILD)/scripts
 OWN_CORNERS := SS FF
 OWN_MODES := func shift
@@ -45,9 +46,9 @@ signoff:
 
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1); \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1 | cut -d ' ' -f 1-2); \
 	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
 	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
 
