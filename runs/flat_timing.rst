@@ -105,8 +105,13 @@ earlier access layout it left 2,587 nets at the partition boundaries without
 parasitics, and read 77.9 ps of setup slack where the router read 58.1 ps on
 the same files.
 
-The flow's SPEF of the access partition holds several entries for ten nets,
-which the timer sums.
+The layouts of run 2 were timed once more (``func``, SS) with the netlists
+and parasitics of the top's and the bank's sign-off runs, which add the via
+resistances, and the flow's files for the access partition, which had no
+sign-off run with parasitics yet. Setup read -20.9 ps, TNS -111.5 ps, with
+the same nine failing paths, and hold 24.1 ps. The flow's SPEF of the access
+partition holds several entries for ten nets, which the timer sums. FF and
+``shift`` were not run on the sign-off files.
 
 Scan shift and port skew on the same layouts
 --------------------------------------------
