@@ -273,11 +273,15 @@ class Chains:
         length = 0
         inverted = False
         elements = []
+        visited = set()
         while True:
             found = self.successor(net)
             if len(found) != 1:
                 raise NetlistError(f"{self.module.name} chain {index}: {len(found)} successors of net {net}")
             kind, element, through = found[0]
+            if element in visited:
+                raise NetlistError(f"{self.module.name} chain {index} meets {element} twice")
+            visited.add(element)
             inverted ^= through
             if kind == "port":
                 if element != f"scan_out[{index}]":
@@ -302,12 +306,10 @@ class Chains:
                 if output is None:
                     raise NetlistError(f"{name} scan_out[{chain}] is open")
             net = output
-            if length > len(self.module.instances) * 4096:
-                raise NetlistError(f"{self.module.name} chain {index} does not end")
 
 
 class Block:
-    """A partition as the top sees it: its pins and its traced chains."""
+    """A partition as the top sees it: its module and its traced chains."""
 
     def __init__(self, module, chains):
         self.module = module
@@ -365,7 +367,7 @@ def testbench(level, module, chains, clocks):
         f"  localparam int CYCLES = {cycles};",
         "",
         "  logic clk = 1'b0;",
-        f"  logic [CHAINS-1:0] scan_in = '0;",
+        "  logic [CHAINS-1:0] scan_in = '0;",
         "  wire [CHAINS-1:0] scan_out;",
         "  logic [BITS-1:0] pattern [CHAINS];",
         "  int length [CHAINS];",
