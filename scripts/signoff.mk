@@ -61,7 +61,7 @@ flat_env = PLATFORM_DIR=$(OWN_PLATFORM) FLAT_TOP=$(SIGNOFF_TOP) FLAT_PARTITIONS=
     FLAT_SPEF_$(level)=$(call own_spef,$(level),$(1)))
 
 flat-timing:
-	@failed=0; \
+	@failed=0; missing=0; \
 	for mode in $(OWN_MODES); do \
 	  $(foreach corner,$(OWN_CORNERS),out=$(OWN_DIR)/flat/$$mode/$(corner); rm -rf $$out; mkdir -p $$out; \
 	  env $(call flat_env,$(corner)) SIGNOFF_MODE=$$mode FLAT_CORNER=$(corner) FLAT_OUT=$$out \
@@ -72,11 +72,11 @@ flat-timing:
 	  for corner in $(OWN_CORNERS); do \
 	    out=$(OWN_DIR)/flat/$$mode/$$corner; \
 	    if [ -s $$out/summary.txt ]; then cat $$out/summary.txt; \
-	    else echo "$$mode $$corner did not finish: $$(grep -m 1 Error $$out/flat.log)"; failed=$$((failed + 1)); fi; \
+	    else echo "$$mode $$corner did not finish: $$(grep -m 1 Error $$out/flat.log)"; missing=$$((missing + 1)); fi; \
 	  done; \
 	done; \
 	cat $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat/$(mode)/$(corner)/worst.txt)) 2>/dev/null; \
-	test $$failed -eq 0 || { echo "flat timing: $$failed sessions failed ($(OWN_DIR)/flat)"; exit 1; }
+	test $$failed -eq 0 && test $$missing -eq 0 || { echo "flat timing: $$failed sessions failed ($(OWN_DIR)/flat)"; exit 1; }
 
 # Scan shift
 # The simulator shifts a pattern through every chain of the final netlist.
