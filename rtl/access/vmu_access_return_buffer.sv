@@ -523,8 +523,20 @@ module vmu_access_return_buffer
     assign lane_advance[lane] = (reserved & ~beat) | beat_accept[lane];
   end
 
+  // Assertions start once the reset has been low for four cycles, because the
+  // state before it and the first outputs of the reset pipeline are arbitrary;
+  // the start values only matter to simulation.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n == 1'b0};
+    if (&reset_history)
+      reset_seen <= 1'b1;
+  end
+
   // A line half always comes back on the channel of its bank pair
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vret0_valid |-> !port[vret0_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) vret1_valid |-> port[vret1_slot]);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) vret0_valid |-> !port[vret0_slot]);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) vret1_valid |-> port[vret1_slot]);
 
 endmodule

@@ -933,12 +933,24 @@ module vmu_bank
                    && !internal_pending
                    && (take_request ? room_ready[request_beats] : room_ready[internal_beats]);
 
+  // Assertions start once the reset has been low for four cycles, because the
+  // state before it and the first outputs of the reset pipeline are arbitrary;
+  // the start values only matter to simulation.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n == 1'b0};
+    if (&reset_history)
+      reset_seen <= 1'b1;
+  end
+
   // Invariants
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) is_request |-> $onehot0(hit_way));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) committed_beats <= 5'(RESPONSE_CAPACITY));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) is_request |-> $onehot0(hit_way));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) committed_beats <= 5'(RESPONSE_CAPACITY));
 
   // The pending-write table is sized so that a store hit always finds room
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
                    is_request && !squash && !marker && hit && !reserved_hit
                    |-> !(need_entry && !data_free) && !(need_dirty && !tag_free));
 

@@ -29,6 +29,18 @@ module vmu_top_arbiter #(
     end
   end
 
-  grant_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant) && (grant & ~request) == '0);
+  // Assertions start once the reset has been low for four cycles, because the
+  // state before it and the first outputs of the reset pipeline are arbitrary;
+  // the start values only matter to simulation.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n == 1'b0};
+    if (&reset_history)
+      reset_seen <= 1'b1;
+  end
+
+  grant_onehot: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant) && (grant & ~request) == '0);
 
 endmodule

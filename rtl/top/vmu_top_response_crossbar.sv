@@ -37,8 +37,20 @@ module vmu_top_response_crossbar
   logic [LANES-1:0][BANKS-1:0]       lane_grant;
   logic [1:0][1:0]                   vector_grant;
 
+  // Assertions start once the reset has been low for four cycles, because the
+  // state before it and the first outputs of the reset pipeline are arbitrary;
+  // the start values only matter to simulation.
+  logic [3:0] reset_history = '0;
+  logic       reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], rst_n == 1'b0};
+    if (&reset_history)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    source_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bank_valid[b] |-> bank_source[b] <= SOURCE_BITS'(VECTOR_SOURCE));
+    source_known: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) bank_valid[b] |-> bank_source[b] <= SOURCE_BITS'(VECTOR_SOURCE));
     assign bank_lane_payload[b] = {bank_slot[b][2:0], bank_data[b][63:0]};
     assign bank_vector_payload[b] = {bank_slot[b], bank_half[b], bank_data[b]};
     assign bank_to_vector[b] = bank_source[b] == SOURCE_BITS'(VECTOR_SOURCE);
