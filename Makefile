@@ -126,7 +126,7 @@ early-%: $(BUILD)/syn/%/synth.v
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
 # the floorplan and scan checks
-CI_STEPS := ci-design ci-mutants xcheck ci-flow ci-lec ci-early ci-checks
+CI_STEPS := ci-design ci-mutants xcheck ci-flow ci-lec ci-early ci-checks own-scripts-fail
 
 # Every step runs, and the last line counts them.
 ci:
