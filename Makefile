@@ -16,7 +16,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-all bench xcheck model lec early ci ci-design ci-mutants ci-flow ci-lec ci-early ci-checks versions FORCE
+.PHONY: all synth synth-all bench xcheck model lec early ci ci-design ci-mutants ci-coverage ci-flow ci-lec ci-early ci-checks versions FORCE
 
 all: synth-all
 
@@ -126,7 +126,7 @@ early-%: $(BUILD)/syn/%/synth.v
 # Continuous integration, in order: design and bench checks, the bank flow
 # through global placement, equivalence of its netlist, early sign-off, and
 # the floorplan and scan checks
-CI_STEPS := ci-design ci-mutants xcheck ci-flow ci-lec ci-early ci-checks own-scripts-fail
+CI_STEPS := ci-design ci-mutants ci-coverage xcheck ci-flow ci-lec ci-early ci-checks own-scripts-fail
 
 # Every step runs, and the last line counts them.
 ci:
@@ -149,6 +149,10 @@ ci-design:
 # Mutants are drawn over every module of the top's RTL, the partitions' too.
 ci-mutants:
 	signoff run signoff/ormer_vmu.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff-ci/mutants
+
+# Line and branch coverage of the RTL by every bench run
+ci-coverage:
+	signoff run signoff/ormer_vmu.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff-ci/coverage
 
 ci-flow:
 	@test -n "$(FLOW_CI_TARGET)" || { echo "flow/flow.mk names no FLOW_CI_TARGET"; exit 1; }
