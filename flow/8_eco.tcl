@@ -1,14 +1,15 @@
-# Timing ECO on the routed database, from extracted parasitics
+# Timing ECO on the routed database, one corner a session
 
 set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
+set step $::env(FLOW_ECO_STEP)
 source $flow_dir/libraries.tcl
 source $flow_dir/settings/$level.tcl
 if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
   source $::env(FLOW_SETTINGS_OVERRIDE)
 }
-read_db $out/7_route.odb
+read_db $out/$::env(FLOW_ECO_SOURCE).odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $flow_dir/sdc_read.tcl
@@ -18,33 +19,39 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extracted timing of the route
+# Each step loads one corner, as sign-off does. With both corners in one
+# session the port delays counted from a register that stands for the mean
+# latency of neither, and port paths read 10 to 20 ps better in setup and
+# worse in hold than at sign-off.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_eco.spef
-read_spef $out/8_eco.spef
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/8_eco_hold_before.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -digits 1 > $out/8_eco_setup_before.rpt
-puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+write_spef $out/8_eco_$step.spef
+read_spef $out/8_eco_$step.spef
+puts "eco $step ($corner): before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair
 # Fill comes out first, so that new and resized cells find room, and goes
-# back in once they are legal.
+# back in once they are legal. The setup step at the slow corner removes no
+# buffer, so that the hold buffers of the fast corner stay.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-check_placement -verbose -report_file_name $out/8_check_placement.rpt
+check_placement -verbose -report_file_name $out/8_eco_${step}_placement.rpt
 set cells_legal 1
 source $flow_dir/checks/supply.tcl
 
 # Route the edits
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out/8_eco_drc.rpt -verbose 1
-set antenna_violations [check_antennas -report_file $out/8_antenna.rpt]
-puts "eco: $antenna_violations antenna violations"
+  -output_drc $out/8_eco_${step}_drc.rpt -verbose 1
+set antenna_violations [check_antennas -report_file $out/8_eco_${step}_antenna.rpt]
+puts "eco $step: $antenna_violations antenna violations"
 
-write_db $out/8_eco.odb
+write_db $out/8_eco_$step.odb

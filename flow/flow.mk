@@ -2,8 +2,8 @@
 
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_PARTITIONS := vmu_bank vmu_access
-FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place 5_cts 6_global_route 7_route 8_eco
-FLOW_ROUTED_STAGES := 5_cts 6_global_route 7_route 8_eco final
+FLOW_STAGES := 1_floorplan 2_power 3_global_place 4_place 5_cts 6_global_route 7_route
+FLOW_ROUTED_STAGES := 5_cts 6_global_route 7_route
 FLOW_NETLIST_vmu_bank ?= $(BUILD)/syn/vmu_bank/synth.v
 FLOW_NETLIST_vmu_access ?= $(BUILD)/syn/vmu_access/synth.v
 FLOW_NETLIST_ormer_vmu ?= $(BUILD)/syn/ormer_vmu/synth.v
@@ -73,7 +73,6 @@ flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/che
 flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/checks/supply.tcl
 flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/checks/supply.tcl
 flow_inputs_7_route = $(BUILD)/$(1)/6_global_route.odb flow/7_route.tcl
-flow_inputs_8_eco = $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl
 
 # One stage of one level. A stage reruns when the content of its inputs
 # changes, so an unchanged database does not pull the stages behind it.
@@ -108,17 +107,44 @@ global-route-$(1): $(BUILD)/$(1)/6_global_route.odb
 route-$(1): $(BUILD)/$(1)/7_route.odb
 eco-$(1): $(BUILD)/$(1)/8_eco.odb
 
+# Timing ECO
+# Hold is repaired at the fast corner, then setup at the slow one, each in a
+# session of its own.
+$(BUILD)/$(1)/8_eco.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl)
+
+$(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/8_eco.inputs
+	@echo "flow: $(1) 8_eco"
+	@$(call flow_env,$(1),eco) FLOW_CORNER=FF FLOW_ECO_STEP=hold FLOW_ECO_SOURCE=7_route \
+	  /usr/bin/time -f "flow: $(1) 8_eco hold took %e s, %M kB" \
+	  $(PNR) -exit flow/8_eco.tcl > $(BUILD)/$(1)/8_eco_hold.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/8_eco_hold.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/8_eco_hold.log
+	@$(call flow_env,$(1),eco) FLOW_CORNER=SS FLOW_ECO_STEP=setup FLOW_ECO_SOURCE=8_eco_hold \
+	  /usr/bin/time -f "flow: $(1) 8_eco setup took %e s, %M kB" \
+	  $(PNR) -exit flow/8_eco.tcl > $(BUILD)/$(1)/8_eco_setup.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/8_eco_setup.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/8_eco_setup.log
+	@cp $(BUILD)/$(1)/8_eco_setup.odb $$@
+
 # Final database, DEF, netlist and parasitics. The last stage of a level is
 # the routed one, or the ECO that follows it where the level has one.
-$(BUILD)/$(1)/final.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/checks/supply.tcl FORCE
-	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/checks/supply.tcl)
+$(BUILD)/$(1)/final.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/final_timing.tcl flow/checks/supply.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/$(FLOW_LAST_$(1)).odb flow/final.tcl flow/final_timing.tcl flow/checks/supply.tcl)
 
+# The timing of the final database is read one corner a session, as at
+# sign-off, and final.summary holds both.
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.inputs
 	@echo "flow: $(1) final from $(FLOW_LAST_$(1))"
 	@$(call flow_env,$(1),final) FLOW_FINAL_SOURCE=$(FLOW_LAST_$(1)) /usr/bin/time -f "flow: $(1) final took %e s, %M kB" \
 	  $(PNR) -exit flow/final.tcl > $(BUILD)/$(1)/final.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/final.log; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/final.log
+	@for corner in SS FF; do \
+	  $(call flow_env,$(1),timing) FLOW_CORNER=$$$$corner $(PNR) -exit flow/final_timing.tcl \
+	    > $(BUILD)/$(1)/final_$$$$corner.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/final_$$$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/$(1)/final_SS.summary $(BUILD)/$(1)/final_FF.summary > $(BUILD)/$(1)/final.summary
 
 final-$(1): $(BUILD)/$(1)/final.odb
 	@cat $(BUILD)/$(1)/final.summary
