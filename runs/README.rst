@@ -1,0 +1,25 @@
+Runs
+====
+
+Each run below reached the stage given and decided something. Slacks are the
+worst of both modes and all corners at sign-off where a sign-off run was
+made, otherwise the flow's own extracted timing at the slow (setup) and fast
+(hold) corner. Overflow is counted on the real tracks at the global route.
+Area is the standard-cell area without fill and the utilization of the core
+(cells, taps and macros). The records beside this file tell the cause and
+the fix.
+
+======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+Run      Level       Commit   Stage reached  WNS ps   TNS ps Hold ps Overflow DRC       Area um2 (util)   Record
+======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+bank-1   vmu_bank    20320d4  sign-off       +117     0      +7.7    0        0         4,962 (66.6%)     ``2026-12-22-vmu_bank-first-signoff.rst``
+bank-2   vmu_bank    cc7f9dd  sign-off       +57      0      +8.6    0        stale GDS 4,914 (66.2%)     ``2026-12-22-vmu_bank-first-signoff.rst``
+top-r1   ormer_vmu   cc7f9dd  7_route        (+61)    0      (+10)   0        not routed                  ``2026-12-22-ormer_vmu-block-tracks.rst``
+top-g1   ormer_vmu   780c95f  6_global_route (-51.5)  (-547) (+12.1) 0        not routed                  ``2026-12-22-ormer_vmu-clock-balance.rst``
+top-g2   ormer_vmu   780c95f  final          (+57.7)  0      (+8.6)  0        not run   (70.5%)           ``2026-12-22-ormer_vmu-clock-balance.rst``
+bank-3   vmu_bank    18ce950  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-scan-reorder.rst``
+top-1    ormer_vmu   c81656e  sign-off, part +53.4    0      +12.7   0        not run   5,107 (70.5%)     ``2026-12-22-ormer_vmu-ir-drop.rst``
+======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+
+Figures in brackets come from the flow's own reports, not from a sign-off
+run.

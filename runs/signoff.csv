@@ -1,0 +1,16 @@
+name,figure,value
+vmu_bank,bench_load_hit_cycles,9
+vmu_bank,bench_refill_beat_cycles,6
+vmu_bank,bench_vload128_cycles,27
+vmu_bank,cell_area_um2,4651.6
+vmu_bank,core_area_um2,12101.4
+vmu_bank,die_area_um2,12345.2
+vmu_bank,excepted_endpoints,0
+vmu_bank,exceptions,1
+vmu_bank,hold_slack_ns,0.01089
+vmu_bank,period_ns,1.176
+vmu_bank,power_mw,29.7817
+vmu_bank,setup_slack_ns,0.047321
+vmu_bank,synth_cells,21715
+vmu_bank,timed_endpoints,39125
+vmu_bank,wire_length_um,243539
