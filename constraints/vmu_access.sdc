@@ -59,6 +59,12 @@ set lane_outputs {
 budget input 0.42 [get_ports $lane_inputs]
 budget output 0.42 [get_ports $lane_outputs]
 
+# Hold on the lane inputs is repaired here, at the registers, with 25 ps to
+# spare. At the fast corner the top's clock reaches this partition after the
+# top's mean arrival, and with a minimum of 0 the top put two hold buffers on
+# each port net, which cost the same nets 30 ps of setup at the slow corner.
+set_input_delay {*}$outside -min -25 [get_ports $lane_inputs]
+
 # Request crossbar sources
 # srcS_valid and srcS_bank feed the crossbar's combinational grant, so they
 # must leave the partition early, with 80% of the period outside.

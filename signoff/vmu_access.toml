@@ -98,3 +98,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["lane0_req_addr[0]", "lane0_req_addr[1]", "lane0_req_addr[2]", "lane1_req_addr[0]", "lane1_req_addr[1]", "lane1_req_addr[2]", "lane2_req_addr[0]", "lane2_req_addr[1]", "lane2_req_addr[2]", "lane3_req_addr[0]", "lane3_req_addr[1]", "lane3_req_addr[2]", "vcmd_addr[0]", "vcmd_addr[1]"]
+reason = "lane requests address an aligned doubleword, selected by the byte enables, and a vector command a word, as the interface specification's lane and vector command ports state"
+
+[[allow]]
+what = "constant_output"
+names = ["src0_flush", "src1_flush", "src2_flush", "src3_flush"]
+reason = "only the vector source carries the flush marker to the banks; the lane sources keep the common request format, whose flush bit they hold low"
