@@ -1,0 +1,62 @@
+# Ormer-VMU
+
+Ormer-VMU is the vector memory unit of a vector-thread core: four lanes and a
+vector command port share a 32 KB write-back data cache of four banks behind
+one AXI4 port with 128-bit data. It is built in ASAP7 for 850 MHz (`clk`,
+1.176 ns) with an APB register port on `apb_clk` (10 ns). The top
+`ormer_vmu` holds four copies of the bank partition `vmu_bank` and one access
+partition `vmu_access`.
+
+The specification is *Ormer-VMU implementation plan* (doc/), with the port
+and register description, the design review table, the protocol models,
+integration notes and the sign-off description beside it. Run records are in
+runs/.
+
+## Results
+
+Figures at commit cbc29ca (RTL and bench) with the layouts built from it.
+
+| Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | structure only failed; fixed at b2e1859, whole run not repeated | not run this round | runs/signoff.csv, sign-off runs at 1.6d |
+| Setup WNS at SS | >= 0 | +18.9 ps (flow), passed at sign-off | +29.2 ps (flow), passed at sign-off | -14.0 ps (flow, after ECO) | final.summary of each level |
+| Hold WNS at FF | >= 0 | +11.3 ps | +12.3 ps | +10.2 ps | final.summary |
+| Load hit latency | 11 cycles | 9 | | | bench, `FIGURE load_hit_cycles` |
+| Critical refill beat | 8 cycles | 6 | | | bench, `FIGURE refill_beat_cycles` |
+| 128-word vector load (hit) | 27 cycles | 27 | | | bench, `FIGURE vload128_cycles` |
+| Flat timing, func SS setup | >= 0 | | | -21.3 ps (earlier layout, run f4e57b2) | runs/flat_timing.rst |
+
+## Closed and open
+
+Closed: `vmu_bank` signs off (SIGNOFF PASS, recorded in runs/signoff.csv).
+The bench passes all 11 runs, and its tests are listed by design-review
+finding in tb/README.rst.
+
+Open, each with its figure in signoff/pending:
+
+- The top misses setup by 14.0 ps at SS on ten lane and vector command
+  inputs into `vmu_access`. The top placed two hold buffers on each of these
+  port nets. Commit b2e1859 moves that hold repair into the partition; the
+  partition and the top have not been rebuilt with it yet.
+- The top has no whole sign-off run on its current layout. The first partial
+  run failed structure, crossings, equiv, rtl and ir.
+- The flat timing script misses setup at SS in func by 21.3 ps on the same
+  inputs, on an earlier layout.
+- `make handoff` fails, because the top has no abstract or timing model yet.
+- Bank-level mutants survive at `vmu_bank_plru.sv` line 43, `vmu_bank.sv`
+  line 402 (walk state constant) and `vmu_bank_mshr.sv` line 291; they need
+  better tests.
+- RTL freeze is not declared.
+- CI (`.ci/run`) last passed on a clean clone before the mutant, coverage
+  and four-state steps were added; it has not been run on a clean clone since.
+
+## Use
+
+    make ci THREADS=4 SIGNOFF_JOBS=8     # the test command that CI runs
+    make bench                           # the testbench runs alone
+    make signoff THREADS=8               # every level to GDS, sign-off and the own scripts
+
+`build/` is the build folder. The project needs the `signoff` command, which
+is its sign-off; only SIGNOFF PASS counts as signed off. Synthesis, layout,
+simulation and equivalence run on the tools listed with their versions in
+tools/README.rst.
