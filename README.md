@@ -12,6 +12,10 @@ and register description, the design review table, the protocol models,
 integration notes and the sign-off description beside it. Run records are in
 runs/.
 
+![ormer_vmu placed, with the four banks and the access partition](runs/ormer_vmu-placed.png)
+
+The placed top above and the placed bank (runs/vmu_bank-placed.png) come from the flow's images of the build at cbc29ca.
+
 ## Results
 
 Figures at commit cbc29ca (RTL and bench) with the layouts built from it.
