@@ -15,35 +15,57 @@ sets. We build it in ASAP7 for 850 MHz at the slow corner (``clk`` period
    * - Level
      - Placed
      - Contains
-     - Cells (estimate)
+     - Cells
      - Macros
    * - ``vmu_bank``
      - four times
      - request pipeline, tag compare, MSHR file, pending-write table, fill
        buffer, writeback buffer, read-merge-write, response queue
-     - 20,000
+     - 21,715
      - 4 x ``fakeram7_64x21`` (tags, one per way), 2 x ``fakeram_256x128``
        (data)
    * - ``vmu_access``
      - once
-     - lane input stages, return queues, vector splitter, vector return
-       buffer, store gather, ordering checks
-     - 20,000
+     - lane input queues, return queues, command queue, vector splitter,
+       store buffers, vector return buffer, ordering checks, flush drain
+     - 28,068
      - none
    * - ``ormer_vmu``
      - top
      - request and response crossbars with their stations, memory-port
        arbiter, refill broadcast, APB registers, reset and clock-domain
        synchronizers
-     - 13,000
+     - 18,183
      - none
+
+The cell counts are those of the current synthesis, standard cells only (the
+top without its partitions). We had estimated 20,000 cells for each partition
+and 13,000 for the top, and each level's sign-off limit is twice its estimate.
+The access partition came out 40% above its estimate, mainly because it has
+9,438 flip-flops instead of about 6,500 (see Floorplan). The top is 40% above
+its estimate too, and both stay well within their limits.
 
 Memories are reached only through ``vmu_sram_tag`` and ``vmu_sram_data``, clock
 gates through ``vmu_clock_gate`` and synchronizers through ``vmu_sync`` and
-``vmu_reset_sync``. The sizes live in the package ``vmu_pkg``. ``MSHR_COUNT`` is
-planned at 8 and may be set anywhere from 6 to 12 once the first synthesis shows
-which value brings the bank nearest 20,000 cells. The bank is instantiated
-without parameter overrides, and the four copies share one netlist.
+``vmu_reset_sync``. The sizes live in the package ``vmu_pkg``. The bank is
+instantiated without parameter overrides, and the four copies share one
+netlist.
+
+``MSHR_COUNT`` is 6. The range of 6 to 12 was left open until the first
+synthesis of the bank, which gave these counts.
+
+=========== ======
+MSHRs       Cells
+=========== ======
+8           24,114
+7           22,618
+6           20,954
+=========== ======
+
+Each MSHR costs about 1,600 cells. Six is the lowest value that the range
+allows, so the bank stays above its 20,000-cell estimate. We keep it there
+rather than pad the bank up to the figure or cut function to get below it.
+Later changes to the bank RTL brought it to the 21,715 cells above.
 
 The kit's simulation models of both macros OR a write into the old word, which
 leaves tags unknown after they are cleared. All RTL and netlist simulations use
@@ -228,9 +250,27 @@ wait for a slot at full rate. With 8 slots a 17-line load stalls and takes 28 to
 Measured
 ~~~~~~~~
 
-Nothing here is measured yet. The bench will give ``load_hit_cycles``,
-``refill_beat_cycles`` and ``vload128_cycles`` at base offsets of 0 and 7
-words, and the placed edge-5 path will replace the estimate above.
+The bench measures the latencies on the RTL, each uncontended.
+
+=================================== ====== ======== =====
+Figure                              Plan   Measured Limit
+=================================== ====== ======== =====
+load hit                            9      9        11
+critical refill beat                6      6        8
+128-word vector load, base 0        25     26       27
+128-word vector load, base 7 words  26     27       27
+=================================== ====== ======== =====
+
+The vector load takes one cycle more than the count above, so at a 7-word
+offset it has no cycle to spare. A reserve station on the request or response
+path would put it over the limit, even though the load hit and the refill beat
+could still absorb one.
+
+In synthesis the bank's worst internal path does start at edge 5, but it runs
+from a tag macro through the way compare into the pending-write table rather
+than to the data macro address. It meets the period with 0.2 ps to spare on
+the netlist without wires. The routed bank meets setup at SS with 18.9 ps,
+and its worst path there is the ``rsp_valid`` output.
 
 Bank partition
 --------------
@@ -441,56 +481,87 @@ Access partition
 Lane input and return queues
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane request is registered on entry (edge 1) and tagged with a vector command
-number, described under the ordering checks. A load also takes a slot in the
-lane's eight-entry return queue. ``laneN_req_ready`` is a register output, so
-it falls one cycle ahead, when the queue will be full, and this holds stores
-back too. At edge 2 the request gets its bank from address bits [6:5], passes
-the ordering checks and enters the lane's source output register. That register
-can hold the store data once and drive it to both 64-bit halves of
-``srcS_data``, because ``srcS_be`` marks the half that is written.
+A lane request enters the lane's two-entry input queue at edge 1. The head of
+that queue is the lane input register. Each request is tagged on entry with a
+vector command number, described under the ordering checks, and a load also
+takes the lowest free entry of the lane's eight-entry return queue.
+``laneN_req_ready`` is a register output, so it falls one cycle ahead, when the
+input queue or the return queue will be full. The return queue does not count
+an entry that leaves in the same cycle, which keeps the response ready off this
+path and can drop the ready one cycle early. A full return queue holds stores
+back too.
 
-Each lane path is in order. A request held by an ordering check holds the
-lane's later requests behind it, and rule 1 below needs no separate check.
+At edge 2 the head gets its bank from address bits [6:5], passes the ordering
+checks and moves into the lane's source output register. That register holds
+the store data once and drives it to both 64-bit halves of ``srcS_data``,
+because ``srcS_be`` marks the half that is written. Each lane path is in
+order. A request held by an ordering check holds the lane's later requests
+behind it, so rule 1 below needs no separate check.
 
-Returns write their slot directly (``retR_slot`` is the queue entry), since the
-slot was reserved at acceptance. An entry leaves when it is complete and no
-older entry of the same microthread is still open. Each microthread's loads
-therefore return in order, while other microthreads can pass a miss. When the
-entry that may leave next is the one being written, its data goes straight into
-the lane return register (edge 9). Vector beats and microthread returns share
-the lane return register and take turns when both are waiting.
+Returns write their entry directly (``retR_slot`` is the entry number), since
+the entry was reserved at acceptance. An entry may leave when it is complete
+and no older entry of the same microthread is still open. Which entries may
+leave is kept in a register, and the lowest of them leaves first. Each
+microthread's loads therefore return in order, while other microthreads can
+pass a miss. When no entry may leave and the return that arrives has no older
+open entry, its data goes straight into the lane return register (edge 9).
+
+Vector beats and microthread returns share the lane return register. A vector
+beat takes it when the queue offers nothing and no return arrives, and
+otherwise the two take turns.
 
 Vector splitter and return buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The splitter takes one command at a time, in the order accepted, and issues
-its line requests on ``src4``. For a load it issues one ``KIND_VLOAD`` a cycle,
-each with a return buffer slot (0 to 11) reserved at issue. For a store it
-issues one ``KIND_VSTORE`` beat a cycle, two per line, and skips a half that
-has no word to write. A store beat is issued only once the gather holds its
-words, so vector stores run at up to half a line a cycle. ``vcmd_idle`` is high
-when no accepted command has line requests left to be granted.
+Accepted vector commands wait in a four-entry command queue. The splitter
+works on the oldest command that has requests left and issues them on
+``src4``, one a cycle.
 
-The return buffer holds twelve line slots of 256 bits and builds lane beats
-from them. Lane beat j of lane N carries elements ``8j+N`` and ``8j+4+N``. With
-a base that is not line-aligned those two words can come from adjacent lines,
-and a slot is therefore released only when all lane beats that need its line
-have left.
-The last beat of a lane has mask ``2'b01`` when the lane holds an odd number of
-elements.
+* A load issues one ``KIND_VLOAD`` for each line. Each takes a return buffer
+  slot (0 to 11) at issue, and the splitter waits when none is free.
+* A store issues one ``KIND_VSTORE`` beat for each line half that holds
+  elements of the command, so a half with no word to write is skipped. A beat
+  is issued only once every lane with a word in that half has the word in its
+  store buffer, which gives vector stores up to half a line a cycle.
+
+A command leaves the queue with the grant of its last request.
+``vcmd_idle`` is a register output that is high when the queue is empty. The
+flush markers leave through the same source register and go before any line
+request.
+
+The return buffer holds twelve line slots of 256 bits, which the splitter
+reserves in order. Lane beat j of lane N carries elements ``8j+N`` and
+``8j+4+N``. With a base that is not line-aligned those two words can come from
+adjacent lines, in which case the beat takes its first word from the high half
+of one slot and the second from the low half of the next.
+
+A line half that arrives on ``vret0`` or ``vret1`` is caught in a landing
+register of its channel and stored in its slot one cycle later, rotated so that
+each lane reads its own 32-bit column. Each lane walks the slots in order and
+takes each word from the arriving half, the landing register or the slot,
+whichever holds it. A half is thus passed to the lanes in the cycle it arrives.
+The oldest slot is released once both its halves are present and no lane still
+points at it. The last beat of a lane has mask ``2'b01`` when the lane holds an
+odd number of elements.
 
 Store gather
 ~~~~~~~~~~~~
 
 Vector store data arrives on each lane's ``vsd`` port, two words a beat, in
-slot order, and is gathered into line halves with whole-word byte enables. Each
-lane sends and receives exactly ``ceil(n_N/2)`` vector beats, where n_N is the
-number of the command's elements that belong to lane N, and none when n_N is 0.
-For example, a command of 9 words gives n = 3, 2, 2, 2, so lane 0 sends two
-beats (the second with one word) and lanes 1 to 3 one beat each. A command of 3
-words gives lane 3 no beat at all. Beats of several accepted store commands
-follow the order of the commands.
+slot order. Each lane has a store buffer of four words, filled a beat at a
+time. The buffer counts the beats that the accepted store commands still owe
+it and raises ``vsd_ready`` only while beats are owed and a beat fits. A line
+half takes at most one word from each lane. Column c of the half holds the word
+of lane (c - offset) mod 4, where offset is the command's word offset within a
+half (address bits [3:2]), and the byte enables cover whole words. A lane thus
+gives at most one word a cycle, and a ``vsd`` beat every other cycle keeps up.
+
+Each lane sends and receives exactly ``ceil(n_N/2)`` vector beats, where n_N is
+the number of the command's elements that belong to lane N, and none when n_N
+is 0. For example, a command of 9 words gives n = 3, 2, 2, 2, so lane 0 sends
+two beats (the second with one word) and lanes 1 to 3 one beat each. A command
+of 3 words gives lane 3 no beat at all. Beats of several accepted store
+commands follow the order of the commands.
 
 Ordering checks
 ~~~~~~~~~~~~~~~
@@ -516,20 +587,28 @@ ports. A request is granted in the cycle of its ``srcS`` handshake.
 #. Any other two requests to one address complete in request crossbar grant
    order. The bench accepts either outcome.
 
-Rules 2 and 3 are a range check against each accepted command that still has
-lines to grant. The check subtracts the line address (address bits [31:5]) of
-the command's next ungranted line from the request's, modulo 2^27, and compares
-the difference with the number of lines left, so a command that wraps past the
-top of the address space is handled too. Rules 2 and 3 hold only requests
-accepted after the command, and rule 4 waits only for requests accepted before
-it, so the rules can't wait on each other. This is the fix for a lane store
-accepted one cycle before a vector load to its line, which each rule would
-otherwise hold for the other.
+Rules 2 and 3 compare the request at the head of each lane's input queue with
+every queued command that still has lines to grant. A command spans at most 17
+lines, so its lines lie in the 32-line block (1 KB) of its first line or in
+the next block. Each command keeps its next ungranted line and its last line as
+counts from the start of its first block. The request's line is placed in that
+count by comparing its block with the command's first and next block, and is
+then compared with both bounds. The next block wraps at the top of the address
+space, so a command that wraps is handled too. The last line and the next block
+are worked out in the cycle after the command is accepted. Until then the
+command holds every request that it could hold, whatever its line.
+
+For rule 4 the splitter issues nothing while any lane holds a request accepted
+before the command, in its input queue or in its source output register.
+Rules 2 and 3 hold only requests accepted after the command, and rule 4 waits
+only for requests accepted before it, so the rules can't wait on each other.
+This is the fix for a lane store accepted one cycle before a vector load to
+its line, which each rule would otherwise hold for the other.
 
 An ungranted microthread request holds back all later commands, and its number
-is therefore at most one behind the oldest command still in the queue. A command
-number two bits wider than the command queue index thus compares correctly
-modulo its range.
+is therefore at most one behind the oldest command still in the queue. A
+command number two bits wider than the command queue index (4 bits for 4
+entries) thus compares correctly modulo its range.
 
 Note that with in-order lanes, a request held by rule 3 also holds its lane's
 later requests to other lines. If a vector store's ``vsd`` data depends on such
@@ -548,13 +627,42 @@ On ``ctl_flush_start`` the access partition drains in this order.
    lane computes from a microthread load, so closing them at once could hang
    the flush.
 #. The ``vsd`` ports stay open throughout.
-#. When the partition holds no request, no held store and no ungathered store
-   data, and ``vcmd_idle`` is high, the splitter sends one flush marker to each
-   bank on ``src4`` (``srcS_flush`` set, ``srcS_bank`` 0 to 3), behind all
+#. When no lane holds a request, the command queue is empty (``vcmd_idle``
+   high), the splitter's source register is empty and no store word is left in
+   the store buffers, the splitter sends one flush marker to each bank on
+   ``src4`` (``srcS_flush`` set, ``srcS_bank`` 0 to 3 in turn), behind all
    granted requests.
 #. On ``ctl_flush_done`` the ports reopen.
 
 Loads accepted before the ports closed return normally during the flush.
+
+Timing
+~~~~~~
+
+The first synthesis of the access partition missed the period on paths from
+the crossbar grant (``src4_ready`` above all), from the slot numbers of the
+vector return channels and from the arithmetic on a new command. We split
+these paths by one rule: a late signal only picks between results that were
+worked out from registers, or enables a clock gate.
+
+* The command queue writes its free tail entry from the port every cycle, so
+  an accept only moves the tail. A command's last line and next block are
+  worked out in the cycle after it is accepted.
+* The splitter keeps each lane's share of the next request in registers,
+  loaded a cycle ahead. The store buffers, the command queue head and the
+  return buffer tail are worked out for both outcomes of the grant, or move
+  behind clock gates that the grant enables.
+* The return buffer lands each arriving half in a register before storing it,
+  and settles each lane's beat from registers except for the two arrival
+  compares.
+* The return queue keeps in a register which entries may leave.
+* Every block takes a registered copy of the reset of its own, so no reset
+  net spans the partition.
+
+Synthesis now meets the period with 64 ps to spare, and the latencies did not
+change. The rework added about 560 flip-flops (to 9,438) and 160 um2 of cells,
+and a request in the first cycle of a command is held while that command's
+last line is unknown, as described under the ordering checks.
 
 Top level
 ---------
@@ -881,7 +989,8 @@ column, two columns of banks and the east column. The banks form a 2 x 2 array
 around a west-to-east spine, with their pins on the edge facing it. The lane
 and vector ports enter ``vmu_access`` from the west edge through the strip, AXI
 enters the east column from the east edge, and APB enters the APB block at the
-north end of the crossbar column.
+north end of the crossbar column. ``clk``, ``rst_n`` and the scan ports
+enter on the south edge below the crossbar column.
 
 The crossbar column holds both crossbars and their first stations, so all
 request and response traffic meets there. Because the top has no horizontal
@@ -890,14 +999,16 @@ banks leave the crossbar column through the spine. The spine also carries the
 refill broadcast bus and the west banks' memory channels, with stations where a
 span needs one. The east column holds the AXI registers, the memory-port arbiter
 and the refill broadcast source. The channel between the bank columns is plain
-and 12 um wide at most.
+and may be 12 um wide at most.
 
 Sizes
 ~~~~~
 
-The sizes below rest on cell estimates until the first synthesis, and the
-macro sizes are the abstract models'. Utilization is cells plus macros over the
-core.
+Utilization is cells plus macros over the core, and the starting utilization
+counts the cells of the synthesized netlist. We size each partition for a
+starting figure of 53% (bank) or 58% (access), and the outline check accepts
+3 points either way. Macro sizes are those of the abstract models. The table
+gives each size as built and how we got it.
 
 .. list-table::
    :header-rows: 1
@@ -907,35 +1018,43 @@ core.
      - Size (um)
      - Derivation
    * - ``vmu_bank``
-     - about 136 x 90
-     - Two data macros of 16.72 x 84 um and four tag macros of 5.51 x 11.2 um
-       give 3,055 um2, and the cells about 3,300 um2. At 53% that needs about
-       12,000 um2. The 84 um data macros with their halos set the height of
-       about 90 um, which leaves a width of about 133 um. Rounded up to 136,
-       the bank starts at 52% on these estimates.
+     - 136.08 x 90.72
+     - The 84 um data macros with their halos set the height, 332 rows, an
+       even count. The width of 2,500 sites came from the cell estimate (two
+       data macros of 16.72 x 84 um and four tag macros of 5.51 x 11.2 um give
+       3,056 um2, and about 3,300 um2 of cells at 53% need about 12,000 um2).
+       The synthesized bank has 3,677 um2 of cells on a core of 12,101 um2,
+       which starts it at 55.6%.
    * - ``vmu_access``
-     - about 33 x 215
-     - About 6,500 flip-flops: 2,048 for the return queue data (4 lanes x 8 x
-       64 bits), 3,072 for the return buffer (12 x 256 bits), and about 1,400
-       for port registers, tags and control. As scan flip-flops of 0.36 um2
-       they take about 2,400 um2 of about 4,100 um2 of cells. At 58% that is
-       about 7,100 um2, and at full die height the width is 33 um.
+     - 37.26 x 215.46
+     - We estimated about 6,500 flip-flops (2,048 for the return queue data of
+       4 lanes x 8 x 64 bits, 3,072 for the return buffer of 12 x 256 bits and
+       about 1,400 for the rest), which gave 33 um at full height. Synthesis
+       came to 8,875 flip-flops and 4,502 um2, so we widened the partition to
+       670 sites by 794 rows for 58%. The timing rework has since brought it to 9,438
+       flip-flops and 4,661 um2, which starts it at 60.1% of its 7,756 um2
+       core.
    * - spine
-     - about 33 tall
+     - 34.02 tall
      - At its west end it carries all four banks' request, response and event
        ports, 326 wires a bank or about 1,300 in all. M2, M4 and M6 give 64
        horizontal tracks per micron, and at 63% of them (the rest is left for
        vias to stations and bank pins) that is 40 wires a micron, so 1,300
-       wires need 32 um. Further east fewer wires remain.
+       wires need 32 um. Further east fewer wires remain. The spine is what the
+       core height leaves between the two bank rows.
    * - die
-     - about 410 x 217
-     - The width is 3 um of port strip, 33 for ``vmu_access``, 50 for the
-       crossbar column, 136 + 12 + 136 for the banks and their channel and
-       40 for the east column. The height is 90 + 33 + 90 plus edge margins.
+     - 413.53 x 216.81
+     - The width is 2.16 um of port strip, 37.26 for ``vmu_access``, 50.04 for
+       the crossbar column, 136.08 + 10.8 + 136.08 for the banks and their
+       channel and 40.03 for the east column, plus a core margin of 0.54 on
+       each side. The core is 215.73 tall, one row more than the access
+       partition, because the partition is lifted by 36 nm so that its pins
+       land on the top's M4 tracks. It holds two bank rows of 90.72 and the
+       spine.
 
 The crossbar and east columns are wider than their logic needs. Without about
 40 um of extra width in them the die would be only 1.7 times as wide as tall,
-and the extra width gives the outline its planned ratio of about 1.9.
+and the extra width gives the outline its ratio of 1.91.
 
 Inside a bank the two data macros stand at the west and east edges with their
 pins facing in, and the tag macros sit in the middle near the partition pins, so
@@ -949,15 +1068,25 @@ over the partitions and horizontally only in the spine and the columns.
 Measured
 ~~~~~~~~
 
-Not yet measured: the first synthesis cell areas, the starting utilization of
-each partition, the spine's global-route overflow at its west end and the
-channel widths.
+========================== ============ ============== =============
+Figure                     ``vmu_bank`` ``vmu_access`` ``ormer_vmu``
+========================== ============ ============== =============
+starting utilization       55.6%        60.1%          67.5%
+utilization after routing  64.1%        83.7%          70.5%
+========================== ============ ============== =============
+
+Scan flip-flops, the clock tree and the hold and repair buffers account for
+the rise. The outline check reads a die of 413.5 x 216.8 um, a ratio of 1.91, and a
+channel of 10.8 um between the bank columns. The top's global route has no
+overflow with only M2 keeping a reserve for pin access, and its detailed
+route has no violations.
 
 Power grid
 ----------
 
-The partitions' supply grids end on M6. The top has an M8 and M9 mesh fed from a
-bump grid, and reaches the partitions' M6 through via stacks on M7, which keeps
+The partitions' supply grids end on M6. The top has an M8 and M9 mesh of 2 um
+straps (the widest the kit allows) every 12.5 um, fed from 16 um bump pads every
+50 um, and reaches the partitions' M6 through via stacks on M7, which keeps
 most of M7 for vertical signals. In the columns and the spine the top has its
 own rails and straps below M7.
 
@@ -970,8 +1099,11 @@ are estimates from the abstract models.
 Measured
 ~~~~~~~~
 
-Not yet measured: the workload's logic power, the IR drop at each level and the
-bump positions, which come from the chip.
+The sign-off runs give 29.8 mW for a bank, macros included, and 6.5 mW for
+the access partition. The static drop is 0.48% inside the bank, and 0.40% on
+VDD and 0.31% on VSS in the top's mesh, well within the split above. The top's
+figure takes the access partition's power from its Liberty view and holds only
+for the bump sites that we assumed. The real sites come from the chip.
 
 Port budgets
 ------------
@@ -986,53 +1118,87 @@ the receiving partition in proportion to their spans, with a fixed share for the
 partition's route from pin to register. Two inputs are not simple
 register-to-register paths. ``srcS_ready`` and ``rsp_ready`` are combinational
 grants, so they share one cycle between the driving register, the arbiter in the
-top and the register that takes the grant.
+top and the register that takes the grant. The valid and target of each
+request (``srcS_valid``, ``srcS_bank``) and response (``rsp_valid``,
+``rsp_source``) feed those grants, so they must leave their partition early.
+
+The shares below are the ones in each partition's constraints. In ``shift``
+every port has 40%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 32 48 20
 
    * - Port group
      - Path
-     - Span (estimate)
-   * - ``src*`` out of ``vmu_access``
-     - source register, arbiter, spine, station at the bank edge
-     - up to about 250 um
-   * - ``src*_ready`` into ``vmu_access``
-     - source registers, arbiter, back
-     - about 50 um each way
+     - Share outside
+   * - lane and vector ports of ``vmu_access``, in and out
+     - outside, port strip (about 24 ps), ``vmu_access`` register
+     - 42%
+   * - ``srcS_valid``, ``srcS_bank`` out of ``vmu_access``
+     - source register, request crossbar grant
+     - 80%
+   * - other ``src*`` out of ``vmu_access``
+     - source register, five-way mux, spine, station at the bank edge (up to
+       about 250 um)
+     - 65%
+   * - ``srcS_ready`` into ``vmu_access``
+     - source registers (20%), arbiter and about 50 um each way (35%), back
+     - 55%
    * - ``ret*``, ``vret*`` into ``vmu_access``
-     - crossbar station, return register
-     - short
-   * - ``req_*`` into a bank
+     - crossbar station beside the east edge, return register
+     - 20%
+   * - ``ctl_*`` into ``vmu_access``
+     - APB block register, up to about 215 um
+     - 50%
+   * - ``req_*`` into a bank, ``req_ready`` out
      - station at the bank edge, input register
-     - short
-   * - ``rsp_*`` out of a bank
-     - response register, spine, crossbar station
-     - up to about 200 um (east banks)
+     - 50%
+   * - ``rsp_valid``, ``rsp_source`` out of a bank
+     - response register, response crossbar grant
+     - 80%
+   * - ``rsp_slot``, ``rsp_half``, ``rsp_data`` out of a bank
+     - response register, spine (about 200 um for an east bank), four-way
+       mux, crossbar station
+     - 60%
    * - ``rsp_ready`` into a bank
-     - response registers, arbiter, back
-     - up to about 200 um each way
-   * - ``ar_*``, ``aw_*``, ``w_*`` out of a bank
-     - bank register, spine, arbiter in the east column
-     - up to about 230 um (west banks)
-   * - ``r_*``, ``b_*`` into a bank
-     - station at the bank edge, bank register
-     - short
-   * - ``ctl_*``, ``evt_*``
-     - bank or APB block register, APB block or partition register
-     - up to about 300 um
-   * - lane and vector ports
-     - outside, port strip, ``vmu_access`` register
-     - the specification's 470 ps outside, plus the strip
+     - response registers (20%), spine both ways with the arbiter (40%), back
+     - 60%
+   * - ``ar_*``, ``aw_*``, ``w_*``, ``b_ready`` out of a bank
+     - bank register, spine, arbiter in the east column (up to about 300 um
+       for a west bank)
+     - 60%
+   * - ``ar_ready``, ``aw_ready``, ``w_ready``, ``b_valid``, ``b_resp``
+       into a bank
+     - arbiter, spine, bank register
+     - 50%
+   * - ``r_*`` into a bank, ``r_ready`` out
+     - refill broadcast station at the bank edge, bank register
+     - 50%
+   * - ``ctl_init_done``, ``evt_*`` out of a bank
+     - bank register, APB block (up to about 300 um)
+     - 60%
+   * - ``rst_n`` of either partition
+     - the top's reset copy beside the partition, reset tree inside
+     - 30%
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the partition keeps 60% for the ``scan_en`` tree
+     - 40%
 
-The shares in use now are in each partition's constraints.
+The lane and vector inputs of ``vmu_access`` also have a minimum outside delay
+of -25 ps. Hold on them is then repaired inside the partition, because with a
+minimum of 0 the top put two hold buffers on each of these port nets, and they
+cost the same nets 30 ps of setup at SS.
 
 Measured
 ~~~~~~~~
 
-Not yet measured: the spans from placed pins and stations, and the budgets
-taken from them.
+Flat timing of the routed top with the partitions as netlists meets hold with
+10.4 ps at FF. At SS nine paths from lane and vector command inputs into
+``vmu_access`` miss setup by up to 21.3 ps, on a layout from before the -25 ps
+minimum above, and the top has not yet been rebuilt with it. The port registers
+of the routed bank lie within 49.9 ps of the mean clock arrival, against a bar
+of 58.8 ps. The spans have not been measured from the placed pins.
 
 Protocol models
 ---------------
@@ -1045,17 +1211,22 @@ cycle by cycle, with its tag, MSHR, fill, merge and pending-write state and only
 the stalls, bypasses and replays stated in this plan. Both check data, order,
 ownership of a line and deadlock.
 
-They run at the smallest size at which requests collide: two sources, one bank
-and two MSHRs. They need at least three lines that map to one set of two ways,
-so that a dirty eviction, the wait for B and each replay cause are reached. With
-two lines in a two-way set no line is ever evicted. Each counterexample becomes
-a bench test.
+They run at the smallest size at which requests collide: two lanes and the
+splitter, one bank, and one or two MSHRs. Lines must be able to evict each
+other, so that a dirty eviction, the wait for B and each replay cause are
+reached. With two lines in a two-way set no line is ever evicted, so the
+pipeline model has three lines in a two-way set and the message model two lines
+in a one-way set. Each counterexample becomes a bench test.
 
 Results
 ~~~~~~~
 
-Not yet run. What the models find, what they leave out and what their writer
-had to decide will be added here.
+Both models pass, with every cover reached, and each of 19 broken copies is
+caught. The message model found one deadlock that no rule of the interface
+prevented (a held request that blocks the ``vsd`` data of a vector store), and
+the interface now states the lane rule that avoids it. The states, the
+decisions the models take where the plan was silent and the bench tests taken
+from them are in *Ormer-VMU protocol models*.
 
 Sign-off levels
 ---------------
