@@ -19,6 +19,10 @@ top-g1   ormer_vmu   780c95f  6_global_route (-51.5)  (-547) (+12.1) 0        no
 top-g2   ormer_vmu   780c95f  final          (+57.7)  0      (+8.6)  0        not run   (70.5%)           ``2026-12-22-ormer_vmu-clock-balance.rst``
 bank-3   vmu_bank    18ce950  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-scan-reorder.rst``
 top-1    ormer_vmu   c81656e  sign-off, part +53.4    0      +12.7   0        not run   5,107 (70.5%)     ``2026-12-22-ormer_vmu-ir-drop.rst``
+bank-4   vmu_bank    cbc29ca  sign-off       +47.3    0      +10.9   0        0         (64.1%)           ``2026-12-22-vmu_bank-signoff-excerpt.txt``
+access-1 vmu_access  cbc29ca  sign-off       +33.4    0      +9.9    0        0         (81.6%)           ``2026-12-22-vmu_access-signoff-excerpt.txt``
+top-2    ormer_vmu   cbc29ca  final          (-14.0)  (-50)  (+10.2) 0        not run   (70.5%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
+access-2 vmu_access  b2e1859  final          (+42.1)  0      (+11.4) 0        not run   (83.7%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
 ======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off

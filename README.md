@@ -22,13 +22,13 @@ Figures at commit cbc29ca (RTL and bench) with the layouts built from it.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | structure only failed; fixed at b2e1859, whole run not repeated | not run this round | runs/signoff.csv, sign-off runs at 1.6d |
-| Setup WNS at SS | >= 0 | +18.9 ps (flow), passed at sign-off | +29.2 ps (flow), passed at sign-off | -14.0 ps (flow, after ECO) | final.summary of each level |
-| Hold WNS at FF | >= 0 | +11.3 ps | +12.3 ps | +10.2 ps | final.summary |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (bank-4) | failed structure only (access-1); allow entries at b2e1859 pass it alone, whole run not repeated | not run on the current layout | runs/signoff.csv |
+| Setup WNS | >= 0 | +47.3 ps (sign-off, run bank-4) | +33.4 ps (sign-off, run access-1) | -14.0 ps at SS (flow after ECO, run top-2) | runs/signoff.csv, runs/ table |
+| Hold WNS | >= 0 | +10.9 ps (sign-off) | +9.9 ps (sign-off) | +10.2 ps at FF (flow, run top-2) | runs/signoff.csv, runs/ table |
 | Load hit latency | 11 cycles | 9 | | | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | 6 | | | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | 27 | | | bench, `FIGURE vload128_cycles` |
-| Flat timing, func SS setup | >= 0 | | | -21.3 ps (earlier layout, run f4e57b2) | runs/flat_timing.rst |
+| Flat timing, func SS setup | >= 0 | | | -21.3 ps (earlier layout, commit f4e57b2) | runs/flat_timing.rst |
 
 ## Closed and open
 
@@ -36,12 +36,13 @@ Closed: `vmu_bank` signs off (SIGNOFF PASS, recorded in runs/signoff.csv).
 The bench passes all 11 runs, and its tests are listed by design-review
 finding in tb/README.rst.
 
-Open, each with its figure in signoff/pending:
+Open (the sign-off misses also stand in signoff/pending with their figures):
 
 - The top misses setup by 14.0 ps at SS on ten lane and vector command
   inputs into `vmu_access`. The top placed two hold buffers on each of these
   port nets. Commit b2e1859 moves that hold repair into the partition; the
-  partition and the top have not been rebuilt with it yet.
+  partition was rebuilt with it (run access-2: +42.1 ps at SS, hold +11.4 ps
+  at FF), but the top has not been rebuilt on its views.
 - The top has no whole sign-off run on its current layout. The first partial
   run failed structure, crossings, equiv, rtl and ir.
 - The flat timing script misses setup at SS in func by 21.3 ps on the same
@@ -51,6 +52,8 @@ Open, each with its figure in signoff/pending:
   line 402 (walk state constant) and `vmu_bank_mshr.sv` line 291; they need
   better tests.
 - RTL freeze is not declared.
+- The design review table still marks some tests as planned that the bench
+  now has.
 - CI (`.ci/run`) last passed on a clean clone before the mutant, coverage
   and four-state steps were added; it has not been run on a clean clone since.
 
