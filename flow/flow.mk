@@ -39,11 +39,11 @@ FLOW_CI_DEF := $(BUILD)/vmu_bank/3_global_place.def
 .PHONY: flow-ci flow-all flow-cases flow-images
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) power-$(level) global-place-$(level) place-$(level) images-$(level))
 .PHONY: $(foreach level,$(LEVELS),cts-$(level) global-route-$(level) route-$(level) eco-$(level) final-$(level) gds-$(level) picture-$(level))
-.PHONY: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
+.PHONY: $(foreach level,$(LEVELS),views-$(level))
 
 flow-ci: $(BUILD)/vmu_bank/3_global_place.odb flow-cases
 
-flow-all: $(addprefix gds-,$(LEVELS)) $(addprefix views-,$(FLOW_PARTITIONS))
+flow-all: $(addprefix gds-,$(LEVELS)) $(addprefix views-,$(LEVELS))
 
 flow-images: $(addprefix images-,$(LEVELS))
 
@@ -189,8 +189,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call flow_level,$(level))))
 
-# Partition views
-# Written from the final database and its extracted parasitics, each corner
+# Views of each level
+# The top's serve its hand-off, the partitions' also the top's own flow. Written from the final database and its extracted parasitics, each corner
 # in a session of its own and from a copy of the SDC without set_driving_cell,
 # whose delay would otherwise be counted into every arc.
 define flow_views
@@ -209,7 +209,7 @@ $(BUILD)/$(1)/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(BUILD)/$(1)/$(1)_
 views-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call flow_views,$(level))))
 
 # Bad inputs
 # Each case runs the bank stages in a folder of its own until one fails, and

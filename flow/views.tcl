@@ -1,4 +1,4 @@
-# Partition views for the top: abstract LEF and a Liberty model of one corner
+# Views of a level: abstract LEF and a Liberty model of one corner
 
 set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(FLOW_LEVEL)
