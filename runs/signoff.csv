@@ -2,18 +2,18 @@ name,figure,value
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
-vmu_access,cell_area_um2,6269.47
+vmu_access,cell_area_um2,6435.45
 vmu_access,core_area_um2,7756.27
 vmu_access,die_area_um2,8028.04
 vmu_access,excepted_endpoints,0
 vmu_access,exceptions,1
-vmu_access,hold_slack_ns,0.009941
+vmu_access,hold_slack_ns,0.006454
 vmu_access,period_ns,1.176
-vmu_access,power_mw,6.48534
-vmu_access,setup_slack_ns,0.033385
+vmu_access,power_mw,6.89081
+vmu_access,setup_slack_ns,0.049807
 vmu_access,synth_cells,28068
 vmu_access,timed_endpoints,49890
-vmu_access,wire_length_um,308179
+vmu_access,wire_length_um,306209
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6
 vmu_bank,bench_vload128_cycles,27
