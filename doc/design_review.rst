@@ -5,8 +5,15 @@ Before any design work the implementation plan was reviewed against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. Rows R1 to R11 are the faults found then. Rows R12 to R17 come from a
 second reading of the plan after those fixes. Every fix below is now in the
-plan. A bench run or model marked "planned" is not yet in place, and its name
-may still change.
+plan.
+
+The last column names what covers each case. A bench test is given by its run
+(``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
+protocol model is credited only where a broken copy without the fix is caught
+(*Ormer-VMU protocol models*, section Results). Layout runs carry their names
+from *Runs*. Where part of a case has no test yet, the row says what is
+missing. At commit 91748c4 every bench run, the four-state reset check, both
+models and their broken copies passed.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +34,12 @@ may still change.
        wrong in the same way.
      - Tag writes wait in a pending-write table. A request that would hit a
        reserved way or a way with a pending tag write is replayed.
-     - ``hazards`` (planned): a miss, then a store to the victim line on
-       the next cycle, and a store hit, then a same-set miss with the other
-       ways reserved, with the memory image checked. Pipeline model.
+     - ``hazards`` run. ``r1_victim_store`` stores to each of the four
+       resident lines one cycle after the miss, in every bank, and checks
+       memory after a flush. ``pending_tag_victim`` and
+       ``dirty_bit_pending_eviction`` cover the store hit followed by a miss
+       with three ways reserved. The pipeline model catches a hit on a way
+       with a pending tag write.
    * - R2
      - high
      - Partial stores S1 and S2 and a load of the row that S1 wrote arrive on
@@ -39,9 +49,13 @@ may still change.
      - The pending-write table has four data entries. Reads are forwarded
        from it, and a younger write folds its bytes into a pending entry for
        the same row.
-     - ``hazards`` (planned): back-to-back partial stores, then a load
-       of the first row, and a partial store, then a vector store beat to the
-       same row. Pipeline model.
+     - ``hazards`` run. ``r2_merge_back_to_back`` loads the first row
+       after partial stores on consecutive cycles, ``r2_partial_then_vector``
+       mixes a partial store and a vector store beat in both orders, and
+       ``r2_forward_fold`` stores and loads a resident doubleword on
+       consecutive cycles. ``pending_write_burst`` keeps all four data
+       entries in use. The pipeline model catches a table that does not
+       forward and a fold that drops bytes.
    * - R3
      - high
      - A request replays on a full target list, and replays outrank internal
@@ -50,8 +64,12 @@ may still change.
        banks.
      - Internal operations outrank replays, and a replayed request waits
        until its cause has cleared.
-     - ``stress`` (planned): target lists and MSHRs full under
-       continuous traffic. Deadlock check of the pipeline model.
+     - ``hazards`` run, ``r3_target_list_full`` (a fifth load of a line in
+       flight). ``stress`` run, ``r3_mshr_target_stress``,
+       ``r3_reserved_set_stress`` and ``r3_writeback_stress``. A hang fails
+       these through the watchdog or the idle limit. The pipeline model
+       reports replays that outrank internal operations as a request
+       replayed without end.
    * - R4
      - high
      - A lane store is accepted one cycle before a vector load that covers its
@@ -60,8 +78,10 @@ may still change.
      - Each request carries the number of the last vector command accepted
        before it. Rules 2 and 3 apply only to requests accepted after the
        command.
-     - ``ordering`` (planned), with the lane's path blocked at that
-       moment. Message model.
+     - ``ordering`` run. ``r4_store_before_vload`` makes the store and the
+       vector load while full MSHRs hold the bank, on missing and resident
+       lines. ``r4_loads_before_vstore`` is the message model's case. The
+       message model deadlocks without command numbers.
    * - R5
      - high
      - A flush is written while a vector store, or a lane store to a resident
@@ -70,8 +90,10 @@ may still change.
      - The ports close (``vsd`` stays open), the access partition drains, and
        a flush marker follows every granted request into each bank. A bank
        walks once the marker is in its tag stage and the bank is idle.
-     - ``flush`` (planned): a flush during a vector store and during
-       lane stores, with the memory image compared after the flush.
+     - ``flush`` run, ``r5_flush_during_stores`` (vector store gathering
+       its data and stores from every lane), ``r5_flush_lane_stores`` and
+       ``r5_flush_store_misses``. Each flush compares the memory image. Both
+       ``random`` runs also flush in the middle of traffic.
    * - R6
      - high
      - ``rst_n`` is asserted during an APB write before the ``clk`` side has
@@ -80,9 +102,12 @@ may still change.
      - Only the APB side waits for the acknowledge to drop after its reset.
        The ``clk`` side serves a request that is already high as a new
        access. The interface states that such a write can happen twice.
-     - ``reset`` (planned): ``rst_n`` during an APB write and
-       ``apb_rst_n`` during an APB access, each followed by an access in the
-       first cycle after the reset.
+     - ``reset`` run. In ``r6_rst_during_apb_write`` the request of a
+       CLEAR or FLUSH write rises while ``rst_n`` is low and is still
+       unanswered when the reset ends, with a load, a store and a vector
+       command waiting. The write must complete.
+       ``r6_apb_reset_during_access`` and ``apb_access_in_clk_reset`` cover
+       ``apb_rst_n``.
    * - R7
      - high
      - The kit's simulation models of both macros OR a write into the old
@@ -90,15 +115,17 @@ may still change.
        corrupts the data array in simulation.
      - Our own models of both macros, in which a write replaces the word, are
        used in every RTL and netlist simulation.
-     - Four-state reset check, and every bench run on RTL and netlists.
+     - Four-state reset check (``make xcheck``). Every bench run uses our
+       models, and so do the netlist runs of the bench in sign-off run
+       bank-4. No recorded run has the bench on the top's netlist yet.
    * - R8
      - medium
      - Eight return buffer slots, each held for 8 to 10 cycles, stall the
        splitter. A 128-word load with a base 7 words past a line boundary
        (17 lines) takes 28 to 30 cycles against the limit of 27.
      - Twelve slots.
-     - ``latency`` (planned) measures ``vload128_cycles`` at base offsets of
-       0 and 7 words.
+     - ``workload`` run, ``r8_vload128``. It gives 26 cycles at word
+       offset 0 and 27 at offset 7 (17 lines), and the bench fails above 27.
    * - R9
      - high
      - All four banks' request and response channels leave the crossbar
@@ -106,23 +133,30 @@ may still change.
        than 1,050. A 26 um spine holds them only with 350 wires running the
        whole span on M2.
      - The spine is sized from the west-end count, about 33 um.
-     - Top-level global route, with the overflow and the congestion at the
-       spine's west end kept in the run record.
+     - Top-level global route. Runs top-g1, top-g2 and top-2 have no
+       overflow on the real tracks. No test yet for the congestion at the
+       spine's west end, which no run record gives.
    * - R10
      - medium
      - With the wider spine the die came to 1.70 times as wide as tall,
        below the planned ratio.
      - Width added in the top columns (crossbar column 50 um, east column
        40 um), for about 410 x 217 um.
-     - Floorplan check script, which reports the aspect ratio and the channel
-       widths.
+     - Outline check. It reads a die of 413.5 x 216.8 um, a ratio of 1.91
+       (1.8 to 2.0 allowed) and two channels of 10.8 um (12 um at most), as
+       given in *Ormer-VMU implementation plan*, section Floorplan. It fails
+       on a narrow die and on a wide channel.
    * - R11
      - medium
      - The access partition's flip-flops alone take about 2,000 um2 of its
        2,900 um2 cell basis, so it would start well above 58%.
      - Area derived from about 6,500 flip-flops, about 33 x 215 um.
-     - First synthesis, with the cell area compared with the starting
-       utilization in the run record.
+     - Outline check, which takes the cell area of the synthesized netlist
+       and fails more than 3 points away from 58% (it fails on an overfull
+       case). Synthesis
+       gave 8,875 flip-flops at first, so the partition was widened to
+       37.26 um, and it now starts at 60.1% (*Ormer-VMU implementation
+       plan*, section Sizes).
    * - R12
      - high
      - A store hits a clean line and queues the tag write that sets its dirty
@@ -131,8 +165,9 @@ may still change.
        writeback. The store is lost.
      - A miss whose chosen victim way has a pending tag write is replayed
        until the write is done.
-     - ``hazards`` (planned): a store hit on a clean line, then a miss
-       that evicts it. Pipeline model.
+     - ``hazards`` run, ``pending_tag_victim`` (every way of every bank)
+       and ``dirty_bit_pending_eviction``. The pipeline model catches a miss
+       that takes such a victim.
    * - R13
      - high
      - A bank sends the last dirty line of a flush and reports done at the end
@@ -140,7 +175,9 @@ may still change.
        its B response, so memory does not yet hold the line.
      - A bank reports flush done only when its walk has ended and its
        writeback buffer is empty with the last B response received.
-     - ``flush`` (planned), with B responses delayed. Message model.
+     - ``flush`` run, ``flush_delayed_b``. Each B comes 400 cycles late,
+       ``FLUSH_BUSY`` must be seen high, and it must not read low while a
+       writeback waits. Both models catch a flush done before the last B.
    * - R14
      - high
      - A vector store is accepted, and the lanes compute its data from
@@ -150,8 +187,8 @@ may still change.
      - The vector command port closes first. The lane request ports stay open
        until every accepted vector store has gathered its data, then close.
        The ``vsd`` ports stay open.
-     - ``flush`` (planned): a flush while a vector store waits for
-       data that depends on a microthread load.
+     - ``flush`` run, ``flush_vsd_from_load`` and ``vsd_after_load``. The
+       message model deadlocks when the lane ports close at once.
    * - R15
      - medium
      - The number of ``vsd`` beats a lane sends, and of vector return beats it
@@ -161,8 +198,10 @@ may still change.
        drop data.
      - Each lane sends and receives ``ceil(n/2)`` beats, n being its own
        element count, and none when n is 0.
-     - ``vector`` (planned): every length from 1 to 128 at several
-       base offsets, with beats counted per lane.
+     - ``vector`` run, ``vector_lengths``. Lengths 1 to 9 at word offsets
+       0, 1, 3, 6 and 7 and lengths 127 and 128, with return beats counted
+       per lane. No test yet for a sweep of lengths 10 to 126, which come
+       only at random in the two ``random`` runs.
    * - R16
      - high
      - ``clk`` and ``rst_n`` were planned on the west edge. ``vmu_access`` is
@@ -172,8 +211,10 @@ may still change.
      - ``clk`` and ``rst_n`` enter on the south edge below the crossbar
        column, where the clock trunk starts, and ``vmu_access`` is fed from
        its east side.
-     - Floorplan check script (pin sides), and the top-level clock tree and
-       route.
+     - Pin check, which finds ``clk``, ``rst_n`` and the scan ports on the
+       south edge within the crossbar column and fails on a clock pin under
+       the access partition. The top runs from top-r1 to top-2 build its
+       clock tree and route it from these pins without overflow.
    * - R17
      - medium
      - The protocol models used two lines in one two-way set, where no line is
@@ -181,4 +222,6 @@ may still change.
        that need a victim are never reached, so the models pass those cases
        without testing them.
      - The models use at least three lines that map to one two-way set.
-     - ``make model`` (planned) at that size.
+     - ``make model``. The pipeline model holds three lines in a two-way
+       set and reaches its covers for a dirty eviction and for every replay
+       cause. A copy that makes the dirty eviction unreachable fails.
