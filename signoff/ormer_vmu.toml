@@ -644,12 +644,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken in by its own two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers only pass the chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_port.access_request", "u_registers.access_acknowledge"]
 reason = "four-phase request and acknowledge of the APB register access, each through a two-stage synchronizer"
@@ -664,13 +658,23 @@ scheme = "qualified"
 from = ["u_registers.access_read_data", "u_registers.access_error"]
 reason = "held by the clk side while the acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["u_access.src0_flush", "u_access.src1_flush", "u_access.src2_flush", "u_access.src3_flush"]
+reason = "tied low inside the access partition, since only the vector source carries the flush marker, so the partition's timing view gives these pins no clock and nothing ever changes on them"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_access/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top chains join the partition chains with the top's own flops after global placement"
+reason = "the top chains join the partition chains with the top's own flops after global placement, so the partitions' scan inputs, tied low in the RTL, are driven by the chains; with scan_en low no partition reads them"
 
 [[allow]]
 what = "unread_input"
 names = ["apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "only CONTROL's FLUSH and CLEAR bits and STATUS's write-1-to-clear AXI_ERROR bit are writable, as the interface specification's register table states; every other register is read-only"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wstrb"]
+reason = "every AXI burst is one 32-byte line in two 16-byte beats (a wrapping read from the critical half, an incrementing write of the whole line with every strobe set), with fixed cache, protection and QoS attributes, as the interface specification's AXI table states"
