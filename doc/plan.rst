@@ -1086,9 +1086,16 @@ Power grid
 
 The partitions' supply grids end on M6. The top has an M8 and M9 mesh of 2 um
 straps (the widest the kit allows) every 12.5 um, fed from 16 um bump pads every
-50 um, and reaches the partitions' M6 through via stacks on M7, which keeps
-most of M7 for vertical signals. In the columns and the spine the top has its
-own rails and straps below M7.
+50 um, and reaches the partitions' M6 through M7 straps of 0.544 um in pairs
+every 9.18 um, which keeps most of M7 for vertical signals. In the columns and
+the spine the top has its own rails and straps below M7.
+
+The top's drop analysis sees a partition only through its abstract, and it
+draws the partition's current from the middle of each M6 supply pin. A pin
+0.288 um wide carries that current sideways at 1.3 ohm a micron to the nearest
+M7 strap, so a strap 4 um off the middle costs about 12 mV of the 14 mV that
+the top may spend. The bank columns stand 146.88 um apart, 16 pitches of
+9.18 um, so one pair of straps can stand astride the middle of every bank.
 
 The static IR drop limit of 3% per rail is split into 1% inside a partition
 and 2% at the top, because the drops add. At the typical supply of 0.7 V this is
