@@ -133,9 +133,12 @@ models and their broken copies passed.
        than 1,050. A 26 um spine holds them only with 350 wires running the
        whole span on M2.
      - The spine is sized from the west-end count, about 33 um.
-     - Top-level global route. Runs top-g1, top-g2 and top-2 have no
-       overflow on the real tracks. No test yet for the congestion at the
-       spine's west end, which no run record gives.
+     - Top-level global route. Runs top-g1, top-g2, top-2, top-3 and top-4
+       have no overflow on the real tracks. In the global route of top-4,
+       1,414 nets cross the spine's west end (x = 91 um) on M2, M4 and M6,
+       against 2,177 tracks, and 7 of the 11 gcell edges that exceed the
+       router's derated capacity lie within 20 um of it, each by one track
+       and each with free tracks.
    * - R10
      - medium
      - With the wider spine the die came to 1.70 times as wide as tall,
@@ -198,10 +201,10 @@ models and their broken copies passed.
        drop data.
      - Each lane sends and receives ``ceil(n/2)`` beats, n being its own
        element count, and none when n is 0.
-     - ``vector`` run, ``vector_lengths``. Lengths 1 to 9 at word offsets
-       0, 1, 3, 6 and 7 and lengths 127 and 128, with return beats counted
-       per lane. No test yet for a sweep of lengths 10 to 126, which come
-       only at random in the two ``random`` runs.
+     - ``vector`` run, ``vector_lengths``. Lengths 1 to 16, 31, 64, 127
+       and 128 at word offsets 0, 1, 3, 6 and 7, with return beats counted
+       per lane. Other lengths up to 126 come only at random in the two
+       ``random`` runs.
    * - R16
      - high
      - ``clk`` and ``rst_n`` were planned on the west edge. ``vmu_access`` is

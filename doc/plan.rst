@@ -1275,3 +1275,11 @@ The project's scripts measure what the sign-off command does not: utilization,
 channel widths, the Vt mix (SLVT at most 32% of cells at each level), skew at
 partition ports, flat timing across the levels, the scan shift through every
 chain and the four-state check that no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dddc36b. It is the RTL of the first full pass, in
+which every level reached GDS and a whole sign-off run (bank-5, access-3 and
+top-4 in *Runs*). A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit names that reason.

@@ -1,4 +1,20 @@
 name,figure,value
+ormer_vmu,bench_load_hit_cycles,9
+ormer_vmu,bench_refill_beat_cycles,6
+ormer_vmu,bench_vload128_cycles,27
+ormer_vmu,cell_area_um2,5003.49
+ormer_vmu,core_area_um2,88978.3
+ormer_vmu,die_area_um2,89657.9
+ormer_vmu,excepted_endpoints,322
+ormer_vmu,exceptions,7
+ormer_vmu,hold_slack_ns,0.015729
+ormer_vmu,max_delays_ns,1.176
+ormer_vmu,period_ns,1.176
+ormer_vmu,power_mw,131.788
+ormer_vmu,setup_slack_ns,0.020665
+ormer_vmu,synth_cells,18178
+ormer_vmu,timed_endpoints,32216
+ormer_vmu,wire_length_um,585857
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
