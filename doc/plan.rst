@@ -1106,11 +1106,12 @@ are estimates from the abstract models.
 Measured
 ~~~~~~~~
 
-The sign-off runs give 29.8 mW for a bank, macros included, and 6.5 mW for
-the access partition. The static drop is 0.48% inside the bank, and 0.40% on
-VDD and 0.31% on VSS in the top's mesh, well within the split above. The top's
-figure takes the access partition's power from its Liberty view and holds only
-for the bump sites that we assumed. The real sites come from the chip.
+The sign-off runs give 29.8 mW for a bank, macros included, 6.9 mW for the
+access partition and 131.8 mW for the whole unit. The static drop is 0.48%
+inside the bank and 0.21% inside the access partition. At the top, with every
+partition drawing its own run's power, it is 1.41% on VDD and 1.89% on VSS
+(run top-4), within the split above. The top's figures hold only for the bump
+sites that we assumed. The real sites come from the chip.
 
 Port budgets
 ------------
@@ -1280,6 +1281,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit dddc36b. It is the RTL of the first full pass, in
-which every level reached GDS and a whole sign-off run (bank-5, access-3 and
+which every level reached GDS and a whole sign-off run (bank-5, access-4 and
 top-4 in *Runs*). A later change to the RTL needs a reason from a report, a
 review or a failing test, and its commit names that reason.

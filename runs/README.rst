@@ -23,7 +23,17 @@ bank-4   vmu_bank    cbc29ca  sign-off       +47.3    0      +10.9   0        0 
 access-1 vmu_access  cbc29ca  sign-off       +33.4    0      +9.9    0        0         (81.6%)           ``2026-12-22-vmu_access-signoff-excerpt.txt``
 top-2    ormer_vmu   cbc29ca  final          (-14.0)  (-50)  (+10.2) 0        not run   (70.5%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
 access-2 vmu_access  b2e1859  final          (+42.1)  0      (+11.4) 0        not run   (83.7%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
+access-3 vmu_access  b2e1859  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     none
+top-3    ormer_vmu   20b1de2  sign-off       +10.0    0      +12.3   0        0         5,073 (70.5%)     ``2026-12-22-ormer_vmu-partition-current.rst``
+top-g3a  ormer_vmu   20b1de2  final          (+12.4)  0      (+15.1) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
+top-g3b  ormer_vmu   96a9c93  final          (+37.8)  0      (+16.7) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
+bank-5   vmu_bank    96a9c93  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-signoff-excerpt.txt``
+access-4 vmu_access  96a9c93  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     ``2026-12-22-signoff-excerpt.txt``
+top-4    ormer_vmu   96a9c93  sign-off       +20.7    0      +15.7   0        0         5,004 (70.4%)     ``2026-12-22-signoff-excerpt.txt``
 ======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
-run.
+run. The DRC column counts markers that the sign-off judges. Run access-3
+had no record of its own beyond its figures in the sign-off table, and top-3
+failed only its drop check and the level check of ``vmu_access``. Runs
+bank-5, access-4 and top-4 all give SIGNOFF PASS.

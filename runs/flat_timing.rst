@@ -2,10 +2,11 @@ Flat timing of the top
 ======================
 
 These runs time the routed top with the four banks and the access partition
-as netlists, each level with its own extracted parasitics
-(``make flat-timing OWN_SOURCE=flow``). No level had a sign-off run of its own
-yet, so the netlists and SPEF files are the flow's, extracted without the via
-resistances that the sign-off extraction adds. The figures are estimates,
+as netlists, each level with its own extracted parasitics. Runs 1 and 2 came
+before the levels had sign-off runs of their own, so they read the flow's
+netlists and SPEF files (``make flat-timing OWN_SOURCE=flow``), extracted
+without the via resistances that the sign-off extraction adds. Run 3 reads
+the sign-off runs' files. The figures are estimates,
 since every path through an SRAM uses the kit's typical-only views with a 10%
 derate.
 
@@ -24,11 +25,38 @@ Run   Layouts                          Mode  Corner Setup ps TNS ps   Failing Ho
       of the same partition layouts    func  FF     291.8    0.0      0       10.4    0       0
                                        shift SS     861.8    0.0      0       24.1    0       0
                                        shift FF     1,028.2  0.0      0       10.4    0       0
+3     every level from its sign-off    func  SS     19.1     0.0      0       26.7    0       0
+      run at 96a9c93 (bank-5,          func  FF     310.7    0.0      0       10.8    0       0
+      access-4, top-4)                 shift SS     864.0    0.0      0       26.7    0       0
+                                       shift FF     1,028.8  0.0      0       10.8    0       0
 ===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
 
 Every session also counts 31 unconstrained endpoints: the 29 bits of
 ``apb_pwdata`` above bit 2, which nothing reads, and the first stage of each
 reset synchronizer.
+
+Run 3, the signed-off layouts
+-----------------------------
+
+Run 3 reads every level's netlist and parasitics from its own sign-off run
+(``make flat-timing``, the default source), so the via resistances of the
+sign-off extraction are in. Every mode and corner passes. The worst setup
+path is still a lane input into the access partition, now with one hold
+buffer at the top and the partition's own input buffer::
+
+  Startpoint: lane2_vsd_valid (input port clocked by clk)
+  Endpoint: u_access/g_lane[2].u_store.owed[5]$_SDFF_PP0_
+                        528.9  528.9   clock network delay (propagated)
+                        470.0  998.9 v input external delay
+       1    1.6   15.7   31.4 1061.6 v hold27428/Y (BUFx2_ASAP7_75t_R)
+       1    3.5   22.6   46.9 1108.4 v u_access/input2647/Y (BUFx4_ASAP7_75t_R)
+                        453.2 1629.2   clock network delay (propagated)
+                               19.1   slack (MET)
+
+The top's own sign-off (top-4) read +20.7 ps on the same port through the
+partition's Liberty view, so the two agree to 1.6 ps. Hold is 10.8 ps at FF
+between two scan flops of the return buffer in the access partition, where
+the partition's own run read 6.5 ps.
 
 Run 1, responses into the access partition
 ------------------------------------------

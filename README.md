@@ -12,58 +12,80 @@ and register description, the design review table, the protocol models,
 integration notes and the sign-off description beside it. Run records are in
 runs/.
 
-![ormer_vmu placed, with the four banks and the access partition](runs/ormer_vmu-placed.png)
+![ormer_vmu routed, with the access partition on the west side, the crossbar column, the four banks around the spine and the east column](runs/ormer_vmu-routed.png)
 
-The placed top above and the placed bank (runs/vmu_bank-placed.png) come from the flow's images of the build at cbc29ca.
+The routed top above and the routed bank and access partition
+(runs/vmu_bank-routed.png, runs/vmu_access-routed.png) come from the flow's
+pictures of the build at 96a9c93. The placed pictures beside them are from
+earlier builds.
 
 ## Results
 
-Figures at commit cbc29ca (RTL and bench) with the layouts built from it.
+Every level gives SIGNOFF PASS in one whole sign-off run each, made from one
+checkout at commit 96a9c93 (runs bank-5, access-4 and top-4 in runs/). The
+RTL has not changed since dddc36b, and it is frozen there.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (bank-4) | failed structure only (access-1); allow entries at b2e1859 pass it alone, whole run not repeated | not run on the current layout | runs/signoff.csv |
-| Setup WNS | >= 0 | +47.3 ps (sign-off, run bank-4) | +33.4 ps (sign-off, run access-1) | -14.0 ps at SS (flow after ECO, run top-2) | runs/signoff.csv, runs/ table |
-| Hold WNS | >= 0 | +10.9 ps (sign-off) | +9.9 ps (sign-off) | +10.2 ps at FF (flow, run top-2) | runs/signoff.csv, runs/ table |
-| Load hit latency | 11 cycles | 9 | | | bench, `FIGURE load_hit_cycles` |
-| Critical refill beat | 8 cycles | 6 | | | bench, `FIGURE refill_beat_cycles` |
-| 128-word vector load (hit) | 27 cycles | 27 | | | bench, `FIGURE vload128_cycles` |
-| Flat timing, func SS setup | >= 0 | | | -21.3 ps (earlier layout, commit f4e57b2) | runs/flat_timing.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs/2026-12-22-signoff-excerpt.txt |
+| Setup WNS, both modes, SS | >= 0 | +47.3 ps | +49.8 ps | +20.7 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +10.9 ps | +6.5 ps | +15.7 ps | sign-off, runs/signoff.csv |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.21% | 1.89% (VSS), 1.41% (VDD) | sign-off |
+| Power (TT, workload) | | 29.8 mW | 6.9 mW | 131.8 mW | sign-off |
+| Synthesized cells | 40,000, 40,000, 26,000 | 21,715 | 28,068 | 18,178 (top logic) | sign-off |
+| Cell area (core utilization) | | 4,652 um2 (64.1%) | 6,435 um2 (83.7%) | 5,004 um2 (70.4%) | sign-off, flow |
+| SLVT share of cells | 32% | 4.4% | 8.4% | 4.9% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 49.9 ps | 17.4 ps | | `make port-skew` |
+| Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
+| Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
+| 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
+| Flat timing, func SS setup | >= 0 | | | +19.1 ps | `make flat-timing`, runs/flat_timing.rst run 3 |
+| Flat timing, func FF hold | >= 0 | | | +10.8 ps | `make flat-timing`, runs/flat_timing.rst run 3 |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 90% | sign-off |
+| Line and branch coverage | 90% | 99.7%, 99.7% | 99.7%, 99.5% | 99.8%, 99.7% | sign-off |
+
+Flat timing, the scan shift, port skew and the floorplan, scan and Vt checks
+were run on the layouts of the same sign-off runs, and pass in both modes at
+SS and FF. `make handoff` collects GDS, LEF, Liberty (SS, TT, FF), netlist,
+SPEF and SDC of every level with the flat timing reports.
 
 ## Closed and open
 
-Closed: `vmu_bank` signs off (SIGNOFF PASS, recorded in runs/signoff.csv).
-The bench passes all 11 runs, and its tests are listed by design-review
-finding in tb/README.rst.
+Closed: the first full pass. Every level is routed to GDS and signed off,
+flat timing passes across the hierarchy, and the RTL is frozen. No sign-off
+item is pending.
 
-Open (the sign-off misses also stand in signoff/pending with their figures):
+Open or weak, as found:
 
-- The top misses setup by 14.0 ps at SS on ten lane and vector command
-  inputs into `vmu_access`. The top placed two hold buffers on each of these
-  port nets. Commit b2e1859 moves that hold repair into the partition; the
-  partition was rebuilt with it (run access-2: +42.1 ps at SS, hold +11.4 ps
-  at FF), but the top has not been rebuilt on its views.
-- The top has no whole sign-off run on its current layout. The first partial
-  run failed structure, crossings, equiv, rtl and ir.
-- The flat timing script misses setup at SS in func by 21.3 ps on the same
-  inputs, on an earlier layout.
-- `make handoff` fails, because the top has no abstract or timing model yet.
-- Bank-level mutants survive at `vmu_bank_plru.sv` line 43, `vmu_bank.sv`
-  line 402 (walk state constant) and `vmu_bank_mshr.sv` line 291; they need
-  better tests.
-- RTL freeze is not declared.
-- The design review table still marks some tests as planned that the bench
-  now has.
-- CI (`.ci/run`) last passed on a clean clone before the mutant, coverage
-  and four-state steps were added; it has not been run on a clean clone since.
+- The top's drop analysis draws each partition's current from the middle of
+  its M6 supply pins, so the top's M7 straps stand in pairs astride the middle
+  of every bank (runs/2026-12-22-ormer_vmu-partition-current.rst). VSS keeps
+  0.11% of margin, and every IR figure rests on the bump sites that we
+  assumed.
+- Some mutants survive the bench. Each is listed with its effect in the
+  testbench description, section Mutants: a flush walk that only runs slower
+  (the interface bounds no flush time), the return queue's first turn after
+  reset (the order is left free), and faults argued equivalent in the flush
+  walk, the pending-write table, the splitter, the command port and the
+  return buffer.
+- Timing through the SRAMs rests on the kit's typical-only views with a 10%
+  derate, and all power and drop figures of the macros are estimates.
+- Random lengths cover vector lengths between 17 and 126 other than 31 and
+  64, which have no directed test.
+- CI (`.ci/run`) was run on a clean clone of f9f788c with an empty `HOME`;
+  its time is in runs/README.rst.
 
 ## Use
 
     make ci THREADS=4 SIGNOFF_JOBS=8     # the test command that CI runs
     make bench                           # the testbench runs alone
     make signoff THREADS=8               # every level to GDS, sign-off and the own scripts
+    make handoff                         # hand-off views after make signoff
 
 `build/` is the build folder. The project needs the `signoff` command, which
-is its sign-off; only SIGNOFF PASS counts as signed off. Synthesis, layout,
-simulation and equivalence run on the tools listed with their versions in
-tools/README.rst.
+is its sign-off; only SIGNOFF PASS counts as signed off. Sign a hierarchy off
+from one checkout, the partitions first, with no rebuild in between, because
+the top's level check and its drop analysis look for the partitions' runs of
+the very GDS files that it reads. Synthesis, layout, simulation and
+equivalence run on the tools listed with their versions in tools/README.rst.
