@@ -8,6 +8,11 @@ SYNTH_THREADS ?= $(THREADS)
 SIGNOFF_JOBS ?= $(THREADS)
 CLK_PERIOD_NS := 1.176
 
+# Installed open flow and kits, where the shell does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk

@@ -12,7 +12,7 @@ The last column names what covers each case. A bench test is given by its run
 protocol model is credited only where a broken copy without the fix is caught
 (*Ormer-VMU protocol models*, section Results). Layout runs carry their names
 from *Runs*. Where part of a case has no test yet, the row says what is
-missing. At commit 91748c4 every bench run, the four-state reset check, both
+missing. At commit 96a9c93 every bench run, the four-state reset check, both
 models and their broken copies passed.
 
 .. list-table::
@@ -116,8 +116,10 @@ models and their broken copies passed.
      - Our own models of both macros, in which a write replaces the word, are
        used in every RTL and netlist simulation.
      - Four-state reset check (``make xcheck``). Every bench run uses our
-       models, and so do the netlist runs of the bench in sign-off run
-       bank-4. No recorded run has the bench on the top's netlist yet.
+       models, and so do the netlist runs of the bench in the sign-off runs
+       bank-5, access-4 and top-4, where every run passes on the top's
+       synthesized and final netlists from three random starts and from all
+       ones.
    * - R8
      - medium
      - Eight return buffer slots, each held for 8 to 10 cycles, stall the
