@@ -40,3 +40,9 @@ The partitions' own drop (0.48% in the bank) comes on top of these and stays
 within their 1%. The power of ``vmu_access`` at the top is only what its
 Liberty view states, because it has no sign-off run of its own yet, so the
 top's figure is an estimate.
+
+Run top-3 showed later that the figures after the fix held no partition
+power at all, because no partition run had judged the GDS files that the top
+read, so the top drew only its own cells' few milliwatts. With the banks'
+power counted (124.9 mW in all) the drop was 2.45% and 2.61%, and the M7
+straps had to change (record ``2026-12-22-ormer_vmu-partition-current.rst``).
