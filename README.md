@@ -54,7 +54,11 @@ SPEF and SDC of every level with the flat timing reports.
 
 Closed: the first full pass. Every level is routed to GDS and signed off,
 flat timing passes across the hierarchy, and the RTL is frozen. No sign-off
-item is pending.
+item is pending. CI (`.ci/run`) passed all nine steps on a clean clone of
+4b6dd09, with an empty `HOME` and no other environment than `PATH`, in
+744 s, while `make signoff` ran beside it on another clone. Both protocol
+models pass at that commit (156 s and 84 s), and each of their 19 broken
+copies is caught.
 
 Open or weak, as found:
 
@@ -73,8 +77,6 @@ Open or weak, as found:
   derate, and all power and drop figures of the macros are estimates.
 - Random lengths cover vector lengths between 17 and 126 other than 31 and
   64, which have no directed test.
-- CI (`.ci/run`) was run on a clean clone of f9f788c with an empty `HOME`;
-  its time is in runs/README.rst.
 
 ## Use
 
