@@ -203,10 +203,9 @@ models and their broken copies passed.
        drop data.
      - Each lane sends and receives ``ceil(n/2)`` beats, n being its own
        element count, and none when n is 0.
-     - ``vector`` run, ``vector_lengths``. Lengths 1 to 16, 31, 64, 127
-       and 128 at word offsets 0, 1, 3, 6 and 7, with return beats counted
-       per lane. Other lengths up to 126 come only at random in the two
-       ``random`` runs.
+     - ``vector`` run, ``vector_lengths``. Every length from 1 to 128 at
+       word offsets 0 and 7, and lengths 1 to 16, 31, 64, 127 and 128 also at
+       offsets 1, 3 and 6, with return beats counted per lane.
    * - R16
      - high
      - ``clk`` and ``rst_n`` were planned on the west edge. ``vmu_access`` is

@@ -75,8 +75,6 @@ Open or weak, as found:
   return buffer.
 - Timing through the SRAMs rests on the kit's typical-only views with a 10%
   derate, and all power and drop figures of the macros are estimates.
-- Random lengths cover vector lengths between 17 and 126 other than 31 and
-  64, which have no directed test.
 
 ## Use
 
