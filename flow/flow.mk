@@ -26,10 +26,10 @@ FLOW_LAST_vmu_bank ?= 7_route
 FLOW_LAST_vmu_access ?= 7_route
 FLOW_LAST_ormer_vmu ?= 8_eco
 
-# Pictures at 0.1 um a pixel come out about 4,200 pixels wide at the top
-FLOW_PICTURE_RESOLUTION_vmu_bank ?= 0.1
+# Routed pictures in um a pixel, coarse enough to stay under 2 MB each
+FLOW_PICTURE_RESOLUTION_vmu_bank ?= 0.15
 FLOW_PICTURE_RESOLUTION_vmu_access ?= 0.1
-FLOW_PICTURE_RESOLUTION_ormer_vmu ?= 0.1
+FLOW_PICTURE_RESOLUTION_ormer_vmu ?= 0.2
 
 # CI takes the bank through global placement
 FLOW_CI_TARGET := flow-ci

@@ -15,9 +15,9 @@ runs/.
 ![ormer_vmu routed, with the access partition on the west side, the crossbar column, the four banks around the spine and the east column](runs/ormer_vmu-routed.png)
 
 The routed top above and the routed bank and access partition
-(runs/vmu_bank-routed.png, runs/vmu_access-routed.png) come from the flow's
-pictures of the build at 96a9c93. The placed pictures beside them are from
-earlier builds.
+(runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
+pictures (`make picture-LEVEL`) of the layouts signed off at 96a9c93. The
+placed pictures beside them are from earlier builds.
 
 ## Results
 
