@@ -55,8 +55,9 @@ SPEF and SDC of every level with the flat timing reports.
 Closed: the first full pass. Every level is routed to GDS and signed off,
 flat timing passes across the hierarchy, and the RTL is frozen. No sign-off
 item is pending. CI (`.ci/run`) passed all nine steps on a clean clone of
-7894a86, with an empty `HOME` and no other environment than `PATH`, in
-809 s, while `make signoff` ran beside it on another clone. Both protocol
+d7d97a9, with an empty `HOME` and no other environment than `PATH`, in
+743 s (and in 809 s at 7894a86, while `make signoff` ran beside it on another
+clone). Both protocol
 models pass at 4b6dd09 (156 s and 84 s), and each of their 19 broken copies
 is caught there. The models have not changed since. `make signoff` on a
 clean clone of 4b6dd09, in the same environment, rebuilt every level from
