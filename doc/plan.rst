@@ -1007,8 +1007,10 @@ Sizes
 Utilization is cells plus macros over the core, and the starting utilization
 counts the cells of the synthesized netlist. We size each partition for a
 starting figure of 53% (bank) or 58% (access), and the outline check accepts
-3 points either way. Macro sizes are those of the abstract models. The table
-gives each size as built and how we got it.
+1 point either way. Macro sizes are those of the abstract models. Every core
+has a margin of 0.54 um on each side, and a core width is a whole number of
+0.054 um sites. The table gives each size as built and how we got it, for the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1018,22 +1020,33 @@ gives each size as built and how we got it.
      - Size (um)
      - Derivation
    * - ``vmu_bank``
-     - 136.08 x 90.72
-     - The 84 um data macros with their halos set the height, 332 rows, an
-       even count. The width of 2,500 sites came from the cell estimate (two
-       data macros of 16.72 x 84 um and four tag macros of 5.51 x 11.2 um give
-       3,056 um2, and about 3,300 um2 of cells at 53% need about 12,000 um2).
-       The synthesized bank has 3,677 um2 of cells on a core of 12,101 um2,
-       which starts it at 55.6%.
+     - 142.83 x 90.72
+     - The 84 um data macros with their halos set the height, 332 rows or
+       89.64 um of core, an even count. The synthesized bank has 3,677 um2 of
+       cells, and the two data macros of 16.72 x 84 um and four tag macros of
+       5.51 x 11.2 um add 3,056 um2. At 53% these need 12,704 um2 of core,
+       141.72 um at this height, which rounds up to 2,625 sites (141.75 um).
+       The bank then starts at 53.0%, and its die is 12,958 um2.
    * - ``vmu_access``
-     - 37.26 x 215.46
+     - 38.556 x 215.46
      - We estimated about 6,500 flip-flops (2,048 for the return queue data of
        4 lanes x 8 x 64 bits, 3,072 for the return buffer of 12 x 256 bits and
-       about 1,400 for the rest), which gave 33 um at full height. Synthesis
-       came to 8,875 flip-flops and 4,502 um2, so we widened the partition to
-       670 sites by 794 rows for 58%. The timing rework has since brought it to 9,438
-       flip-flops and 4,661 um2, which starts it at 60.1% of its 7,756 um2
-       core.
+       about 1,400 for the rest), which gave 33 um at full height. The frozen
+       RTL synthesizes to 9,438 flip-flops and 4,661 um2. At 58% these need
+       8,036 um2 of core, 37.49 um at 214.38 um of core height, which is 694
+       sites (37.476 um). The partition then starts at 58.0%, and its die is
+       8,307 um2.
+   * - crossbar column
+     - 48.74 wide
+     - What lies between ``vmu_access`` and the west banks. It holds the
+       crossbars, their first stations and the APB block.
+   * - west and east banks
+     - 142.83 + 4.05 + 142.83
+     - The bank columns stand 146.88 um apart, 16 pitches of the top's M7
+       strap pairs (see Power grid), so that one pair stands astride the
+       middle of every bank. That leaves a plain channel of 4.05 um between
+       the columns, under the 12 um limit. The channel holds no logic, only
+       the top's rails and straps.
    * - spine
      - 34.02 tall
      - At its west end it carries all four banks' request, response and event
@@ -1042,19 +1055,50 @@ gives each size as built and how we got it.
        vias to stations and bank pins) that is 40 wires a micron, so 1,300
        wires need 32 um. Further east fewer wires remain. The spine is what the
        core height leaves between the two bank rows.
+   * - east column
+     - 33.28 wide
+     - What the die leaves east of the banks. It holds the AXI registers, the
+       memory-port arbiter and the refill broadcast source, which sit beside
+       the spine.
    * - die
      - 413.53 x 216.81
-     - The width is 2.16 um of port strip, 37.26 for ``vmu_access``, 50.04 for
-       the crossbar column, 136.08 + 10.8 + 136.08 for the banks and their
-       channel and 40.03 for the east column, plus a core margin of 0.54 on
-       each side. The core is 215.73 tall, one row more than the access
-       partition, because the partition is lifted by 36 nm so that its pins
-       land on the top's M4 tracks. It holds two bank rows of 90.72 and the
-       spine.
+     - The width is 2.16 um of port strip, 38.556 for ``vmu_access``, 48.744
+       for the crossbar column, 288.54 for the banks and their channel and
+       33.282 for the east column, plus the core margins. The core is 215.73
+       tall, one row more than the access partition, because the partition is
+       lifted by 36 nm so that its pins land on the top's M4 tracks. It holds
+       two bank rows of 90.72 and the spine. The die is 89,658 um2 and 1.91
+       times as wide as tall.
 
-The crossbar and east columns are wider than their logic needs. Without about
-40 um of extra width in them the die would be only 1.7 times as wide as tall,
-and the extra width gives the outline its ratio of 1.91.
+The die kept its size when the partitions grew to their starting utilization.
+The banks took 11.7 um and the access partition 1.3 um, which came from the
+east column (6.75 um), the channel (6.75 um) and the crossbar column
+(1.3 um). Before that the crossbar and east columns were about 40 um wider
+than their logic needed, only to give the outline its ratio.
+
+The specification gives the access partition a die of at most 8,170 um2. That
+figure rests on a synthesis of 4,502 um2, from before the timing rework. With
+the 4,661 um2 of the frozen RTL, a die of at most 8,170 um2 starts at 59.04% or
+more, which is outside 1 point of the 58% that the specification also asks
+for. We keep 58%, and the die-area goal stays open for this partition.
+
+The pins on each edge, as placed:
+
+============== ====== ===== ========== ===================================
+Level          Edge   Pins  Span um    Pins per um
+============== ====== ===== ========== ===================================
+``vmu_bank``   south  668   1 to 141.5 4.7 over the groups, 5.5 where placed
+``vmu_access`` west   1,051 213.4      4.9
+``vmu_access`` east   1,471 213.4      6.9, and 8.7 in the vector band
+``ormer_vmu``  west   1,051 213.3      4.9
+``ormer_vmu``  east   410   45.0       9.1, packed beside the spine
+``ormer_vmu``  north  82    46.8       1.8
+``ormer_vmu``  south  37    46.9       0.8
+============== ====== ===== ========== ===================================
+
+Pins stand at least two tracks apart, and M4 and M5 have a 48 nm pitch, so an
+edge takes at most 10.4 pins a micron. The AXI pins are allowed the whole east
+edge but are placed within 45 um of the spine, where their registers are.
 
 Inside a bank the two data macros stand at the west and east edges with their
 pins facing in, and the tag macros sit in the middle near the partition pins, so

@@ -39,23 +39,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # SRAMs onto the leaves
-# A leaf is a clock net that a tree buffer drives and that reaches flops. Each
-# macro clock pin gets a buffer of its own at the pin, fed from the same net
-# as the leaf buffer whose flops lie nearest to it on average, so that the
-# macro is clocked with those flops. Its 25 fF pin on the leaf itself would slow the
-# edge at every flop there.
+# Each macro clock pin gets a buffer of its own beside a leaf buffer of the
+# register tree, fed from the same net, so that the macro is clocked with the
+# flops of that leaf. The leaf nearest to the pin is taken, but never two
+# macros on one net. Five macro buffers on one net, each placed at its macro,
+# once loaded that net with the wires to all five and made the flops on its
+# other leaves 50 ps late at SS.
 proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set leaf_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL"} {
-    dict lappend leaf_flops $net [box_centre [$inst getBBox]]
-  }
 }
 # Only leaves that reach the clock port through tree buffers alone count. A
 # leaf behind a clock gate would stop the macro clock with the gate.
@@ -71,43 +62,50 @@ proc ungated_leaf {net} {
   return [llength [$net getBTerms]]
 }
 set leaves {}
-dict for {net points} $leaf_flops {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![ungated_leaf $net]} {
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves $net]} {
+    continue
   }
-  lappend leaves [list [$driver getInst] [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [ungated_leaf $net]} {
+    dict set leaves $net [$driver getInst]
+  }
 }
+set fed_nets {}
 set index 0
 foreach iterm $sram_clock_pins {
   lassign [box_centre [$iterm getBBox]] x y
+  set nearest {}
+  dict for {net leaf} $leaves {
+    lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
+    lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
   set best ""
-  set best_distance ""
-  foreach leaf $leaves {
-    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best [lindex $leaf 0]
-      set best_distance $distance
+  foreach pair [lsort -integer -index 0 $nearest] {
+    lassign $pair distance leaf
+    set feed [[$leaf findITerm A] getNet]
+    if {$feed ni $fed_nets} {
+      set best $leaf
+      break
     }
   }
   if {$best eq ""} {
-    error "no leaf of the clock tree for [[$iterm getInst] getName]"
+    error "no free leaf of the clock tree for [[$iterm getInst] getName]"
   }
+  lappend fed_nets $feed
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set output [odb::dbNet_create $block sram_clock_$index]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  puts "clock: [[$iterm getInst] getName] with [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its flops"
+  puts "clock: [[$iterm getInst] getName] beside [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
   incr index
 }
 detailed_placement

@@ -28,7 +28,16 @@ global_route -congestion_report_file $out/6_congestion.rpt -critical_nets_percen
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# Where the settings free the kit's delay cells, hold repair may use them.
+# They give several times the delay of the smallest buffer in the same area,
+# and nothing else may use them.
+if {[llength $hold_cells]} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_cells]} {
+  set_dont_use $hold_cells
+}
 repair_timing -setup -setup_margin $setup_margin
 
 global_route -start_incremental

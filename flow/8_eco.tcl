@@ -35,7 +35,13 @@ puts "eco $step ($corner): before, setup [format %.1f [sta::worst_slack -max]] p
 remove_fillers
 global_route -start_incremental
 if {$step eq "hold"} {
+  if {[llength $hold_cells]} {
+    unset_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }

@@ -10,7 +10,7 @@ set partitions {vmu_bank vmu_access}
 # starting figure, so a miss by more than the tolerance either way means the
 # outline has to be sized again.
 set utilization_target {vmu_bank 53 vmu_access 58}
-set utilization_tolerance 3
+set utilization_tolerance 1
 
 # Outline
 # The plan gives about 1.9:1 and the specification asks for about twice as

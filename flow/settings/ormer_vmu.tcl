@@ -2,8 +2,9 @@
 
 # Floorplan
 # West to east: a 2.16 um strip of port buffers, the access partition, the
-# 50 um crossbar column, the west banks, a 10.8 um channel, the east banks
-# and the 40 um east column. The banks leave a 34 um spine between their rows.
+# 48.7 um crossbar column, the west banks, a 4.05 um channel, the east banks
+# and the 33.3 um east column. The banks leave a 34 um spine between their
+# rows.
 set die_area  {0 0 413.532 216.81}
 set core_area {0.54 0.54 412.992 216.27}
 set macro_halo {0.54 0.54}
@@ -31,8 +32,8 @@ set pin_groups {
   lane0    {lane0_*}                          left   176.5 215.0
   write    {axi_aw* axi_w* axi_b*}            right  1.0   95.0
   read     {axi_ar* axi_r*}                   right  96.0  215.5
-  apb      {apb_*}                            top    41.0  89.0
-  test     {clk rst_n scan_*}                 bottom 41.0  89.0
+  apb      {apb_*}                            top    42.0  89.0
+  test     {clk rst_n scan_*}                 bottom 42.0  89.0
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -47,8 +48,9 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # A pair of M7 straps stands astride the middle of every bank. The drop
 # analysis at this level draws a block's current from the middle of each of
 # its M6 supply pins, and an M6 pin carries it sideways at 1.3 ohm a micron.
-# The bank columns lie 146.88 um apart, which is 16 pitches of 9.18 um.
-set strap_m7 {-width 0.544 -spacing 0.544 -pitch 9.18 -offset 0.896}
+# The bank columns lie 146.88 um apart, which is 16 pitches of 9.18 um, and
+# the offset puts the gap of a pair on x = 161.415 and 308.295 um.
+set strap_m7 {-width 0.544 -spacing 0.544 -pitch 9.18 -offset 4.271}
 # M8 and M9 carry 2 um straps, the widest the kit allows, every 12.5 um. The
 # kit gives these layers 0.4 ohm a square, and with 1.6 um straps every 25 um
 # and bumps that touched one 8 um piece of strap the drop reached 7% on VDD
@@ -90,6 +92,7 @@ set clock_cluster_diameter 40
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+set hold_cells {}
 
 # Routing
 # Only M2 keeps a reserve for pin access. With the partitions' 20% on every

@@ -1,12 +1,11 @@
 # Access partition, the full height of the west side
 
 # Floorplan
-# 670 sites by 794 rows of core, for 58% of the synthesized cell area
-# (4,502 um2). The plan had 33 um, but the return queues and the return
-# buffer came to 8,875 flops. Scan flops and repair buffers take the placed
-# figure to about 69%.
-set die_area  {0 0 37.26 215.46}
-set core_area {0.54 0.54 36.72 214.92}
+# 694 sites by 794 rows of core, for 58% of the synthesized cell area
+# (4,661 um2). The plan had 33 um, but the return queues and the return
+# buffer came to 9,438 flops.
+set die_area  {0 0 38.556 215.46}
+set core_area {0.54 0.54 38.016 214.92}
 set macro_halo {0 0}
 set tap_distance 25
 
@@ -63,6 +62,10 @@ set clock_cluster_diameter 40
 # Timing repair
 set setup_margin 10
 set hold_margin 10
+# The kit's delay cells are free for hold repair. The lane inputs need about
+# 60 ps at FF, and with buffers alone that took 6,895 cells and 80% of the
+# core.
+set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}

@@ -1,11 +1,11 @@
 # Bank partition, placed four times
 
 # Floorplan
-# 2500 sites by 332 rows of core. The synthesized bank (3,637 um2 of cells and
-# 3,056 um2 of macros) starts at 55%. The row count is even, so a copy
+# 2625 sites by 332 rows of core. The synthesized bank (3,677 um2 of cells and
+# 3,056 um2 of macros) starts at 53.0%. The row count is even, so a copy
 # mirrored about x keeps VSS on both outer rails.
-set die_area  {0 0 136.08 90.72}
-set core_area {0.54 0.54 135.54 90.18}
+set die_area  {0 0 142.83 90.72}
+set core_area {0.54 0.54 142.29 90.18}
 set macro_halo {2.16 1.08}
 set tap_distance 25
 
@@ -18,11 +18,11 @@ set tag_edge_offset 8.1
 
 # Pins on the spine edge, west to east, in microns from the die corner
 set pin_groups {
-  response {rsp_*}                         bottom 1.0   30.0
-  request  {req_*}                         bottom 31.0  66.0
-  control  {clk rst_n ctl_* evt_* scan_*}  bottom 66.5  72.0
-  read     {ar_* r_*}                      bottom 72.5  103.0
-  write    {aw_* w_* b_*}                  bottom 103.5 135.0
+  response {rsp_*}                         bottom 1.0   31.5
+  request  {req_*}                         bottom 32.5  69.0
+  control  {clk rst_n ctl_* evt_* scan_*}  bottom 69.5  75.5
+  read     {ar_* r_*}                      bottom 76.0  108.0
+  write    {aw_* w_* b_*}                  bottom 108.5 141.5
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -68,6 +68,9 @@ set clock_cluster_diameter 40
 # the repair keeps 10 ps in hand.
 set setup_margin 10
 set hold_margin 10
+# The kit's delay cells gave the bank more hold cells and no less area, so
+# hold repair keeps to buffers.
+set hold_cells {}
 
 # Routing
 # Capacity taken off each layer for the global route, the stock share on the
