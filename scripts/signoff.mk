@@ -208,3 +208,20 @@ handoff:
 	done > manifest.txt; \
 	echo "handoff: $$(wc -l < $(abspath $(HANDOFF_DIR))/manifest.txt) files in $(HANDOFF_DIR), $$missing missing"; \
 	test $$missing -eq 0
+
+# Clock tree figures
+# Each level's routed layout at each corner: register arrivals, plain and
+# behind clock gates, SRAM and partition clock pins, hold and clock buffers,
+# utilization and worst slack. A record, not a check.
+.PHONY: clock-report
+clock-report:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(foreach corner,$(OWN_CORNERS),out=$(OWN_DIR)/clock/$$level/$(corner); rm -rf $$out; mkdir -p $$out; \
+	  env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func CLOCK_CORNER=$(corner) CLOCK_LEVEL=$$level CLOCK_OUT=$$out \
+	    CLOCK_DB=$(BUILD)/$$level/final.odb CLOCK_SPEF=$(BUILD)/$$level/final.spef CLOCK_SDC=constraints/$$level.sdc \
+	    CLOCK_BLOCK_VIEWS="$$(test $$level = $(SIGNOFF_TOP) && echo $(flow_block_views))" \
+	    $(TIMING_TOOL) scripts/clock_report.tcl < /dev/null > $$out/clock.log 2>&1 || failed=$$((failed + 1)); \
+	  cat $$out/clock.rpt 2>/dev/null || echo "$$level $(corner) did not finish: $$(grep -m 1 Error $$out/clock.log)";) \
+	done; \
+	test $$failed -eq 0
