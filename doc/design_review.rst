@@ -4,8 +4,10 @@ Ormer-VMU design review
 Before any design work the implementation plan was reviewed against the
 requirements alone, by working concrete cases through it and recomputing its
 budgets. Rows R1 to R11 are the faults found then. Rows R12 to R17 come from a
-second reading of the plan after those fixes. Every fix below is now in the
-plan.
+second reading of the plan after those fixes. Rows R18 to R25 come from a
+review of the plan's clocking, floorplan and power grid sections after the
+outline was sized for the starting utilization, against the requirements
+alone. Every fix below is now in the plan.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -229,3 +231,65 @@ models and their broken copies passed.
      - ``make model``. The pipeline model holds three lines in a two-way
        set and reaches its covers for a dirty eviction and for every replay
        cause. A copy that makes the dirty eviction unreachable fails.
+   * - R18
+     - high
+     - The plan gives no source latency, so an output's budget counted from
+       the ideal clock edge leaves an AXI4 output 551 - 1.05 x 463 = 65 ps
+       for the register and the wire at a tree latency of 463 ps.
+     - No change. Every port budget counts from the mean clock arrival at
+       the level's port registers, which moves with the tree, and the
+       integration notes say so (section Timing at the ports). The latency is then
+       common to both ends, and what remains is the OCV on the part of the
+       clock that the two ends do not share.
+     - Top sign-off (setup and hold in both modes at SS and FF) and flat
+       timing on the same layouts, runs top-5 and flat run 4.
+   * - R19
+     - medium
+     - The access partition's die limit of 8,170 um2 did not reproduce from
+       the stated 4,502 um2 at 58% (about 8,040 um2).
+     - The plan now says that 8,170 um2 is the die at 57% of 4,502 um2, and
+       why the frozen RTL's 4,661 um2 at 58% needs 8,307 um2. The goal stays
+       open.
+     - Sign-off of ``vmu_access`` (run access-5) reports the goal as open
+       with that reason, and the outline check passes at 58.0%.
+   * - R20
+     - low
+     - The die width's sum listed 288.54 um for the banks and channel, where
+       2 x 142.83 + 4.05 = 289.71.
+     - Corrected to 289.71 um, which gives the 413.53 um die.
+     - Outline check, die width 413.5 um.
+   * - R21
+     - low
+     - Two bank rows of 90.72 um and the 34.02 um spine fill 215.46 um of a
+       215.73 um core, and the plan did not say where the spare row lies.
+     - The plan says that it lies above the north banks.
+     - Placed top picture (runs/ormer_vmu-placed.png).
+   * - R22
+     - low
+     - The width that the partitions took (11.7 + 1.3 um) did not equal the
+       width that the columns gave up (14.8 um).
+     - Corrected: the two bank columns took 13.5 um.
+     - None needed beyond the sum.
+   * - R23
+     - low
+     - The access partition's width rounds 694.18 sites down, where the
+       bank's rounds up.
+     - The plan says that each takes the nearest whole number of sites.
+       Both stay within 0.1 point of their targets.
+     - Outline check, 53.0% and 58.0%.
+   * - R24
+     - low
+     - The plan named the scan ports ``scan_in[15:0]`` and ``scan_out[15:0]``
+       but has 17 chains, the ``apb_clk`` chain among them.
+     - The plan now names ``scan_in[16]`` and ``scan_out[16]`` for the
+       ``apb_clk`` chain. The RTL already has 17 bits.
+     - Scan check and ``make scan-shift``, 17 chains at the top.
+   * - R25
+     - low
+     - A chain that passes from a synchronizer's first stage to any flop but
+       its second stage loads the first stage with a scan input as well.
+     - No change. The rule keeps a chain from ending on a first stage, where
+       the scan-out port and its wire would hang on it. A passing chain adds
+       one ``SI`` pin of 0.54 fF (SS view), which is less than most data
+       loads, and the crossings check judges the first stages as laid out.
+     - Crossings check in each sign-off run.

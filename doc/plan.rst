@@ -969,9 +969,10 @@ on the north edge above the APB block.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held high by
 case analysis and both clocks run at 100 MHz. All flip-flops are scan
 flip-flops. Each partition has eight chains in the ``clk`` domain. The top joins
-the 40 partition chains and the top's flip-flops into 16 chains
+the 40 partition chains and the top's flip-flops into 16 chains on ``clk``
 (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced by length, and puts the
-``apb_clk`` flip-flops on chain 16. No chain ends on the first stage of a
+``apb_clk`` flip-flops on a seventeenth chain, from ``scan_in[16]`` to
+``scan_out[16]``. No chain ends on the first stage of a
 synchronizer, so that the stage's output keeps its light load and its full
 settling time.
 
@@ -979,6 +980,37 @@ Clock gates are the ASAP7 ICG cell behind ``vmu_clock_gate``, with ``scan_en``
 on the test enable, which opens all gates during shift. They gate MSHR
 entries, return-queue entries, the return buffer slots, the fill and writeback
 buffers and wide pipeline registers.
+
+Clock tree
+~~~~~~~~~~
+
+Each level's tree is built by the tree builder from the level's clock pin,
+with 20 ps of skew at most. The partitions enter the top's tree as sinks
+with the insertion delay of their views (at SS about 206 ps for a bank and
+243 ps for the access partition), so the builder clocks the top's registers
+as late as the partitions' own. Stage 5 then puts delay buffers in front of
+a partition clock pin that arrives early, and hangs each bank SRAM on a
+buffer of its own beside the nearest leaf buffer, never two on one net.
+
+What the top's tree should cost on this outline follows from its reach. The
+clock pin stands at x = 87.2 um on the south edge, and the farthest top
+register, in the east column at (389.9, 130.1), is 433 um away. A
+``BUFx16f`` stage on the clock layers covers 75 to 100 um in 38 to 45 ps at
+SS, so the trunk to the east column takes about five stages and 210 ps. A
+register behind a clock gate then needs four more stages (a buffer to the
+gate, the gate, a buffer behind it and a leaf buffer), about 165 ps with the
+``ICGx1`` gate, so the top's registers should sit near 375 ps. The banks need
+their pins by about 170 ps and the access partition by about 130 ps, which a
+direct route from the pin gives.
+
+The built tree puts the top's registers at a mean of 421 to 463 ps at SS
+(the builder's result moves by some 40 ps from run to run), 13% to 23% above
+that figure. A trunk built by hand along this route, with the builder
+growing trees from five taps on it, reached 457 ps, because the builder grew
+six stages under each tap where the estimate has four. A clock pin in the
+channel below the spine, larger tree buffers, a longer buffer spacing and
+stronger clock gates were tried as well, and none came earlier than the
+stock tree (record of the top's clock tree). The top keeps the stock tree.
 
 Floorplan
 ---------
@@ -1033,8 +1065,8 @@ frozen RTL.
        4 lanes x 8 x 64 bits, 3,072 for the return buffer of 12 x 256 bits and
        about 1,400 for the rest), which gave 33 um at full height. The frozen
        RTL synthesizes to 9,438 flip-flops and 4,661 um2. At 58% these need
-       8,036 um2 of core, 37.49 um at 214.38 um of core height, which is 694
-       sites (37.476 um). The partition then starts at 58.0%, and its die is
+       8,036 um2 of core, 37.49 um at 214.38 um of core height, and the
+       nearest whole number of sites is 694 (37.476 um). The partition then starts at 58.0%, and its die is
        8,307 um2.
    * - crossbar column
      - 48.74 wide
@@ -1063,21 +1095,23 @@ frozen RTL.
    * - die
      - 413.53 x 216.81
      - The width is 2.16 um of port strip, 38.556 for ``vmu_access``, 48.744
-       for the crossbar column, 288.54 for the banks and their channel and
+       for the crossbar column, 289.71 for the banks and their channel and
        33.282 for the east column, plus the core margins. The core is 215.73
        tall, one row more than the access partition, because the partition is
        lifted by 36 nm so that its pins land on the top's M4 tracks. It holds
-       two bank rows of 90.72 and the spine. The die is 89,658 um2 and 1.91
+       two bank rows of 90.72 and the spine, and the spare row lies above the
+       north banks. The die is 89,658 um2 and 1.91
        times as wide as tall.
 
 The die kept its size when the partitions grew to their starting utilization.
-The banks took 11.7 um and the access partition 1.3 um, which came from the
-east column (6.75 um), the channel (6.75 um) and the crossbar column
+The two bank columns took 13.5 um and the access partition 1.3 um, which came
+from the east column (6.75 um), the channel (6.75 um) and the crossbar column
 (1.3 um). Before that the crossbar and east columns were about 40 um wider
 than their logic needed, only to give the outline its ratio.
 
-The specification gives the access partition a die of at most 8,170 um2. That
-figure rests on a synthesis of 4,502 um2, from before the timing rework. With
+The specification gives the access partition a die of at most 8,170 um2,
+which is the die at 57% of a synthesis of 4,502 um2, from before the timing
+rework. With
 the 4,661 um2 of the frozen RTL, a die of at most 8,170 um2 starts at 59.04% or
 more, which is outside 1 point of the 58% that the specification also asks
 for. We keep 58%, and the die-area goal stays open for this partition.
