@@ -46,7 +46,10 @@ proc budget {direction share ports} {
 
 # Lane and vector command ports
 # These take the top's 470 ps port budget plus about 24 ps through the strip
-# of port buffers at the west edge.
+# of port buffers at the west edge. Inputs keep 2% (24 ps) more outside. The
+# top's tree spends about 220 ps before this partition's clock pin, which
+# the launching register at the top does not share, and flat timing charges
+# 5% OCV on it at each end.
 set lane_inputs {
   lane*_req_valid lane*_req_write lane*_req_addr lane*_req_wdata lane*_req_be lane*_req_uthread
   lane*_rsp_ready lane*_vsd_valid lane*_vsd_data
@@ -56,7 +59,7 @@ set lane_outputs {
   lane*_req_ready lane*_rsp_valid lane*_rsp_vector lane*_rsp_data lane*_rsp_uthread lane*_rsp_mask
   lane*_vsd_ready vcmd_ready vcmd_idle
 }
-budget input 0.42 [get_ports $lane_inputs]
+budget input 0.44 [get_ports $lane_inputs]
 budget output 0.42 [get_ports $lane_outputs]
 
 # Hold on the lane inputs is repaired here, at the registers, with 25 ps to

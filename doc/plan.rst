@@ -1218,9 +1218,13 @@ every port has 40%.
    * - Port group
      - Path
      - Share outside
-   * - lane and vector ports of ``vmu_access``, in and out
+   * - lane and vector ports of ``vmu_access``, out
      - outside, port strip (about 24 ps), ``vmu_access`` register
      - 42%
+   * - lane and vector ports of ``vmu_access``, in
+     - as above, and 24 ps for the OCV that flat timing charges on the
+       220 ps of the top's tree before the partition's clock pin
+     - 44%
    * - ``srcS_valid``, ``srcS_bank`` out of ``vmu_access``
      - source register, request crossbar grant
      - 80%
