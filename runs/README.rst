@@ -30,6 +30,18 @@ top-g3b  ormer_vmu   96a9c93  final          (+37.8)  0      (+16.7) 0        no
 bank-5   vmu_bank    96a9c93  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-signoff-excerpt.txt``
 access-4 vmu_access  96a9c93  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     ``2026-12-22-signoff-excerpt.txt``
 top-4    ormer_vmu   96a9c93  sign-off       +20.7    0      +15.7   0        0         5,004 (70.4%)     ``2026-12-22-signoff-excerpt.txt``
+bank-g6  vmu_bank    a7a6be3  final          (+58.7)  0      (+11.2) 0        not run   (60.6%)           ``2026-12-23-vmu_bank-sram-clock.rst``
+bank-g6c vmu_bank    a7a6be3  final          (+60.3)  0      (+11.7) 0        not run   (60.5%)           ``2026-12-23-vmu_bank-sram-clock.rst`` (control)
+access-g5 vmu_access  a7a6be3  final          (+21.3)  0      (+9.8)  0        not run   (79.9%)           ``2026-12-23-vmu_access-hold-cells.rst``
+top-t1   ormer_vmu   a7a6be3  final          (+14.9)  0      (+13.9) 0        not run   (73.4%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t2   ormer_vmu   a7a6be3  6_global_route (-7.3)   (-13)  (+13.7) 0        not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t3   ormer_vmu   a7a6be3  final                                           not run                     ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t4   ormer_vmu   5821bf1  6_global_route                                  not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t5   ormer_vmu   5821bf1  6_global_route                                  not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t6   ormer_vmu   1637ca8  final          (+17.7)  0      (+19.4) 0        not run   (73.2%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
+bank-6   vmu_bank    5821bf1  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-outline-starting-utilization.rst``
+access-5 vmu_access  1637ca8  sign-off       +18.4    0      +8.7    0        0         6,130 (76.3%)     ``2026-12-23-outline-starting-utilization.rst``
+top-5    ormer_vmu   1637ca8  sign-off       +10.2    0      +18.5   0        0         5,093 (73.3%)     ``2026-12-23-outline-starting-utilization.rst``
 ======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -37,3 +49,21 @@ run. The DRC column counts markers that the sign-off judges. Run access-3
 had no record of its own beyond its figures in the sign-off table, and top-3
 failed only its drop check and the level check of ``vmu_access``. Runs
 bank-5, access-4 and top-4 all give SIGNOFF PASS.
+
+Runs bank-6, access-5 and top-5 come from one checkout with the same layouts
+(the commits between them change only documents and the pending list). Run
+bank-6 gives SIGNOFF PASS. Run access-5 gives SIGNOFF OPEN, with only its
+die-area goal failing, which the pending list holds (a run before it, at
+5821bf1, failed on that row's key alone). Run top-5 gives SIGNOFF OPEN, with
+every check passing and only its level check open, because it carries the
+access partition's open item.
+
+The runs named with g, c or t ran the commit named with the change of their
+record on top, each in a work tree of its own, against the partitions of the
+main build at that time. Runs top-t1 to top-t6 are the clock tree and hold
+cell attempts of the top's clock tree record: the clock pin in the channel
+(t1), larger tree cells (t2, stopped in detailed routing), tree buffers up
+to 100 um apart (t3), the trunk by hand (t4), stronger clock gates (t5) and
+the kit's delay cells for hold (t6). They were judged by the tree's latency,
+which the record gives; t3 to t5 were built over by the next attempt before
+their slacks were copied, so their rows hold no figures.

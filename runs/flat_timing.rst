@@ -5,8 +5,8 @@ These runs time the routed top with the four banks and the access partition
 as netlists, each level with its own extracted parasitics. Runs 1 and 2 came
 before the levels had sign-off runs of their own, so they read the flow's
 netlists and SPEF files (``make flat-timing OWN_SOURCE=flow``), extracted
-without the via resistances that the sign-off extraction adds. Run 3 reads
-the sign-off runs' files. The figures are estimates,
+without the via resistances that the sign-off extraction adds. Runs 3 to 5
+read the sign-off runs' files. The figures are estimates,
 since every path through an SRAM uses the kit's typical-only views with a 10%
 derate.
 
@@ -29,11 +29,47 @@ Run   Layouts                          Mode  Corner Setup ps TNS ps   Failing Ho
       run at 96a9c93 (bank-5,          func  FF     310.7    0.0      0       10.8    0       0
       access-4, top-4)                 shift SS     864.0    0.0      0       26.7    0       0
                                        shift FF     1,028.8  0.0      0       10.8    0       0
+4     outline at 53% and 58%, from     func  SS     -2.9     -2.9     1       27.6    0       0
+      bank-6, access-5 and top-5       func  FF     283.5    0.0      0       8.8     0       0
+                                       shift SS     868.4    0.0      0       27.6    0       0
+                                       shift FF     1,028.1  0.0      0       8.8     0       0
 ===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
 
 Every session also counts 31 unconstrained endpoints: the 29 bits of
 ``apb_pwdata`` above bit 2, which nothing reads, and the first stage of each
 reset synchronizer.
+
+Run 4, the outline at the starting utilization
+----------------------------------------------
+
+Run 4 read the sign-off runs of the new outline. One path missed setup at
+SS, again a lane input into the access partition, where top-5 had read
++10.2 ps through the partition's view::
+
+  Startpoint: lane2_vsd_valid (input port clocked by clk)
+  Endpoint: u_access/g_lane[2].u_store.owed[6]$_SDFF_PP0_
+                        516.9  516.9   clock network delay (propagated)
+                        470.0  986.9 v input external delay
+       1    1.1    9.0   17.4 1006.7 v input10010/Y (BUFx3_ASAP7_75t_SL)
+       1    0.9   10.1   22.1 1028.8 v u_access/input2498/Y (BUFx2_ASAP7_75t_L)
+       1    0.6   27.3   76.6 1105.4 v u_access/hold6753/Y (HB3xp67_ASAP7_75t_R)
+       ... AND2, seven full adders and an AO33 into owed[6]
+                        439.6 1615.6   clock network delay (propagated)
+                               -2.9   slack (VIOLATED)
+
+The input delay counts from the late edge of the top's mean register
+(516.9 ps) and the capture takes the early edge of the partition's register
+(439.6 ps). About 220 ps of that clock lies in the top's tree before the
+partition's clock pin, which the partition's own budget did not allow for,
+and 5% OCV at each end of it costs about 22 ps. The hold repair inside the
+partition had also put a delay cell of 76.6 ps at SS on the input, where it
+serves the short paths and the long one alike, because the partition alone
+still had about 30 ps on this path.
+
+The lane and vector command inputs of ``vmu_access`` now keep 44% of the
+period outside in place of 42%. On the flow's layouts of that change, flat
+timing read +29.8 ps of setup at SS and 6.6 ps of hold at FF, and run 5
+below repeats it on the sign-off runs.
 
 Run 3, the signed-off layouts
 -----------------------------

@@ -2,46 +2,46 @@ name,figure,value
 ormer_vmu,bench_load_hit_cycles,9
 ormer_vmu,bench_refill_beat_cycles,6
 ormer_vmu,bench_vload128_cycles,27
-ormer_vmu,cell_area_um2,5003.49
+ormer_vmu,cell_area_um2,5092.55
 ormer_vmu,core_area_um2,88978.3
 ormer_vmu,die_area_um2,89657.9
 ormer_vmu,excepted_endpoints,322
 ormer_vmu,exceptions,7
-ormer_vmu,hold_slack_ns,0.015729
+ormer_vmu,hold_slack_ns,0.018485
 ormer_vmu,max_delays_ns,1.176
 ormer_vmu,period_ns,1.176
-ormer_vmu,power_mw,131.788
-ormer_vmu,setup_slack_ns,0.020665
+ormer_vmu,power_mw,131.272
+ormer_vmu,setup_slack_ns,0.010153
 ormer_vmu,synth_cells,18178
 ormer_vmu,timed_endpoints,32216
-ormer_vmu,wire_length_um,585857
+ormer_vmu,wire_length_um,592056
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
-vmu_access,cell_area_um2,6435.45
-vmu_access,core_area_um2,7756.27
-vmu_access,die_area_um2,8028.04
+vmu_access,cell_area_um2,6129.87
+vmu_access,core_area_um2,8034.1
+vmu_access,die_area_um2,8307.28
 vmu_access,excepted_endpoints,0
 vmu_access,exceptions,1
-vmu_access,hold_slack_ns,0.006454
+vmu_access,hold_slack_ns,0.008748
 vmu_access,period_ns,1.176
-vmu_access,power_mw,6.89081
-vmu_access,setup_slack_ns,0.049807
+vmu_access,power_mw,6.06448
+vmu_access,setup_slack_ns,0.018402
 vmu_access,synth_cells,28068
 vmu_access,timed_endpoints,49890
-vmu_access,wire_length_um,306209
+vmu_access,wire_length_um,293734
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6
 vmu_bank,bench_vload128_cycles,27
-vmu_bank,cell_area_um2,4651.6
-vmu_bank,core_area_um2,12101.4
-vmu_bank,die_area_um2,12345.2
+vmu_bank,cell_area_um2,4650.54
+vmu_bank,core_area_um2,12706.5
+vmu_bank,die_area_um2,12957.5
 vmu_bank,excepted_endpoints,0
 vmu_bank,exceptions,1
-vmu_bank,hold_slack_ns,0.01089
+vmu_bank,hold_slack_ns,0.011106
 vmu_bank,period_ns,1.176
-vmu_bank,power_mw,29.7817
-vmu_bank,setup_slack_ns,0.047321
+vmu_bank,power_mw,29.7961
+vmu_bank,setup_slack_ns,0.063624
 vmu_bank,synth_cells,21715
 vmu_bank,timed_endpoints,39125
-vmu_bank,wire_length_um,243539
+vmu_bank,wire_length_um,249648
