@@ -31,7 +31,9 @@ proc repeater_output {inst} {
 }
 
 # Chain elements that a net feeds: a scan flop, a partition's chain or a
-# scan_out port, looked for through repeaters where the net feeds none directly
+# scan_out port, looked for through repeaters where the net feeds none directly.
+# Before the chains are reordered by clock leaf, a hop across the top can
+# carry nine repair buffers, so up to 16 are followed.
 proc next_elements {net depth} {
   global scan_input_pin
   set found {}
@@ -55,7 +57,7 @@ proc next_elements {net depth} {
       lappend found [list port $index]
     }
   }
-  if {![llength $found] && $depth < 8} {
+  if {![llength $found] && $depth < 16} {
     foreach output $repeaters {
       set next [$output getNet]
       if {$next ne "NULL"} {
