@@ -1149,14 +1149,16 @@ Measured
 ========================== ============ ============== =============
 Figure                     ``vmu_bank`` ``vmu_access`` ``ormer_vmu``
 ========================== ============ ============== =============
-starting utilization       55.6%        60.1%          67.5%
-utilization after routing  64.1%        83.7%          70.5%
+starting utilization       53.0%        58.0%
+utilization after placing  58.9%        71.3%
+utilization after routing  60.6%        76.5%          73.3%
 ========================== ============ ============== =============
 
 Scan flip-flops, the clock tree and the hold and repair buffers account for
 the rise. The outline check reads a die of 413.5 x 216.8 um, a ratio of 1.91, and a
-channel of 10.8 um between the bank columns. The top's global route has no
-overflow with only M2 keeping a reserve for pin access, and its detailed
+channel of 4.05 um between the bank columns (runs bank-6, access-6 and
+top-6). The top's global route has no overflow with only M2 keeping a
+reserve for pin access, and its detailed
 route has no violations.
 
 Power grid
@@ -1184,11 +1186,14 @@ are estimates from the abstract models.
 Measured
 ~~~~~~~~
 
-The sign-off runs give 29.8 mW for a bank, macros included, 6.9 mW for the
-access partition and 131.8 mW for the whole unit. The static drop is 0.48%
-inside the bank and 0.21% inside the access partition. At the top, with every
-partition drawing its own run's power, it is 1.41% on VDD and 1.89% on VSS
-(run top-4), within the split above. The top's figures hold only for the bump
+The sign-off runs give 29.8 mW for a bank, macros included, 6.0 mW for the
+access partition and 131.1 mW for the whole unit. The static drop is 0.48%
+inside the bank and 0.20% inside the access partition. At the top, with every
+partition drawing its own run's power, it is 1.63% on VDD and 1.60% on VSS
+(run top-6), within the split above, which leaves 0.37% (2.6 mV) on the worse
+rail. That margin is for the model, which draws each partition's current
+from single points and so overstates the drop beside them, and not for
+other bump sites. The top's figures hold only for the bump
 sites that we assumed. The real sites come from the chip.
 
 Port budgets
@@ -1283,12 +1288,13 @@ cost the same nets 30 ps of setup at SS.
 Measured
 ~~~~~~~~
 
-Flat timing of the routed top with the partitions as netlists meets hold with
-10.4 ps at FF. At SS nine paths from lane and vector command inputs into
-``vmu_access`` miss setup by up to 21.3 ps, on a layout from before the -25 ps
-minimum above, and the top has not yet been rebuilt with it. The port registers
-of the routed bank lie within 49.9 ps of the mean clock arrival, against a bar
-of 58.8 ps. The spans have not been measured from the placed pins.
+Flat timing of the signed-off layouts (runs bank-6, access-6 and top-6)
+meets setup at SS with 34.0 ps, on a lane input into ``vmu_access``, and hold
+at FF with 8.0 ps. With 42% on the lane and vector inputs the same path had
+missed by 2.9 ps. The port registers of the bank lie within 9.5 ps of the
+mean clock arrival at SS and those of the access partition within 13.6 ps,
+against a bar of 58.8 ps. The spans have not been measured from the placed
+pins.
 
 Protocol models
 ---------------

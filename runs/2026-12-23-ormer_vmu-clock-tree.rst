@@ -75,8 +75,8 @@ stock tree's range.
 Result
 ------
 
-The top keeps the stock tree. Its registers now sit at 463.0 ps (447.4 to
-477.6 ps) at SS, 23 ps earlier than in top-4, mostly because the banks'
+The top keeps the stock tree. In top-6 its registers sit at 470.2 ps (452.9
+to 487.9 ps) at SS, 15 ps earlier than in top-4, mostly because the banks'
 clocks no longer have late leaves (see the bank's SRAM clock record). Every
 partition clock pin gets one delay buffer. The tree stays about 20% above
 the estimate, and closing that gap needs leaf trees under the taps that the

@@ -40,32 +40,32 @@ goal is listed open in the pending list.
 Results
 -------
 
-Sign-off runs bank-6, access-5 and top-5, from one checkout at 5821bf1 with
-the pending row named in the commit after it (table of runs):
+Sign-off runs bank-6, access-6 and top-6 come from one checkout (table of
+runs). Runs access-5 and top-5 before them had the same verdicts, but flat
+timing on them missed setup by 2.9 ps on a lane input (run 4 of the flat
+timing record), so the access partition's lane inputs got 2% more budget
+outside and both were signed off again.
 
-======================= ============ ============ ============ ============
-Figure                  bank-5       bank-6       access-4     access-5
-======================= ============ ============ ============ ============
-setup, ps (SS)          +47.3        +63.6        +49.8        +18.4
-hold, ps (FF)           +10.9        +11.1        +6.5         +8.7
-utilization after route 64.1%        60.6%        83.7%        76.3%
-power, mW               29.8         29.8         6.9          6.1
-verdict                 PASS         PASS         PASS         OPEN (goal)
-======================= ============ ============ ============ ============
+======================= ======== ======== ======== ======== ======== ========
+Figure                  bank-5   bank-6   access-4 access-6 top-4    top-6
+======================= ======== ======== ======== ======== ======== ========
+setup, ps (SS)          +47.3    +63.6    +49.8    +31.9    +20.7    +36.7
+hold, ps (FF)           +10.9    +11.1    +6.5     +8.0     +15.7    +14.4
+utilization after route 64.1%    60.6%    83.7%    76.5%    70.4%    73.3%
+power, mW               29.8     29.8     6.9      6.0      131.8    131.1
+verdict                 PASS     PASS     PASS     OPEN     PASS     OPEN
+======================= ======== ======== ======== ======== ======== ========
 
-The access partition's setup fell because its worst path, from the
-``src1_bank`` register into the crossbar grant's 80% output budget, now
-leaves a register clocked about 22 ps after the mean. That register sits
-behind a clock gate whose leaf the tree builder left late.
-
-The top (top-5) passes every check but the level check, which carries the
-access partition's open goal. Its setup slack went from +20.7 to +10.2 ps
-and its hold from +15.7 to +18.5 ps. The worst setup path runs from the
-lane and vector command inputs into ``vmu_access``, as in top-4.
+Run access-6 is open on its die-area goal alone, and top-6 passes every
+check but the level check, which carries that open item. The access
+partition's setup fell because its worst path, from a ``src*_bank``
+register into the crossbar grant's 80% output budget, leaves a register
+that the tree clocks after the mean. The top's worst setup path runs from
+a lane input into ``vmu_access``, as in top-4.
 
 The top's drop moved from 1.41% (VDD) and 1.89% (VSS) in top-4 to 1.63% and
-1.60%, against the 2% that the top may spend, with the partitions' own
-power in the analysis as before (29.8 mW a bank, 6.1 mW for the access
+1.60% in top-6, against the 2% that the top may spend, with the partitions' own
+power in the analysis as before (29.8 mW a bank, 6.0 mW for the access
 partition). The grid thus keeps 0.37% (2.6 mV) on VDD and 0.40% on VSS,
 where top-4 kept 0.11% on VSS. The margin is enough for the model that
 judges it, because that model draws each partition's current from single

@@ -42,6 +42,8 @@ top-t6   ormer_vmu   1637ca8  final          (+17.7)  0      (+19.4) 0        no
 bank-6   vmu_bank    5821bf1  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-outline-starting-utilization.rst``
 access-5 vmu_access  1637ca8  sign-off       +18.4    0      +8.7    0        0         6,130 (76.3%)     ``2026-12-23-outline-starting-utilization.rst``
 top-5    ormer_vmu   1637ca8  sign-off       +10.2    0      +18.5   0        0         5,093 (73.3%)     ``2026-12-23-outline-starting-utilization.rst``
+access-6 vmu_access  a2cfcf2  sign-off       +31.9    0      +8.0    0        0         6,147 (76.5%)     ``flat_timing.rst`` (run 4)
+top-6    ormer_vmu   450a669  sign-off       +36.7    0      +14.4   0        0         5,069 (73.3%)     ``2026-12-23-clock-trees-before-after.rst``
 ======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -56,7 +58,12 @@ bank-6 gives SIGNOFF PASS. Run access-5 gives SIGNOFF OPEN, with only its
 die-area goal failing, which the pending list holds (a run before it, at
 5821bf1, failed on that row's key alone). Run top-5 gives SIGNOFF OPEN, with
 every check passing and only its level check open, because it carries the
-access partition's open item.
+access partition's open item. Flat timing on those three runs missed setup
+by 2.9 ps on one lane input (run 4 of the flat timing record), so the access
+partition's lane inputs got 2% more budget outside (fc1a4a1), and runs
+access-6 and top-6 repeat the sign-off on the layouts of that change from
+the same checkout, with the same verdicts. The bank's layout did not change,
+so bank-6 stands for it.
 
 The runs named with g, c or t ran the commit named with the change of their
 record on top, each in a work tree of its own, against the partitions of the

@@ -33,6 +33,10 @@ Run   Layouts                          Mode  Corner Setup ps TNS ps   Failing Ho
       bank-6, access-5 and top-5       func  FF     283.5    0.0      0       8.8     0       0
                                        shift SS     868.4    0.0      0       27.6    0       0
                                        shift FF     1,028.1  0.0      0       8.8     0       0
+5     lane inputs of the access        func  SS     34.0     0.0      0       27.1    0       0
+      partition at 44%, from bank-6,   func  FF     317.0    0.0      0       8.0     0       0
+      access-6 and top-6               shift SS     872.3    0.0      0       27.1    0       0
+                                       shift FF     1,033.6  0.0      0       8.0     0       0
 ===== ================================ ===== ====== ======== ======== ======= ======= ======= ===========
 
 Every session also counts 31 unconstrained endpoints: the 29 bits of
@@ -68,8 +72,12 @@ still had about 30 ps on this path.
 
 The lane and vector command inputs of ``vmu_access`` now keep 44% of the
 period outside in place of 42%. On the flow's layouts of that change, flat
-timing read +29.8 ps of setup at SS and 6.6 ps of hold at FF, and run 5
-below repeats it on the sign-off runs.
+timing read +29.8 ps of setup at SS and 6.6 ps of hold at FF. Run 5 reads
+the sign-off runs of those layouts, and every mode and corner passes: the
+worst setup path is still a lane input into the access partition
+(``lane0_vsd_valid`` into ``u_store.owed[5]``, +34.0 ps), where top-6 read
++36.7 ps through the view, and the worst hold is 8.0 ps at FF between two
+scan flops inside the access partition, where access-6 read 8.0 ps too.
 
 Run 3, the signed-off layouts
 -----------------------------

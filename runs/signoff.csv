@@ -2,34 +2,34 @@ name,figure,value
 ormer_vmu,bench_load_hit_cycles,9
 ormer_vmu,bench_refill_beat_cycles,6
 ormer_vmu,bench_vload128_cycles,27
-ormer_vmu,cell_area_um2,5092.55
+ormer_vmu,cell_area_um2,5068.47
 ormer_vmu,core_area_um2,88978.3
 ormer_vmu,die_area_um2,89657.9
 ormer_vmu,excepted_endpoints,322
 ormer_vmu,exceptions,7
-ormer_vmu,hold_slack_ns,0.018485
+ormer_vmu,hold_slack_ns,0.014439
 ormer_vmu,max_delays_ns,1.176
 ormer_vmu,period_ns,1.176
-ormer_vmu,power_mw,131.272
-ormer_vmu,setup_slack_ns,0.010153
+ormer_vmu,power_mw,131.088
+ormer_vmu,setup_slack_ns,0.036678
 ormer_vmu,synth_cells,18178
 ormer_vmu,timed_endpoints,32216
-ormer_vmu,wire_length_um,592056
+ormer_vmu,wire_length_um,594800
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
-vmu_access,cell_area_um2,6129.87
+vmu_access,cell_area_um2,6147.15
 vmu_access,core_area_um2,8034.1
 vmu_access,die_area_um2,8307.28
 vmu_access,excepted_endpoints,0
 vmu_access,exceptions,1
-vmu_access,hold_slack_ns,0.008748
+vmu_access,hold_slack_ns,0.007984
 vmu_access,period_ns,1.176
-vmu_access,power_mw,6.06448
-vmu_access,setup_slack_ns,0.018402
-vmu_access,synth_cells,28068
+vmu_access,power_mw,5.97211
+vmu_access,setup_slack_ns,0.03194
+vmu_access,synth_cells,28078
 vmu_access,timed_endpoints,49890
-vmu_access,wire_length_um,293734
+vmu_access,wire_length_um,299390
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6
 vmu_bank,bench_vload128_cycles,27
