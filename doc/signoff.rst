@@ -179,9 +179,10 @@ shift  10 ns  500 ps
 Note that ``scan_en`` reaches every flop, so the ``scan_`` input group holds
 all registers of the partition and shows the spread of the whole tree.
 
-On the routed bank and its sign-off parasitics the script reads a mean of
-242.0 ps and a worst register 49.9 ps from it (``evt_hit``, func, SS), which
-are the figures that the sign-off command reported for the same layout.
+On the routed bank of run bank-5 and its sign-off parasitics the script read
+a mean of 242.0 ps and a worst register 49.9 ps from it (``evt_hit``, func,
+SS), which are the figures that the sign-off command reported for the same
+layout. On bank-6 it reads 249.5 ps and 9.5 ps.
 
 Bad inputs
 ----------

@@ -104,6 +104,7 @@ Open or weak, as found:
     make bench                           # the testbench runs alone
     make signoff THREADS=8               # every level to GDS, sign-off and the own scripts
     make handoff                         # hand-off views after make signoff
+    make clock-report                    # clock arrivals, hold cells and slack of each routed level
 
 `build/` is the build folder. The project needs the `signoff` command, which
 is its sign-off; only SIGNOFF PASS counts as signed off. Sign a hierarchy off
