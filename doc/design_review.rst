@@ -148,9 +148,11 @@ models and their broken copies passed.
      - With the wider spine the die came to 1.70 times as wide as tall,
        below the planned ratio.
      - Width added in the top columns (crossbar column 50 um, east column
-       40 um), for about 410 x 217 um.
+       40 um), for about 410 x 217 um. Since the partitions grew to their
+       starting utilization, the same die holds a 48.7 um crossbar column
+       and a 33.3 um east column.
      - Outline check. It reads a die of 413.5 x 216.8 um, a ratio of 1.91
-       (1.8 to 2.0 allowed) and two channels of 10.8 um (12 um at most), as
+       (1.8 to 2.0 allowed) and two channels of 4.05 um (12 um at most), as
        given in *Ormer-VMU implementation plan*, section Floorplan. It fails
        on a narrow die and on a wide channel.
    * - R11
