@@ -66,11 +66,15 @@ across the hierarchy, and the RTL is frozen. The clock trees were measured
 before and after (runs/2026-12-23-clock-trees-before-after.rst): the banks'
 late leaves are gone (port registers 9.5 ps from the mean, from 49.9), and
 the access partition has half its hold cells. CI (`.ci/run`) passed all nine
-steps on a clean clone of 450a669 with an empty `HOME` and no other
-environment than `PATH`, in 816 s. Both protocol models pass at 4b6dd09, and
-each of their 19 broken copies is caught there; the models have not changed
-since. `make signoff` on a clean clone was last run at 4b6dd09, before the
-outline change, and has not been run on this layout.
+steps on a clean clone of ac3efa1 with an empty `HOME` and no other
+environment than `PATH`, in 883 s. `make signoff` on a clean clone of
+748d44f, in the same environment, rebuilt every level from synthesis to GDS
+in 3,820 s with the same netlists as the runs above, and gave the same
+verdicts and figures: the flow, the bank's sign-off, flat timing, the scan
+shift, port skew and the checks pass, and the sign-off steps of the access
+partition and the top fail because they end SIGNOFF OPEN, not PASS. Both
+protocol models pass at 4b6dd09, and each of their 19 broken copies is
+caught there; the models have not changed since.
 
 Open or weak, as found:
 
