@@ -133,46 +133,71 @@ assumed bump positions, so the drop must be checked again with the real map.
 Hand-off views
 --------------
 
+``make handoff`` collects the views of every level from the layouts of its
+last sign-off run into ``build/handoff/LEVEL``, with a manifest of sizes and
+hashes (51 files for runs bank-6, access-6 and top-6).
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 24 50 26
 
-   * - View
+   * - File
      - Content
      - Corners
-   * - GDS
-     - the assembled top with both partitions and all macros merged
-     - 
-   * - LEF
-     - outline, pins with their layers and positions, obstructions on M1 to
-       M9, supply pins
-     - 
-   * - Liberty
-     - timing model of the top, with arcs between the clock pins and every
-       port
+   * - ``LEVEL.gds``
+     - the routed layout; the top's has both partitions merged in. The SRAMs
+       are the kit's abstract views, so their cells are empty
+     -
+   * - ``LEVEL.lef``
+     - outline, pins with their layers and positions, obstructions, supply
+       pins
+     -
+   * - ``LEVEL_SS.lib`` and so on
+     - timing model with arcs between the clock pin and every port, each
+       corner written in a session of its own
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-   * - netlist
-     - the routed Verilog netlist, partitions as modules and SRAMs as macro
-       instances
-     - 
-   * - SPEF
-     - extracted parasitics of the top and of each partition, read with the
-       partition's instance path for flat timing
-     - one set, since the kit has one set of RC rules
-   * - SDC
-     - the top-level constraints for ``func`` and ``shift``, in ps and fF as
-       the kit's Liberty uses
-     - 
+   * - ``LEVEL.v``
+     - the routed netlist, partitions as modules and SRAMs as macro instances
+     -
+   * - ``LEVEL_SS.spef`` and so on
+     - the extraction that sign-off and flat timing used, one file for each
+       corner that sign-off extracts (the kit has one set of RC rules, so
+       the three files are equal)
+     - SS, TT, FF
+   * - ``LEVEL_flow.spef``
+     - the flow's own extraction, without the via resistances of the
+       sign-off extraction, for comparison only
+     -
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode with every value resolved to a number, in
+       ps and fF as the kit's Liberty uses. Port delays count from the clock
+       pin of the level's register at the mean arrival (``-reference_pin``),
+       so a timer needs the netlist to place them
+     -
+   * - ``LEVEL.sdc``
+     - the source of those files, which takes its mode from
+       ``SIGNOFF_MODE`` and its reference register from the sign-off
+       command's helper
+     -
 
-With them come the partitions' abstracts and budget files and the flat timing
-reports with extracted parasitics. None of the views is built yet.
+The top's folder also holds the flat timing reports of each mode and corner.
+
+``make handoff-try`` times the top from the hand-off folder alone, as a
+chip team would: the top's netlist, sign-off parasitics and resolved
+constraints, the partitions' Liberty and the kit's Liberty, nothing else.
+On the views of top-6 it reads setup +40.6 ps and hold +40.3 ps at SS, and
+setup +320.7 ps and hold +14.4 ps at FF, in ``func``, and every ``shift``
+session passes. All 32 files that it reads from outside the folder are the
+kit's. The top's own sign-off read +36.7 ps of setup and +14.4 ps of hold;
+its setup includes the partitions as netlists, which the hand-off session
+reads through their Liberty models.
 
 What is estimated
 -----------------
 
 The SRAM views of the kit are typical only. Every timing figure that runs
 through a macro uses them with a 10% derate, so it is an estimate at SS and
-FF. The macro powers above are estimates too. The outline and the sizes rest on
-cell estimates until the first synthesis. Pin positions, chain lengths, logic
-power and the IR drop with the chip's bumps are not yet measured. The measured
-figures, as they arrive, are kept with the targets in the README.
+FF. The macro powers above are estimates too, and so are the unit's power
+(131.1 mW in run top-6) and drop (1.63% on VDD and 1.60% on VSS at the top,
+with the assumed bumps), which include them. The measured figures are kept
+with the targets in the README.

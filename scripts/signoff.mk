@@ -180,18 +180,33 @@ own-scripts-fail:
 # Hand-off
 # Each level's views go to build/handoff/LEVEL, and the flat timing reports
 # go with the top. The manifest lists every file with its size and hash.
+# Parasitics are the sign-off run's extraction at each RC corner. The flow's
+# own extraction goes along as LEVEL_flow.spef, and the constraints both as
+# the source file and resolved for each mode.
 handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
-  $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef \
+  $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.v \
+  $(foreach corner,SS TT FF,$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
+handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
+  FLOW_CORNER=SS $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
 handoff:
 	@rm -rf $(HANDOFF_DIR); \
 	missing=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
 	for view in $(call handoff_views,$(level)); do \
-	  name=$$(basename $$view | sed 's/^final\./$(level)./'); \
+	  if echo $$view | grep -q /parasitics/; then name=$(level)_$$(basename $$view); \
+	  else name=$$(basename $$view | sed 's/^final\./$(level)./'); fi; \
 	  if [ -s $$view ]; then cp $$view $(HANDOFF_DIR)/$(level)/$$name; \
 	  else echo "handoff $(level): missing $$view"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ -s $(BUILD)/$(level)/final.spef ]; then cp $(BUILD)/$(level)/final.spef $(HANDOFF_DIR)/$(level)/$(level)_flow.spef; \
+	else echo "handoff $(level): missing $(BUILD)/$(level)/final.spef"; missing=$$((missing + 1)); fi; \
+	for mode in $(OWN_MODES); do \
+	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc \
+	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$(level)_$$mode.sdc.log 2>&1; \
+	  if [ ! -s $(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc ]; then \
+	    echo "handoff $(level): no $$mode constraints ($(OWN_DIR)/handoff_$(level)_$$mode.sdc.log)"; missing=$$((missing + 1)); fi; \
 	done;) \
 	if [ -d $(OWN_DIR)/flat ]; then \
 	  for report in $(OWN_DIR)/flat/*/*/setup.rpt $(OWN_DIR)/flat/*/*/hold.rpt $(OWN_DIR)/flat/*/*/summary.txt; do \
@@ -225,3 +240,24 @@ clock-report:
 	  cat $$out/clock.rpt 2>/dev/null || echo "$$level $(corner) did not finish: $$(grep -m 1 Error $$out/clock.log)";) \
 	done; \
 	test $$failed -eq 0
+
+# The hand-off as a chip team reads it: the top's netlist, parasitics and
+# constraints and the partitions' Liberty from the hand-off folder alone,
+# with the kit's views, in one session for each mode and corner
+.PHONY: handoff-try
+handoff-try:
+	@failed=0; \
+	for mode in $(OWN_MODES); do \
+	  for corner in $(OWN_CORNERS); do \
+	    out=$(OWN_DIR)/handoff_try/$$mode/$$corner; rm -rf $$out; mkdir -p $$out; \
+	    env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) TRY_CORNER=$$corner TRY_MODE=$$mode \
+	      TRY_TOP=$(SIGNOFF_TOP) TRY_PARTITIONS="$(SIGNOFF_PARTITIONS)" \
+	      $(TIMING_TOOL) scripts/handoff_try.tcl < /dev/null > $$out/try.log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E "^handoff " $$out/try.log || echo "handoff try $$mode $$corner did not finish: $$(grep -m 1 Error $$out/try.log)"; \
+	  done; \
+	done; \
+	outside=$$(grep -h "^reads" $(OWN_DIR)/handoff_try/*/*/try.log | grep -v "^reads $(HANDOFF_DIR)/" | sort -u); \
+	foreign=$$(echo "$$outside" | grep -v "^reads $(OWN_PLATFORM)/" | grep -c .); \
+	echo "handoff try: $$(echo "$$outside" | grep -c .) files read from the kit, $$foreign from elsewhere"; \
+	echo "$$outside" | grep -v "^reads $(OWN_PLATFORM)/" | grep .; \
+	test $$failed -eq 0 && test $$foreign -eq 0

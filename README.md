@@ -55,7 +55,10 @@ since dddc36b, and it is frozen there.
 Flat timing, the scan shift, port skew and the floorplan, scan and Vt checks
 were run on the layouts of the same sign-off runs, and pass in both modes at
 SS and FF. `make handoff` collects GDS, LEF, Liberty (SS, TT, FF), netlist,
-SPEF and SDC of every level with the flat timing reports (36 files).
+SPEF (the sign-off extraction) and SDC (resolved for each mode) of every
+level with the flat timing reports, 51 files, and `make handoff-try` times
+the top from that folder alone (doc/integration.rst, section Hand-off
+views).
 
 ## Closed and open
 
@@ -108,6 +111,7 @@ Open or weak, as found:
     make bench                           # the testbench runs alone
     make signoff THREADS=8               # every level to GDS, sign-off and the own scripts
     make handoff                         # hand-off views after make signoff
+    make handoff-try                     # time the top from the hand-off folder alone
     make clock-report                    # clock arrivals, hold cells and slack of each routed level
 
 `build/` is the build folder. The project needs the `signoff` command, which
