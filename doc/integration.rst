@@ -192,6 +192,51 @@ kit's. The top's own sign-off read +36.7 ps of setup and +14.4 ps of hold;
 its setup includes the partitions as netlists, which the hand-off session
 reads through their Liberty models.
 
+Measured at the signed-off layouts
+----------------------------------
+
+These figures come from runs bank-6, access-6 and top-6 (layouts of
+fc1a4a1) and the flow's final databases of the same layouts.
+
+The chip balances its clock tree against the block's insertion delay, the
+mean arrival of the top's registers written beside its Liberty views
+(without a driving cell on ``clk``). The spread is that of the top's 5,108
+registers, read with the constraints' ``BUFx2`` driver on ``clk``, which
+puts the mean 12 to 29 ps later than the views' figures.
+
+====== ============ ===================== ================================
+Corner Mean, ps     Registers, ps         Partitions' registers, mean ps
+====== ============ ===================== ================================
+SS     441.7        452.9 to 487.9        471.3
+TT     331.4        333.0 to 366.0        351.5
+FF     269.0        264.6 to 297.9        284.5
+====== ============ ===================== ================================
+
+Pins by edge, from the top's LEF:
+
+====== ===== ====== =============== =====================================
+Edge   Pins  Layer  Span, um        Ports
+====== ===== ====== =============== =====================================
+west   1,051 M4     1.6 to 214.9    lanes 0 to 3 (252 each), ``vcmd_*`` (43)
+east   410   M4     74.5 to 120.9   AXI4
+north  83    M5     42.0 to 89.0    APB with ``apb_clk`` and ``apb_rst_n``
+south  37    M5     42.0 to 89.0    ``clk``, ``rst_n``, ``scan_*``
+====== ===== ====== =============== =====================================
+
+Spans are the y of the west and east pins and the x of the north and south
+pins. The scan chains hold, from ``scan_in[0]`` to ``scan_in[16]``, 2,366,
+2,364, 2,351, 2,871, 2,421, 2,823, 2,825, 2,792, 2,823, 2,827, 2,996,
+2,825, 2,831, 2,796, 3,767, 2,900 and 55 flops, as ``make scan-shift``
+traced them in the routed netlists.
+
+The unit draws 131.1 mW at TT under the bench's sustained workload, 29.8 mW
+for each bank and 6.0 mW for the access partition among it. The static drop
+is 1.63% on VDD and 1.60% on VSS at the top, with the assumed bumps, and
+0.48% inside a bank and 0.20% inside the access partition. The time from the
+end of reset to ``STATUS.INIT_DONE`` is not yet measured as a figure. The
+testbench checks that every port stays quiet for the 64 cycles of the tag
+clear and that the bit rises.
+
 What is estimated
 -----------------
 
