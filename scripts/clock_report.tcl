@@ -6,35 +6,15 @@ set level $::env(CLOCK_LEVEL)
 set out $::env(CLOCK_OUT)
 file mkdir $out
 
-proc readable {path} {
-  if {![file isfile $path] || ![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] kit_views.tcl]
 
 # Views
-read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram7_64x21 fakeram_256x128} {
-  read_lef [readable $platform/lef/$macro.lef]
-}
+read_kit_lefs $platform
 set block_views [expr {[info exists ::env(CLOCK_BLOCK_VIEWS)] ? $::env(CLOCK_BLOCK_VIEWS) : ""}]
 foreach view $block_views {
   read_lef [readable $view.lef]
 }
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
-foreach macro {fakeram7_64x21 fakeram_256x128} {
-  read_liberty [readable $platform/lib/NLDM/$macro.lib]
-}
+read_kit_liberty $platform $corner
 foreach view $block_views {
   read_liberty [readable ${view}_$corner.lib]
 }

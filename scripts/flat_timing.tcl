@@ -10,36 +10,15 @@ set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}
 set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}]
 file mkdir $out
 
-proc readable {path} {
-  if {![file isfile $path] || ![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] kit_views.tcl]
 
 # Technology and cells
-read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-set macros {fakeram7_64x21 fakeram_256x128}
-foreach macro $macros {
-  read_lef [readable $platform/lef/$macro.lef]
-}
+read_kit_lefs $platform
 
 # Liberty of one corner
 # The partitions' own views are never read, so every partition links to its
 # netlist and its paths are timed cell by cell.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
-foreach macro $macros {
-  read_liberty [readable $platform/lib/NLDM/$macro.lib]
-}
+read_kit_liberty $platform $corner
 
 # Netlists
 read_verilog [readable $::env(FLAT_NETLIST_$top)]
@@ -83,7 +62,7 @@ set_propagated_clock [all_clocks]
 # The SRAMs have typical views only. Their own partitions' constraints take
 # 10% each way on them, and the top's constraints never see them, so the
 # same derate is set here.
-set sram_cells [get_lib_cells [lmap macro $macros { string cat */ $macro }]]
+set sram_cells [get_lib_cells [lmap macro $kit_srams { string cat */ $macro }]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

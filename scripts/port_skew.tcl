@@ -7,36 +7,16 @@ set level $::env(SKEW_LEVEL)
 set out $::env(SKEW_OUT)
 file mkdir $out
 
-proc readable {path} {
-  if {![file isfile $path] || ![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] kit_views.tcl]
 
 # Liberty of one corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
-}
-foreach macro {fakeram7_64x21 fakeram_256x128} {
-  read_liberty [readable $platform/lib/NLDM/$macro.lib]
-}
+read_kit_liberty $platform $corner
 
 # Routed database and its parasitics
 # A layout can also come as DEF, which needs the kit's LEF first.
 set database [readable $::env(SKEW_DB)]
 if {[file extension $database] eq ".def"} {
-  read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
-  foreach vt {R L SL} {
-    read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
-  }
-  foreach macro {fakeram7_64x21 fakeram_256x128} {
-    read_lef [readable $platform/lef/$macro.lef]
-  }
+  read_kit_lefs $platform
   read_def $database
 } else {
   read_db $database
