@@ -176,8 +176,8 @@ hashes (51 files for runs bank-6, access-6 and top-6).
      -
    * - ``LEVEL.sdc``
      - the source of those files, which takes its mode from
-       ``SIGNOFF_MODE`` and its reference register from the sign-off
-       command's helper
+       ``SIGNOFF_MODE`` and finds its reference register with a procedure
+       that the installed sign-off command supplies
      -
 
 The top's folder also holds the flat timing reports of each mode and corner.
