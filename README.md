@@ -69,8 +69,8 @@ across the hierarchy, and the RTL is frozen. The clock trees were measured
 before and after (runs/2026-12-23-clock-trees-before-after.rst): the banks'
 late leaves are gone (port registers 9.5 ps from the mean, from 49.9), and
 the access partition has half its hold cells. CI (`.ci/run`) passed all nine
-steps on a clean clone of f4f068e with an empty `HOME` and no other
-environment than `PATH`, in 794 s (and at ac3efa1 in 883 s). `make signoff` on a clean clone of
+steps on a clean clone of fc1442e with an empty `HOME` and no other
+environment than `PATH`, in 833 s (and at f4f068e in 794 s). `make signoff` on a clean clone of
 748d44f, in the same environment, rebuilt every level from synthesis to GDS
 in 3,820 s with the same netlists as the runs above, and gave the same
 verdicts and figures: the flow, the bank's sign-off, flat timing, the scan
