@@ -23,7 +23,7 @@ FLOW_GDS_IN_ormer_vmu = $(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/fin
 # The last stage before the final database: the route, or the timing ECO on
 # it where extracted timing fell short of the flow's margins
 FLOW_LAST_vmu_bank ?= 7_route
-FLOW_LAST_vmu_access ?= 7_route
+FLOW_LAST_vmu_access ?= 8_eco
 FLOW_LAST_ormer_vmu ?= 8_eco
 
 # Routed pictures in um a pixel, coarse enough to stay under 2 MB each

@@ -3,9 +3,11 @@
 # Floorplan
 # 694 sites by 794 rows of core, for 58% of the synthesized cell area
 # (4,661 um2). The plan had 33 um, but the return queues and the return
-# buffer came to 9,438 flops.
-set die_area  {0 0 38.556 215.46}
-set core_area {0.54 0.54 38.016 214.92}
+# buffer came to 9,438 flops. The west and east margins are four sites, not
+# two rows, to keep the die within 8,170 um2. The top keeps its own 0.54 um
+# halo around the partition, so no top cell comes nearer.
+set die_area  {0 0 37.908 215.46}
+set core_area {0.216 0.54 37.692 214.92}
 set macro_halo {0 0}
 set tap_distance 25
 
