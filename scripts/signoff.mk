@@ -13,7 +13,7 @@ OWN_THREADS ?= $(THREADS)
 TIMING_TOOL ?= $(PNR) -no_init -exit
 HANDOFF_DIR := $(BUILD)/handoff
 
-.PHONY: signoff handoff flat-timing scan-shift port-skew own-scripts-fail
+.PHONY: signoff handoff flat-timing port-budget scan-shift port-skew own-scripts-fail
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix scan-shift-,$(SIGNOFF_LEVELS))
 .PHONY: $(addprefix port-skew-,$(SIGNOFF_PARTITIONS))
 
@@ -77,6 +77,32 @@ flat-timing:
 	done; \
 	cat $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/flat/$(mode)/$(corner)/worst.txt)) 2>/dev/null; \
 	test $$failed -eq 0 && test $$missing -eq 0 || { echo "flat timing: $$failed sessions failed ($(OWN_DIR)/flat)"; exit 1; }
+
+# Port budgets
+# Each budget in the partitions' constraints against the flat top, with the
+# same session as flat timing: the time outside on the worst setup path of the
+# group at SS, its slack, and the hold slack of the worst hold path at FF. The
+# SS and FF sessions of a mode run side by side.
+BUDGET_DIR := $(OWN_DIR)/budget
+budget_check_SS := setup
+budget_check_FF := hold
+budget_env = $(call flat_env,$(1)) BUDGET_CHECK=$(budget_check_$(1)) \
+  $(foreach level,$(SIGNOFF_PARTITIONS),BUDGET_SDC_$(level)=constraints/$(level).sdc)
+
+port-budget:
+	@rm -rf $(BUDGET_DIR); failed=0; \
+	for mode in $(OWN_MODES); do \
+	  sessions=""; \
+	  $(foreach corner,SS FF,out=$(BUDGET_DIR)/$$mode/$(corner); mkdir -p $$out; \
+	  env $(call budget_env,$(corner)) SIGNOFF_MODE=$$mode FLAT_CORNER=$(corner) FLAT_OUT=$$out \
+	    $(TIMING_TOOL) scripts/port_budget.tcl < /dev/null > $$out/budget.log 2>&1 & sessions="$$sessions $$!";) \
+	  for session in $$sessions; do wait $$session || failed=$$((failed + 1)); done; \
+	done; \
+	grep -h "^port budget\|^Error" $(BUDGET_DIR)/*/*/budget.log; \
+	python3 scripts/port_budget_table.py --out $(BUDGET_DIR) --source $(OWN_SOURCE) \
+	  --setup $(foreach mode,$(OWN_MODES),$(BUDGET_DIR)/$(mode)/SS/groups.tsv) \
+	  --hold $(foreach mode,$(OWN_MODES),$(BUDGET_DIR)/$(mode)/FF/groups.tsv) || failed=$$((failed + 1)); \
+	test $$failed -eq 0 || { echo "port budget: $$failed steps failed ($(BUDGET_DIR))"; exit 1; }
 
 # Scan shift
 # The simulator shifts a pattern through every chain of the final netlist.
