@@ -170,7 +170,8 @@ flat_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func FLAT_CORNER=SS FL
   FLAT_PARTITIONS=flat_case_block FLAT_NETLIST_flat_case_top=tests/cases/flat_case_top.v \
   FLAT_NETLIST_flat_case_block=tests/cases/flat_case_block.v FLAT_SPEF_flat_case_top=tests/cases/flat_case_top.spef \
   FLAT_SPEF_flat_case_block=tests/cases/flat_case_block.spef FLAT_SDC=tests/cases/flat_case.sdc \
-  FLAT_OUT=$(CASE_DIR)/$(1) $(2) $(TIMING_TOOL) scripts/flat_timing.tcl
+  FLAT_OUT=$(CASE_DIR)/$(1) $(2) $(TIMING_TOOL) $(or $(3),scripts/flat_timing.tcl)
+budget_case = $(call flat_case,$(1),BUDGET_CHECK=setup BUDGET_SDC_flat_case_block=tests/cases/$(2) $(3),scripts/port_budget.tcl)
 skew_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func SKEW_CORNER=SS SKEW_LEVEL=skew_case \
   SKEW_DB=tests/cases/skew_late_register.def SKEW_SPEF=$(or $(2),tests/cases/skew_case.spef) \
   SKEW_SDC=tests/cases/skew_case.sdc SKEW_OUT=$(CASE_DIR)/$(1) $(TIMING_TOOL) scripts/port_skew.tcl
@@ -194,6 +195,9 @@ own-scripts-fail:
 	@$(call own_case,flat_open_net,fail,1 partition nets without parasitics,$(call flat_case,flat_open_net,FLAT_SPEF_flat_case_block=tests/cases/flat_case_block_open.spef))
 	@$(call own_case,flat_negative,fail,setup slack -,$(call flat_case,flat_negative,FLAT_SDC=tests/cases/flat_case_fast.sdc))
 	@$(call own_case,flat_missing,fail,cannot read tests/cases/no_such.spef,$(call flat_case,flat_missing,FLAT_SPEF_flat_case_top=tests/cases/no_such.spef))
+	@$(call own_case,budget_good,pass,func   SS  setup flat_case_block input,$(call budget_case,budget_good,budget_case_block.sdc,))
+	@$(call own_case,budget_stale,fail,no pin of flat_case_block matches data_valid,$(call budget_case,budget_stale,budget_case_stale.sdc,))
+	@$(call own_case,budget_negative,fail,setup slack -,$(call budget_case,budget_negative,budget_case_block.sdc,FLAT_SDC=tests/cases/flat_case_fast.sdc))
 	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
 	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
 	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/no_such TRY_CORNER=SS TRY_MODE=func TRY_TOP=ormer_vmu TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl)
