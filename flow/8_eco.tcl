@@ -45,6 +45,12 @@ if {$step eq "hold"} {
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
+
+# Slew and load
+# Hold repair can leave a small cell driving a long net (a delay cell with a
+# 77 um load reached 0.47 ns at SS), so the design rules are repaired after
+# either step.
+repair_design
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
