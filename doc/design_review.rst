@@ -149,7 +149,7 @@ models and their broken copies passed.
        below the planned ratio.
      - Width added in the top columns (crossbar column 50 um, east column
        40 um), for about 410 x 217 um. Since the partitions grew to their
-       starting utilization, the same die holds a 48.7 um crossbar column
+       starting utilization, the same die holds a 49.4 um crossbar column
        and a 33.3 um east column.
      - Outline check. It reads a die of 413.5 x 216.8 um, a ratio of 1.91
        (1.8 to 2.0 allowed) and two channels of 4.05 um (12 um at most), as
@@ -249,11 +249,11 @@ models and their broken copies passed.
      - medium
      - The access partition's die limit of 8,170 um2 did not reproduce from
        the stated 4,502 um2 at 58% (about 8,040 um2).
-     - The plan now says that 8,170 um2 is the die at 57% of 4,502 um2, and
-       why the frozen RTL's 4,661 um2 at 58% needs 8,307 um2. The goal stays
-       open.
-     - Sign-off of ``vmu_access`` (run access-5) reports the goal as open
-       with that reason, and the outline check passes at 58.0%.
+     - The plan now says that 8,170 um2 is the die at 57% of 4,502 um2. The
+       frozen RTL's 4,661 um2 at 58% fits it once the partition's west and
+       east core margins are four sites instead of two rows (die 8,168 um2).
+     - Sign-off of ``vmu_access`` (run access-8) reads the die area within
+       the goal, and the outline check passes at 58.0%.
    * - R20
      - low
      - The die width's sum listed 288.54 um for the banks and channel, where

@@ -1040,8 +1040,9 @@ Utilization is cells plus macros over the core, and the starting utilization
 counts the cells of the synthesized netlist. We size each partition for a
 starting figure of 53% (bank) or 58% (access), and the outline check accepts
 1 point either way. Macro sizes are those of the abstract models. Every core
-has a margin of 0.54 um on each side, and a core width is a whole number of
-0.054 um sites. The table gives each size as built and how we got it, for the
+has a margin of 0.54 um on each side, except the west and east sides of the
+access partition (0.216 um), and a core width is a whole number of 0.054 um
+sites. The table gives each size as built and how we got it, for the
 frozen RTL.
 
 .. list-table::
@@ -1060,16 +1061,17 @@ frozen RTL.
        141.72 um at this height, which rounds up to 2,625 sites (141.75 um).
        The bank then starts at 53.0%, and its die is 12,958 um2.
    * - ``vmu_access``
-     - 38.556 x 215.46
+     - 37.908 x 215.46
      - We estimated about 6,500 flip-flops (2,048 for the return queue data of
        4 lanes x 8 x 64 bits, 3,072 for the return buffer of 12 x 256 bits and
        about 1,400 for the rest), which gave 33 um at full height. The frozen
        RTL synthesizes to 9,438 flip-flops and 4,661 um2. At 58% these need
        8,036 um2 of core, 37.49 um at 214.38 um of core height, and the
-       nearest whole number of sites is 694 (37.476 um). The partition then starts at 58.0%, and its die is
-       8,307 um2.
+       nearest whole number of sites is 694 (37.476 um). The partition then
+       starts at 58.0%. With margins of four sites on the west and east
+       sides the die is 8,168 um2, within the specification's 8,170 um2.
    * - crossbar column
-     - 48.74 wide
+     - 49.39 wide
      - What lies between ``vmu_access`` and the west banks. It holds the
        crossbars, their first stations and the APB block.
    * - west and east banks
@@ -1094,7 +1096,7 @@ frozen RTL.
        the spine.
    * - die
      - 413.53 x 216.81
-     - The width is 2.16 um of port strip, 38.556 for ``vmu_access``, 48.744
+     - The width is 2.16 um of port strip, 37.908 for ``vmu_access``, 49.392
        for the crossbar column, 289.71 for the banks and their channel and
        33.282 for the east column, plus the core margins. The core is 215.73
        tall, one row more than the access partition, because the partition is
@@ -1104,17 +1106,20 @@ frozen RTL.
        times as wide as tall.
 
 The die kept its size when the partitions grew to their starting utilization.
-The two bank columns took 13.5 um and the access partition 1.3 um, which came
-from the east column (6.75 um), the channel (6.75 um) and the crossbar column
-(1.3 um). Before that the crossbar and east columns were about 40 um wider
+The two bank columns took 13.5 um and the access partition 0.65 um, which
+came from the east column (6.75 um), the channel (6.75 um) and the crossbar
+column (0.65 um). Before that the crossbar and east columns were about 40 um wider
 than their logic needed, only to give the outline its ratio.
 
 The specification gives the access partition a die of at most 8,170 um2,
 which is the die at 57% of a synthesis of 4,502 um2, from before the timing
-rework. With
-the 4,661 um2 of the frozen RTL, a die of at most 8,170 um2 starts at 59.04% or
-more, which is outside 1 point of the 58% that the specification also asks
-for. We keep 58%, and the die-area goal stays open for this partition.
+rework. With the 4,661 um2 of the frozen RTL and margins of two rows on every
+side, a die of at most 8,170 um2 would start at 59.04%, outside 1 point of
+58%. The margins on the long west and east sides are therefore four sites
+(0.216 um) instead, which keeps the same 694-site core at 58.0% in a die of
+37.908 x 215.46 um (8,168 um2). No cell of the top comes nearer than its own
+0.54 um halo around the partition, and the pins on those sides are on M4,
+which the rows do not use.
 
 The pins on each edge, as placed:
 
