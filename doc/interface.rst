@@ -302,11 +302,49 @@ flush writes back every dirty line and invalidates every line.
    invalidates every line, and reports done once its last writeback has
    received its B response.
 4. When all four banks have reported done, FLUSH_BUSY clears and the ports
-   reopen.
+   reopen, with ``vcmd_ready`` high from the next cycle.
 
 When FLUSH_BUSY reads 0 after a flush, every store accepted before the FLUSH
 write has reached memory (its B response has arrived), and the cache holds no
 line. Loads accepted before the ports closed return normally.
+
+FLUSH_BUSY rises at the third ``clk`` edge after the first one that follows the
+``apb_clk`` edge at which the FLUSH access enters its access phase (two
+synchronizer stages and the register file's serving register). It stays high
+for at most the sum of the parts below, where n is the number of writebacks of
+the bank that makes the most during the flush.
+
+============ ============================================= =====================================================
+Part         Cycles                                        Derivation
+============ ============================================= =====================================================
+Drain        10 when the unit starts idle, otherwise the   The state machine gathers and drains in two cycles,
+             cycles to the last transfer of accepted work  and bank 3's marker reaches its tag stage eight
+             plus 128                                      cycles later. Under traffic, at most 20 requests wait
+                                                           in the lane paths and crossbar stations, and a bank
+                                                           holds at most 24 targets, 6 installs and 8 pending
+                                                           writes. 128 covers twice these 58 passes, for
+                                                           replays, and the markers.
+Walk         6 × 64 + 5                                    Each set takes a probe and a clear, three cycles each
+                                                           from the input register to the tag stage. Done
+                                                           reaches FLUSH_BUSY five cycles after the last clear.
+Writebacks   20 × n, plus every cycle after the drain in   An evict step holds the bank's writeback buffer for
+             which the memory holds a writeback            11 cycles when the memory answers at once, and its
+                                                           burst can wait 6 cycles behind the other banks'
+                                                           bursts on W and 3 on B.
+============ ============================================= =====================================================
+
+The unit starts idle when ``vcmd_idle`` is high and no port has made a transfer
+in the 32 cycles before FLUSH_BUSY rises, and none is made on a lane port, AR
+or R until the flush ends. Otherwise the drain counts to the last transfer
+before the end of the flush on a lane request, return or ``vsd`` channel or on
+AR or R, or to the rise of ``vcmd_idle``, whichever is later. The memory holds
+a writeback in a cycle in which AW or W is valid and not ready, or in which a
+burst has sent its last beat and B is not valid. The memory's time cannot be
+bounded here, so it is added as measured.
+
+For example, a flush that starts idle with no dirty line takes exactly
+10 + 384 + 5 = 399 cycles. With one dirty line it may take up to 419 cycles
+plus the B latency of that line.
 
 Latency
 -------

@@ -97,11 +97,11 @@ Open or weak, as found:
   of every bank. The worse rail keeps 0.37% of margin, and every IR figure
   rests on the bump sites that we assumed.
 - Some mutants survive the bench. Each is listed with its effect in the
-  testbench description, section Mutants: a flush walk that only runs slower
-  (the interface bounds no flush time), the return queue's first turn after
+  testbench description, section Mutants: the return queue's first turn after
   reset (the order is left free), and faults argued equivalent in the flush
   walk, the pending-write table, the splitter, the command port and the
-  return buffer.
+  return buffer. The flush time is bounded in the interface and checked on
+  every flush, but the bound is loose under traffic and with many dirty lines.
 - Timing through the SRAMs rests on the kit's typical-only views with a 10%
   derate, and all power and drop figures of the macros are estimates.
 
