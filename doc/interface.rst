@@ -292,7 +292,8 @@ Flush
 A write of 1 to CONTROL.FLUSH sets STATUS.FLUSH_BUSY and starts a flush. The
 flush writes back every dirty line and invalidates every line.
 
-1. ``vcmd_ready`` goes low at once.
+1. ``vcmd_ready`` goes low at once. A command can still be taken in the cycle
+   in which FLUSH_BUSY rises, and none after it.
 2. The lane request ports stay open until every accepted vector store has
    gathered its data from the ``vsd`` channels; they then go low. The ``vsd``
    ports stay open throughout, so a vector store that waits for data computed
