@@ -86,10 +86,13 @@ flight are abandoned, so ``rst_n`` must be asserted together with the reset of
 the AXI fabric that the block talks to.
 
 After ``rst_n`` rises the banks clear their tags, and the block raises its
-lane, ``vsd`` and vector command readies and ``axi_rready`` and ``axi_bready``
-about 70 ``clk`` cycles later, when ``STATUS.INIT_DONE`` is set. Until then
-every valid output stays low. The chip can poll ``STATUS.INIT_DONE`` or simply
-wait for the readies.
+lane and vector command readies so that the 71st ``clk`` edge after the last
+edge with ``rst_n`` low can take a request. The reset takes four edges to reach
+the banks (two synchronizer stages and two reset registers), the tag clear 64,
+and ``STATUS.INIT_DONE`` and the ready registers one each. Until then every
+valid output stays low. The chip can poll ``STATUS.INIT_DONE`` or simply wait
+for the readies. After ``apb_rst_n`` rises, the APB side starts an access at
+the third ``apb_clk`` edge, behind its own two-stage synchronizer.
 
 An ``apb_rst_n`` reset resets only the APB side of the register interface, and
 traffic on the other ports goes on. What each reset alone does to an APB access
@@ -232,10 +235,10 @@ traced them in the routed netlists.
 The unit draws 131.1 mW at TT under the bench's sustained workload, 29.8 mW
 for each bank and 6.0 mW for the access partition among it. The static drop
 is 1.63% on VDD and 1.60% on VSS at the top, with the assumed bumps, and
-0.48% inside a bank and 0.20% inside the access partition. The time from the
-end of reset to ``STATUS.INIT_DONE`` is not yet measured as a figure. The
-testbench checks that every port stays quiet for the 64 cycles of the tag
-clear and that the bit rises.
+0.48% inside a bank and 0.20% inside the access partition. The
+initialization time is 71 ``clk`` cycles in RTL simulation, as derived above.
+The testbench measures it after every ``rst_n`` of every run (figure
+``init_cycles``) and fails a run above it.
 
 What is estimated
 -----------------

@@ -46,6 +46,7 @@ since dddc36b, and it is frozen there.
 | Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
+| Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
 | Flat timing, func SS setup | >= 0 | | | +34.0 ps | `make flat-timing`, runs/flat_timing.rst run 5 |
 | Flat timing, func FF hold | >= 0 | | | +8.0 ps | `make flat-timing`, runs/flat_timing.rst run 5 |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
