@@ -18,18 +18,18 @@ ormer_vmu,wire_length_um,594800
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
-vmu_access,cell_area_um2,6147.15
+vmu_access,cell_area_um2,6213.49
 vmu_access,core_area_um2,8034.1
-vmu_access,die_area_um2,8307.28
+vmu_access,die_area_um2,8167.66
 vmu_access,excepted_endpoints,0
 vmu_access,exceptions,1
-vmu_access,hold_slack_ns,0.007984
+vmu_access,hold_slack_ns,0.006334
 vmu_access,period_ns,1.176
-vmu_access,power_mw,5.97211
-vmu_access,setup_slack_ns,0.03194
+vmu_access,power_mw,5.96576
+vmu_access,setup_slack_ns,0.018177
 vmu_access,synth_cells,28078
 vmu_access,timed_endpoints,49890
-vmu_access,wire_length_um,299390
+vmu_access,wire_length_um,302346
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6
 vmu_bank,bench_vload128_cycles,27
