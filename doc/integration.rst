@@ -198,21 +198,21 @@ reads through their Liberty models.
 Measured at the signed-off layouts
 ----------------------------------
 
-These figures come from runs bank-6, access-6 and top-6 (layouts of
-fc1a4a1) and the flow's final databases of the same layouts.
+These figures come from runs bank-7, access-8 and top-7 (layouts of
+70df11b) and the flow's final databases of the same layouts.
 
 The chip balances its clock tree against the block's insertion delay, the
 mean arrival of the top's registers written beside its Liberty views
 (without a driving cell on ``clk``). The spread is that of the top's 5,108
 registers, read with the constraints' ``BUFx2`` driver on ``clk``, which
-puts the mean 12 to 29 ps later than the views' figures.
+puts the mean 7 to 14 ps later than the views' figures.
 
 ====== ============ ===================== ================================
 Corner Mean, ps     Registers, ps         Partitions' registers, mean ps
 ====== ============ ===================== ================================
-SS     441.7        452.9 to 487.9        471.3
-TT     331.4        333.0 to 366.0        351.5
-FF     269.0        264.6 to 297.9        284.5
+SS     445.9        444.5 to 477.2        474.0
+TT     334.6        334.2 to 357.7        353.5
+FF     271.5        268.9 to 291.3        285.3
 ====== ============ ===================== ================================
 
 Pins by edge, from the top's LEF:
@@ -228,8 +228,8 @@ south  37    M5     42.0 to 89.0    ``clk``, ``rst_n``, ``scan_*``
 
 Spans are the y of the west and east pins and the x of the north and south
 pins. The scan chains hold, from ``scan_in[0]`` to ``scan_in[16]``, 2,366,
-2,364, 2,351, 2,871, 2,421, 2,823, 2,825, 2,792, 2,823, 2,827, 2,996,
-2,825, 2,831, 2,796, 3,767, 2,900 and 55 flops, as ``make scan-shift``
+2,360, 2,355, 2,870, 2,419, 2,824, 2,824, 2,793, 2,823, 2,828, 2,971,
+2,823, 2,832, 2,794, 3,764, 2,932 and 55 flops, as ``make scan-shift``
 traced them in the routed netlists.
 
 The unit draws 131.1 mW at TT under the bench's sustained workload, 29.8 mW

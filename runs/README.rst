@@ -44,6 +44,9 @@ access-5 vmu_access  1637ca8  sign-off       +18.4    0      +8.7    0        0 
 top-5    ormer_vmu   1637ca8  sign-off       +10.2    0      +18.5   0        0         5,093 (73.3%)     ``2026-12-23-outline-starting-utilization.rst``
 access-6 vmu_access  a2cfcf2  sign-off       +31.9    0      +8.0    0        0         6,147 (76.5%)     ``flat_timing.rst`` (run 4)
 top-6    ormer_vmu   450a669  sign-off       +36.7    0      +14.4   0        0         5,069 (73.3%)     ``2026-12-23-clock-trees-before-after.rst``
+access-7 vmu_access  2cbd502  sign-off, fail (+10.2)   0      (+3.0)  0        0         (78.1%)           ``2026-12-23-vmu_access-die-area.rst``
+bank-7   vmu_bank    70df11b  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-vmu_access-die-area.rst``
+access-8 vmu_access  70df11b  sign-off       +18.2    0      +6.3    0        0         6,213 (77.3%)     ``2026-12-23-vmu_access-die-area.rst``
 ======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off

@@ -1,20 +1,22 @@
 name,figure,value
+ormer_vmu,bench_init_cycles,71
 ormer_vmu,bench_load_hit_cycles,9
 ormer_vmu,bench_refill_beat_cycles,6
 ormer_vmu,bench_vload128_cycles,27
-ormer_vmu,cell_area_um2,5068.47
+ormer_vmu,cell_area_um2,5007.17
 ormer_vmu,core_area_um2,88978.3
 ormer_vmu,die_area_um2,89657.9
 ormer_vmu,excepted_endpoints,322
 ormer_vmu,exceptions,7
-ormer_vmu,hold_slack_ns,0.014439
+ormer_vmu,hold_slack_ns,0.016536
 ormer_vmu,max_delays_ns,1.176
 ormer_vmu,period_ns,1.176
-ormer_vmu,power_mw,131.088
-ormer_vmu,setup_slack_ns,0.036678
+ormer_vmu,power_mw,131.022
+ormer_vmu,setup_slack_ns,0.023123
 ormer_vmu,synth_cells,18178
 ormer_vmu,timed_endpoints,32216
-ormer_vmu,wire_length_um,594800
+ormer_vmu,wire_length_um,587315
+vmu_access,bench_init_cycles,71
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
@@ -30,6 +32,7 @@ vmu_access,setup_slack_ns,0.018177
 vmu_access,synth_cells,28078
 vmu_access,timed_endpoints,49890
 vmu_access,wire_length_um,302346
+vmu_bank,bench_init_cycles,71
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6
 vmu_bank,bench_vload128_cycles,27
