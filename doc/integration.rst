@@ -138,7 +138,7 @@ Hand-off views
 
 ``make handoff`` collects the views of every level from the layouts of its
 last sign-off run into ``build/handoff/LEVEL``, with a manifest of sizes and
-hashes (51 files for runs bank-6, access-6 and top-6).
+hashes (51 files for runs bank-7, access-8 and top-7).
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +188,10 @@ The top's folder also holds the flat timing reports of each mode and corner.
 ``make handoff-try`` times the top from the hand-off folder alone, as a
 chip team would: the top's netlist, sign-off parasitics and resolved
 constraints, the partitions' Liberty and the kit's Liberty, nothing else.
-On the views of top-6 it reads setup +40.6 ps and hold +40.3 ps at SS, and
-setup +320.7 ps and hold +14.4 ps at FF, in ``func``, and every ``shift``
+On the views of top-7 it reads setup +22.8 ps and hold +41.7 ps at SS, and
+setup +308.7 ps and hold +16.5 ps at FF, in ``func``, and every ``shift``
 session passes. All 32 files that it reads from outside the folder are the
-kit's. The top's own sign-off read +36.7 ps of setup and +14.4 ps of hold;
+kit's. The top's own sign-off read +23.1 ps of setup and +16.5 ps of hold;
 its setup includes the partitions as netlists, which the hand-off session
 reads through their Liberty models.
 
@@ -232,10 +232,10 @@ pins. The scan chains hold, from ``scan_in[0]`` to ``scan_in[16]``, 2,366,
 2,823, 2,832, 2,794, 3,764, 2,932 and 55 flops, as ``make scan-shift``
 traced them in the routed netlists.
 
-The unit draws 131.1 mW at TT under the bench's sustained workload, 29.8 mW
+The unit draws 131.0 mW at TT under the bench's sustained workload, 29.8 mW
 for each bank and 6.0 mW for the access partition among it. The static drop
 is 1.63% on VDD and 1.60% on VSS at the top, with the assumed bumps, and
-0.48% inside a bank and 0.20% inside the access partition. The
+0.48% inside a bank and 0.23% inside the access partition. The
 initialization time is 71 ``clk`` cycles in RTL simulation, as derived above.
 The testbench measures it after every ``rst_n`` of every run (figure
 ``init_cycles``) and fails a run above it.
@@ -246,6 +246,6 @@ What is estimated
 The SRAM views of the kit are typical only. Every timing figure that runs
 through a macro uses them with a 10% derate, so it is an estimate at SS and
 FF. The macro powers above are estimates too, and so are the unit's power
-(131.1 mW in run top-6) and drop (1.63% on VDD and 1.60% on VSS at the top,
+(131.0 mW in run top-7) and drop (1.63% on VDD and 1.60% on VSS at the top,
 with the assumed bumps), which include them. The measured figures are kept
 with the targets in the README.

@@ -182,7 +182,7 @@ all registers of the partition and shows the spread of the whole tree.
 On the routed bank of run bank-5 and its sign-off parasitics the script read
 a mean of 242.0 ps and a worst register 49.9 ps from it (``evt_hit``, func,
 SS), which are the figures that the sign-off command reported for the same
-layout. On bank-6 it reads 249.5 ps and 9.5 ps.
+layout. On bank-6 and bank-7 it reads 249.5 ps and 9.5 ps.
 
 Bad inputs
 ----------
