@@ -9,45 +9,49 @@ Area is the standard-cell area without fill and the utilization of the core
 (cells, taps and macros). The records beside this file tell the cause and
 the fix.
 
-======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
-Run      Level       Commit   Stage reached  WNS ps   TNS ps Hold ps Overflow DRC       Area um2 (util)   Record
-======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
-bank-1   vmu_bank    20320d4  sign-off       +117     0      +7.7    0        0         4,962 (66.6%)     ``2026-12-22-vmu_bank-first-signoff.rst``
-bank-2   vmu_bank    cc7f9dd  sign-off       +57      0      +8.6    0        stale GDS 4,914 (66.2%)     ``2026-12-22-vmu_bank-first-signoff.rst``
-top-r1   ormer_vmu   cc7f9dd  7_route        (+61)    0      (+10)   0        not routed                  ``2026-12-22-ormer_vmu-block-tracks.rst``
-top-g1   ormer_vmu   780c95f  6_global_route (-51.5)  (-547) (+12.1) 0        not routed                  ``2026-12-22-ormer_vmu-clock-balance.rst``
-top-g2   ormer_vmu   780c95f  final          (+57.7)  0      (+8.6)  0        not run   (70.5%)           ``2026-12-22-ormer_vmu-clock-balance.rst``
-bank-3   vmu_bank    18ce950  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-scan-reorder.rst``
-top-1    ormer_vmu   c81656e  sign-off, part +53.4    0      +12.7   0        not run   5,107 (70.5%)     ``2026-12-22-ormer_vmu-ir-drop.rst``
-bank-4   vmu_bank    cbc29ca  sign-off       +47.3    0      +10.9   0        0         (64.1%)           ``2026-12-22-vmu_bank-signoff-excerpt.txt``
-access-1 vmu_access  cbc29ca  sign-off       +33.4    0      +9.9    0        0         (81.6%)           ``2026-12-22-vmu_access-signoff-excerpt.txt``
-top-2    ormer_vmu   cbc29ca  final          (-14.0)  (-50)  (+10.2) 0        not run   (70.5%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
-access-2 vmu_access  b2e1859  final          (+42.1)  0      (+11.4) 0        not run   (83.7%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
-access-3 vmu_access  b2e1859  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     none
-top-3    ormer_vmu   20b1de2  sign-off       +10.0    0      +12.3   0        0         5,073 (70.5%)     ``2026-12-22-ormer_vmu-partition-current.rst``
-top-g3a  ormer_vmu   20b1de2  final          (+12.4)  0      (+15.1) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
-top-g3b  ormer_vmu   96a9c93  final          (+37.8)  0      (+16.7) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
-bank-5   vmu_bank    96a9c93  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-signoff-excerpt.txt``
-access-4 vmu_access  96a9c93  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     ``2026-12-22-signoff-excerpt.txt``
-top-4    ormer_vmu   96a9c93  sign-off       +20.7    0      +15.7   0        0         5,004 (70.4%)     ``2026-12-22-signoff-excerpt.txt``
-bank-g6  vmu_bank    a7a6be3  final          (+58.7)  0      (+11.2) 0        not run   (60.6%)           ``2026-12-23-vmu_bank-sram-clock.rst``
-bank-g6c vmu_bank    a7a6be3  final          (+60.3)  0      (+11.7) 0        not run   (60.5%)           ``2026-12-23-vmu_bank-sram-clock.rst`` (control)
+========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+Run       Level       Commit   Stage reached  WNS ps   TNS ps Hold ps Overflow DRC       Area um2 (util)   Record
+========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+bank-1    vmu_bank    20320d4  sign-off       +117     0      +7.7    0        0         4,962 (66.6%)     ``2026-12-22-vmu_bank-first-signoff.rst``
+bank-2    vmu_bank    cc7f9dd  sign-off       +57      0      +8.6    0        stale GDS 4,914 (66.2%)     ``2026-12-22-vmu_bank-first-signoff.rst``
+top-r1    ormer_vmu   cc7f9dd  7_route        (+61)    0      (+10)   0        no route                    ``2026-12-22-ormer_vmu-block-tracks.rst``
+top-g1    ormer_vmu   780c95f  6_global_route (-51.5)  (-547) (+12.1) 0        no route                    ``2026-12-22-ormer_vmu-clock-balance.rst``
+top-g2    ormer_vmu   780c95f  final          (+57.7)  0      (+8.6)  0        not run   (70.5%)           ``2026-12-22-ormer_vmu-clock-balance.rst``
+bank-3    vmu_bank    18ce950  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-scan-reorder.rst``
+top-1     ormer_vmu   c81656e  sign-off, part +53.4    0      +12.7   0        not run   5,107 (70.5%)     ``2026-12-22-ormer_vmu-ir-drop.rst``
+bank-4    vmu_bank    cbc29ca  sign-off       +47.3    0      +10.9   0        0         (64.1%)           ``2026-12-22-vmu_bank-signoff-excerpt.txt``
+access-1  vmu_access  cbc29ca  sign-off       +33.4    0      +9.9    0        0         (81.6%)           ``2026-12-22-vmu_access-signoff-excerpt.txt``
+top-2     ormer_vmu   cbc29ca  final          (-14.0)  (-50)  (+10.2) 0        not run   (70.5%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
+access-2  vmu_access  b2e1859  final          (+42.1)  0      (+11.4) 0        not run   (83.7%)           ``2026-12-22-ormer_vmu-port-hold-buffers.rst``
+access-3  vmu_access  b2e1859  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     none
+top-3     ormer_vmu   20b1de2  sign-off       +10.0    0      +12.3   0        0         5,073 (70.5%)     ``2026-12-22-ormer_vmu-partition-current.rst``
+top-g3a   ormer_vmu   20b1de2  final          (+12.4)  0      (+15.1) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
+top-g3b   ormer_vmu   96a9c93  final          (+37.8)  0      (+16.7) 0        not run   (70.4%)           ``2026-12-22-ormer_vmu-partition-current.rst``
+bank-5    vmu_bank    96a9c93  sign-off       +47.3    0      +10.9   0        0         4,652 (64.1%)     ``2026-12-22-signoff-excerpt.txt``
+access-4  vmu_access  96a9c93  sign-off       +49.8    0      +6.5    0        0         6,435 (83.7%)     ``2026-12-22-signoff-excerpt.txt``
+top-4     ormer_vmu   96a9c93  sign-off       +20.7    0      +15.7   0        0         5,004 (70.4%)     ``2026-12-22-signoff-excerpt.txt``
+bank-g6   vmu_bank    a7a6be3  final          (+58.7)  0      (+11.2) 0        not run   (60.6%)           ``2026-12-23-vmu_bank-sram-clock.rst``
+bank-g6c  vmu_bank    a7a6be3  final          (+60.3)  0      (+11.7) 0        not run   (60.5%)           ``2026-12-23-vmu_bank-sram-clock.rst`` (control)
 access-g5 vmu_access  a7a6be3  final          (+21.3)  0      (+9.8)  0        not run   (79.9%)           ``2026-12-23-vmu_access-hold-cells.rst``
-top-t1   ormer_vmu   a7a6be3  final          (+14.9)  0      (+13.9) 0        not run   (73.4%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
-top-t2   ormer_vmu   a7a6be3  6_global_route (-7.3)   (-13)  (+13.7) 0        not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
-top-t3   ormer_vmu   a7a6be3  final                                           not run                     ``2026-12-23-ormer_vmu-clock-tree.rst``
-top-t4   ormer_vmu   5821bf1  6_global_route                                  not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
-top-t5   ormer_vmu   5821bf1  6_global_route                                  not routed                   ``2026-12-23-ormer_vmu-clock-tree.rst``
-top-t6   ormer_vmu   1637ca8  final          (+17.7)  0      (+19.4) 0        not run   (73.2%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
-bank-6   vmu_bank    5821bf1  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-outline-starting-utilization.rst``
-access-5 vmu_access  1637ca8  sign-off       +18.4    0      +8.7    0        0         6,130 (76.3%)     ``2026-12-23-outline-starting-utilization.rst``
-top-5    ormer_vmu   1637ca8  sign-off       +10.2    0      +18.5   0        0         5,093 (73.3%)     ``2026-12-23-outline-starting-utilization.rst``
-access-6 vmu_access  a2cfcf2  sign-off       +31.9    0      +8.0    0        0         6,147 (76.5%)     ``flat_timing.rst`` (run 4)
-top-6    ormer_vmu   450a669  sign-off       +36.7    0      +14.4   0        0         5,069 (73.3%)     ``2026-12-23-clock-trees-before-after.rst``
-access-7 vmu_access  2cbd502  sign-off, fail (+10.2)   0      (+3.0)  0        0         (78.1%)           ``2026-12-23-vmu_access-die-area.rst``
-bank-7   vmu_bank    70df11b  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-vmu_access-die-area.rst``
-access-8 vmu_access  70df11b  sign-off       +18.2    0      +6.3    0        0         6,213 (77.3%)     ``2026-12-23-vmu_access-die-area.rst``
-======== =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
+top-t1    ormer_vmu   a7a6be3  final          (+14.9)  0      (+13.9) 0        not run   (73.4%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t2    ormer_vmu   a7a6be3  6_global_route (-7.3)   (-13)  (+13.7) 0        no route                     ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t3    ormer_vmu   a7a6be3  final                                           not run                     ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t4    ormer_vmu   5821bf1  6_global_route                                  no route                     ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t5    ormer_vmu   5821bf1  6_global_route                                  no route                     ``2026-12-23-ormer_vmu-clock-tree.rst``
+top-t6    ormer_vmu   1637ca8  final          (+17.7)  0      (+19.4) 0        not run   (73.2%)           ``2026-12-23-ormer_vmu-clock-tree.rst``
+bank-6    vmu_bank    5821bf1  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-outline-starting-utilization.rst``
+access-5  vmu_access  1637ca8  sign-off       +18.4    0      +8.7    0        0         6,130 (76.3%)     ``2026-12-23-outline-starting-utilization.rst``
+top-5     ormer_vmu   1637ca8  sign-off       +10.2    0      +18.5   0        0         5,093 (73.3%)     ``2026-12-23-outline-starting-utilization.rst``
+access-6  vmu_access  a2cfcf2  sign-off       +31.9    0      +8.0    0        0         6,147 (76.5%)     ``flat_timing.rst`` (run 4)
+top-6     ormer_vmu   450a669  sign-off       +36.7    0      +14.4   0        0         5,069 (73.3%)     ``2026-12-23-clock-trees-before-after.rst``
+access-7  vmu_access  2cbd502  sign-off, fail (+10.2)   0      (+3.0)  0        0         (78.1%)           ``2026-12-23-vmu_access-die-area.rst``
+bank-7    vmu_bank    70df11b  sign-off       +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-vmu_access-die-area.rst``
+access-8  vmu_access  70df11b  sign-off       +18.2    0      +6.3    0        0         6,213 (77.3%)     ``2026-12-23-vmu_access-die-area.rst``
+top-7     ormer_vmu   9259d61  sign-off       +23.1    0      +16.5   0        0         5,007 (73.1%)     ``2026-12-23-vmu_access-die-area.rst``
+rel-bank  vmu_bank    5d8e3a8  release        +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-release-1.0.rst``
+rel-acc   vmu_access  5d8e3a8  release        +18.2    0      +6.3    0        0         6,213 (77.3%)     ``2026-12-23-release-1.0.rst``
+rel-top   ormer_vmu   5d8e3a8  release        +23.1    0      +16.5   0        0         5,007 (73.1%)     ``2026-12-23-release-1.0.rst``
+========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
 run. The DRC column counts markers that the sign-off judges. Run access-3
@@ -77,3 +81,10 @@ to 100 um apart (t3), the trunk by hand (t4), stronger clock gates (t5) and
 the kit's delay cells for hold (t6). They were judged by the tree's latency,
 which the record gives; t3 to t5 were built over by the next attempt before
 their slacks were copied, so their rows hold no figures.
+
+Runs bank-7, access-8 and top-7 come from one checkout, the partitions first,
+and all give SIGNOFF PASS. Run access-7 failed on 15 pins over the slew limit
+after the new timing ECO, which the record of the access die-area change
+explains. Runs rel-bank, rel-acc and rel-top are the release run, made by
+``make signoff`` under the release bars on a clean clone; their netlists equal
+those of bank-7, access-8 and top-7.

@@ -17,82 +17,76 @@ runs/.
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
 pictures (`make picture-LEVEL`) of the layouts of the last sign-off runs,
-made at fc1a4a1. The placed pictures beside them come from the same builds.
+made at 70df11b. The placed pictures beside them come from the same builds.
 
-## Results
+## Release 1.0
 
-The last whole sign-off ran from one checkout, the partitions first: run
-bank-6 (5821bf1), and runs access-6 and top-6 on the layouts of fc1a4a1 (the
-commits between change documents and the pending list only, and the bank's
-layout is the same). The bank gives SIGNOFF PASS. The access partition gives
-SIGNOFF OPEN, with every check passing but its die-area goal, which the
-pending list holds, and the top gives SIGNOFF OPEN, with every check passing
-but the level check, which carries that one item. The RTL has not changed
-since dddc36b, and it is frozen there.
+Release 1.0 is the design and layout of 5d8e3a8. `make signoff` with
+`SIGNOFF_ARGS=--release`, on a clean clone of that commit with an empty
+`HOME`, rebuilt every level from synthesis to GDS and gave SIGNOFF PASS on
+every level under the release bars, with nothing on the pending list; the
+release record (runs/2026-12-23-release-1.0.rst) keeps its lines. The figures
+below come from that run, whose layouts equal those of runs bank-7, access-8
+and top-7 (runs/README.rst). The RTL has not changed since dddc36b, and it is
+frozen there.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (die area) | SIGNOFF OPEN (levels) | runs/2026-12-23-signoff-excerpt.txt |
-| Setup WNS, both modes, SS | >= 0 | +63.6 ps | +31.9 ps | +36.7 ps | sign-off, runs/signoff.csv |
-| Hold WNS, both modes, FF | >= 0 | +11.1 ps | +8.0 ps | +14.4 ps | sign-off, runs/signoff.csv |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release record |
+| Setup WNS, both modes, SS | >= 0 | +63.6 ps | +18.2 ps | +23.1 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +11.1 ps | +6.3 ps | +16.5 ps | sign-off, runs/signoff.csv |
 | Starting utilization | 53%, 58% (within 1 point) | 53.0% | 58.0% | | `make checks` |
-| Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,307 um2 (open) | 89,658 um2 | sign-off goals |
-| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.20% | 1.63% (VDD), 1.60% (VSS) | sign-off |
-| Power (TT, workload) | | 29.8 mW | 6.0 mW | 131.1 mW | sign-off |
+| Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,168 um2 | 89,658 um2 | sign-off goals |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.23% | 1.63% (VDD), 1.60% (VSS) | sign-off |
+| Power (TT, workload) | | 29.8 mW | 6.0 mW | 131.0 mW | sign-off |
 | Synthesized cells | 40,000, 40,000, 26,000 | 21,715 | 28,078 | 18,178 (top logic) | sign-off |
-| Cell area (core utilization) | | 4,651 um2 (60.6%) | 6,147 um2 (76.5%) | 5,069 um2 (73.3%) | sign-off, `make clock-report` |
-| SLVT share of cells | 32% | 4.1% | 8.5% | 4.8% | `make checks` |
-| Skew at partition ports, SS | 58.8 ps | 9.5 ps | 13.6 ps | | `make port-skew` |
+| Cell area (core utilization) | | 4,651 um2 (60.6%) | 6,213 um2 (77.3%) | 5,007 um2 (73.1%) | sign-off, `make clock-report` |
+| SLVT share of cells | 32% | 4.1% | 8.5% | 5.0% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 9.5 ps | 14.2 ps | | `make port-skew` |
 | Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
 | Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
-| Flat timing, func SS setup | >= 0 | | | +34.0 ps | `make flat-timing`, runs/flat_timing.rst run 5 |
-| Flat timing, func FF hold | >= 0 | | | +8.0 ps | `make flat-timing`, runs/flat_timing.rst run 5 |
+| Flat timing, func SS setup | >= 0 | | | +9.1 ps | `make flat-timing` |
+| Flat timing, func FF hold | >= 0 | | | +11.1 ps | `make flat-timing` |
+| Port budgets against flat timing | slack >= 0 | 13 groups | 10 groups | | `make port-budget` |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 96.7%, 90% | sign-off |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 100%, 90% | sign-off |
 | Line and branch coverage | 90% | 99.7%, 99.7% | 99.7%, 99.5% | 99.8%, 99.7% | sign-off |
 
-Flat timing, the scan shift, port skew and the floorplan, scan and Vt checks
-were run on the layouts of the same sign-off runs, and pass in both modes at
-SS and FF. `make handoff` collects GDS, LEF, Liberty (SS, TT, FF), netlist,
-SPEF (the sign-off extraction) and SDC (resolved for each mode) of every
-level with the flat timing reports, 51 files, and `make handoff-try` times
-the top from that folder alone (doc/integration.rst, section Hand-off
-views).
+Flat timing, the port budgets, the scan shift, port skew and the floorplan,
+scan and Vt checks ran in the same `make signoff`, on the layouts and
+parasitics of its sign-off runs, and pass in both modes at SS and FF. `make
+handoff` collects GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF (the sign-off
+extraction) and SDC (resolved for each mode) of every level with the flat
+timing reports, 51 files, and `make handoff-try` times the top from that
+folder alone at +22.8 ps of setup (SS) and +16.5 ps of hold (FF) in
+`func` (doc/integration.rst, section Hand-off views).
 
 ## Closed and open
 
 Closed: every level is routed to GDS at the starting utilization that the
-specification gives (runs/2026-12-23-outline-starting-utilization.rst), and
-every sign-off check passes at every level but one goal. Flat timing passes
-across the hierarchy, and the RTL is frozen. The clock trees were measured
-before and after (runs/2026-12-23-clock-trees-before-after.rst): the banks'
-late leaves are gone (port registers 9.5 ps from the mean, from 49.9), and
-the access partition has half its hold cells. CI (`.ci/run`) passed all nine
-steps on a clean clone of fc1442e with an empty `HOME` and no other
-environment than `PATH`, in 833 s (and at f4f068e in 794 s). `make signoff` on a clean clone of
-748d44f, in the same environment, rebuilt every level from synthesis to GDS
-in 3,820 s with the same netlists as the runs above, and gave the same
-verdicts and figures: the flow, the bank's sign-off, flat timing, the scan
-shift, port skew and the checks pass, and the sign-off steps of the access
-partition and the top fail because they end SIGNOFF OPEN, not PASS. Both
-protocol models pass at 4b6dd09, and each of their 19 broken copies is
-caught there; the models have not changed since.
+specification gives and within its die-area goal
+(runs/2026-12-23-vmu_access-die-area.rst), and every sign-off check passes at
+every level under the release bars. Flat timing passes across the hierarchy,
+and every port budget has positive flat slack. The testbench bounds the
+flush time and measures the initialization time, and CI (`.ci/run`) passes
+on a clean clone (figures in the release record).
 
 Open or weak, as found:
 
-- The specification limits the access partition's die to 8,170 um2, which is
-  the die at 57% of an earlier synthesis of 4,502 um2. The frozen RTL
-  synthesizes to 4,661 um2, and at the specification's 58% starting
-  utilization the die is 8,307 um2. The goal stands open in signoff/pending,
-  so the access partition and the top are SIGNOFF OPEN and not signed off.
-- The top's clock tree puts its registers at 470 ps at SS, about 95 ps above
+- Flat setup at SS keeps only 9.1 ps, on a lane input into the access
+  partition, and nine of the 23 port groups in `func` take more time outside
+  their partition than their budget gives, while every slack stays positive
+  (*Ormer-VMU implementation plan*, section Port budgets). The largest gap is
+  on the returns into the access partition (511 ps against 235 ps).
+- The access partition keeps 6.3 ps of hold at FF alone. Its margins on the
+  west and east sides are four sites instead of the two rows of every other
+  core, which is what keeps its die within 8,170 um2 at 58%.
+- The top's clock tree puts its registers at 460 ps at SS, about 85 ps above
   the plan's estimate (section Clock tree). Five attempts at a shorter tree,
   a trunk by hand among them, came no earlier
-  (runs/2026-12-23-ormer_vmu-clock-tree.rst). The flat timing of the lane
-  inputs into the access partition pays the OCV of that latency, which its
-  budget now allows for.
+  (runs/2026-12-23-ormer_vmu-clock-tree.rst).
 - The top's drop analysis draws each partition's current from the middle of
   its M6 supply pins, so the top's M7 straps stand in pairs astride the middle
   of every bank. The worse rail keeps 0.37% of margin, and every IR figure
@@ -103,8 +97,13 @@ Open or weak, as found:
   walk, the pending-write table, the splitter, the command port and the
   return buffer. The flush time is bounded in the interface and checked on
   every flush, but the bound is loose under traffic and with many dirty lines.
-- Timing through the SRAMs rests on the kit's typical-only views with a 10%
-  derate, and all power and drop figures of the macros are estimates.
+- Two lines of the bank's flush walk and one of the access control are not
+  covered by any bench run (sign-off coverage check).
+
+What is estimated: timing through the SRAMs rests on the kit's typical-only
+views with a 10% derate, and all power and drop figures of the macros are
+estimates, so the unit's power and drop are too. The GDS holds the SRAMs as
+empty cells, because the kit gives them as abstract views.
 
 ## Use
 
