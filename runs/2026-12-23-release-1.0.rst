@@ -59,3 +59,8 @@ which are the same. ``make handoff`` wrote 51 files, and ``make handoff-try``
 read 32 files from the kit and none from elsewhere, with func setup +22.8 ps
 at SS and hold +16.5 ps at FF. The power and drop figures rest on the
 typical-only SRAM views and the assumed bumps, so they are estimates.
+
+CI (``.ci/run``) on a clean clone of 42c386a, whose build inputs are those of
+5d8e3a8, passed all nine steps in 699 s with an empty ``HOME``::
+
+    ci: 9 passed, 0 failed

@@ -70,8 +70,9 @@ specification gives and within its die-area goal
 (runs/2026-12-23-vmu_access-die-area.rst), and every sign-off check passes at
 every level under the release bars. Flat timing passes across the hierarchy,
 and every port budget has positive flat slack. The testbench bounds the
-flush time and measures the initialization time, and CI (`.ci/run`) passes
-on a clean clone (figures in the release record).
+flush time and measures the initialization time. CI (`.ci/run`) passed all
+nine steps on a clean clone of 42c386a, with an empty `HOME` and no other
+environment than `PATH`, in 699 s.
 
 Open or weak, as found:
 
