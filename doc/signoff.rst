@@ -27,6 +27,8 @@ Step                         What it does
 ``signoff-run-vmu_access``   the same for the access partition
 ``signoff-run-ormer_vmu``    the same for the top, after both partitions
 ``flat-timing``              setup and hold of the whole design with every level's parasitics
+``port-budget``              each partition's port budgets against the flat top (section Port
+                             budgets of the plan)
 ``scan-shift``               a pattern shifted through every chain of every level
 ``port-skew``                clock arrival at each partition's port registers
 ``checks``                   floorplan and scan checks on the placed levels
@@ -35,7 +37,8 @@ Step                         What it does
 The sign-off runs take the longest, and only one runs at a time. A level
 counts as passed only with the verdict ``SIGNOFF PASS``. ``SIGNOFF OPEN``
 exits 0 but is reported as a failed step, because the level is not signed off
-yet.
+yet. A release is made with ``SIGNOFF_ARGS=--release``, under which nothing
+may stay on the pending list; release 1.0 was made so on a clean clone.
 
 The three scripts can be run alone. They read the netlist, layout and
 parasitics of each level from its last sign-off run by default, which are the
