@@ -52,13 +52,6 @@ proc through_gate {iterm} {
   return 0
 }
 
-proc mid_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-  set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-  sta::time_sta_ui [expr {($early + $late) / 2}]
-}
-
 set groups {}
 set clock [get_clocks clk]
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {

@@ -1,4 +1,4 @@
-# The kit's views for the project's own timing scripts
+# The kit's views and shared steps for the project's own timing scripts
 
 set kit_srams {fakeram7_64x21 fakeram_256x128}
 
@@ -35,4 +35,12 @@ proc read_kit_liberty {platform corner} {
   foreach macro $::kit_srams {
     read_liberty [readable $platform/lib/NLDM/$macro.lib]
   }
+}
+
+# Clock arrival of a register pin, the middle of its early and late rising edge
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
+  set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+  sta::time_sta_ui [expr {($early + $late) / 2}]
 }

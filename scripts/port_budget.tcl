@@ -111,10 +111,7 @@ proc reference_arrival {copy clock} {
     if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
       continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-    lappend arrivals [sta::time_sta_ui [expr {($early + $late) / 2}]]
+    lappend arrivals [mid_arrival $pin]
   }
   if {![llength $arrivals]} {
     error "no register of $copy is clocked by [get_name $clock]"

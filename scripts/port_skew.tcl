@@ -48,10 +48,7 @@ foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   if {![is_register $cell]} {
     continue
   }
-  set vertex [lindex [$pin vertices] 0]
-  set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-  set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-  dict set arrival [get_full_name $cell] [sta::time_sta_ui [expr {($early + $late) / 2}]]
+  dict set arrival [get_full_name $cell] [mid_arrival $pin]
 }
 if {![dict size $arrival]} {
   error "no register of $level is clocked by [get_name $clock]"
