@@ -71,8 +71,8 @@ specification gives and within its die-area goal
 every level under the release bars. Flat timing passes across the hierarchy,
 and every port budget has positive flat slack. The testbench bounds the
 flush time and measures the initialization time. CI (`.ci/run`) passed all
-nine steps on a clean clone of 42c386a, with an empty `HOME` and no other
-environment than `PATH`, in 699 s.
+nine steps on a clean clone of a7a139f, with an empty `HOME` and no other
+environment than `PATH`, in 686 s (and at 42c386a in 699 s).
 
 Open or weak, as found:
 
