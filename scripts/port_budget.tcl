@@ -225,6 +225,9 @@ foreach partition $partitions {
     if {$slack < 0} {
       lappend failures "$label: $check slack [format %.1f $slack] ps"
     }
+    if {$check eq "setup" && $outside > $budget} {
+      lappend failures "$label: outside $outside ps over the budget of [format %.1f $budget] ps"
+    }
     lappend rows [list $mode $corner $check $partition $direction [format %.3f $share] [format %.1f $budget] \
       $outside [format %.1f $slack] $reference $pin [get_full_name [get_property $end endpoint]] [join $patterns { }]]
   }

@@ -41,6 +41,9 @@ for key in groups:
     for check, row in (("setup", setup[key]), ("hold", hold[key])):
         if float(row["slack_ps"]) < 0:
             problems.append(f"{' '.join(key)}: {check} slack {row['slack_ps']} ps")
+    row = setup[key]
+    if float(row["outside_ps"]) > float(row["budget_ps"]):
+        problems.append(f"{' '.join(key)}: outside {row['outside_ps']} ps over the budget of {row['budget_ps']} ps")
 
 # Text table
 short = {"input": "in", "output": "out"}
