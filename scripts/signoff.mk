@@ -198,6 +198,7 @@ own-scripts-fail:
 	@$(call own_case,budget_good,pass,func   SS  setup flat_case_block input,$(call budget_case,budget_good,budget_case_block.sdc,))
 	@$(call own_case,budget_stale,fail,no pin of flat_case_block matches data_valid,$(call budget_case,budget_stale,budget_case_stale.sdc,))
 	@$(call own_case,budget_negative,fail,setup slack -,$(call budget_case,budget_negative,budget_case_block.sdc,FLAT_SDC=tests/cases/flat_case_fast.sdc))
+	@$(call own_case,budget_over,fail,flat_case_block input data_in: outside 120.6 ps over the budget of 100.0 ps,$(call budget_case,budget_over,budget_case_over.sdc,))
 	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
 	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
 	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/no_such TRY_CORNER=SS TRY_MODE=func TRY_TOP=ormer_vmu TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl)
