@@ -175,6 +175,126 @@ proc outside_time {end direction index reference} {
   return [expr {[lindex $arrivals end] - [lindex $arrivals $index] + $reference - $capture}]
 }
 
+# Parts of the time outside
+# The path object holds no clock points for a port, so the pin that launches
+# the path, or that its input delay counts from, is read from the path's own
+# report. The capturing side has its clock path.
+proc launch_clock_pin {end first through} {
+  with_output_to_variable report {
+    report_checks -through $first -through $through -to [get_property $end endpoint] -path_delay max -format json
+  }
+  set start [string first {"source_clock_path"} $report]
+  set stop [string first {"source_path"} $report]
+  if {$start < 0 || $stop < $start} {
+    return ""
+  }
+  set names [regexp -all -inline {"pin": "([^"]*)"} [string range $report $start $stop]]
+  if {![llength $names]} {
+    return ""
+  }
+  return [sta::find_pin [lindex $names end]]
+}
+
+proc late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
+}
+
+proc instance_name {pin} {
+  if {[get_property $pin is_port]} {
+    return "[get_full_name $pin] (port)"
+  }
+  get_full_name [get_cells -of_objects $pin]
+}
+
+proc cell_class {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match HB* $cell]} {
+    return "hold cells"
+  }
+  if {[string match BUF* $cell] || [string match INV* $cell]} {
+    return repeaters
+  }
+  return logic
+}
+
+# Each point adds a wire when it is a cell input or a port, and a cell when it
+# is a cell output.
+proc segment_parts {points first last} {
+  set delay [dict create repeaters 0.0 "hold cells" 0.0 logic 0.0 wire 0.0]
+  set cells [dict create repeaters {} "hold cells" {} logic {}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set pin [get_property [lindex $points $index] pin]
+    set step [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      dict set delay wire [expr {[dict get $delay wire] + $step}]
+      continue
+    }
+    set class [cell_class $pin]
+    dict set delay $class [expr {[dict get $delay $class] + $step}]
+    regsub {_ASAP7_.*$} [get_property [get_cells -of_objects $pin] ref_name] {} cell
+    dict lappend cells $class $cell
+  }
+  set parts {}
+  foreach class {repeaters "hold cells" logic} {
+    set names [dict get $cells $class]
+    set counts [lmap cell [lsort -unique $names] { string cat [llength [lsearch -all -exact $names $cell]] " " $cell }]
+    lappend parts [list $class [dict get $delay $class] [join $counts {, }]]
+  }
+  lappend parts [list wire [dict get $delay wire] ""]
+  return $parts
+}
+
+proc outside_parts {end direction index reference} {
+  set points [get_property $end points]
+  set arrivals [lmap point $points { get_property $point arrival }]
+  set start [get_property [lindex $points 0] pin]
+  set finish [get_property [lindex $points end] pin]
+  set driver [get_property [lindex $points $index] pin]
+  set load [get_property [lindex $points $index+1] pin]
+  set boundary [list "boundary wire" [expr {[lindex $arrivals $index+1] - [lindex $arrivals $index]}] \
+    "[get_full_name $driver] to [get_full_name $load]"]
+
+  # Input: launching clock, register or input delay, cells and wires to the pin
+  if {$direction eq "input"} {
+    set clock_pin [launch_clock_pin $end $start $load]
+    set clock_arrival [expr {$clock_pin eq "" ? 0.0 : [late_arrival $clock_pin]}]
+    set clock_name [expr {$clock_pin eq "" ? "the ideal edge" : [get_full_name $clock_pin]}]
+    set launch [instance_name $start]
+    if {[get_property $start is_port]} {
+      set first [list "input delay" [expr {[lindex $arrivals 0] - $clock_arrival}] "with the driving cell"]
+      if {$clock_pin ne ""} {
+        append launch ", input delay from [instance_name $clock_pin]"
+      }
+    } else {
+      set first [list "clock to output" [expr {[lindex $arrivals 0] - $clock_arrival}] ""]
+    }
+    set parts [list [list "launching clock late" [expr {$clock_arrival - $reference}] \
+      "[format %.1f $clock_arrival] ps at $clock_name"] $first]
+    lappend parts {*}[segment_parts $points 1 $index] $boundary
+    return [list $launch [instance_name $finish] $parts]
+  }
+
+  # Output: cells and wires from the pin, setup or output delay, capturing clock
+  set target [$end target_clk_path]
+  set capture [instance_name $finish]
+  set capture_clock [sta::time_sta_ui [$end target_clk_delay]]
+  set crpr [sta::time_sta_ui [$end check_crpr]]
+  set margin [sta::time_sta_ui [$end margin]]
+  set parts [list $boundary {*}[segment_parts $points [expr {$index + 2}] [expr {[llength $points] - 1}]]]
+  if {[$end is_output_delay]} {
+    lappend parts [list "output delay" $margin ""]
+    if {$target ne "NULL"} {
+      append capture ", output delay to [instance_name [$target pin]]"
+    }
+  } else {
+    lappend parts [list "setup time" $margin ""]
+  }
+  lappend parts [list "capturing clock early" [expr {$reference - $capture_clock - $crpr}] \
+    "[format %.1f $capture_clock] ps, [format %.1f $crpr] ps of pessimism removed"]
+  return [list [instance_name $start] $capture $parts]
+}
+
 # Worst path of each group
 set clock_period {}
 foreach clock [all_clocks] {
@@ -182,6 +302,7 @@ foreach clock [all_clocks] {
 }
 set delay [expr {$check eq "setup" ? "max" : "min"}]
 set rows {}
+set blocks {}
 set failures {}
 foreach partition $partitions {
   set copies [dict get $copies_of $partition]
@@ -219,8 +340,15 @@ foreach partition $partitions {
     set reference NA
     if {$check eq "setup"} {
       set reference [reference_arrival $copy $clock]
-      set outside [format %.1f [outside_time $end $direction $index $reference]]
+      set time [outside_time $end $direction $index $reference]
+      lassign [outside_parts $end $direction $index $reference] launch capture parts
+      set total [tcl::mathop::+ {*}[lmap part $parts { lindex $part 1 }]]
+      if {abs($total - $time) > 0.1} {
+        error "port budget $mode $corner: $label: the parts add up to [format %.1f $total] ps, not the [format %.1f $time] ps outside"
+      }
+      set outside [format %.1f $time]
       set reference [format %.1f $reference]
+      lappend blocks [list "$mode $partition $direction [join $patterns { }]" $launch $capture $pin $parts $outside $budget]
     }
     if {$slack < 0} {
       lappend failures "$label: $check slack [format %.1f $slack] ps"
@@ -241,6 +369,27 @@ foreach row $rows {
   puts $file [join $row \t]
 }
 close $file
+
+# Parts of each setup path, one group a block
+if {$check eq "setup"} {
+  set file [open $out/parts.txt w]
+  foreach block $blocks {
+    lassign $block title launch capture pin parts outside budget
+    puts $file $title
+    puts $file "  launch   $launch"
+    puts $file "  capture  $capture"
+    puts $file "  pin      $pin"
+    foreach part $parts {
+      lassign $part name delay note
+      set delay [expr {round($delay * 10) / 10.0}]
+      puts $file [string trimright [format "  %8.1f  %-22s %s" $delay $name $note]]
+    }
+    puts $file [format "  %8.1f  %-22s budget %.1f ps" $outside outside $budget]
+    puts $file ""
+  }
+  close $file
+}
+
 foreach row $rows {
   lassign $row - - - partition direction share budget outside slack reference pin endpoint ports
   puts [format "%-6s %-3s %-5s %-10s %-6s %5.1f%% %8.1f %8s %8.1f  %s -> %s" $mode $corner $check $partition $direction \
