@@ -109,6 +109,83 @@ timers differed only at the two cells that take one net on two inputs (an
 router timed about 7 ps slower each. We keep the router's figure, which is
 the more pessimistic one.
 
+Port budgets
+------------
+
+Each partition was closed against budgets, the share of the period that its
+constraints leave outside it for each group of ports (section Port budgets
+of *Ormer-VMU implementation plan*). ``make port-budget`` checks them against
+the flat top, in the same session set-up as flat timing. For each budget and
+mode it takes the worst setup path through the group's pins at SS and the
+worst hold path at FF. The time that the setup path spends outside the
+partition counts from the partition's mean register clock arrival, as the
+budget does, and leaves out the clock uncertainty, which the partition
+charges on its own.
+
+A session fails on any of the following:
+
+- a group whose time outside at SS is larger than its budget, in ``func`` or
+  ``shift``
+- negative setup or hold slack
+- a budget on a port that the partition lacks, on a clock that the top lacks,
+  or with no constrained path through the partition
+
+Each failure names the mode, the partition, the direction and the ports,
+for example::
+
+  port budget func SS: vmu_access input ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data: outside 510.7 ps over the budget of 235.2 ps
+
+Each session writes one row a group to
+``build/scripts/budget/MODE/CORNER/groups.tsv``. The make target joins the
+rows of both corners into ``port_budget.txt`` and the list tables of the
+plan (``port_budget.rst``), and counts the same failures as problems. The
+step runs in about 20 s.
+
+The SS sessions also write ``parts.txt`` beside ``groups.tsv``. It splits
+the time outside of each group's worst setup path into the parts below and
+names the launching and capturing registers. For an input delay or an
+output delay at the top, the register that the delay counts from is named
+as well.
+
+===================== ========================================== ==========================================
+Part                  Input                                      Output
+===================== ========================================== ==========================================
+launching clock late  late clock arrival at the launching        (none)
+                      register, or at the register of the
+                      top's input delay, less the reference
+clock to output       the launching register, or the top's       (none)
+                      input delay with its driving cell
+repeaters             buffers and inverters up to the pin        buffers and inverters after the pin
+hold cells            ``HB*`` delay cells                        ``HB*`` delay cells
+logic                 every other cell                           every other cell
+wire                  the nets between those cells               the nets between those cells
+boundary wire         net from the last cell outside to the      net from the last cell inside to the
+                      first cell inside                          first cell outside
+setup time            (none)                                     of the capturing register, or the top's
+                                                                 output delay
+capturing clock early (none)                                     the reference less the capturing clock's
+                                                                 early arrival and the pessimism removed
+===================== ========================================== ==========================================
+
+The parts must add up to the time outside within 0.1 ps, or the script
+stops. A path that leaves its partition and comes back (``src*_ready``,
+``rsp_ready``) counts the cells inside the launching partition with the
+rest. The return inputs of the access partition on runs bank-7, access-8
+and top-7 read::
+
+  func vmu_access input ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data
+    launch   u_response_crossbar.g_vector[1].payload[114]$_DFF_P_
+    capture  u_access/g_lane[0].u_return.rsp_data[18]$_DFF_P_
+    pin      u_access/vret1_data[114]
+        50.7  launching clock late   516.6 ps at u_response_crossbar.g_vector[1].payload[114]$_DFF_P_/CLK
+       100.9  clock to output
+       322.0  repeaters              4 BUFx2, 1 BUFx3, 1 INVx2
+         0.0  hold cells
+         0.0  logic
+        35.0  wire
+         2.1  boundary wire          load_slew19985/Y to u_access/input3453/A
+       510.7  outside                budget 235.2 ps
+
 Scan shift
 ----------
 
@@ -202,6 +279,10 @@ Case                 Input                                              Expected
 ``flat_open_net``    the partition's SPEF without its output port net   ``1 partition nets without parasitics``
 ``flat_negative``    a 60 ps clock                                      ``setup slack -``
 ``flat_missing``     a top SPEF that does not exist                     ``cannot read``
+``budget_good``      the small partition's own budgets, 40% each way    pass
+``budget_stale``     a budget on a port that the partition lacks        ``no pin of flat_case_block matches data_valid``
+``budget_negative``  the same budgets with a 60 ps clock                ``setup slack -``
+``budget_over``      20% on ``data_in``, whose path takes 120.6 ps      ``outside 120.6 ps over the budget of 100.0 ps``
 ``skew_late``        an input register behind six extra clock buffers   ``over 58.8 ps at data_ in``
 ``skew_missing``     a SPEF that does not exist                         ``cannot read``
 ``scan_good``        two short chains, one with an inverter             ``SCAN PASS``
