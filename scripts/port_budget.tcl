@@ -133,6 +133,32 @@ proc reference_arrival {copy clock} {
 # whose net reaches a pin of the group. The net is followed across the
 # hierarchy, because a chain can leave a partition and enter it again with no
 # cell at the top.
+# Constant pins
+# A group that the mode holds by case analysis, such as scan_en in shift, has
+# no path and no budget to keep.
+proc held_constant {pins} {
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_constant $pin
+    }
+    if {[lindex $text end] ni {0 1}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Points of a path
+# After many searches the timer hands out some path points as objects that
+# get_property refuses, though their own methods work, so the methods are used.
+proc point_pin {point} {
+  return [$point pin]
+}
+
+proc point_arrival {point} {
+  return [sta::time_sta_ui [$point arrival]]
+}
+
 proc group_wires {pins} {
   set wires {}
   foreach pin $pins {
@@ -146,7 +172,7 @@ proc group_wires {pins} {
 }
 
 proc crossing {end direction copies wires} {
-  set names [lmap point [get_property $end points] { get_full_name [get_property $point pin] }]
+  set names [lmap point [get_property $end points] { get_full_name [point_pin $point] }]
   set found {}
   for {set index 0} {$index < [llength $names] - 1} {incr index} {
     set driver [lindex $names $index]
@@ -167,7 +193,7 @@ proc crossing {end direction copies wires} {
 }
 
 proc outside_time {end direction index reference} {
-  set arrivals [lmap point [get_property $end points] { get_property $point arrival }]
+  set arrivals [lmap point [get_property $end points] { point_arrival $point }]
   if {$direction eq "input"} {
     return [expr {[lindex $arrivals $index+1] - $reference}]
   }
@@ -224,8 +250,8 @@ proc segment_parts {points first last} {
   set delay [dict create repeaters 0.0 "hold cells" 0.0 logic 0.0 wire 0.0]
   set cells [dict create repeaters {} "hold cells" {} logic {}]
   for {set index $first} {$index <= $last} {incr index} {
-    set pin [get_property [lindex $points $index] pin]
-    set step [expr {[get_property [lindex $points $index] arrival] - [get_property [lindex $points $index-1] arrival]}]
+    set pin [point_pin [lindex $points $index]]
+    set step [expr {[point_arrival [lindex $points $index]] - [point_arrival [lindex $points $index-1]]}]
     if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
       dict set delay wire [expr {[dict get $delay wire] + $step}]
       continue
@@ -247,11 +273,11 @@ proc segment_parts {points first last} {
 
 proc outside_parts {end direction index reference} {
   set points [get_property $end points]
-  set arrivals [lmap point $points { get_property $point arrival }]
-  set start [get_property [lindex $points 0] pin]
-  set finish [get_property [lindex $points end] pin]
-  set driver [get_property [lindex $points $index] pin]
-  set load [get_property [lindex $points $index+1] pin]
+  set arrivals [lmap point $points { point_arrival $point }]
+  set start [point_pin [lindex $points 0]]
+  set finish [point_pin [lindex $points end]]
+  set driver [point_pin [lindex $points $index]]
+  set load [point_pin [lindex $points $index+1]]
   set boundary [list "boundary wire" [expr {[lindex $arrivals $index+1] - [lindex $arrivals $index]}] \
     "[get_full_name $driver] to [get_full_name $load]"]
 
@@ -326,11 +352,18 @@ foreach partition $partitions {
     }
     set end [lindex [find_timing_paths -through $pins -path_delay $delay -sort_by_slack -group_path_count 1] 0]
     if {$end eq ""} {
-      lappend failures "$label: no constrained path"
+      if {[held_constant $pins]} {
+        lappend rows [list $mode $corner $check $partition $direction [format %.3f $share] [format %.1f $budget] \
+          constant constant NA "" "" [join $patterns { }]]
+      } else {
+        lappend failures "$label: no constrained path"
+      }
       continue
     }
     set slack [get_property $end slack]
-    set boundary [crossing $end $direction $copies [group_wires $pins]]
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set wires [group_wires $pins]
+    set boundary [crossing $end $direction $copies $wires]
     if {![llength $boundary]} {
       lappend failures "$label: the worst path does not cross $partition"
       continue
@@ -339,8 +372,40 @@ foreach partition $partitions {
     set outside NA
     set reference NA
     if {$check eq "setup"} {
+      # The path of least slack need not be the one longest outside, whose
+      # own partition part may be short. Every pin's worst path is measured,
+      # and the group's time outside is the longest of them.
       set reference [reference_arrival $copy $clock]
       set time [outside_time $end $direction $index $reference]
+      set longest ""
+      foreach other $pins {
+        set other_end [lindex [find_timing_paths -through $other -path_delay max -sort_by_slack -group_path_count 1] 0]
+        if {$other_end eq ""} {
+          continue
+        }
+        set other_boundary [crossing $other_end $direction $copies $wires]
+        if {![llength $other_boundary]} {
+          continue
+        }
+        lassign $other_boundary other_index other_copy
+        set other_reference [reference_arrival $other_copy $clock]
+        set other_time [outside_time $other_end $direction $other_index $other_reference]
+        if {$other_time > $time} {
+          set time $other_time
+          set longest $other
+        }
+      }
+
+      # A search frees the paths of the one before, so the longest is found again
+      if {$longest ne ""} {
+        set end [lindex [find_timing_paths -through $longest -path_delay max -sort_by_slack -group_path_count 1] 0]
+        lassign [crossing $end $direction $copies $wires] index copy pin
+        set reference [reference_arrival $copy $clock]
+        set time [outside_time $end $direction $index $reference]
+      } else {
+        set end [lindex [find_timing_paths -through $pins -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      }
+      set endpoint [get_full_name [get_property $end endpoint]]
       lassign [outside_parts $end $direction $index $reference] launch capture parts
       set total [tcl::mathop::+ {*}[lmap part $parts { lindex $part 1 }]]
       if {abs($total - $time) > 0.1} {
@@ -357,7 +422,7 @@ foreach partition $partitions {
       lappend failures "$label: outside $outside ps over the budget of [format %.1f $budget] ps"
     }
     lappend rows [list $mode $corner $check $partition $direction [format %.3f $share] [format %.1f $budget] \
-      $outside [format %.1f $slack] $reference $pin [get_full_name [get_property $end endpoint]] [join $patterns { }]]
+      $outside [format %.1f $slack] $reference $pin $endpoint [join $patterns { }]]
   }
 }
 
@@ -392,7 +457,7 @@ if {$check eq "setup"} {
 
 foreach row $rows {
   lassign $row - - - partition direction share budget outside slack reference pin endpoint ports
-  puts [format "%-6s %-3s %-5s %-10s %-6s %5.1f%% %8.1f %8s %8.1f  %s -> %s" $mode $corner $check $partition $direction \
+  puts [format "%-6s %-3s %-5s %-10s %-6s %5.1f%% %8.1f %8s %8s  %s -> %s" $mode $corner $check $partition $direction \
     [expr {100 * $share}] $budget $outside $slack $pin $endpoint]
 }
 if {[llength $failures]} {

@@ -38,6 +38,10 @@ for key in sorted(set(setup) ^ set(hold)):
 
 groups = [key for key in setup if key in hold]
 for key in groups:
+    if setup[key]["outside_ps"] == "constant" or hold[key]["slack_ps"] == "constant":
+        if setup[key]["outside_ps"] != hold[key]["slack_ps"]:
+            problems.append(f"{' '.join(key)}: held constant at one corner only")
+        continue
     for check, row in (("setup", setup[key]), ("hold", hold[key])):
         if float(row["slack_ps"]) < 0:
             problems.append(f"{' '.join(key)}: {check} slack {row['slack_ps']} ps")
@@ -83,6 +87,18 @@ for mode in dict.fromkeys(key[0] for key in groups):
         if key[0] != mode:
             continue
         row = setup[key]
+        if row["outside_ps"] == "constant":
+            rst += [
+                f"   * - ``{row['partition']}``",
+                "     - " + ", ".join(f"``{port}``" for port in row["ports"].split()),
+                f"     - {short[row['direction']]}",
+                f"     - {100 * float(row['share']):.0f}%",
+                f"     - {float(row['budget_ps']):,.1f}",
+                "     - held constant",
+                "     -",
+                "     -",
+            ]
+            continue
         rst += [
             f"   * - ``{row['partition']}``",
             "     - " + ", ".join(f"``{port}``" for port in row["ports"].split()),
