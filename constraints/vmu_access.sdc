@@ -32,24 +32,29 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# A budget is the share of the period spent outside the partition. Every
-# port is registered inside, so most shares are large. In shift mode every
-# port gets 40% (4 ns), as at the top level.
-proc budget {direction share ports} {
+# A budget is the share of the period spent outside the partition, counted
+# from its mean register clock arrival. The shares are derived in the plan
+# from the placed spans of the top. In shift mode every port gets 40% (4 ns),
+# as at the top level, except the lane and scan chain ports.
+proc budget {direction share ports {shift_share 0.40}} {
   global mode period outside
   if {$mode eq "shift"} {
-    set share 0.40
+    set share $shift_share
   }
   set_${direction}_delay {*}$outside -max [expr {$share * $period}] $ports
   set_${direction}_delay {*}$outside -min 0 $ports
 }
 
 # Lane and vector command ports
-# These take the top's 470 ps port budget plus about 24 ps through the strip
-# of port buffers at the west edge. Inputs keep 2% (24 ps) more outside. The
-# top's tree spends about 220 ps before this partition's clock pin, which
-# the launching register at the top does not share, and flat timing charges
-# 5% OCV on it at each end.
+# These take the top's 470 ps port budget (4 ns in shift) plus the strip of
+# port buffers at the west edge. The top's budget counts from its reference
+# register, whose late arrival at the slow corner lies about 50 ps after this
+# partition's mean (5% OCV on the top's tree and the banks' later mean), and
+# its early arrival about as much before. The port buffers take up to 32 ps,
+# so inputs take 48%. Outputs take 50%, because the top's flow holds the
+# strip to the share less 470 ps and less the 5% OCV between the late and
+# the early arrival of that register, which left 47 ps at 46% for a strip
+# of up to 70 ps.
 set lane_inputs {
   lane*_req_valid lane*_req_write lane*_req_addr lane*_req_wdata lane*_req_be lane*_req_uthread
   lane*_rsp_ready lane*_vsd_valid lane*_vsd_data
@@ -59,8 +64,8 @@ set lane_outputs {
   lane*_req_ready lane*_rsp_valid lane*_rsp_vector lane*_rsp_data lane*_rsp_uthread lane*_rsp_mask
   lane*_vsd_ready vcmd_ready vcmd_idle
 }
-budget input 0.44 [get_ports $lane_inputs]
-budget output 0.42 [get_ports $lane_outputs]
+budget input 0.48 [get_ports $lane_inputs] 0.41
+budget output 0.50 [get_ports $lane_outputs] 0.41
 
 # Hold on the lane inputs is repaired here, at the registers, with 25 ps to
 # spare. At the fast corner the top's clock reaches this partition after the
@@ -72,13 +77,14 @@ set_input_delay {*}$outside -min -25 [get_ports $lane_inputs]
 # srcS_valid and srcS_bank feed the crossbar's combinational grant, so they
 # must leave the partition early, with 80% of the period outside.
 budget output 0.80 [get_ports {src*_valid src*_bank}]
-# The rest of a request crosses the crossbar column and its five-way mux,
-# then runs along the spine to the station at the farthest bank edge, about 250 um.
-budget output 0.65 [get_ports {src*_kind src*_flush src*_line src*_word src*_data src*_be src*_slot}]
+# The rest of a request crosses the crossbar column to the five-way muxes in
+# front of all four stations, which stand up to 100 um east of this
+# partition and 120 um apart, so each bit is a repeated net to four places.
+budget output 0.75 [get_ports {src*_kind src*_flush src*_line src*_word src*_data src*_be src*_slot}]
 # srcS_ready is the grant. One cycle holds the source register (20%), the
-# arbiter with about 50 um of wire each way (35%) and the register that
-# takes the grant, which keeps the rest.
-budget input 0.55 [get_ports src*_ready]
+# arbiter with the wire each way along this partition's east edge (40%) and
+# the register that takes the grant, which keeps the rest.
+budget input 0.60 [get_ports src*_ready]
 
 # Returns
 # The response crossbar stations stand beside the east edge. Their
@@ -96,6 +102,11 @@ budget input 0.50 [get_ports {ctl_init_done ctl_flush_start ctl_flush_done}]
 budget input 0.30 [get_ports rst_n]
 
 # Scan
-# scan_en reaches every flop and clock gate, so it keeps 60% for its tree.
-budget input 0.40 [get_ports {scan_en scan_in}]
-budget output 0.40 [get_ports scan_out]
+# scan_en reaches every flop and clock gate. It has 15% at the top's port and
+# then crosses the top's own buffer tree, and this partition keeps half the
+# period for its tree. A chain runs from the last flop of one partition to
+# the first of the next, so scan_in and scan_out each leave 30% inside and
+# the top's wire between them has 40%.
+budget input 0.50 [get_ports scan_en]
+budget input 0.70 [get_ports scan_in] 0.70
+budget output 0.70 [get_ports scan_out] 0.70

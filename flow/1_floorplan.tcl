@@ -46,6 +46,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 
 # Scan flops in place of plain ones
 source $flow_dir/scan_swap.tcl
+if {[file exists $flow_dir/floorplan/$level.regions.tcl]} {
+  source $flow_dir/floorplan/$level.regions.tcl
+}
 
 report_design_area
 write_db $out/1_floorplan.odb

@@ -37,3 +37,8 @@ if {[llength $unmatched_queries]} {
   }
   error "[llength $unmatched_queries] SDC queries match nothing in [file tail $::env(FLOW_SDC)]"
 }
+
+# Partition budgets at the top
+if {[info exists budget_partitions] && [llength $budget_partitions]} {
+  source [file join [file dirname [info script]] partition_budgets.tcl]
+}

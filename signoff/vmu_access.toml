@@ -24,19 +24,19 @@ output_pct = [0, 40]
 [[timing.port]]
 name = "lane*"
 modes = ["func"]
-input_pct = [0, 42]
-output_pct = [0, 42]
+input_pct = [0, 48]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = "vcmd_*"
 modes = ["func"]
-input_pct = [0, 42]
-output_pct = [0, 42]
+input_pct = [0, 48]
+output_pct = [0, 50]
 
 [[timing.port]]
 name = "src*_ready"
 modes = ["func"]
-input_pct = [0, 55]
+input_pct = [0, 60]
 
 [[timing.port]]
 name = "src*_valid"
@@ -51,7 +51,7 @@ output_pct = [0, 80]
 [[timing.port]]
 name = "src*"
 modes = ["func"]
-output_pct = [0, 65]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = "ret*"
@@ -74,10 +74,15 @@ modes = ["func"]
 input_pct = [0, 30]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 70]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = "*"

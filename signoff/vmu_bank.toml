@@ -39,12 +39,12 @@ output_pct = [0, 80]
 [[timing.port]]
 name = "rsp_*"
 modes = ["func"]
-output_pct = [0, 60]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [0, 55]
 output_pct = [0, 50]
 
 [[timing.port]]
@@ -64,15 +64,33 @@ modes = ["func"]
 input_pct = [0, 50]
 
 [[timing.port]]
+name = "ar_valid"
+modes = ["func"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "aw_valid"
+modes = ["func"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "ar_ready"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "aw_ready"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
 name = "ar_*"
 modes = ["func"]
-input_pct = [0, 50]
 output_pct = [0, 60]
 
 [[timing.port]]
 name = "aw_*"
 modes = ["func"]
-input_pct = [0, 50]
 output_pct = [0, 60]
 
 [[timing.port]]
@@ -97,10 +115,15 @@ modes = ["func"]
 input_pct = [0, 30]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 70]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = "*"

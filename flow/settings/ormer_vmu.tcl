@@ -21,6 +21,18 @@ set access_origin {2.70 0.576}
 set bank_columns {90.0 236.88}
 set bank_rows {0.54 125.28}
 
+# Station regions, in microns
+# The return stations take a strip beside the access partition, and the
+# response arbiter a square in the middle of the spine.
+set return_station_width 10.0
+set response_arbiter_size 10.0
+
+# Partition budgets
+# The top's flow holds its segment of every boundary path to the budgets in
+# these partitions' constraints.
+set budget_partitions {vmu_bank vmu_access}
+set budget_port_facing {lane*_req_valid lane*_req_ready}
+
 # Pins
 # Lane bands line up with those of the access partition. APB enters at the
 # north end of the crossbar column, clock, reset and scan at its south end.

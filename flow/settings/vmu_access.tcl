@@ -77,4 +77,6 @@ set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # The routed database is repaired once more on extracted parasitics, with
 # the same margins, where the global route estimates fell short.
 set eco_setup_margin 10
-set eco_hold_margin 10
+# The setup step after the hold step resizes cells on the lane input paths,
+# whose hold rests on the -25 ps minimum, and took 13 ps from one of them.
+set eco_hold_margin 20
