@@ -7,7 +7,10 @@ budgets. Rows R1 to R11 are the faults found then. Rows R12 to R17 come from a
 second reading of the plan after those fixes. Rows R18 to R25 come from a
 review of the plan's clocking, floorplan and power grid sections after the
 outline was sized for the starting utilization, against the requirements
-alone. Every fix below is now in the plan.
+alone. Rows R26 to R33 come from a review of the port budgets after the
+shares were derived again from the placed spans, against the requirements and
+the plan's Top level, Clock tree, Floorplan and Port budgets sections alone.
+Every fix below is now in the plan.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -295,3 +298,89 @@ models and their broken copies passed.
        one ``SI`` pin of 0.54 fF (SS view), which is less than most data
        loads, and the crossings check judges the first stages as laid out.
      - Crossings check in each sign-off run.
+   * - R26
+     - high
+     - The memory-port grant loop was read as 190 um to an arbiter in the
+       east column and 160 um back, at 1.8 to 2.5 ps a micron and 250 ps of
+       arbiter, which needs 880 to 1,125 ps against the top's 40% (470 ps).
+     - The plan now gives the placed arbiters (AW at x = 356 um beside the
+       east banks' memory pins, AR at x = 388 um) and the measured loop.
+       ``aw_valid`` of bank 0 to ``aw_ready`` of bank 1 takes 553 ps outside
+       the receiving bank, with 42 ps of launching clock, 62 ps clock to
+       output, 257 ps of repeated wire and 182 ps of arbiter, inside its
+       60% (706 ps). The repeated nets on these loops run at about 1 ps a
+       micron, and the plan's rate now spans 0.8 to 2.5 ps.
+     - ``make port-budget`` on the 1.1 sign-off runs, group ``ar_ready``,
+       ``aw_ready``.
+   * - R27
+     - high
+     - The ``rsp_ready`` loop was listed with a 150 um span, though it runs
+       150 um each way, 300 um in all, which at the plan's wire rate needs
+       610 to 930 ps against 470 ps.
+     - The span column now gives one way for a pin-to-register path and
+       both ways for a loop. The loop was measured at 560 ps outside the
+       receiving bank (42 ps launching clock, 67 ps clock to output, 246 ps
+       of wire and 205 ps of arbiter), inside 60% (706 ps).
+     - ``make port-budget`` on the 1.1 sign-off runs, group ``rsp_ready``.
+   * - R28
+     - medium
+     - A grant loop from one bank to another is launched and captured in
+       different partitions, which may differ by 20 ps after stage 5 and by
+       about 12 ps of OCV each, and the loop table reserved no clock.
+     - The plan now states that the launching clock's lateness counts in the
+       time outside of the receiving partition, so it is paid from the
+       top's 40%. It is measured at 42 ps on both bank-to-bank loops.
+     - ``make port-budget`` parts of ``rsp_ready`` and ``ar_ready``.
+   * - R29
+     - medium
+     - For an east bank, ``rsp_valid`` was read as running pin, arbiter,
+       select and station over at least 322 um, and ``rsp_data`` over
+       305 um, which at the plan's rates need about 1,017 and 856 ps against
+       941 and 764 ps.
+     - No share change. The spans in the table are those of each group's
+       worst pin, measured on the placed design, and the measured times are
+       856 and 696 ps. The plan now says which pins the spans belong to.
+     - ``make port-budget`` on the 1.1 sign-off runs.
+   * - R30
+     - medium
+     - With ``scan_en`` free in func, the scan chain links are timed at the
+       func period, and 40% for 280 to 340 um would need at least 504 ps.
+     - No change. ``scan_en`` stays free in func so that the flow repairs the
+       shift paths, and the chain links are measured at 536 to 656 ps
+       outside against 70% (823 ps). In shift it is held at 1, and the
+       group is listed as held constant.
+     - ``make port-budget``, groups ``scan_in``, ``scan_out`` and ``scan_en``
+       in both modes.
+   * - R31
+     - low
+     - The bank was read to take ``ctl_*`` inputs with no row, and the status
+       outputs to span at least 210 um to the APB block at the north end of
+       the crossbar column.
+     - No change to the shares. The bank has no ``ctl_*`` input (a flush
+       reaches it as ``req_flush``). The counters and status registers are
+       placed in the spine between x = 85 and 247 um, 150 um from the
+       farthest bank pin, and the plan now says so.
+     - Port check of every sign-off run (every port constrained).
+   * - R32
+     - low
+     - By the plan's own parts (470 ps, a 32 ps strip and a 50 ps reference
+       gap) the lane inputs need 552 ps, 12 ps under their 48% (564 ps), and
+       the outputs at least 520 ps.
+     - Open. The gap is measured at 30.4 ps for inputs on the 1.1 layouts
+       (51.3 ps on 1.0), because the flat top takes its reference register
+       nearest the mean wherever it lies, and the outputs at 3.9 ps. The
+       inputs then take 532 ps. A 50% share would take 24 ps from the
+       access partition's lane input paths, whose standalone setup slack is
+       the partition's worst, so it is left at 48% and listed as a weak
+       margin.
+     - ``make port-budget`` on the 1.1 sign-off runs, lane groups.
+   * - R33
+     - low
+     - The budgets set a minimum of 0 outside, and the returns stand 2 um
+       from their stations, so hold across the boundary rests on the clock
+       skew alone.
+     - No change. Hold on every group is measured at FF by
+       ``make port-budget`` and fails there when negative, and the lane
+       inputs keep their -25 ps minimum so that the access partition
+       repairs their hold.
+     - Hold column of the port budget table.

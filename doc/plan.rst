@@ -671,7 +671,7 @@ Crossbars and stations
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The request crossbar takes the five sources (four lanes and the splitter) to the
-four banks, round-robin per bank, into a two-entry station at each bank edge.
+four banks, round-robin per bank, into a two-entry station for each bank.
 ``srcS_ready`` is the grant, combinational from the sources' valid and bank
 signals and from the stations' registered readies. The stations can be up to
 about 250 um from the arbiter, so the arbiter uses a copy of each station's
@@ -681,9 +681,10 @@ short.
 The response crossbar takes the four bank response channels to four lane
 return channels of 64 bits and the two vector beat channels, round-robin per
 output. Its outputs always have reserved room in ``vmu_access`` and carry no
-ready. ``rsp_ready`` is the grant back to each bank. For the east banks this is
-the longest loop across the levels (about 200 um each way plus arbitration),
-and it is the first place for the reserve station if it does not fit. A
+ready. ``rsp_ready`` is the grant back to each bank. It is the longest loop
+across the levels, so the arbiter stands in the middle of the spine, about
+150 um from every bank's response pins, and the loop is the first place for
+the reserve station if it does not fit. A
 station there makes ``rsp_ready`` a register output, which the bank accepts
 unchanged.
 
@@ -1025,7 +1026,17 @@ north end of the crossbar column. ``clk``, ``rst_n`` and the scan ports
 enter on the south edge below the crossbar column.
 
 The crossbar column holds both crossbars and their first stations, so all
-request and response traffic meets there. Because the top has no horizontal
+request and response traffic meets there. The return stations stand in a
+10 um strip along the east edge of ``vmu_access``, over the span of its
+return pins, and the response arbiter in a 10 um square in the middle of the
+spine, halfway between the response pins of the west and east banks, so that
+the ``rsp_ready`` loop is about 150 um each way for every bank. The
+floorplan script places both in regions that it finds from the placed blocks
+and their pins. Left free, one return station spread 200 um into the spine.
+The request stations are left to the placer, which puts them between the
+crossbar column and the west banks. In regions at the bank edges they took
+the spine's tracks, and global routing overflowed there (10% of the die over
+capacity, 2,177 nets across x = 124.8 um against 1,536 tracks). Because the top has no horizontal
 signal layer over the partitions, the request and response channels of all four
 banks leave the crossbar column through the spine. The spine also carries the
 refill broadcast bus and the west banks' memory channels, with stations where a
@@ -1207,88 +1218,197 @@ Port budgets
 Each partition closes standalone against port budgets, and flat timing must
 agree. All partition ports are registered on the partition side, and a boundary
 path is therefore register, pin, top wire (and maybe a station), pin, register.
-A budget is the share of the period spent outside the partition. We set it from
-the span of each segment. The period, less the clock-to-output, setup,
-uncertainty and skew, is split between the driving partition, the top wire and
-the receiving partition in proportion to their spans, with a fixed share for the
-partition's route from pin to register. Two inputs are not simple
-register-to-register paths. ``srcS_ready`` and ``rsp_ready`` are combinational
-grants, so they share one cycle between the driving register, the arbiter in the
-top and the register that takes the grant. The valid and target of each
-request (``srcS_valid``, ``srcS_bank``) and response (``rsp_valid``,
-``rsp_source``) feed those grants, so they must leave their partition early.
+A budget is the share of the period that such a path may spend outside the
+partition. It counts from the partition's mean register clock arrival, the
+middle of the early and late rising edge at SS, and it leaves out the clock
+uncertainty, which the partition charges inside. The partition closes with the
+rest of the period.
 
-The shares below are the ones in each partition's constraints. In ``shift``
-every port has 40%.
+Deriving a share
+~~~~~~~~~~~~~~~~
 
-.. list-table::
+The time outside has four parts. We take each one from the placed design, so
+that a share holds for the layout that it describes.
+
+* Clock. An input is launched by a register whose late arrival lies after the
+  partition's mean, and an output is captured by one whose early arrival lies
+  before it. Stage 5 of the top's flow brings each partition's mean within half
+  a delay buffer (10 ps) of the top's own registers, so what remains is mostly
+  the 5% OCV that flat timing charges on the top's tree below the point where
+  the two ends part. At a latency of about 450 ps this is 15 to 45 ps at SS,
+  and the most behind the top's clock gates.
+* Cells. A station register's clock-to-output is 65 to 100 ps at SS and its
+  setup 20 to 70 ps (a clock gate's enable).
+* Wire. The span runs from the partition pin to the far register on the placed
+  design, for the group's worst pin, and a grant loop counts both ways.
+  Repeated nets cost 0.8 to 2.5 ps a micron in the measured paths, the least
+  where the repair sized the stages up (BUFx5, INVx2) and the most on
+  BUFx2 stages of 50 to 60 ps.
+* Logic. The crossbar muxes take 70 to 180 ps, and the arbiters 180 to
+  250 ps. The memory-port arbiters are placed beside the east banks' memory
+  pins (AW at x = 356 um) and in the east column (AR at x = 388 um), and the
+  APB block's counters and status registers in the spine between x = 85 and
+  247 um.
+
+Two kinds of path share one cycle across the boundary, because nothing in the
+top registers them. A combinational grant (``srcS_ready``, ``rsp_ready``,
+``ar_ready``, ``aw_ready``) starts at the valid register of one partition,
+crosses the top's arbiter and ends at the register that takes the grant, in
+the same partition or another. A scan chain runs from the last flop of one
+partition to the first of the next. For both, the driving partition's inner
+share, the top's segment and the receiving partition's inner share add up to
+the period, and the receiving share includes the uncertainty. A share moved to
+one side of such a boundary is taken from the other. The launching clock's
+lateness counts in the receiving partition's time outside, so on a loop from
+one bank to another (42 ps measured) it is paid from the top's 40%. Every
+other path has a
+top register at one end, and its share has to hold that register's clock, the
+wire and the logic.
+
+The lane and vector ports face the chip's own ports. Their share is the
+specification's 470 ps at the port, the strip of port buffers (up to 32 ps),
+and the gap between the register that the top's port budgets count from and
+this partition's mean. That register's late arrival at SS lies about 50 ps
+after the mean (5% OCV on the top's tree and the banks' slightly later mean),
+and its early arrival about as far before.
+
+.. list-table:: Shares in mode func
    :header-rows: 1
-   :widths: 32 48 20
+   :widths: 30 36 10 12 12
 
    * - Port group
-     - Path
-     - Share outside
-   * - lane and vector ports of ``vmu_access``, out
-     - outside, port strip (about 24 ps), ``vmu_access`` register
-     - 42%
+     - Path outside
+     - Span (um)
+     - Derived (ps)
+     - Share
    * - lane and vector ports of ``vmu_access``, in
-     - as above, and 24 ps for the OCV that flat timing charges on the
-       220 ps of the top's tree before the partition's clock pin
-     - 44%
+     - top's port budget, strip, reference gap
+     - 3
+     - 532
+     - 48%
+   * - lane and vector ports of ``vmu_access``, out
+     - strip, top's port budget, reference gap
+     - 3
+     - 515
+     - 50%
    * - ``srcS_valid``, ``srcS_bank`` out of ``vmu_access``
-     - source register, request crossbar grant
+     - request grant, select of the five-way muxes, station
+     - 100 to 120
+     - 880
      - 80%
    * - other ``src*`` out of ``vmu_access``
-     - source register, five-way mux, spine, station at the bank edge (up to
-       about 250 um)
-     - 65%
+     - one net to the muxes of all four stations, station
+     - 100 to 120
+     - 820
+     - 75%
    * - ``srcS_ready`` into ``vmu_access``
-     - source registers (20%), arbiter and about 50 um each way (35%), back
-     - 55%
+     - grant loop: valid register (20%), arbiter and wire along the edge (40%)
+     - 200 (loop)
+     - 630
+     - 60%
    * - ``ret*``, ``vret*`` into ``vmu_access``
-     - crossbar station beside the east edge, return register
+     - return station beside the east edge
+     - 2
+     - 190
      - 20%
    * - ``ctl_*`` into ``vmu_access``
-     - APB block register, up to about 215 um
+     - APB block register
+     - 90
+     - 400
      - 50%
    * - ``req_*`` into a bank, ``req_ready`` out
-     - station at the bank edge, input register
-     - 50%
+     - request station between the crossbar column and the west banks
+     - 210
+     - 570, 480
+     - 55%, 50%
    * - ``rsp_valid``, ``rsp_source`` out of a bank
-     - response register, response crossbar grant
+     - response grant, select of the four-way muxes, return station
+     - 230
+     - 860
      - 80%
    * - ``rsp_slot``, ``rsp_half``, ``rsp_data`` out of a bank
-     - response register, spine (about 200 um for an east bank), four-way
-       mux, crossbar station
-     - 60%
+     - spine, four-way mux, return station
+     - 285
+     - 700
+     - 65%
    * - ``rsp_ready`` into a bank
-     - response registers (20%), spine both ways with the arbiter (40%), back
+     - grant loop: response register (20%), arbiter in the spine (40%)
+     - 300 (loop)
+     - 560
      - 60%
-   * - ``ar_*``, ``aw_*``, ``w_*``, ``b_ready`` out of a bank
-     - bank register, spine, arbiter in the east column (up to about 300 um
-       for a west bank)
+   * - ``ar_valid``, ``aw_valid`` out of a bank
+     - memory-port arbiter, station in the east column
+     - 190
+     - 800
+     - 80%
+   * - ``ar_ready``, ``aw_ready`` into a bank
+     - grant loop: valid register (20%), arbiter (40%)
+     - 320 (loop)
+     - 550
      - 60%
-   * - ``ar_ready``, ``aw_ready``, ``w_ready``, ``b_valid``, ``b_resp``
-       into a bank
-     - arbiter, spine, bank register
+   * - other ``ar_*``, ``aw_*``, ``w_*`` and ``b_ready`` out of a bank
+     - spine, station in the east column
+     - 100 to 200
+     - 630
+     - 60%
+   * - ``w_ready``, ``b_valid``, ``b_resp`` into a bank
+     - writer or B station register, spine
+     - 180
+     - 460
      - 50%
    * - ``r_*`` into a bank, ``r_ready`` out
-     - refill broadcast station at the bank edge, bank register
+     - refill broadcast station at the bank edge
+     - 60 to 80
+     - 460, 330
      - 50%
    * - ``ctl_init_done``, ``evt_*`` out of a bank
-     - bank register, APB block (up to about 300 um)
+     - APB block register
+     - 150
+     - 360
      - 60%
    * - ``rst_n`` of either partition
-     - the top's reset copy beside the partition, reset tree inside
+     - the top's reset copy beside the partition
+     - 15 to 50
+     - 190
      - 30%
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the partition keeps 60% for the ``scan_en`` tree
-     - 40%
+   * - ``scan_en`` of either partition
+     - top's port budget (15%), the top's buffer tree
+     - 300
+     - 470
+     - 50%
+   * - ``scan_in``, ``scan_out`` of either partition
+     - chain link (30% inside at each end, 40% in the top)
+     - 280 to 340
+     - 660
+     - 70%
 
-The lane and vector inputs of ``vmu_access`` also have a minimum outside delay
-of -25 ps. Hold on them is then repaired inside the partition, because with a
-minimum of 0 the top put two hold buffers on each of these port nets, and they
-cost the same nets 30 ps of setup at SS.
+The derived figures are the times outside measured on the routed layouts of
+d429495 with the flow's own extraction (the parts that ``make port-budget``
+lists for the worst pin of each group), and each share keeps at least 30 ps
+over them. The spans are read from the placed pins and registers of the same
+layouts. The grant loops close
+as follows, in shares of the period:
+
+============================ ============== ======== =================
+Loop                         Valid inside   Top      Ready inside
+============================ ============== ======== =================
+request (``srcS``)           20%            40%      40%
+response (``rsp``)           20%            40%      40%
+memory port (``ar``, ``aw``) 20%            40%      40%
+scan chain                   30%            40%      30%
+============================ ============== ======== =================
+
+In ``shift`` every port keeps 40% of the 10 ns clock, except the lane and
+vector ports (41%, the top's 4 ns at the port and the strip) and the scan chain
+ports (70%). ``scan_en`` is held at 1 there and has no path.
+
+The shares are held from both sides. Each partition closes against them
+alone, and the top's flow times every budget as a delay at the partition pins,
+so that its placement and repair fit the top's segment into what the
+partitions leave it. The port-facing groups count there from the register
+that the top's own port budgets use. Sign-off times the real views, and
+``make port-budget`` measures every group on the flat top and fails on one
+whose time outside exceeds its budget.
 
 Measured
 ~~~~~~~~
