@@ -51,6 +51,17 @@ top-7     ormer_vmu   9259d61  sign-off       +23.1    0      +16.5   0        0
 rel-bank  vmu_bank    5d8e3a8  release        +63.6    0      +11.1   0        0         4,651 (60.6%)     ``2026-12-23-release-1.0.rst``
 rel-acc   vmu_access  5d8e3a8  release        +18.2    0      +6.3    0        0         6,213 (77.3%)     ``2026-12-23-release-1.0.rst``
 rel-top   ormer_vmu   5d8e3a8  release        +23.1    0      +16.5   0        0         5,007 (73.1%)     ``2026-12-23-release-1.0.rst``
+top-b1    ormer_vmu   d429495  final                                                                       ``2026-12-23-port-budgets-1.1.rst``
+top-b2    ormer_vmu   d429495  6_global_route                         10% die                                ``2026-12-23-port-budgets-1.1.rst``
+top-b3    ormer_vmu   d429495  final                                  0                                      ``2026-12-23-port-budgets-1.1.rst``
+top-b4    ormer_vmu   d429495  final          (-38.4)  (-217) (+18.0) 0        not run                     ``2026-12-23-port-budgets-1.1.rst``
+top-b5    ormer_vmu   d429495  final          (+33.1)  0      (+14.9) 0        not run                     ``2026-12-23-port-budgets-1.1.rst``
+top-b6    ormer_vmu   d429495  final          (+26.4)  0      (+19.0) 0        not run                     ``2026-12-23-port-budgets-1.1.rst``
+top-b7    ormer_vmu   d429495  final          (+59.3)  0      (+19.0) 0        not run                     ``2026-12-23-port-budgets-1.1.rst``
+top-b8    ormer_vmu   d429495  final          (+40.4)  0      (+16.0) 0        not run                     ``2026-12-23-port-budgets-1.1.rst``
+bank-8    vmu_bank    3568423  sign-off       +71.1    0      +10.6   0        0         4,586 (60.5%)     ``2026-12-23-port-budgets-1.1.rst``
+access-9  vmu_access  3568423  sign-off       +19.3    0      +16.5   0        0         6,252 (78.5%)     ``2026-12-23-port-budgets-1.1.rst``
+top-8     ormer_vmu   3568423  sign-off       +43.1    0      +14.7   0        0         5,079 (73.4%)     ``2026-12-23-port-budgets-1.1.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -88,3 +99,10 @@ after the new timing ECO, which the record of the access die-area change
 explains. Runs rel-bank, rel-acc and rel-top are the release run, made by
 ``make signoff`` under the release bars on a clean clone; their netlists equal
 those of bank-7, access-8 and top-7.
+
+Runs top-b1 to top-b8 are the flow runs of the port budget change, whose
+record tells what each changed. They ran on settings that were not yet
+committed, on the way to d429495, which holds those of top-b8. Only the last
+figures of each were kept: top-b1 to top-b3 were built over before their
+slacks were copied. Runs bank-8, access-9 and top-8 come from one checkout,
+the partitions first, and all give SIGNOFF PASS.

@@ -16,82 +16,89 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures (`make picture-LEVEL`) of the layouts of the last sign-off runs,
-made at 70df11b. The placed pictures beside them come from the same builds.
+pictures (`make picture-LEVEL`) of the layouts of runs bank-8, access-9 and
+top-8, made at 3568423. The placed pictures beside them come from the same
+builds; the top's shows the return station strip beside the access partition
+and the response arbiter's square in the spine.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design and layout of 5d8e3a8. `make signoff` with
-`SIGNOFF_ARGS=--release`, on a clean clone of that commit with an empty
-`HOME`, rebuilt every level from synthesis to GDS and gave SIGNOFF PASS on
-every level under the release bars, with nothing on the pending list; the
-release record (runs/2026-12-23-release-1.0.rst) keeps its lines. The figures
-below come from that run, whose layouts equal those of runs bank-7, access-8
-and top-7 (runs/README.rst). The RTL has not changed since dddc36b, and it is
-frozen there.
+Release 1.1 is the design and layout of 3568423, whose layout and sign-off
+inputs are those of d429495. It makes every partition's port budget true to
+the assembled top: on the 1.0 layouts twelve of the 23 port groups in `func`
+spent more time outside their partition than their budget gave. The top's
+flow now holds its segment of every boundary path to the budgets, the return
+stations and the response arbiter are placed in regions, and the shares are
+derived from the placed spans (*Ormer-VMU implementation plan*, section Port
+budgets; runs/2026-12-23-port-budgets-1.1.rst). `make port-budget` fails on
+a group over its budget. The RTL has not changed since dddc36b, and it is
+frozen there; the netlists changed because synthesis reads the budgets.
+
+The figures below come from runs bank-8, access-9 and top-8, signed off from
+one checkout at 3568423, partitions first (runs/README.rst and
+runs/2026-12-23-signoff-1.1-excerpt.txt). The release run, `make signoff`
+with `SIGNOFF_ARGS=--release` on a clean clone of the same commit, is
+recorded in runs/2026-12-23-release-1.1.rst.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release record |
-| Setup WNS, both modes, SS | >= 0 | +63.6 ps | +18.2 ps | +23.1 ps | sign-off, runs/signoff.csv |
-| Hold WNS, both modes, FF | >= 0 | +11.1 ps | +6.3 ps | +16.5 ps | sign-off, runs/signoff.csv |
-| Starting utilization | 53%, 58% (within 1 point) | 53.0% | 58.0% | | `make checks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-8, access-9, top-8 |
+| Setup WNS, both modes, SS | >= 0 | +71.1 ps | +19.3 ps | +43.1 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +10.6 ps | +16.5 ps | +14.7 ps | sign-off, runs/signoff.csv |
+| Starting utilization | 53%, 58% (within 1 point) | 52.5% | 58.0% | | `make checks` |
 | Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,168 um2 | 89,658 um2 | sign-off goals |
-| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.23% | 1.63% (VDD), 1.60% (VSS) | sign-off |
-| Power (TT, workload) | | 29.8 mW | 6.0 mW | 131.0 mW | sign-off |
-| Synthesized cells | 40,000, 40,000, 26,000 | 21,715 | 28,078 | 18,178 (top logic) | sign-off |
-| Cell area (core utilization) | | 4,651 um2 (60.6%) | 6,213 um2 (77.3%) | 5,007 um2 (73.1%) | sign-off, `make clock-report` |
-| SLVT share of cells | 32% | 4.1% | 8.5% | 5.0% | `make checks` |
-| Skew at partition ports, SS | 58.8 ps | 9.5 ps | 14.2 ps | | `make port-skew` |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.27% | 1.64% | sign-off |
+| Power (TT, workload) | | 29.9 mW | 5.9 mW | 131.5 mW | sign-off |
+| Synthesized cells | 40,000, 40,000, 26,000 | 21,391 | 27,921 | 18,178 (top logic) | sign-off |
+| Cell area (core utilization) | | 4,586 um2 (60.5%) | 6,252 um2 (78.5%) | 5,079 um2 (73.4%) | sign-off |
+| SLVT share of cells | 32% | 4.6% | 10.0% | 5.9% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 9.1 ps | 15.5 ps | | `make port-skew` |
 | Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
 | Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
-| Flat timing, func SS setup | >= 0 | | | +9.1 ps | `make flat-timing` |
-| Flat timing, func FF hold | >= 0 | | | +11.1 ps | `make flat-timing` |
-| Port budgets against flat timing | slack >= 0 | 13 groups | 10 groups | | `make port-budget` |
+| Flat timing, func SS setup | >= 0 | | | +46.9 ps | `make flat-timing` |
+| Flat timing, func FF hold | >= 0 | | | +10.5 ps | `make flat-timing` |
+| Port budgets against flat timing | outside within budget, slack >= 0 | 16 groups | 11 groups | | `make port-budget`, both modes |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 100%, 90% | sign-off |
-| Line and branch coverage | 90% | 99.7%, 99.7% | 99.7%, 99.5% | 99.8%, 99.7% | sign-off |
 
 Flat timing, the port budgets, the scan shift, port skew and the floorplan,
-scan and Vt checks ran in the same `make signoff`, on the layouts and
-parasitics of its sign-off runs, and pass in both modes at SS and FF. `make
-handoff` collects GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF (the sign-off
-extraction) and SDC (resolved for each mode) of every level with the flat
-timing reports, 51 files, and `make handoff-try` times the top from that
-folder alone at +22.8 ps of setup (SS) and +16.5 ps of hold (FF) in
-`func` (doc/integration.rst, section Hand-off views).
+scan and Vt checks ran on the layouts and parasitics of those sign-off runs,
+and pass in both modes at SS and FF. The hand-off views and `make
+handoff-try` are described in doc/integration.rst, section Hand-off views;
+their figures for 1.1 are in the release record.
+
+Release 1.0 (5d8e3a8) is rebuilt by `make signoff` on a checkout of that
+commit; its record is runs/2026-12-23-release-1.0.rst, and its rows stay in
+the runs table (rel-bank, rel-acc, rel-top).
 
 ## Closed and open
 
 Closed: every level is routed to GDS at the starting utilization that the
-specification gives and within its die-area goal
-(runs/2026-12-23-vmu_access-die-area.rst), and every sign-off check passes at
-every level under the release bars. Flat timing passes across the hierarchy,
-and every port budget has positive flat slack. The testbench bounds the
-flush time and measures the initialization time. CI (`.ci/run`) passed all
-nine steps on a clean clone of a7a139f, with an empty `HOME` and no other
-environment than `PATH`, in 686 s (and at 42c386a in 699 s).
+specification gives and within its die-area goal, and every sign-off check
+passes at every level. Flat timing passes across the hierarchy in both
+modes, and every port group in both modes stays within its budget with
+positive slack at SS and FF. The testbench bounds the flush time and
+measures the initialization time.
 
 Open or weak, as found:
 
-- Flat setup at SS keeps only 9.1 ps, on a lane input into the access
-  partition, and nine of the 23 port groups in `func` take more time outside
-  their partition than their budget gives, while every slack stays positive
-  (*Ormer-VMU implementation plan*, section Port budgets). The largest gap is
-  on the returns into the access partition (511 ps against 235 ps).
-- The access partition keeps 6.3 ps of hold at FF alone. Its margins on the
-  west and east sides are four sites instead of the two rows of every other
-  core, which is what keeps its die within 8,170 um2 at 58%.
-- The top's clock tree puts its registers at 460 ps at SS, about 85 ps above
-  the plan's estimate (section Clock tree). Five attempts at a shorter tree,
-  a trunk by hand among them, came no earlier
-  (runs/2026-12-23-ormer_vmu-clock-tree.rst).
+- The lane and vector inputs keep 29 ps under their 48% share. By the plan's
+  own parts, with the 51 ps reference gap measured on 1.0, they would keep
+  12 ps (design review R32).
+- The top's flow reaches the budgets only through its timing repair, which
+  stops at the worst endpoint. A change that leaves one group out of reach
+  can leave others on slow repeaters again; `make port-budget` shows it.
+- The top's clock tree puts its registers at a mean of 476 ps at SS
+  (`make clock-report` on top-8, 460 ps on 1.0), about 100 ps above the
+  plan's estimate (section Clock tree). Five attempts at a shorter
+  tree came no earlier (runs/2026-12-23-ormer_vmu-clock-tree.rst).
+- The access partition's margins on the west and east sides are four sites
+  instead of two rows, which keeps its die within 8,170 um2 at 58%.
 - The top's drop analysis draws each partition's current from the middle of
   its M6 supply pins, so the top's M7 straps stand in pairs astride the middle
-  of every bank. The worse rail keeps 0.37% of margin, and every IR figure
-  rests on the bump sites that we assumed.
+  of every bank. Every IR figure rests on the bump sites that we assumed.
 - Some mutants survive the bench. Each is listed with its effect in the
   testbench description, section Mutants: the return queue's first turn after
   reset (the order is left free), and faults argued equivalent in the flush
@@ -100,6 +107,9 @@ Open or weak, as found:
   every flush, but the bound is loose under traffic and with many dirty lines.
 - Two lines of the bank's flush walk and one of the access control are not
   covered by any bench run (sign-off coverage check).
+- The budget script lists a group that the mode holds constant as held
+  constant; no bad case shows that a group without a path and without a
+  constant still fails.
 
 What is estimated: timing through the SRAMs rests on the kit's typical-only
 views with a 10% derate, and all power and drop figures of the macros are
