@@ -23,7 +23,7 @@ and the response arbiter's square in the spine.
 
 ## Release 1.1
 
-Release 1.1 is the design and layout of 3568423, whose layout and sign-off
+Release 1.1 is the design and layout of 82222f5, whose layout and sign-off
 inputs are those of d429495. It makes every partition's port budget true to
 the assembled top: on the 1.0 layouts twelve of the 23 port groups in `func`
 spent more time outside their partition than their budget gave. The top's
@@ -37,8 +37,12 @@ frozen there; the netlists changed because synthesis reads the budgets.
 The figures below come from runs bank-8, access-9 and top-8, signed off from
 one checkout at 3568423, partitions first (runs/README.rst and
 runs/2026-12-23-signoff-1.1-excerpt.txt). The release run, `make signoff`
-with `SIGNOFF_ARGS=--release` on a clean clone of the same commit, is
-recorded in runs/2026-12-23-release-1.1.rst.
+with `SIGNOFF_ARGS=--release` on a clean clone, is recorded in
+runs/2026-12-23-release-1.1.rst. A first one on 3568423 failed the top's
+record check, because that commit still held the 1.0 figures; 82222f5 holds
+those of the runs above, and the release run was made again on it. CI
+(`.ci/run`) passed all nine steps on a clean clone of 82222f5 with an empty
+`HOME`, in 987 s beside the first release run.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
@@ -65,9 +69,12 @@ recorded in runs/2026-12-23-release-1.1.rst.
 
 Flat timing, the port budgets, the scan shift, port skew and the floorplan,
 scan and Vt checks ran on the layouts and parasitics of those sign-off runs,
-and pass in both modes at SS and FF. The hand-off views and `make
-handoff-try` are described in doc/integration.rst, section Hand-off views;
-their figures for 1.1 are in the release record.
+and pass in both modes at SS and FF. `make handoff` collects 51 files (GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode
+with the partitions' budgets, and the flat timing reports), and `make
+handoff-try` times the top from that folder alone at +38.1 ps of setup (SS)
+and +15.8 ps of hold (FF) in `func`, reading 32 files from the kit and none
+from elsewhere (doc/integration.rst, section Hand-off views).
 
 Release 1.0 (5d8e3a8) is rebuilt by `make signoff` on a checkout of that
 commit; its record is runs/2026-12-23-release-1.0.rst, and its rows stay in
