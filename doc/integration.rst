@@ -138,7 +138,7 @@ Hand-off views
 
 ``make handoff`` collects the views of every level from the layouts of its
 last sign-off run into ``build/handoff/LEVEL``, with a manifest of sizes and
-hashes (51 files for runs bank-7, access-8 and top-7).
+hashes (51 files for runs bank-8, access-9 and top-8).
 
 .. list-table::
    :header-rows: 1
@@ -188,10 +188,10 @@ The top's folder also holds the flat timing reports of each mode and corner.
 ``make handoff-try`` times the top from the hand-off folder alone, as a
 chip team would: the top's netlist, sign-off parasitics and resolved
 constraints, the partitions' Liberty and the kit's Liberty, nothing else.
-On the views of top-7 it reads setup +22.8 ps and hold +41.7 ps at SS, and
-setup +308.7 ps and hold +16.5 ps at FF, in ``func``, and every ``shift``
+On the views of top-8 it reads setup +38.1 ps and hold +38.5 ps at SS, and
+setup +298.6 ps and hold +15.8 ps at FF, in ``func``, and every ``shift``
 session passes. All 32 files that it reads from outside the folder are the
-kit's. The top's own sign-off read +23.1 ps of setup and +16.5 ps of hold;
+kit's. The top's own sign-off read +43.1 ps of setup and +14.7 ps of hold;
 its setup includes the partitions as netlists, which the hand-off session
 reads through their Liberty models.
 
@@ -199,7 +199,9 @@ Measured at the signed-off layouts
 ----------------------------------
 
 These figures come from runs bank-7, access-8 and top-7 (layouts of
-70df11b) and the flow's final databases of the same layouts.
+70df11b, release 1.0) and the flow's final databases of the same layouts.
+They were not measured again on the 1.1 layouts, whose sign-off figures are
+kept with the targets in the README.
 
 The chip balances its clock tree against the block's insertion delay, the
 mean arrival of the top's registers written beside its Liberty views
@@ -246,6 +248,6 @@ What is estimated
 The SRAM views of the kit are typical only. Every timing figure that runs
 through a macro uses them with a 10% derate, so it is an estimate at SS and
 FF. The macro powers above are estimates too, and so are the unit's power
-(131.0 mW in run top-7) and drop (1.63% on VDD and 1.60% on VSS at the top,
+(131.5 mW in run top-8) and drop (1.64% on VDD and 1.61% on VSS at the top,
 with the assumed bumps), which include them. The measured figures are kept
 with the targets in the README.

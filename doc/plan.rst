@@ -1165,15 +1165,17 @@ Measured
 ========================== ============ ============== =============
 Figure                     ``vmu_bank`` ``vmu_access`` ``ormer_vmu``
 ========================== ============ ============== =============
-starting utilization       53.0%        58.0%
-utilization after placing  58.9%        71.3%
-utilization after routing  60.6%        77.3%          73.1%
+starting utilization       52.5%        58.0%
+utilization after placing  58.5%        71.1%
+utilization after routing  60.5%        78.5%          73.4%
 ========================== ============ ============== =============
 
 Scan flip-flops, the clock tree and the hold and repair buffers account for
 the rise. The outline check reads a die of 413.5 x 216.8 um, a ratio of 1.91, and a
-channel of 4.05 um between the bank columns (runs bank-7, access-8 and
-top-7). The top's global route has no overflow with only M2 keeping a
+channel of 4.05 um between the bank columns (runs bank-8, access-9 and
+top-8). The bank's synthesized netlist lost 1.5% of its cells when synthesis
+read the 1.1 budgets, which moved its starting utilization from 53.0% to
+52.5%. The top's global route has no overflow with only M2 keeping a
 reserve for pin access, and its detailed
 route has no violations.
 
@@ -1202,11 +1204,12 @@ are estimates from the abstract models.
 Measured
 ~~~~~~~~
 
-The sign-off runs give 29.8 mW for a bank, macros included, 6.0 mW for the
-access partition and 131.0 mW for the whole unit. The static drop is 0.48%
-inside the bank and 0.23% inside the access partition. At the top, with every
-partition drawing its own run's power, it is 1.63% on VDD and 1.60% on VSS
-(run top-7), within the split above, which leaves 0.37% (2.6 mV) on the worse
+The sign-off runs give 29.9 mW for a bank, macros included, 5.9 mW for the
+access partition and 131.5 mW for the whole unit (runs bank-8, access-9 and
+top-8). The static drop is 0.48% inside the bank and 0.27% inside the access
+partition. At the top, with every partition drawing its own run's power, it
+is 1.64% on VDD and 1.61% on VSS (run top-8), within the split above, which
+leaves 0.36% (2.5 mV) on the worse
 rail. That margin is for the model, which draws each partition's current
 from single points and so overstates the drop beside them, and not for
 other bump sites. The top's figures hold only for the bump
