@@ -62,6 +62,9 @@ top-b8    ormer_vmu   d429495  final          (+40.4)  0      (+16.0) 0        n
 bank-8    vmu_bank    3568423  sign-off       +71.1    0      +10.6   0        0         4,586 (60.5%)     ``2026-12-23-port-budgets-1.1.rst``
 access-9  vmu_access  3568423  sign-off       +19.3    0      +16.5   0        0         6,252 (78.5%)     ``2026-12-23-port-budgets-1.1.rst``
 top-8     ormer_vmu   3568423  sign-off       +43.1    0      +14.7   0        0         5,079 (73.4%)     ``2026-12-23-port-budgets-1.1.rst``
+r11-bank  vmu_bank    82222f5  release        +71.1    0      +10.6   0        0         4,586 (60.5%)     ``2026-12-23-release-1.1.rst``
+r11-acc   vmu_access  82222f5  release        +19.3    0      +16.5   0        0         6,252 (78.5%)     ``2026-12-23-release-1.1.rst``
+r11-top   ormer_vmu   82222f5  release        +43.1    0      +14.7   0        0         5,079 (73.4%)     ``2026-12-23-release-1.1.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -105,4 +108,8 @@ record tells what each changed. They ran on settings that were not yet
 committed, on the way to d429495, which holds those of top-b8. Only the last
 figures of each were kept: top-b1 to top-b3 were built over before their
 slacks were copied. Runs bank-8, access-9 and top-8 come from one checkout,
-the partitions first, and all give SIGNOFF PASS.
+the partitions first, and all give SIGNOFF PASS. Runs r11-bank, r11-acc
+and r11-top are the 1.1 release run on a clean clone of 82222f5; their
+netlists equal those of bank-8, access-9 and top-8. A first release run at
+3568423 failed the top's record check only, because that commit still held
+the 1.0 figures (release record).

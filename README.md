@@ -37,16 +37,18 @@ frozen there; the netlists changed because synthesis reads the budgets.
 The figures below come from runs bank-8, access-9 and top-8, signed off from
 one checkout at 3568423, partitions first (runs/README.rst and
 runs/2026-12-23-signoff-1.1-excerpt.txt). The release run, `make signoff`
-with `SIGNOFF_ARGS=--release` on a clean clone, is recorded in
-runs/2026-12-23-release-1.1.rst. A first one on 3568423 failed the top's
-record check, because that commit still held the 1.0 figures; 82222f5 holds
-those of the runs above, and the release run was made again on it. CI
+with `SIGNOFF_ARGS=--release` on a clean clone of 82222f5 with an empty
+`HOME`, rebuilt every level from synthesis to GDS and gave SIGNOFF PASS on
+every level under the release bars, with nothing on the pending list, and
+passed all nine steps in 4,551 s; its netlists equal those of the runs above
+(runs/2026-12-23-release-1.1.rst). A first release run on 3568423 failed
+only the top's record check, because that commit still held the 1.0 figures. CI
 (`.ci/run`) passed all nine steps on a clean clone of 82222f5 with an empty
 `HOME`, in 987 s beside the first release run.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-8, access-9, top-8 |
+| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release record, runs r11-bank, r11-acc, r11-top |
 | Setup WNS, both modes, SS | >= 0 | +71.1 ps | +19.3 ps | +43.1 ps | sign-off, runs/signoff.csv |
 | Hold WNS, both modes, FF | >= 0 | +10.6 ps | +16.5 ps | +14.7 ps | sign-off, runs/signoff.csv |
 | Starting utilization | 53%, 58% (within 1 point) | 52.5% | 58.0% | | `make checks` |
