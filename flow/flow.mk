@@ -63,7 +63,7 @@ flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) 
 
 flow_common = flow/flow.mk flow/libraries.tcl flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
   $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs) $(flow_block_latencies) \
-    flow/partition_budgets.tcl $(foreach level,$(FLOW_PARTITIONS),$(FLOW_SDC_$(level))))
+    flow/partition_budgets.tcl flow/budget_groups.tcl $(foreach level,$(FLOW_PARTITIONS),$(FLOW_SDC_$(level))))
 
 flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/1_floorplan.tcl $(wildcard flow/floorplan/$(1).tcl) \
   $(wildcard flow/floorplan/$(1).regions.tcl) \

@@ -21,56 +21,13 @@
 # do. Counted from the partition's mean, the port strip would pay the gap
 # between the two twice.
 
-proc partition_budget_groups {sdc} {
-  set reader [interp create]
-  $reader eval {
-    set groups {}
-    set period 0
-    set uncertainty 0
-    proc unknown {args} {}
-    proc source {args} {}
-    proc get_ports {patterns} {
-      return $patterns
-    }
-    proc get_clocks {names} {
-      return $names
-    }
-    proc at_mean_arrival {clock} {
-      return [list -clock $clock]
-    }
-    proc create_clock {args} {
-      set ::period [lindex $args [expr {[lsearch $args -period] + 1}]]
-    }
-    proc set_clock_uncertainty {args} {
-      if {[lsearch $args -setup] >= 0} {
-        set ::uncertainty [lindex $args [expr {[lsearch $args -setup] + 1}]]
-      }
-    }
-    proc record {direction args} {
-      if {[lsearch $args -max] < 0} {
-        return
-      }
-      set delay [lindex $args [expr {[lsearch $args -max] + 1}]]
-      lappend ::groups [list $direction $delay [lindex $args end]]
-    }
-    proc set_input_delay {args} {
-      record input {*}$args
-    }
-    proc set_output_delay {args} {
-      record output {*}$args
-    }
-  }
-  set stream [open $sdc]
-  $reader eval [read $stream]
-  close $stream
-  set result [$reader eval {list $period $uncertainty $groups}]
-  interp delete $reader
-  return $result
-}
+source [file join [file dirname [info script]] budget_groups.tcl]
 
 set budget_count 0
 foreach partition $budget_partitions {
-  lassign [partition_budget_groups [file join [file dirname $::env(FLOW_SDC)] $partition.sdc]] period uncertainty groups
+  set budgets [budget_groups [file join [file dirname $::env(FLOW_SDC)] $partition.sdc]]
+  set period [dict get $budgets period]
+  set uncertainty [dict get $budgets uncertainty]
   set view [lsearch -inline -glob $block_views */$partition]
   set stream [open ${view}_SS.latency]
   set inside [string trim [read $stream]]
@@ -87,8 +44,8 @@ foreach partition $budget_partitions {
       set reference [list -clock clk]
       set mean 0
     }
-    foreach group $groups {
-      lassign $group direction budget patterns
+    foreach group [dict get $budgets groups] {
+      lassign $group direction - budget patterns
       set group_reference $reference
       set group_mean $mean
       foreach pattern $patterns {

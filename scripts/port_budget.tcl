@@ -6,65 +6,8 @@ if {$check ni {setup hold}} {
 }
 source [file join [file dirname [info script]] flat_session.tcl]
 
-# Port groups
-# Each budget in a partition's constraints is one group. The file runs in an
-# interpreter of its own, where the two delay commands record their ports and
-# maximum and every other command does nothing. A minimum alone, such as the
-# -25 ps on the lane inputs, is no budget and is left out.
-proc budget_groups {sdc} {
-  set stream [open [readable $sdc]]
-  set text [read $stream]
-  close $stream
-  set reader [interp create]
-  $reader eval {
-    set groups {}
-    proc unknown {args} {}
-    proc source {args} {}
-    proc get_ports {patterns} {
-      return $patterns
-    }
-    proc at_mean_arrival {clock} {
-      return [list -clock $clock]
-    }
-    proc record {direction args} {
-      set clock ""
-      set limits {}
-      set values {}
-      for {set index 0} {$index < [llength $args]} {incr index} {
-        set word [lindex $args $index]
-        switch -- $word {
-          -clock {
-            set clock [lindex $args [incr index]]
-          }
-          -reference_pin {
-            incr index
-          }
-          -max - -min {
-            lappend limits $word
-          }
-          default {
-            if {![string match -* $word]} {
-              lappend values $word
-            }
-          }
-        }
-      }
-      if {"-min" ni $limits} {
-        lappend ::groups [list $direction $clock {*}[lrange $values end-1 end]]
-      }
-    }
-    proc set_input_delay {args} {
-      record input {*}$args
-    }
-    proc set_output_delay {args} {
-      record output {*}$args
-    }
-  }
-  $reader eval $text
-  set groups [$reader eval {set groups}]
-  interp delete $reader
-  return $groups
-}
+# Port groups, one for each budget
+source [file join [file dirname [info script]] .. flow budget_groups.tcl]
 
 # Pins of a group
 # A pattern names the port without its bit (lane*_req_addr), so bus bits are
@@ -332,7 +275,7 @@ set blocks {}
 set failures {}
 foreach partition $partitions {
   set copies [dict get $copies_of $partition]
-  set groups [budget_groups $::env(BUDGET_SDC_$partition)]
+  set groups [dict get [budget_groups [readable $::env(BUDGET_SDC_$partition)]] groups]
   if {![llength $groups]} {
     lappend failures "$partition: no budget in $::env(BUDGET_SDC_$partition)"
   }
