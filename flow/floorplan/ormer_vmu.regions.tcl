@@ -25,7 +25,7 @@ proc pin_box {inst patterns} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
 }
 
-proc station_region {name box members} {
+proc station_region {name box members {others ""}} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -34,12 +34,9 @@ proc station_region {name box members} {
   set count 0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    foreach pattern [dict get $members include] {
-      if {[string match $pattern $inst_name] && ![string match [dict get $members exclude] $inst_name]} {
-        $group addInst $inst
-        incr count
-        break
-      }
+    if {[string match $members $inst_name] && ![string match $others $inst_name]} {
+      $group addInst $inst
+      incr count
     }
   }
   if {!$count} {
@@ -56,7 +53,7 @@ lassign [pin_box $access {ret* vret*}] - low - high
 set east [[$access getBBox] xMax]
 station_region return_stations \
   [list [expr {$east + $halo_dbu}] [expr {$low - 5 * $dbu}] [expr {$east + $halo_dbu + $return_station_width * $dbu}] [expr {$high + 5 * $dbu}]] \
-  {include {u_response_crossbar.*} exclude *u_arbiter*}
+  u_response_crossbar.* *u_arbiter*
 
 # The spine between the bank rows
 set bank_insts [lmap pair [lsort -dictionary -index 0 $banks] { lindex $pair 1 }]
@@ -72,4 +69,4 @@ set middle [expr {($west_low + $west_high + $east_low + $east_high) / 4}]
 set half [expr {$response_arbiter_size * $dbu / 2}]
 station_region response_arbiter \
   [list [expr {$middle - $half}] [expr {$spine_middle - $half}] [expr {$middle + $half}] [expr {$spine_middle + $half}]] \
-  {include {u_response_crossbar.*u_arbiter*} exclude {}}
+  u_response_crossbar.*u_arbiter*
