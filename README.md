@@ -42,7 +42,11 @@ with `SIGNOFF_ARGS=--release` on a clean clone of 82222f5 with an empty
 every level under the release bars, with nothing on the pending list, and
 passed all nine steps in 4,551 s; its netlists equal those of the runs above
 (runs/2026-12-23-release-1.1.rst). A first release run on 3568423 failed
-only the top's record check, because that commit still held the 1.0 figures. CI
+only the top's record check, because that commit still held the 1.0 figures.
+Later commits share one reader of the partitions' budgets between the flow and
+the budget script and simplify the region script; `make flow-all` on a clean
+clone of 36abeff gives layouts, netlists and parasitics byte for byte those of
+release 1.1, and the port budget table is unchanged. CI
 (`.ci/run`) passed all nine steps on a clean clone of 82222f5 with an empty
 `HOME`, in 987 s beside the first release run.
 
