@@ -18,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # First placement, for the scan order
 global_placement -density $place_density
 
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 global_connect
 

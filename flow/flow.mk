@@ -69,7 +69,7 @@ flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/1_floorplan.tcl $(wildcard f
   $(wildcard flow/floorplan/$(1).regions.tcl) \
   flow/checks/macros.tcl flow/scan_swap.tcl
 flow_inputs_2_power = $(BUILD)/$(1)/1_floorplan.odb flow/2_power.tcl flow/power/*.tcl flow/checks/supply.tcl
-flow_inputs_3_global_place = $(BUILD)/$(1)/2_power.odb flow/3_global_place.tcl flow/scan_stitch.tcl \
+flow_inputs_3_global_place = $(BUILD)/$(1)/2_power.odb flow/3_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/checks/supply.tcl $(if $(filter ormer_vmu,$(1)),$(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/scan_chains.txt))
 flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/checks/supply.tcl
 flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/checks/supply.tcl

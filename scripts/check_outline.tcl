@@ -18,6 +18,7 @@ if {$level in $partitions} {
   set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
   set placed_area 0
   set macro_area 0
+  set spare_area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -25,6 +26,9 @@ if {$level in $partitions} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[logic_cell $master]} {
       set placed_area [expr {$placed_area + $area}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+      }
     }
   }
 
@@ -52,10 +56,13 @@ if {$level in $partitions} {
     } else {
       note synthesized_cells $synth_cells
       note synthesized_cell_area_um2 [fmt $synth_area 0]
+      note spare_cell_area_um2 [fmt $spare_area 0]
       note macro_area_um2 [fmt $macro_area 0]
       note core_area_um2 [fmt $core_area 0]
       set target [dict get $utilization_target $level]
-      set utilization [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
+      # The flow adds the spares to the synthesized cells, so they count
+      # from the start.
+      set utilization [expr {100.0 * ($synth_area + $spare_area + $macro_area) / $core_area}]
       judge starting_utilization_pct [fmt $utilization 1] "$target +/- $utilization_tolerance" \
         [expr {abs($utilization - $target) <= $utilization_tolerance}]
     }

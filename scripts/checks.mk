@@ -1,6 +1,6 @@
 # Floorplan, scan and Vt checks on the placed levels
 
-CHECK_SCRIPTS := outline pins macros layers scan vt
+CHECK_SCRIPTS := outline pins macros layers scan vt spares
 CHECK_STAGE ?= 4_place
 CHECK_DIR := $(BUILD)/checks
 CHECK_TOOL ?= $(PNR) -no_init -exit
@@ -28,6 +28,17 @@ $(addprefix checks-,$(LEVELS)): checks-%:
 	  $(call CHECK_REPORT_LINES,$$script) $$log; \
 	done; \
 	test $$failed -eq 0 || { echo "checks $*: $$failed of $(words $(CHECK_SCRIPTS)) scripts failed"; exit 1; }
+
+# Spare reach on the routed layouts
+.PHONY: spares-routed
+spares-routed:
+	@failed=0; \
+	$(foreach level,$(LEVELS),mkdir -p $(CHECK_DIR)/$(level); \
+	  CHECK_DEF=$(BUILD)/$(level)/final.def CHECK_LEFS="$(CHECK_LEFS_$(level))" \
+	    $(CHECK_TOOL) scripts/check_spares.tcl < /dev/null > $(CHECK_DIR)/$(level)/spares_routed.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  $(call CHECK_REPORT_LINES,spares) $(CHECK_DIR)/$(level)/spares_routed.log;) \
+	test $$failed -eq 0
 
 # Every script must fail on its bad input, with exactly the misses listed.
 check-scripts-fail:

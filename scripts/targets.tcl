@@ -87,3 +87,25 @@ set sync_first_stage *stage1*
 # Threshold voltage
 set vt_suffixes {RVT *_R LVT *_L SLVT *_SL}
 set slvt_share_max 32
+
+# Spare cells
+# Every group holds these members, named spare_GROUP_MEMBER, at fixed
+# placement. A logic cell must lie within the reach of a complete group,
+# measured from its centre to the group's centre along the axes.
+set spare_members {
+  inv0  INVx1_ASAP7_75t_R
+  inv1  INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  nand0 NAND2x1_ASAP7_75t_R
+  nand1 NAND2x1_ASAP7_75t_R
+  nor0  NOR2x1_ASAP7_75t_R
+  nor1  NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  xor   XOR2x1_ASAP7_75t_R
+  flop  SDFHx1_ASAP7_75t_R
+  tiehi TIEHIx1_ASAP7_75t_R
+  tielo TIELOx1_ASAP7_75t_R
+}
+set spare_reach_max 25

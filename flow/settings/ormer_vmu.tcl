@@ -78,6 +78,17 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Spares
+# A group stands at each point of a 20 um lattice that has logic within one
+# pitch, and more are added until every logic cell and port lies within 17 um
+# of one. That leaves 8 um of the 25 um reach for the cells that later stages
+# add or move.
+set spare_pitch 20
+set spare_radius 17
+# Timing repair puts buffers into rows that were empty at the first
+# placement, so the groups cover every row, not only the placed logic.
+set spare_cover_rows 1
+
 # Scan
 # Sixteen clk chains join the partitions' chains with the top's own flops,
 # and the apb_clk flops make chain 16.

@@ -43,6 +43,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Spares
+# A group stands at each point of a 20 um lattice that has logic within one
+# pitch, and more are added until every logic cell and port lies within 19 um
+# of one. The radius is wider than the other levels' 17 um, because the
+# partition's starting utilization has only one point of room for spares.
+set spare_pitch 20
+set spare_radius 19
+
 # Scan
 set scan_chains 8
 set scan_pin_edge right

@@ -41,6 +41,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Spares
+# A group stands at each point of a 20 um lattice that has logic within one
+# pitch, and more are added until every logic cell and port lies within 17 um
+# of one. That leaves 8 um of the 25 um reach for the cells that later stages
+# add or move.
+set spare_pitch 20
+set spare_radius 17
+
 # Scan
 set scan_chains 8
 set scan_pin_edge bottom
