@@ -17,6 +17,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Every port that switches gets a buffer of its own
 buffer_ports -inputs -outputs
+
+# Port nets
+# Timing repair once took a port's buffer out and drove the logic straight
+# from the pin, so the nets between the pins and their buffers are kept. The
+# buffers may still be resized. Clock ports are left to the tree builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 global_connect

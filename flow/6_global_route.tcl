@@ -34,7 +34,10 @@ repair_timing -setup -setup_margin $setup_margin
 if {[llength $hold_cells]} {
   unset_dont_use $hold_cells
 }
+source $flow_dir/port_buffers.tcl
+hold_port_buffers 1
 repair_timing -hold -hold_margin $hold_margin
+hold_port_buffers 0
 if {[llength $hold_cells]} {
   set_dont_use $hold_cells
 }

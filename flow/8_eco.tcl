@@ -34,11 +34,18 @@ puts "eco $step ($corner): before, setup [format %.1f [sta::worst_slack -max]] p
 # buffer, so that the hold buffers of the fast corner stay.
 remove_fillers
 global_route -start_incremental
-if {$step eq "hold"} {
+# The second hold step only mends ends that the setup step left within 5 ps.
+# A session of the fast corner alone can't see setup at the slow one, and
+# with the full margin it once took 140 ps of the top's setup.
+if {$step in {hold rehold}} {
   if {[llength $hold_cells]} {
     unset_dont_use $hold_cells
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  set margin [expr {$step eq "rehold" ? 5 : $eco_hold_margin}]
+  source $flow_dir/port_buffers.tcl
+  hold_port_buffers 1
+  repair_timing -hold -hold_margin $margin
+  hold_port_buffers 0
   if {[llength $hold_cells]} {
     set_dont_use $hold_cells
   }

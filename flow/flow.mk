@@ -73,7 +73,7 @@ flow_inputs_3_global_place = $(BUILD)/$(1)/2_power.odb flow/3_global_place.tcl f
   flow/checks/supply.tcl $(if $(filter ormer_vmu,$(1)),$(foreach level,$(FLOW_PARTITIONS),$(BUILD)/$(level)/scan_chains.txt))
 flow_inputs_4_place = $(BUILD)/$(1)/3_global_place.odb flow/4_place.tcl flow/checks/supply.tcl
 flow_inputs_5_cts = $(BUILD)/$(1)/4_place.odb flow/5_cts.tcl flow/scan_reorder.tcl flow/checks/supply.tcl
-flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/checks/supply.tcl
+flow_inputs_6_global_route = $(BUILD)/$(1)/5_cts.odb flow/6_global_route.tcl flow/port_buffers.tcl flow/checks/supply.tcl
 flow_inputs_7_route = $(BUILD)/$(1)/6_global_route.odb flow/7_route.tcl
 
 # One stage of one level. A stage reruns when the content of its inputs
@@ -111,9 +111,10 @@ eco-$(1): $(BUILD)/$(1)/8_eco.odb
 
 # Timing ECO
 # Hold is repaired at the fast corner, then setup at the slow one, each in a
-# session of its own.
-$(BUILD)/$(1)/8_eco.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl FORCE
-	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/checks/supply.tcl)
+# session of its own. The setup step can take a few ps from ends that hold
+# only just met, so hold is repaired once more at the fast corner.
+$(BUILD)/$(1)/8_eco.inputs: $(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/port_buffers.tcl flow/checks/supply.tcl FORCE
+	$$(call update_stamp,$(call flow_common,$(1)) $(BUILD)/$(1)/7_route.odb flow/8_eco.tcl flow/port_buffers.tcl flow/checks/supply.tcl)
 
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/8_eco.inputs
 	@echo "flow: $(1) 8_eco"
@@ -127,7 +128,12 @@ $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/8_eco.inputs
 	  $(PNR) -exit flow/8_eco.tcl > $(BUILD)/$(1)/8_eco_setup.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/8_eco_setup.log; exit 1; }
 	@tail -n 1 $(BUILD)/$(1)/8_eco_setup.log
-	@cp $(BUILD)/$(1)/8_eco_setup.odb $$@
+	@$(call flow_env,$(1),eco) FLOW_CORNER=FF FLOW_ECO_STEP=rehold FLOW_ECO_SOURCE=8_eco_setup \
+	  /usr/bin/time -f "flow: $(1) 8_eco rehold took %e s, %M kB" \
+	  $(PNR) -exit flow/8_eco.tcl > $(BUILD)/$(1)/8_eco_rehold.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/8_eco_rehold.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/8_eco_rehold.log
+	@cp $(BUILD)/$(1)/8_eco_rehold.odb $$@
 
 # Final database, DEF, netlist and parasitics. The last stage of a level is
 # the routed one, or the ECO that follows it where the level has one.
