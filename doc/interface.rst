@@ -175,7 +175,9 @@ Registers
 ============= ======= ====================== =======================================================
 Offset        Access  Name                   Fields
 ============= ======= ====================== =======================================================
-0x000         RO      ID                     32'h564D_0100
+0x000         RO      ID                     bits [31:16] 16'h564D; bits [15:8] base-layer
+                                             revision; bits [7:0] metal revision. Reads
+                                             32'h564D_0100.
 0x004         WO      CONTROL                bit 0 FLUSH: 1 starts a flush; bit 1 CLEAR: 1 clears
                                              every counter. Reads return 0.
 0x008         RO/W1C  STATUS                 bit 0 FLUSH_BUSY; bit 1 INIT_DONE; bit 2 AXI_ERROR
@@ -187,6 +189,10 @@ Offset        Access  Name                   Fields
 0x044+16*b    RO      BANKb_MISSES           requests of bank b that did not
 0x048+16*b    RO      BANKb_WRITEBACKS       lines written back by bank b
 ============= ======= ====================== =======================================================
+
+Releases 1.0, 1.1 and 1.2 read base-layer revision 1 and metal revision 0.
+A metal-only change on a base raises the metal revision, so that software
+can tell it from its base.
 
 Any other address in the 4 KB space completes with ``apb_pslverr`` high and
 read data 0, and a write to it changes nothing. Writes to read-only fields are
