@@ -160,8 +160,9 @@ final-$(1): $(BUILD)/$(1)/final.odb
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
 # layouts, as the stock flow does. The technology file names its LEFs
-# relative to the DEF's folder, or the GDS loses its vias.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(FLOW_GDS_IN_$(1)) flow/flow.mk
+# relative to the DEF's folder, or the GDS loses its vias. The dates in the
+# GDS are set to zero, so that the same layout always gives the same file.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(FLOW_GDS_IN_$(1)) flow/flow.mk flow/gds_dates.py
 	@$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
 	  --lef-files $(FLOW_LEFS) $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs))
@@ -171,6 +172,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(FLOW_GDS_IN_$(1)) flow/flow.m
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/final_gds.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/final_gds.log; rm -f $$@; exit 1; }
 	@if grep -q ERROR $(BUILD)/$(1)/final_gds.log; then grep ERROR $(BUILD)/$(1)/final_gds.log | head; rm -f $$@; exit 1; fi
+	@$(FLOW_PYTHON) flow/gds_dates.py $$@
 	@echo "flow: $$@"
 
 gds-$(1): $(BUILD)/$(1)/final.gds
