@@ -108,22 +108,36 @@ foreach inst [$block getInsts] {
     dict set groups $group $role $inst
   }
 }
-set complete {}
+# A group serves while every function of its mix has a free member, so a
+# change that takes one of two inverters leaves it serving. Only serving
+# groups count for the reach. In a base every group must be complete, and
+# after a metal-only change (CHECK_SPARES_CHANGED=1) some may be in use.
+set complete 0
+set serving {}
 set broken {}
 dict for {group members} $groups {
-  set reason ""
+  set free {}
+  set used {}
   foreach role [dict keys $spare_members] {
+    set function [regsub {\d+$} $role ""]
     if {![dict exists $members $role]} {
-      set reason "has no $role"
-      break
+      lappend used "$role missing"
+      continue
     }
     set reason [member_free [dict get $members $role] $role]
-    if {$reason ne ""} {
-      set reason "$role $reason"
-      break
+    if {$reason eq ""} {
+      dict set free $function 1
+    } else {
+      lappend used "$role $reason"
     }
   }
-  if {$reason eq ""} {
+  set functions [lsort -unique [lmap role [dict keys $spare_members] {regsub {\d+$} $role ""}]]
+  if {![llength $used]} {
+    incr complete
+  } else {
+    lappend broken "group $group: [join $used {, }]"
+  }
+  if {[llength [dict keys $free]] == [llength $functions]} {
     set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
     dict for {role inst} $members {
       set box [$inst getBBox]
@@ -132,18 +146,22 @@ dict for {group members} $groups {
       set x1 [expr {max($x1, [$box xMax])}]
       set y1 [expr {max($y1, [$box yMax])}]
     }
-    lappend complete [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-  } else {
-    lappend broken "group $group: $reason"
+    lappend serving [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   }
 }
 
+set changed [expr {[info exists ::env(CHECK_SPARES_CHANGED)] && $::env(CHECK_SPARES_CHANGED)}]
 note groups [dict size $groups]
-note groups_in_use_or_broken [llength $broken]
+note complete_groups $complete
+if {$changed} {
+  note groups_in_use_or_broken [llength $broken]
+} else {
+  judge groups_in_use_or_broken [llength $broken] 0 [expr {![llength $broken]}]
+}
 foreach line [lrange $broken 0 9] {
   puts "         $line"
 }
-judge complete_groups [expr {[llength $complete] / 2}] ">= 1" [expr {[llength $complete] > 0}]
+judge serving_groups [expr {[llength $serving] / 2}] ">= 1" [expr {[llength $serving] > 0}]
 
 # Reach
 set cells 0
@@ -156,7 +174,7 @@ foreach inst [$block getInsts] {
   incr cells
   lassign [centre $inst] x y
   set nearest 1e12
-  foreach {gx gy} $complete {
+  foreach {gx gy} $serving {
     set distance [expr {abs($gx - $x) + abs($gy - $y)}]
     if {$distance < $nearest} {
       set nearest $distance

@@ -30,7 +30,7 @@ own_layout = $(if $(filter signoff,$(OWN_SOURCE)),$(call own_run,$(1))/layout/fi
 # Whole sign-off
 # Every step runs, even after a failure, and the last line counts them. A
 # level passes only with the verdict SIGNOFF PASS.
-SIGNOFF_STEPS := flow-all $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) flat-timing port-budget scan-shift port-skew checks
+SIGNOFF_STEPS := flow-all $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) flat-timing port-budget scan-shift port-skew checks spares-routed
 
 signoff:
 	@passed=0; failed=0; \

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 136080 90720 ) ;
 ROW ROW_0 asap7sc7p5t 540 540 N DO 2500 BY 1 STEP 54 0 ;
 ROW ROW_331 asap7sc7p5t 19440 89910 FS DO 1800 BY 1 STEP 54 0 ;
-COMPONENTS 32 ;
+COMPONENTS 31 ;
     - spare_0_inv0 INVx1_ASAP7_75t_R + FIXED ( 2160 540 ) N ;
     - spare_0_inv1 INVx1_ASAP7_75t_R + FIXED ( 2322 540 ) N ;
     - spare_0_buf BUFx2_ASAP7_75t_R + FIXED ( 2484 540 ) N ;
@@ -31,7 +31,6 @@ COMPONENTS 32 ;
     - spare_1_aoi21 AOI21x1_ASAP7_75t_R + FIXED ( 101890 1080 ) N ;
     - spare_1_oai21 OAI21x1_ASAP7_75t_R + FIXED ( 102322 1080 ) N ;
     - spare_1_aoi22 AOI22x1_ASAP7_75t_R + FIXED ( 102754 1080 ) N ;
-    - spare_1_xor XOR2x1_ASAP7_75t_R + FIXED ( 103294 1080 ) N ;
     - spare_1_flop SDFHx1_ASAP7_75t_R + FIXED ( 103942 1080 ) N ;
     - spare_1_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 105292 1080 ) N ;
     - spare_1_tielo TIELOx1_ASAP7_75t_R + FIXED ( 105454 1080 ) N ;
@@ -137,7 +136,7 @@ END PINS
 NETS 5 ;
     - spare_0_tielo ( spare_0_tielo L ) ( spare_0_inv0 A ) ( spare_0_inv1 A ) ( spare_0_buf A ) ( spare_0_nand0 A ) ( spare_0_nand0 B ) ( spare_0_nand1 A ) ( spare_0_nand1 B ) ( spare_0_aoi21 A1 ) ( spare_0_aoi21 A2 ) ( spare_0_aoi21 B ) ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 ) ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_xor A ) ( spare_0_xor B ) ( spare_0_flop D ) + USE SIGNAL ;
     - spare_0_tiehi ( spare_0_tiehi H ) ( spare_0_nor0 A ) ( spare_0_nor0 B ) ( spare_0_nor1 A ) ( spare_0_nor1 B ) ( spare_0_oai21 A1 ) ( spare_0_oai21 A2 ) ( spare_0_oai21 B ) + USE SIGNAL ;
-    - spare_1_tielo ( spare_1_tielo L ) ( spare_1_inv0 A ) ( spare_1_inv1 A ) ( spare_1_buf A ) ( spare_1_nand0 A ) ( spare_1_nand0 B ) ( spare_1_nand1 A ) ( spare_1_nand1 B ) ( spare_1_aoi21 A1 ) ( spare_1_aoi21 A2 ) ( spare_1_aoi21 B ) ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_xor A ) ( spare_1_xor B ) ( spare_1_flop D ) + USE SIGNAL ;
+    - spare_1_tielo ( spare_1_tielo L ) ( spare_1_inv0 A ) ( spare_1_inv1 A ) ( spare_1_buf A ) ( spare_1_nand0 A ) ( spare_1_nand0 B ) ( spare_1_nand1 A ) ( spare_1_nand1 B ) ( spare_1_aoi21 A1 ) ( spare_1_aoi21 A2 ) ( spare_1_aoi21 B ) ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 ) ( spare_1_aoi22 B2 ) ( spare_1_flop D ) + USE SIGNAL ;
     - spare_1_tiehi ( spare_1_tiehi H ) ( spare_1_nor0 A ) ( spare_1_nor0 B ) ( spare_1_nor1 A ) ( spare_1_nor1 B ) ( spare_1_oai21 A1 ) ( spare_1_oai21 A2 ) ( spare_1_oai21 B ) + USE SIGNAL ;
     - eco_term ( spare_1_nand0 Y ) ( inv_0 A ) + USE SIGNAL ;
 END NETS
