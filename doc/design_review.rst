@@ -10,7 +10,9 @@ outline was sized for the starting utilization, against the requirements
 alone. Rows R26 to R33 come from a review of the port budgets after the
 shares were derived again from the placed spans, against the requirements and
 the plan's Top level, Clock tree, Floorplan and Port budgets sections alone.
-Every fix below is now in the plan.
+Rows R34 to R46 come from a review of the plan's section Spare cells and
+metal-only ECO, against the requirements, the interface and that section
+alone. Every fix below is now in the plan.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -384,3 +386,111 @@ models and their broken copies passed.
        inputs keep their -25 ps minimum so that the access partition
        repairs their hold.
      - Hold column of the port budget table.
+   * - R34
+     - high
+     - The section had every level's change routed on M2 to M7. A bank
+       change with a wire on M7 passes the bank's own checks, but M7 over
+       the banks carries the top's wires, so all four copies would short in
+       the assembled GDS.
+     - The stage routes on the level's own signal layers from its settings
+       (M2 to M6 in a partition, M2 to M7 at the top), and a partition's
+       change configuration names M7 and above among the kept layers. The
+       plan now says so.
+     - Stage ``9_metal_eco`` reads the level's ``signal_layers``. No
+       partition change has been made yet.
+   * - R35
+     - high
+     - Open gate outputs and the spare flop's QN, stuck at 1 while D is tied
+       low, were read to fail the structure check.
+     - No change. An open output has no net, the spare flop's QN feeds only
+       the next scan input, and the structure check passes at every level
+       with the spares.
+     - Structure check of runs bank-9, access-10, top-9 and eco-1.
+   * - R36
+     - medium
+     - A gate put into a net takes the wire out to its group and back, so at
+       the full 25 um reach the fix costs 30 to 50 ps and two gate delays,
+       not a few tens of ps.
+     - The plan now counts the round trip and says that a fixable path needs
+       about 60 ps of slack.
+     - Touched paths of run eco-1 (setup 121 ps or more after the change).
+   * - R37
+     - medium
+     - The bank's placed reach was 23.0 um although the placement bound is
+       17 um, which leaves 2 um for the later stages.
+     - The reach is judged on the routed layout, by a step of
+       ``make signoff`` (``make spares-routed``). The plan says that cells
+       move after the groups are placed. The bank's 2 um margin is listed.
+     - ``make spares-routed`` on runs bank-9, access-10 and top-9.
+   * - R38
+     - medium
+     - The reach counted only complete groups, so a change that takes one
+       member of a group left cells beside it up to 37 um from a complete
+       group, and the change's run failed the spare check.
+     - A group counts while every function of its mix has a free member,
+       and a base must have every group complete. The change's run records
+       the reach that remains.
+     - ``make eco-checks-metal1`` (reach 19.4 um after the change, three
+       groups in use).
+   * - R39
+     - medium
+     - A register stage or a mux across a bus takes one group a bit, and only
+       three or four groups lie within the reach of a point.
+     - Listed in the plan's Limits. A change wider than a few bits takes new
+       base layers.
+     - None.
+   * - R40
+     - medium
+     - An enable gated by a signal of another partition needs a new pin on
+       both partitions, and the change's configuration keeps the pins.
+     - Listed in the plan's Limits. The partitions have no spare ports.
+     - None.
+   * - R41
+     - medium
+     - Synthesis could fold the ID select out of read data bit 0, so that
+       the metal revision would need a 10-bit decode from three groups. The
+       spare-bearing base also reads the same ID as release 1.1.
+     - No change to the base. The select survives as a net of the routed
+       base (``_28466_/Y``, shown equal to address 0 by a SAT query), and
+       release 1.2.1 takes four spares of three nearby groups. The interface
+       keeps 32'h564D_0100 for 1.2 as the specification asks, so 1.1 and
+       1.2 read the same ID; this stays open. Tie cells for the revision
+       bits would change the frozen RTL.
+     - Run eco-1 (equivalence with the changed RTL, bench on the change's
+       netlist).
+   * - R42
+     - medium
+     - The kept layers are M8, M9 and their vias only, so supply shapes on M1
+       to M7 are not held by the frozen check.
+     - Listed in the plan's Limits. The stage edits no supply net, and the
+       grid and LVS checks fail on a supply that a change opens.
+     - Grid and LVS checks of run eco-1.
+   * - R43
+     - low
+     - The leakage sentence counted 256 groups and said well under 0.1 uW.
+       The unit holds 391 groups (the bank's four times), about 0.3 uW.
+     - Corrected in the plan.
+     - None.
+   * - R44
+     - low
+     - The section gave 1.52 um2 a group, against 1.42 um2 from its own
+       table.
+     - Corrected to the measured 1.42 um2.
+     - ``make checks`` (spare cell area).
+   * - R45
+     - low
+     - The access partition's starting utilization with the spares, 58.7%,
+       was read as a miss of its 58% target.
+     - No change. The target is 58% within one point (section Sizes).
+     - ``make checks`` on runs access-10.
+   * - R46
+     - high
+     - The frozen check compares a change with the base that ``make
+       signoff`` has just rebuilt. A later script change that moved one base
+       cell would move base and change together and pass, while the masks
+       already made differ.
+     - The GDS dates are set to zero, so an unchanged layout gives the same
+       file, and the GDS digests of the base's release are committed with
+       the change (``eco/metal1/base.sha256``). The release run of a change
+       fails when the rebuilt base differs.
+     - ``make eco-base-check-metal1``, seen to fail on an altered digest.

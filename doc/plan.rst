@@ -1165,15 +1165,16 @@ Measured
 ========================== ============ ============== =============
 Figure                     ``vmu_bank`` ``vmu_access`` ``ormer_vmu``
 ========================== ============ ============== =============
-starting utilization       52.5%        58.0%
-utilization after placing  58.5%        71.1%
-utilization after routing  60.5%        78.5%          73.4%
+starting utilization       53.1%        58.7%
+utilization after placing  58.9%        71.8%
+utilization after routing  61.0%        79.6%          73.6%
 ========================== ============ ============== =============
 
 Scan flip-flops, the clock tree and the hold and repair buffers account for
-the rise. The outline check reads a die of 413.5 x 216.8 um, a ratio of 1.91, and a
-channel of 4.05 um between the bank columns (runs bank-8, access-9 and
-top-8). The bank's synthesized netlist lost 1.5% of its cells when synthesis
+the rise. The starting figures count the spare cells (section Spare cells and
+metal-only ECO), which add 0.6 and 0.7 points. The outline check reads a die
+of 413.5 x 216.8 um, a ratio of 1.91, and a channel of 4.05 um between the
+bank columns (runs bank-9, access-10 and top-9). The bank's synthesized netlist lost 1.5% of its cells when synthesis
 read the 1.1 budgets, which moved its starting utilization from 53.0% to
 52.5%. The top's global route has no overflow with only M2 keeping a
 reserve for pin access, and its detailed
@@ -1204,11 +1205,11 @@ are estimates from the abstract models.
 Measured
 ~~~~~~~~
 
-The sign-off runs give 29.9 mW for a bank, macros included, 5.9 mW for the
-access partition and 131.5 mW for the whole unit (runs bank-8, access-9 and
-top-8). The static drop is 0.48% inside the bank and 0.27% inside the access
+The sign-off runs give 30.0 mW for a bank, macros included, 6.2 mW for the
+access partition and 132.5 mW for the whole unit (runs bank-9, access-10 and
+top-9). The static drop is 0.48% inside the bank and 0.21% inside the access
 partition. At the top, with every partition drawing its own run's power, it
-is 1.64% on VDD and 1.61% on VSS (run top-8), within the split above, which
+is 1.64% on the worse rail (run top-9), within the split above, which
 leaves 0.36% (2.5 mV) on the worse
 rail. That margin is for the model, which draws each partition's current
 from single points and so overstates the drop beside them, and not for
@@ -1908,6 +1909,201 @@ stays within its budget with positive slack at both corners.
      - 208.9
      - +9,573.2
      - +73.1
+
+Spare cells and metal-only ECO
+------------------------------
+
+After tape-out a late logic fix should cost metal masks only. Every level
+therefore carries groups of unused cells in its base layers, and a scripted
+stage of the flow builds a described change from them and routes it in
+metal. The base keeps every cell where it was, so the change is proved by
+the same sign-off with a ``[frozen]`` table that holds the base layers.
+
+What the spares must serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size a group for the changes that late fixes usually are. Each row below
+fits inside one group.
+
+=================================================== ======================================
+Change                                              Cells of one group
+=================================================== ======================================
+wrong constant or decode term                       INV, or NAND2 or NOR2 on the term
+missing or inverted term in a condition             NAND2 or NOR2 and INV, or AOI21, OAI21
+enable gated by one more signal                     NAND2 and INV (AND), or NOR2 of inverses
+two-input mux                                       AOI22 with two INV (select and output)
+one more register stage                             the scan flop, and INV on its QN
+parity or compare term                              XOR2
+=================================================== ======================================
+
+A change that needs a clock gate, a flop with a reset, a flop on
+``apb_clk`` or a mux wider than two inputs is not served by one group. It
+takes several groups, or new base layers (see Limits below).
+
+Group
+~~~~~
+
+A group has 14 cells, all RVT, the Vt of the flops and of most logic, and
+the one that leaks least. Its cells take 1.42 um2.
+
+======== ===================== ===== ===============================
+Member   Cell                  Count Inputs held by
+======== ===================== ===== ===============================
+inv      ``INVx1``             2     tie-low
+buf      ``BUFx2``             1     tie-low
+nand     ``NAND2x1``           2     tie-low
+nor      ``NOR2x1``            2     tie-high
+aoi21    ``AOI21x1``           1     tie-low
+oai21    ``OAI21x1``           1     tie-high
+aoi22    ``AOI22x1``           1     tie-low
+xor      ``XOR2x1``            1     tie-low
+flop     ``SDFHx1``            1     D tie-low; clock, scan enable and scan input as below
+tie-high ``TIEHIx1``           1
+tie-low  ``TIELOx1``           1
+======== ===================== ===== ===============================
+
+Each group has its own tie cells, so a change cuts a spare loose without
+touching another group. Gate outputs are left open. The cells are named
+``spare_G_MEMBER`` and stand side by side in two rows, or in five rows no
+wider than the flop where two rows don't fit (the 2.16 um strip of lane port
+buffers at the top's west edge).
+
+Placement and the reach rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within 25 um of a complete group, counted along
+the axes from the cell's centre to the group's centre. 25 um of M2 to M4 at
+SS loads an x1 gate with about 5 fF and costs it some 15 to 25 ps. A gate
+put into a net takes the wire out to the group and back, so a fix at the
+full reach costs 30 to 50 ps and two gate delays, and the path must have
+about 60 ps of slack. Most paths through the registers, counters and
+decode that late fixes touch have that. The reach is judged on the routed
+layout. A complete group has every member, each
+of its own cell, at its fixed place, with its logic inputs on tie cells and
+nothing on its outputs but the scan chain.
+
+The flow places the groups right after the first global placement, before
+the scan chains are stitched. A group goes to the nearest free footprint to
+each point of a 20 um lattice that has logic within one pitch, and more
+groups are added, farthest cell first, until every logic cell and every
+signal port lies within 17 um (19 um in the access partition, whose starting
+utilization has little room). Ports count because their buffers are placed
+later, beside the pins. At the top, timing repair later fills rows that were
+empty at the first placement, so there every row counts as well, at points
+5 um apart. The 8 um left of the rule (6 um in the access partition) is for
+the cells that legalization, repair and the tree move or add.
+
+Cells move after the groups are placed, so the placed and routed reach
+comes out a few um above the placement bound (see Cost below).
+
+The cells are placed ``FIRM`` and the gates, tie cells and tie nets are
+``dont_touch``, so the repair, the timing ECO and the hold steps can't
+resize, move or remove them. The flop stays free of ``dont_touch``, because
+the tree builder must connect its clock pin. The project's spare check then
+fails a flop that has been resized or moved, since its group is no longer
+complete.
+
+This covers the bank's channels and the space between its macros, the whole
+access partition, and at the top the crossbar column, the spine, the
+station strips, the APB block, the east column and the west port strip.
+
+Spare flops, scan and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is on ``clk``'s tree, connected to the root net before the
+tree is built, and on a scan chain, stitched by location like every other
+flop. Its D input is tied low, so in capture it loads 0, and in shift it
+passes the chain on like any other flop. The scan checks therefore need no
+exception, and the shift simulation runs through it. A change that uses the
+flop connects its D and reads its QN. It stays on its chain and on the tree.
+
+Equivalence, structure and gate simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are inserted after synthesis, so the synthesized netlist doesn't
+have them. Equivalence compares with ``scan_en`` low. There a spare gate
+drives nothing and a spare flop only feeds the next scan input, so no spare
+lies in the cone of a compared point, and the check passes with no setting.
+The structure check passes too: tie cells are allowed drivers, and an open
+gate output is no net. In gate simulation the spares hold their tied values.
+
+Cost
+~~~~
+
+Starting utilization counts the spares with the synthesized cells, and the
+reach is taken on the placed and on the routed layout.
+
+============== ====== ===== ========= ==================== ======== ========
+Level          Groups Cells Area, um2 Starting utilization Reach,   Reach,
+                                                           placed   routed
+============== ====== ===== ========= ==================== ======== ========
+``vmu_bank``   45     630   64        52.5% to 53.1%       23.0 um  23.0 um
+``vmu_access`` 40     560   57        58.0% to 58.7%       19.7 um  19.7 um
+``ormer_vmu``  171    2,394 243                            19.3 um  19.4 um
+============== ====== ===== ========= ==================== ======== ========
+
+The figures come from runs bank-9, access-10 and top-9 (``make checks`` and
+``make spares-routed``). Against release 1.1 the setup margin fell by 6 ps
+in the bank and by 14 ps in the access partition, and rose by 13 ps at the
+top, whose tree came out shorter; power rose by 0.1, 0.3 and 1.0 mW
+(runs/2026-12-23-spares-1.2.rst).
+
+A group leaks about 0.8 nW at TT (RVT), so the unit's 391 groups (the bank's
+counted four times) leak about 0.3 uW, too little to show in the power
+figures. Their switching is
+none, apart from the flops' clock pins. The drop adds nothing measurable.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The stage ``9_metal_eco`` reads the routed base database and a change list.
+A line ``NET = FUNCTION INPUT...`` asks for a new gate (``INV``, ``BUF``,
+``NAND2``, ``NOR2``, ``AOI21``, ``OAI21``, ``AOI22``, ``XOR2`` or ``SDFF``),
+whose inputs are new nets or ``INSTANCE/PIN`` for the net on a pin of the
+base. A line ``connect INSTANCE/PIN NET`` moves a pin. Every base pin is
+read before any edit.
+
+For each gate the stage takes the free spare of that function nearest to
+the pins that it joins. It cuts the spare's tie-offs, connects it, and
+removes the wires of every net whose pins changed. The global route is then
+redone incrementally and the detailed route finishes those nets on the
+level's signal layers (M2 to M6 in a partition, M2 to M7 at the top). Fill
+and every cell stay where they were.
+The stage writes its database, and the flow's final step writes the DEF,
+netlist and parasitics and merges the GDS as for the base. The patched RTL
+and bench come from a patch in ``eco/NAME``. The stage's sign-off
+configuration keeps the base layers, pins, outline and ports, and names the
+layers above the level's signal layers, which the change must not touch. Its
+equivalence target is the patched RTL, synthesized. ``make signoff`` builds
+the base from the committed files and then applies the change, and the base
+stays buildable at its own commit. Because the frozen check compares the
+change with that rebuilt base, the release run also compares the rebuilt
+base's GDS with the digests recorded at the base's release (dates in the
+GDS set to zero), so that a change lands on the base's masks and not on a
+base that a newer script has moved.
+
+Limits
+~~~~~~
+
+* The spare flop is on ``clk``, so a change in the ``apb_clk`` domain that
+  needs a flop is not served.
+* There is no spare clock gate or reset flop. A change that needs one must
+  make the function from the group's gates, or take new base layers.
+* A mux wider than two inputs or a condition of more than four terms takes
+  cells from two groups, the second up to about 40 um away.
+* One group serves one bit. A register stage or a mux across a bus of n bits
+  takes n groups, and only three or four groups lie within the reach of a
+  point, so a change wider than a few bits takes new base layers.
+* A signal from another partition needs a new pin, and the pins are kept.
+  The partitions have no spare ports.
+* The router also reroutes a few nets next to the touched ones. The base
+  layers stay, but those nets' wires change.
+* The frozen check holds whole layers, so M1 to M7, which carry rails and
+  straps as well as signals, are not held. The stage never edits a supply
+  net, and the grid and LVS checks find a supply that a change opened.
+* A used member leaves its group incomplete, so after a change the reach
+  near it is counted from the next complete group. The change's own run
+  records the reach that remains.
 
 Protocol models
 ---------------

@@ -65,6 +65,15 @@ top-8     ormer_vmu   3568423  sign-off       +43.1    0      +14.7   0        0
 r11-bank  vmu_bank    82222f5  release        +71.1    0      +10.6   0        0         4,586 (60.5%)     ``2026-12-23-release-1.1.rst``
 r11-acc   vmu_access  82222f5  release        +19.3    0      +16.5   0        0         6,252 (78.5%)     ``2026-12-23-release-1.1.rst``
 r11-top   ormer_vmu   82222f5  release        +43.1    0      +14.7   0        0         5,079 (73.4%)     ``2026-12-23-release-1.1.rst``
+spare-1   vmu_bank    (flow)   final          (+46.9)  0      (+10.0) 0        not run   (60.7%)           ``2026-12-23-spares-1.2.rst``
+spare-4   vmu_access  (flow)   4_place                                         not run   (59.1% start)     ``2026-12-23-spares-1.2.rst``
+spare-6   ormer_vmu   (flow)   final          (-138.7) (-5e3) (+17.2) 0        not run   (73.6%)           ``2026-12-23-spares-1.2.rst``
+spare-6a  vmu_access  (flow)   final          (-22.0)  (-93)  (+20.6) 0        not run   (79.8%)           ``2026-12-23-spares-1.2.rst``
+spare-7   vmu_access  (flow)   final          (-6.3)   (-12)  (+20.0) 0        not run   (79.3%)           ``2026-12-23-spares-1.2.rst``
+spare-8   ormer_vmu   (flow)   final          (+49.8)  0      (+17.8) 0        not run   (73.5%)           ``2026-12-23-spares-1.2.rst``
+bank-9    vmu_bank    8c17f07  sign-off       +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-23-spares-1.2.rst``
+access-10 vmu_access  8c17f07  sign-off       +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-23-spares-1.2.rst``
+top-9     ormer_vmu   8c17f07  sign-off       +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-23-spares-1.2.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -113,3 +122,10 @@ and r11-top are the 1.1 release run on a clean clone of 82222f5; their
 netlists equal those of bank-8, access-9 and top-8. A first release run at
 3568423 failed the top's record check only, because that commit still held
 the 1.0 figures (release record).
+
+Runs spare-1 to spare-9 are the flow runs of the spare cell change, whose
+record tells what each changed; they ran on settings that were not yet
+committed, on the way to 8c17f07, and only the figures above were kept.
+Runs bank-9, access-10 and top-9 come from one checkout with the layouts of
+8c17f07 and the GDS dates set to zero, the partitions first, and all give
+SIGNOFF PASS (runs/2026-12-24-signoff-1.2-excerpt.txt).

@@ -16,75 +16,69 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures (`make picture-LEVEL`) of the layouts of runs bank-8, access-9 and
-top-8, made at 3568423. The placed pictures beside them come from the same
-builds; the top's shows the return station strip beside the access partition
-and the response arbiter's square in the spine.
+pictures of the layouts of runs bank-9, access-10 and top-9 (release 1.2),
+drawn from the builds of 8c17f07. The placed pictures beside them come from
+the same builds; the spare groups show as small blocks of cells in the
+columns, the spine and the strips of the top.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design and layout of 82222f5, whose layout and sign-off
-inputs are those of d429495. It makes every partition's port budget true to
-the assembled top: on the 1.0 layouts twelve of the 23 port groups in `func`
-spent more time outside their partition than their budget gave. The top's
-flow now holds its segment of every boundary path to the budgets, the return
-stations and the response arbiter are placed in regions, and the shares are
-derived from the placed spans (*Ormer-VMU implementation plan*, section Port
-budgets; runs/2026-12-23-port-budgets-1.1.rst). `make port-budget` fails on
-a group over its budget. The RTL has not changed since dddc36b, and it is
-frozen there; the netlists changed because synthesis reads the budgets.
+Release 1.2 adds spare cells to every level, so that a late logic fix can
+be made in metal alone (*Ormer-VMU implementation plan*, section Spare
+cells and metal-only ECO). Each group holds fourteen RVT cells (two
+inverters, a buffer, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, a scan
+flop on the clock tree and a scan chain, and its own tie cells). The flow
+places the groups at fixed places after the first global placement, and
+`make spares-routed` fails a level where a logic cell lies more than 25 um
+from a complete group. The RTL has not changed since dddc36b; the bench now
+keeps its own expected ID value. The flow also keeps the ports' buffers
+through repair and mends hold once more after the setup step of the timing
+ECO (runs/2026-12-23-spares-1.2.rst).
 
-The figures below come from runs bank-8, access-9 and top-8, signed off from
-one checkout at 3568423, partitions first (runs/README.rst and
-runs/2026-12-23-signoff-1.1-excerpt.txt). The release run, `make signoff`
-with `SIGNOFF_ARGS=--release` on a clean clone of 82222f5 with an empty
-`HOME`, rebuilt every level from synthesis to GDS and gave SIGNOFF PASS on
-every level under the release bars, with nothing on the pending list, and
-passed all nine steps in 4,551 s; its netlists equal those of the runs above
-(runs/2026-12-23-release-1.1.rst). A first release run on 3568423 failed
-only the top's record check, because that commit still held the 1.0 figures.
-Later commits share one reader of the partitions' budgets between the flow and
-the budget script and simplify the region script; `make flow-all` on a clean
-clone of 36abeff gives layouts, netlists and parasitics byte for byte those of
-release 1.1, and the port budget table is unchanged. CI
-(`.ci/run`) passed all nine steps on a clean clone of 82222f5 with an empty
-`HOME`, in 987 s beside the first release run.
+The figures below come from runs bank-9, access-10 and top-9, signed off
+from one checkout with the layouts of 8c17f07, the partitions first
+(runs/2026-12-24-signoff-1.2-excerpt.txt). The release run is recorded
+in runs/ once it has been made.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release record, runs r11-bank, r11-acc, r11-top |
-| Setup WNS, both modes, SS | >= 0 | +71.1 ps | +19.3 ps | +43.1 ps | sign-off, runs/signoff.csv |
-| Hold WNS, both modes, FF | >= 0 | +10.6 ps | +16.5 ps | +14.7 ps | sign-off, runs/signoff.csv |
-| Starting utilization | 53%, 58% (within 1 point) | 52.5% | 58.0% | | `make checks` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-9, access-10, top-9 |
+| Setup WNS, both modes, SS | >= 0 | +65.2 ps | +5.5 ps | +55.8 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +11.1 ps | +18.7 ps | +16.0 ps | sign-off, runs/signoff.csv |
+| Starting utilization, spares counted | 53%, 58% (within 1 point) | 53.1% | 58.7% | | `make checks` |
+| Spare groups, reach (routed) | a complete group within 25 um | 45, 23.0 um | 40, 19.7 um | 171, 19.4 um | `make spares-routed` |
 | Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,168 um2 | 89,658 um2 | sign-off goals |
-| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.27% | 1.64% | sign-off |
-| Power (TT, workload) | | 29.9 mW | 5.9 mW | 131.5 mW | sign-off |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.21% | 1.64% | sign-off |
+| Power (TT, workload) | | 30.0 mW | 6.2 mW | 132.5 mW | sign-off |
 | Synthesized cells | 40,000, 40,000, 26,000 | 21,391 | 27,921 | 18,178 (top logic) | sign-off |
-| Cell area (core utilization) | | 4,586 um2 (60.5%) | 6,252 um2 (78.5%) | 5,079 um2 (73.4%) | sign-off |
-| SLVT share of cells | 32% | 4.6% | 10.0% | 5.9% | `make checks` |
-| Skew at partition ports, SS | 58.8 ps | 9.1 ps | 15.5 ps | | `make port-skew` |
+| Cell area (core utilization) | | 4,643 um2 (61.0%) | 6,334 um2 (79.6%) | 5,296 um2 (73.6%) | sign-off |
+| SLVT share of cells | 32% | 5.3% | 9.8% | 5.7% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 13.2 ps | 18.0 ps | | `make port-skew` |
 | Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
 | Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
-| Flat timing, func SS setup | >= 0 | | | +46.9 ps | `make flat-timing` |
-| Flat timing, func FF hold | >= 0 | | | +10.5 ps | `make flat-timing` |
+| Flat timing, func SS setup | >= 0 | | | +68.1 ps | `make flat-timing` |
+| Flat timing, func FF hold | >= 0 | | | +11.1 ps | `make flat-timing` |
 | Port budgets against flat timing | outside within budget, slack >= 0 | 16 groups | 11 groups | | `make port-budget`, both modes |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 100%, 90% | sign-off |
 
-Flat timing, the port budgets, the scan shift, port skew and the floorplan,
-scan and Vt checks ran on the layouts and parasitics of those sign-off runs,
-and pass in both modes at SS and FF. `make handoff` collects 51 files (GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF, the resolved SDC of each mode
-with the partitions' budgets, and the flat timing reports), and `make
-handoff-try` times the top from that folder alone at +38.1 ps of setup (SS)
-and +15.8 ps of hold (FF) in `func`, reading 32 files from the kit and none
-from elsewhere (doc/integration.rst, section Hand-off views).
+Flat timing, the port budgets, the scan shift, port skew, the spare reach
+and the floorplan, scan and Vt checks ran on the layouts and parasitics of
+those sign-off runs, and pass in both modes at SS and FF. `make handoff`
+collects 51 files, and `make handoff-try` times the top from that folder
+alone at +60.9 ps of setup (SS) and +16.0 ps of hold (FF) in `func`, reading
+32 files from the kit and none from elsewhere (doc/integration.rst, section
+Hand-off views).
 
-Release 1.0 (5d8e3a8) is rebuilt by `make signoff` on a checkout of that
-commit; its record is runs/2026-12-23-release-1.0.rst, and its rows stay in
-the runs table (rel-bank, rel-acc, rel-top).
+## Earlier releases
+
+Release 1.1 (82222f5) made every partition's port budget true to the
+assembled top; its record is runs/2026-12-23-release-1.1.rst, with rows
+r11-bank, r11-acc and r11-top. Release 1.0 (5d8e3a8) is recorded in
+runs/2026-12-23-release-1.0.rst, with rows rel-bank, rel-acc and rel-top.
+Each is rebuilt by `make signoff` on a checkout of its commit.
 
 ## Closed and open
 
@@ -97,16 +91,24 @@ measures the initialization time.
 
 Open or weak, as found:
 
-- The lane and vector inputs keep 29 ps under their 48% share. By the plan's
+- The lane and vector inputs keep 28 ps under their 48% share (29 ps on 1.1). By the plan's
   own parts, with the 51 ps reference gap measured on 1.0, they would keep
   12 ps (design review R32).
 - The top's flow reaches the budgets only through its timing repair, which
   stops at the worst endpoint. A change that leaves one group out of reach
   can leave others on slow repeaters again; `make port-budget` shows it.
-- The top's clock tree puts its registers at a mean of 476 ps at SS
-  (`make clock-report` on top-8, 460 ps on 1.0), about 100 ps above the
-  plan's estimate (section Clock tree). Five attempts at a shorter
-  tree came no earlier (runs/2026-12-23-ormer_vmu-clock-tree.rst).
+- The top's clock tree puts its registers at a mean of 413 ps at SS
+  (`make clock-report` on top-9; 476 ps on 1.1), about 40 ps above the
+  plan's estimate (section Clock tree). The stock builder's result moves by
+  tens of ps from one layout to the next
+  (runs/2026-12-23-ormer_vmu-clock-tree.rst).
+- The access partition closes setup at +5.5 ps (run access-10, +19.3 ps on
+  1.1), the thinnest margin of the three levels.
+- The bank's routed reach to a spare group is 23.0 um against the 25 um
+  rule. Spares serve one bit a group, there is no spare flop on `apb_clk`,
+  no spare clock gate and no spare partition port, and the frozen check of
+  a metal-only change holds only the layers above the signal layers (plan,
+  section Spare cells and metal-only ECO, Limits).
 - The access partition's margins on the west and east sides are four sites
   instead of two rows, which keeps its die within 8,170 um2 at 58%.
 - The top's drop analysis draws each partition's current from the middle of
@@ -137,6 +139,7 @@ empty cells, because the kit gives them as abstract views.
     make handoff                         # hand-off views after make signoff
     make handoff-try                     # time the top from the hand-off folder alone
     make clock-report                    # clock arrivals, hold cells and slack of each routed level
+    make spares-routed                   # spare groups and their reach on each routed layout
 
 `build/` is the build folder. The project needs the `signoff` command, which
 is its sign-off; only SIGNOFF PASS counts as signed off. Sign a hierarchy off
