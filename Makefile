@@ -15,6 +15,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
 

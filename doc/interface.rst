@@ -177,7 +177,7 @@ Offset        Access  Name                   Fields
 ============= ======= ====================== =======================================================
 0x000         RO      ID                     bits [31:16] 16'h564D; bits [15:8] base-layer
                                              revision; bits [7:0] metal revision. Reads
-                                             32'h564D_0100.
+                                             32'h564D_0101.
 0x004         WO      CONTROL                bit 0 FLUSH: 1 starts a flush; bit 1 CLEAR: 1 clears
                                              every counter. Reads return 0.
 0x008         RO/W1C  STATUS                 bit 0 FLUSH_BUSY; bit 1 INIT_DONE; bit 2 AXI_ERROR
@@ -190,9 +190,10 @@ Offset        Access  Name                   Fields
 0x048+16*b    RO      BANKb_WRITEBACKS       lines written back by bank b
 ============= ======= ====================== =======================================================
 
-Releases 1.0, 1.1 and 1.2 read base-layer revision 1 and metal revision 0.
-A metal-only change on a base raises the metal revision, so that software
-can tell it from its base.
+Releases 1.0, 1.1 and 1.2 read base-layer revision 1 and metal revision 0
+(32'h564D_0100). Release 1.2.1, the first metal-only change on the base of
+1.2, reads metal revision 1. Each later metal-only change on a base raises
+the metal revision, so that software can tell it from its base.
 
 Any other address in the 4 KB space completes with ``apb_pslverr`` high and
 read data 0, and a write to it changes nothing. Writes to read-only fields are

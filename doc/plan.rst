@@ -2082,6 +2082,18 @@ base's GDS with the digests recorded at the base's release (dates in the
 GDS set to zero), so that a change lands on the base's masks and not on a
 base that a newer script has moved.
 
+First change
+~~~~~~~~~~~~
+
+Release 1.2.1 sets the ID register's metal revision to 1 on the base of
+release 1.2. Bit 0 of the read data takes the term ``serving & select_id &
+~write`` in front of its register's D pin. The base keeps ``select_id`` as a
+net of its read decode, so the change takes four spares (a NAND2, two NOR2
+and an inverter from three neighbouring groups) and reroutes twelve nets,
+with no cell of the base added, removed, resized or moved. The read data
+register keeps 121 ps of setup at SS, and the top's worst path stays at
++55.8 ps (runs/2026-12-24-metal1-1.2.1.rst).
+
 Limits
 ~~~~~~
 

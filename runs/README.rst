@@ -74,6 +74,7 @@ spare-8   ormer_vmu   (flow)   final          (+49.8)  0      (+17.8) 0        n
 bank-9    vmu_bank    8c17f07  sign-off       +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-23-spares-1.2.rst``
 access-10 vmu_access  8c17f07  sign-off       +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-23-spares-1.2.rst``
 top-9     ormer_vmu   8c17f07  sign-off       +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-23-spares-1.2.rst``
+eco-1     ormer_vmu   (ECO)    sign-off       +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-metal1-1.2.1.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -129,3 +130,8 @@ committed, on the way to 8c17f07, and only the figures above were kept.
 Runs bank-9, access-10 and top-9 come from one checkout with the layouts of
 8c17f07 and the GDS dates set to zero, the partitions first, and all give
 SIGNOFF PASS (runs/2026-12-24-signoff-1.2-excerpt.txt).
+
+Run eco-1 is the metal-only change of release 1.2.1 on the layouts of runs
+bank-9, access-10 and top-9, signed off with its own configuration
+(``signoff/ormer_vmu_metal1.toml``) from the same checkout; its commit is
+the one that adds the change.

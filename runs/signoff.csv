@@ -16,6 +16,23 @@ ormer_vmu,setup_slack_ns,0.055802
 ormer_vmu,synth_cells,18178
 ormer_vmu,timed_endpoints,32729
 ormer_vmu,wire_length_um,622561
+ormer_vmu_metal1,bench_init_cycles,71
+ormer_vmu_metal1,bench_load_hit_cycles,9
+ormer_vmu_metal1,bench_refill_beat_cycles,6
+ormer_vmu_metal1,bench_vload128_cycles,27
+ormer_vmu_metal1,cell_area_um2,5295.56
+ormer_vmu_metal1,core_area_um2,88978.3
+ormer_vmu_metal1,die_area_um2,89657.9
+ormer_vmu_metal1,excepted_endpoints,322
+ormer_vmu_metal1,exceptions,7
+ormer_vmu_metal1,hold_slack_ns,0.015985
+ormer_vmu_metal1,max_delays_ns,1.176
+ormer_vmu_metal1,period_ns,1.176
+ormer_vmu_metal1,power_mw,132.525
+ormer_vmu_metal1,setup_slack_ns,0.055799
+ormer_vmu_metal1,synth_cells,18198
+ormer_vmu_metal1,timed_endpoints,32729
+ormer_vmu_metal1,wire_length_um,622695
 vmu_access,bench_init_cycles,71
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6

@@ -16,6 +16,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: signoff handoff flat-timing port-budget scan-shift port-skew own-scripts-fail
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix scan-shift-,$(SIGNOFF_LEVELS))
 .PHONY: $(addprefix port-skew-,$(SIGNOFF_PARTITIONS))
+.PHONY: $(foreach eco,$(ECOS),$(addprefix eco-own-$(eco)-,$(ECO_OWN_STEPS)) eco-checks-$(eco) eco-base-record-$(eco) eco-base-check-$(eco) eco-handoff-$(eco))
 
 # Layouts that the scripts read
 # OWN_SOURCE=signoff takes each level's netlist, layout and parasitics from
@@ -30,7 +31,12 @@ own_layout = $(if $(filter signoff,$(OWN_SOURCE)),$(call own_run,$(1))/layout/fi
 # Whole sign-off
 # Every step runs, even after a failure, and the last line counts them. A
 # level passes only with the verdict SIGNOFF PASS.
-SIGNOFF_STEPS := flow-all $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) flat-timing port-budget scan-shift port-skew checks spares-routed
+# A metal-only ECO then follows on the base: its base check, the change, its
+# own sign-off and the scripts on its layout.
+SIGNOFF_ECO_STEPS = $(foreach eco,$(ECOS),eco-$(eco) eco-base-check-$(eco) signoff-run-$(ECO_LEVEL)_$(eco) \
+  $(addprefix eco-own-$(eco)-,$(ECO_OWN_STEPS)) eco-checks-$(eco) eco-handoff-$(eco))
+SIGNOFF_STEPS = flow-all $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) flat-timing port-budget scan-shift port-skew checks spares-routed \
+  $(SIGNOFF_ECO_STEPS)
 
 signoff:
 	@passed=0; failed=0; \
@@ -44,13 +50,56 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+# Metal-only ECOs of the top: each has a sign-off configuration of its own,
+# and the project's scripts read its layout in place of the base's.
+SIGNOFF_ECOS := $(addprefix $(ECO_LEVEL)_,$(ECOS))
+ECO_OWN_STEPS := flat-timing port-budget scan-shift
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS) $(SIGNOFF_ECOS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1 | cut -d ' ' -f 1-2); \
 	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
 	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
+
+$(foreach eco,$(ECOS),$(addprefix eco-own-$(eco)-,$(ECO_OWN_STEPS))): eco-own-%:
+	@eco=$$(echo $* | cut -d - -f 1); step=$$(echo $* | cut -d - -f 2-); \
+	$(MAKE) --no-print-directory $$step OWN_SOURCE=signoff \
+	  SIGNOFF_RUN_$(ECO_LEVEL)=$(SIGNOFF_OUT)/$(ECO_LEVEL)_$$eco OWN_DIR=$(BUILD)/scripts/eco-$$eco
+
+# Base of an ECO
+# The change is made on a base rebuilt from the committed files. Its GDS must
+# equal those of the base's release, dates aside, so that the change lands on
+# the masks that were released.
+$(addprefix eco-base-record-,$(ECOS)): eco-base-record-%:
+	@{ echo "# GDS digests of the base of ECO $*, written by make eco-base-record-$* (scripts/gds_digest.py)"; \
+	  python3 scripts/gds_digest.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) | sed 's| $(BUILD)/| build/|'; } > eco/$*/base.sha256
+	@cat eco/$*/base.sha256
+
+$(addprefix eco-base-check-,$(ECOS)): eco-base-check-%:
+	@mkdir -p $(call eco_dir,$*)
+	@python3 scripts/gds_digest.py $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) | sed 's| $(BUILD)/| build/|' \
+	  > $(call eco_dir,$*)/base.sha256
+	@grep -v '^#' eco/$*/base.sha256 > $(call eco_dir,$*)/base.expected
+	@if diff $(call eco_dir,$*)/base.expected $(call eco_dir,$*)/base.sha256; then \
+	  echo "eco $*: the base's GDS equal those of its release"; \
+	else \
+	  echo "eco $*: the rebuilt base differs from its release"; exit 1; \
+	fi
+
+# Hand-off of a changed top: its own layout, views, parasitics and flat timing
+# beside the partitions' views
+$(addprefix eco-handoff-,$(ECOS)): eco-handoff-%:
+	@$(MAKE) --no-print-directory handoff handoff-try OWN_SOURCE=signoff \
+	  SIGNOFF_RUN_$(ECO_LEVEL)=$(SIGNOFF_OUT)/$(ECO_LEVEL)_$* HANDOFF_LAYOUT_$(ECO_LEVEL)=$(call eco_dir,$*)/$(ECO_LEVEL) \
+	  HANDOFF_DIR=$(BUILD)/handoff-eco-$* OWN_DIR=$(BUILD)/scripts/eco-$*
+
+$(addprefix eco-checks-,$(ECOS)): eco-checks-%:
+	@mkdir -p $(CHECK_DIR)/eco-$*
+	@CHECK_DEF=$(call eco_dir,$*)/$(ECO_LEVEL)/final.def CHECK_LEFS="$(CHECK_LEFS_$(ECO_LEVEL))" CHECK_SPARES_CHANGED=1 \
+	  $(CHECK_TOOL) scripts/check_spares.tcl < /dev/null > $(CHECK_DIR)/eco-$*/spares.log 2>&1; \
+	status=$$?; $(call CHECK_REPORT_LINES,spares) $(CHECK_DIR)/eco-$*/spares.log; exit $$status
 
 # Flat timing
 # One session for each mode and corner, with the partitions linked as their
@@ -215,11 +264,12 @@ own-scripts-fail:
 # Parasitics are the sign-off run's extraction at each RC corner. The flow's
 # own extraction goes along as LEVEL_flow.spef, and the constraints both as
 # the source file and resolved for each mode.
-handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
-  $(foreach corner,SS TT FF,$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/final.v \
+handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(BUILD)/$(1))
+handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1))/$(1).lef \
+  $(foreach corner,SS TT FF,$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
   $(foreach corner,SS TT FF,$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
-handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_SDC=constraints/$(1).sdc \
+handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(call handoff_layout,$(1)) FLOW_SDC=constraints/$(1).sdc \
   FLOW_CORNER=SS $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
 handoff:
@@ -232,8 +282,8 @@ handoff:
 	  if [ -s $$view ]; then cp $$view $(HANDOFF_DIR)/$(level)/$$name; \
 	  else echo "handoff $(level): missing $$view"; missing=$$((missing + 1)); fi; \
 	done; \
-	if [ -s $(BUILD)/$(level)/final.spef ]; then cp $(BUILD)/$(level)/final.spef $(HANDOFF_DIR)/$(level)/$(level)_flow.spef; \
-	else echo "handoff $(level): missing $(BUILD)/$(level)/final.spef"; missing=$$((missing + 1)); fi; \
+	if [ -s $(call handoff_layout,$(level))/final.spef ]; then cp $(call handoff_layout,$(level))/final.spef $(HANDOFF_DIR)/$(level)/$(level)_flow.spef; \
+	else echo "handoff $(level): missing $(call handoff_layout,$(level))/final.spef"; missing=$$((missing + 1)); fi; \
 	for mode in $(OWN_MODES); do \
 	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc \
 	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$(level)_$$mode.sdc.log 2>&1; \

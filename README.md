@@ -21,6 +21,38 @@ drawn from the builds of 8c17f07. The placed pictures beside them come from
 the same builds; the spare groups show as small blocks of cells in the
 columns, the spine and the strips of the top.
 
+## Release 1.2.1
+
+Release 1.2.1 is the first metal-only change on the base of release 1.2:
+the ID register reads 32'h564D_0101, its metal revision set to 1 (doc/interface.rst,
+section Registers). The RTL and bench change is a patch in eco/metal1, which
+`make` applies to copies of the two files it touches. The change in the
+layout is the list eco/metal1/changes.eco, which the stage `9_metal_eco`
+builds from four spare cells of the routed top and routes in metal alone.
+`make eco-metal1` rebuilds it on the base, and `make signoff` builds the base
+from the committed files, checks its GDS against the digests of release 1.2
+and then signs the change off with signoff/ormer_vmu_metal1.toml, whose
+equivalence target is the patched RTL, synthesized.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Sign-off of the change | SIGNOFF PASS | SIGNOFF PASS | run eco-1 |
+| Frozen: base layers, pins, outline, ports, V7 to M9 | unchanged | unchanged | run eco-1, frozen check |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | run eco-1, goals |
+| Nets rerouted | at most 40 | 12 | run eco-1, goals |
+| Equivalence with the patched RTL, bench and gate simulation | pass | pass | run eco-1 |
+| Setup and hold WNS, SS and FF | >= 0 | +55.8 ps, +16.0 ps | run eco-1 |
+| Flat timing, func SS setup and FF hold | >= 0 | +67.0 ps, +11.1 ps | `make eco-own-metal1-flat-timing` |
+| Port budgets | every group within budget | 54 groups, 0 problems | `make eco-own-metal1-port-budget` |
+| Spare reach after the change | 25 um | 19.4 um, 3 groups in use | `make eco-checks-metal1` |
+| Base GDS against release 1.2 | equal | equal | `make eco-base-check-metal1` |
+| Hand-off timing, func SS setup and FF hold | >= 0 | +60.9 ps, +16.0 ps | `make eco-handoff-metal1` |
+
+The spares used, the touched paths before and after and the figures of the
+frozen check are in runs/2026-12-24-metal1-1.2.1.rst. The partitions are
+those of release 1.2, byte for byte. The release run is recorded in runs/
+once it has been made.
+
 ## Release 1.2
 
 Release 1.2 adds spare cells to every level, so that a late logic fix can
@@ -74,7 +106,8 @@ Hand-off views).
 
 ## Earlier releases
 
-Release 1.1 (82222f5) made every partition's port budget true to the
+Release 1.2 is the base of 1.2.1, rebuilt by `make signoff` on a checkout
+of its commit. Release 1.1 (82222f5) made every partition's port budget true to the
 assembled top; its record is runs/2026-12-23-release-1.1.rst, with rows
 r11-bank, r11-acc and r11-top. Release 1.0 (5d8e3a8) is recorded in
 runs/2026-12-23-release-1.0.rst, with rows rel-bank, rel-acc and rel-top.
@@ -140,6 +173,7 @@ empty cells, because the kit gives them as abstract views.
     make handoff-try                     # time the top from the hand-off folder alone
     make clock-report                    # clock arrivals, hold cells and slack of each routed level
     make spares-routed                   # spare groups and their reach on each routed layout
+    make eco-metal1                      # the metal-only change of 1.2.1 on the routed base
 
 `build/` is the build folder. The project needs the `signoff` command, which
 is its sign-off; only SIGNOFF PASS counts as signed off. Sign a hierarchy off
