@@ -75,6 +75,9 @@ bank-9    vmu_bank    8c17f07  sign-off       +65.2    0      +11.1   0        0
 access-10 vmu_access  8c17f07  sign-off       +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-23-spares-1.2.rst``
 top-9     ormer_vmu   8c17f07  sign-off       +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-23-spares-1.2.rst``
 eco-1     ormer_vmu   (ECO)    sign-off       +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-metal1-1.2.1.rst``
+r12-bank  vmu_bank    5b721f3  release        +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-24-release-1.2.rst``
+r12-acc   vmu_access  5b721f3  release        +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-24-release-1.2.rst``
+r12-top   ormer_vmu   5b721f3  release        +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -135,3 +138,6 @@ Run eco-1 is the metal-only change of release 1.2.1 on the layouts of runs
 bank-9, access-10 and top-9, signed off with its own configuration
 (``signoff/ormer_vmu_metal1.toml``) from the same checkout; its commit is
 the one that adds the change.
+
+Runs r12-bank, r12-acc and r12-top are the 1.2 release run on a clean clone
+of 5b721f3; their netlists equal those of bank-9, access-10 and top-9.

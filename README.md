@@ -69,8 +69,11 @@ ECO (runs/2026-12-23-spares-1.2.rst).
 
 The figures below come from runs bank-9, access-10 and top-9, signed off
 from one checkout with the layouts of 8c17f07, the partitions first
-(runs/2026-12-24-signoff-1.2-excerpt.txt). The release run is recorded
-in runs/ once it has been made.
+(runs/2026-12-24-signoff-1.2-excerpt.txt). Release 1.2 is 5b721f3: `make
+signoff` with `SIGNOFF_ARGS=--release` on a clean clone of that commit, with
+an empty `HOME`, rebuilt every level and passed all ten steps in 4,832 s with
+SIGNOFF PASS on every level and nothing pending; its netlists equal those of
+the runs above (runs/2026-12-24-release-1.2.rst).
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
