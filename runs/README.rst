@@ -78,6 +78,10 @@ eco-1     ormer_vmu   (ECO)    sign-off       +55.8    0      +16.0   0        0
 r12-bank  vmu_bank    5b721f3  release        +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-24-release-1.2.rst``
 r12-acc   vmu_access  5b721f3  release        +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-24-release-1.2.rst``
 r12-top   ormer_vmu   5b721f3  release        +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.rst``
+r121-bank vmu_bank    3e79f99  release        +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-24-release-1.2.1.rst``
+r121-acc  vmu_access  3e79f99  release        +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-24-release-1.2.1.rst``
+r121-top  ormer_vmu   3e79f99  release        +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.1.rst``
+r121-eco  ormer_vmu   3e79f99  release (ECO)  +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.1.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -141,3 +145,6 @@ the one that adds the change.
 
 Runs r12-bank, r12-acc and r12-top are the 1.2 release run on a clean clone
 of 5b721f3; their netlists equal those of bank-9, access-10 and top-9.
+
+Runs r121-bank to r121-eco are the 1.2.1 release run on a clean clone of
+3e79f99; their netlists equal those of bank-9, access-10, top-9 and eco-1.

@@ -50,8 +50,13 @@ equivalence target is the patched RTL, synthesized.
 
 The spares used, the touched paths before and after and the figures of the
 frozen check are in runs/2026-12-24-metal1-1.2.1.rst. The partitions are
-those of release 1.2, byte for byte. The release run is recorded in runs/
-once it has been made.
+those of release 1.2, byte for byte. Release 1.2.1 is 3e79f99: `make
+signoff` with `SIGNOFF_ARGS=--release` on a clean clone of that commit, with
+an empty `HOME`, rebuilt the base, checked it against the 1.2 digests, made
+the change and passed all eighteen steps in 7,526 s, with SIGNOFF PASS on
+every level and on the change and nothing pending
+(runs/2026-12-24-release-1.2.1.rst). CI (`.ci/run`) passed all nine steps
+on a clean clone of e928a1b in 837 s.
 
 ## Release 1.2
 
@@ -119,8 +124,9 @@ Each is rebuilt by `make signoff` on a checkout of its commit.
 ## Closed and open
 
 Closed: every level is routed to GDS at the starting utilization that the
-specification gives and within its die-area goal, and every sign-off check
-passes at every level. Flat timing passes across the hierarchy in both
+specification gives and within its die-area goal, with spare groups within
+the reach rule, and every sign-off check passes at every level. The first
+metal-only change (1.2.1) passes its own sign-off with every base layer kept. Flat timing passes across the hierarchy in both
 modes, and every port group in both modes stays within its budget with
 positive slack at SS and FF. The testbench bounds the flush time and
 measures the initialization time.
