@@ -18,7 +18,6 @@ set spare_mix {
   tielo TIELOx1_ASAP7_75t_R -
 }
 set spare_tie_pins {tiehi H one tielo L zero}
-set spare_outputs {Y QN H L}
 
 set db [ord::get_db]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

@@ -7,29 +7,6 @@ proc scan_flop {inst} {
   return [string match $scan_flop_masters [[$inst getMaster] getName]]
 }
 
-# A cell with one signal input and one signal output passes the chain on.
-proc repeater_output {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return ""
-  }
-  set inputs 0
-  set output ""
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    switch [$mterm getIoType] {
-      INPUT {incr inputs}
-      OUTPUT {set output [$mterm getName]}
-    }
-  }
-  if {$inputs != 1 || $output eq ""} {
-    return ""
-  }
-  return [$inst findITerm $output]
-}
-
 # Chain elements that a net feeds: a scan flop, a partition's chain or a
 # scan_out port, looked for through repeaters where the net feeds none directly.
 # Before the chains are reordered by clock leaf, a hop across the top can

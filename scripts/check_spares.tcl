@@ -34,17 +34,9 @@ proc off_chain_loads {net depth} {
     if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
       continue
     }
-    set outputs {}
-    set inputs 0
-    foreach other [$inst getITerms] {
-      if {[$other isInputSignal]} {
-        incr inputs
-      } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        lappend outputs [$other getNet]
-      }
-    }
-    if {$inputs == 1 && [llength $outputs] == 1 && $depth < 64} {
-      lappend loads {*}[off_chain_loads [lindex $outputs 0] [expr {$depth + 1}]]
+    set output [repeater_output $inst]
+    if {$output ne "" && [$output getNet] ne "NULL" && $depth < 64} {
+      lappend loads {*}[off_chain_loads [$output getNet] [expr {$depth + 1}]]
     } else {
       lappend loads [$inst getName]/$pin
     }

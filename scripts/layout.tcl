@@ -194,3 +194,26 @@ proc nearest_edge {box outline} {
   }
   return $best
 }
+
+# A cell with one signal input and one signal output passes the chain on.
+proc repeater_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return ""
+  }
+  set inputs 0
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT {incr inputs}
+      OUTPUT {set output [$mterm getName]}
+    }
+  }
+  if {$inputs != 1 || $output eq ""} {
+    return ""
+  }
+  return [$inst findITerm $output]
+}

@@ -19,7 +19,8 @@ The routed top above and the routed bank and access partition
 pictures of the layouts of runs bank-9, access-10 and top-9 (release 1.2),
 drawn from the builds of 8c17f07. The placed pictures beside them come from
 the same builds; the spare groups show as small blocks of cells in the
-columns, the spine and the strips of the top.
+columns, the spine and the strips of the top. The changed top of release
+1.2.1 (run eco-1) is runs/ormer_vmu-metal1-routed.png.
 
 ## Release 1.2.1
 
