@@ -62,7 +62,9 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -stages $out_dir/stages
+# The mapping moves by about 2% of area with the order in which gates are
+# met, so four orders are built and the best by the estimate is kept.
+synthesize -tries 4 -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_results > $out_dir/results.rpt

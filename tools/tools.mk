@@ -6,6 +6,9 @@ SIM := poppy
 LEC := eqcheck
 OPENROAD := openroad
 
+# Placer and router settings, sourced once the netlist is linked
+PNR_SETUP := tools/pnr_setup.tcl
+
 # synthesize: level, file list, output folder, threads
 synthesize = $(SYN) tools/synth.tcl $(1) $(2) $(3) $(4)
 
