@@ -462,6 +462,7 @@ module vmu_bank
   vmu_bank_tags u_tags (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .enable     (s4_valid && s4_op.tag_enable),
     .set        (s4_request.line[5:0]),
     .write      (s4_valid ? s4_op.tag_write : 4'b0000),
@@ -629,6 +630,7 @@ module vmu_bank
   for (genvar half = 0; half < 2; half++) begin : g_data
     vmu_sram_data u_data (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (data_enable[half]),
       .write      (data_write[half]),
       .address    ({row_way, s5_request.line[5:0]}),

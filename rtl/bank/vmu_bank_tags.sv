@@ -2,6 +2,7 @@
 module vmu_bank_tags (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            enable,
   input  logic [5:0]      set,
   input  logic [3:0]      write,
@@ -37,6 +38,7 @@ module vmu_bank_tags (
   for (genvar way = 0; way < 4; way++) begin : g_way
     vmu_sram_tag u_tag (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable),
       .write      (macro_write[way]),
       .address    (macro_set),

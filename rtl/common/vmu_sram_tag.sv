@@ -1,6 +1,7 @@
 // One way of tag storage: 64 words of {valid, dirty, tag}
 module vmu_sram_tag (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -8,8 +9,19 @@ module vmu_sram_tag (
   output logic [20:0] read_data
 );
 
+  logic macro_clk;
+
+  // The macro draws its clock energy on every edge, enabled or not, so its
+  // clock stops in the cycles without an access.
+  vmu_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_64x21 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
