@@ -11,6 +11,9 @@ if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $level
+
+# Settings of the placer and router in use, which the database keeps
+eval $linked_design_setup
 source $flow_dir/sdc_read.tcl
 set_dont_use $dont_use
 

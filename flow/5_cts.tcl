@@ -23,12 +23,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree builder would give the macros a tree of their own, clocked well
 # before the flops around them. They are taken off the clock net here and
 # hung on the nearest leaf of the register tree once it stands.
+# Where a clock gate feeds the macro, the gate's clock pin is moved instead,
+# and the gate itself drives the macro from the leaf.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
     continue
   }
   set iterm [$inst findITerm clk]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set iterm [[$driver getInst] findITerm CLK]
+  }
   lappend sram_clock_pins $iterm
   $iterm disconnect
 }
@@ -39,9 +45,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
 # SRAMs onto the leaves
-# Each macro clock pin gets a buffer of its own beside a leaf buffer of the
-# register tree, fed from the same net, so that the macro is clocked with the
-# flops of that leaf. The leaf nearest to the pin is taken, but never two
+# Each macro's clock gate (or, for a macro without one, a buffer of its own)
+# stands beside a leaf buffer of the register tree, fed from that leaf's
+# input net or the net above it, so that the macro is clocked with the flops
+# of that leaf. The leaf nearest to the pin is taken, but never two
 # macros on one net. Five macro buffers on one net, each placed at its macro,
 # once loaded that net with the wires to all five and made the flops on its
 # other leaves 50 ps late at SS.
@@ -75,9 +82,22 @@ foreach inst [$block getInsts] {
     dict set leaves $net [$driver getInst]
   }
 }
+# A clock gate takes about a buffer's delay more than the leaf buffer, so it
+# is fed from the net above the leaf, which clocks the macro with the flops
+# of the leaf or a little before them.
+proc sram_feed {leaf gated} {
+  set feed [[$leaf findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$gated && $parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
+  return $feed
+}
 set fed_nets {}
 set index 0
 foreach iterm $sram_clock_pins {
+  set gate [$iterm getInst]
+  set gated [string match ICG* [[$gate getMaster] getName]]
   lassign [box_centre [$iterm getBBox]] x y
   set nearest {}
   dict for {net leaf} $leaves {
@@ -87,7 +107,7 @@ foreach iterm $sram_clock_pins {
   set best ""
   foreach pair [lsort -integer -index 0 $nearest] {
     lassign $pair distance leaf
-    set feed [[$leaf findITerm A] getNet]
+    set feed [sram_feed $leaf $gated]
     if {$feed ni $fed_nets} {
       set best $leaf
       break
@@ -97,14 +117,21 @@ foreach iterm $sram_clock_pins {
     error "no free leaf of the clock tree for [[$iterm getInst] getName]"
   }
   lappend fed_nets $feed
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-  set output [odb::dbNet_create $block sram_clock_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
+  if {$gated} {
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+    $iterm connect $feed
+    $gate setLocation {*}[$best getLocation]
+    $gate setPlacementStatus PLACED
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    set output [odb::dbNet_create $block sram_clock_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+  }
   puts "clock: [[$iterm getInst] getName] beside [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
   incr index
 }

@@ -36,7 +36,7 @@ if {[llength $hold_cells]} {
 }
 source $flow_dir/port_buffers.tcl
 hold_port_buffers 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 hold_port_buffers 0
 if {[llength $hold_cells]} {
   set_dont_use $hold_cells

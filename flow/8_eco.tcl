@@ -44,7 +44,7 @@ if {$step in {hold rehold}} {
   set margin [expr {$step eq "rehold" ? 5 : $eco_hold_margin}]
   source $flow_dir/port_buffers.tcl
   hold_port_buffers 1
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
   hold_port_buffers 0
   if {[llength $hold_cells]} {
     set_dont_use $hold_cells

@@ -3,7 +3,10 @@
 # is built from the committed files as it stands, then the patched design is
 # synthesized for equivalence and the change is made in the base's metal.
 
-ECOS := metal1
+# A change list names instances of its own base, so a change is built from
+# its release's commit. eco/metal1 is release 1.2.1, on the base of 1.2
+# (3e79f99), and the base of 1.3 has none yet.
+ECOS ?=
 ECO_LEVEL := ormer_vmu
 eco_dir = $(BUILD)/eco/$(1)
 

@@ -56,12 +56,12 @@ flow_block_latencies = $(addsuffix _SS.latency,$(flow_block_views))
 
 # Stages from the clock tree on are repaired and timed at the slow and fast
 # corners together.
-flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) \
+flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) $(if $(PNR_SETUP),FLOW_TOOL_SETUP=$(PNR_SETUP)) \
   FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
   $(if $(filter $(FLOW_ROUTED_STAGES),$(2)),FLOW_CORNERS="SS FF") \
   $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
-flow_common = flow/flow.mk flow/libraries.tcl flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
+flow_common = flow/flow.mk flow/libraries.tcl $(PNR_SETUP) flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
   $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs) $(flow_block_latencies) \
     flow/partition_budgets.tcl flow/budget_groups.tcl $(foreach level,$(FLOW_PARTITIONS),$(FLOW_SDC_$(level))))
 

@@ -44,3 +44,10 @@ foreach corner_name $corners {
     read_liberty {*}$corner_option ${view}_$corner_name.lib
   }
 }
+
+# Options of the placer and router in use
+set hold_repair_options {}
+set linked_design_setup {}
+if {[info exists ::env(FLOW_TOOL_SETUP)]} {
+  source $::env(FLOW_TOOL_SETUP)
+}

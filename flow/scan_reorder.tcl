@@ -51,6 +51,19 @@ proc scan_output {iterm} {
   return [[$inst findITerm QN] getNet]
 }
 
+# Mean clock arrival of a leaf at SS, from one of its flops
+proc leaf_arrival {iterm} {
+  set pin [sta::db_to_sta_pin [[$iterm getInst] findITerm CLK]]
+  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [[$iterm getInst] getName]/CLK"
+  }
+  expr {($early + $late) / 2}
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set moved_flops 0
 set same_leaf_after 0
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
@@ -72,8 +85,9 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   # The chains were cut by location before the tree existed, so most hops
   # joined flops on different leaves, and each such hop needed hold buffers
   # in shift. The flops between two fixed elements (the chain ends and the
-  # partitions' chains) are grouped by the leaf that clocks them, the groups
-  # in the order in which the chain first met them.
+  # partitions' chains) are grouped by the leaf that clocks them, and the
+  # groups follow each other from the latest clock to the earliest, so that
+  # no hop between leaves captures later than it launches.
   set order {}
   set run {}
   # A synchronizer's two stages stay together where they are.
@@ -95,8 +109,12 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
       foreach member $run {
         dict lappend groups [[[$member getInst] findITerm CLK] getNet] $member
       }
+      set ranked {}
       foreach {leaf members} $groups {
-        lappend order {*}$members
+        lappend ranked [list [leaf_arrival [lindex $members 0]] $members]
+      }
+      foreach pair [lsort -real -decreasing -index 0 $ranked] {
+        lappend order {*}[lindex $pair 1]
       }
       set run {}
     }

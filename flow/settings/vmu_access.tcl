@@ -85,6 +85,7 @@ set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # The routed database is repaired once more on extracted parasitics, with
 # the same margins, where the global route estimates fell short.
 set eco_setup_margin 10
-# The setup step after the hold step resizes cells on the lane input paths,
-# whose hold rests on the -25 ps minimum, and took 13 ps from one of them.
-set eco_hold_margin 20
+# The second hold step mends the ends that the setup step takes hold slack
+# from, so the first keeps the margin of the global route. At 20 ps it added
+# 1,633 hold cells to the 3,504 of the global route (release 1.2).
+set eco_hold_margin 10

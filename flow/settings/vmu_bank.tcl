@@ -64,12 +64,17 @@ set scan_enable_fanout 32
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-# Each SRAM clock pin gets a buffer of its own beside a leaf of the tree
+# Each SRAM clock gate is moved beside a leaf of the tree, at a drive
+# strength that carries the wire to its macro
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_gate ICGx5_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+# Clusters of 24 within 40 um gave 484 to 562 leaf buffers for 7,556 sinks,
+# most of them far from full. At 48 within 60 um the tree took 661 buffers
+# in place of 761 and the same skew.
+set clock_cluster_size 48
+set clock_cluster_diameter 60
 
 # Timing repair
 # Hold inside a partition reads a few ps worse in flat timing than alone, so
