@@ -678,3 +678,17 @@ reason = "only CONTROL's FLUSH and CLEAR bits and STATUS's write-1-to-clear AXI_
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wstrb"]
 reason = "every AXI burst is one 32-byte line in two 16-byte beats (a wrapping read from the critical half, an incrementing write of the whole line with every strobe set), with fixed cache, protection and QoS attributes, as the interface specification's AXI table states"
+
+# Release 1.3: unit power at least 10% under the 132.5 mW of 1.2 (run top-9),
+# no larger logic area and at least 20 ps of setup margin
+[[goal]]
+figure = "power_mw"
+max = 119.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5295.56
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

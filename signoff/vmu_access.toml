@@ -113,3 +113,17 @@ reason = "lane requests address an aligned doubleword, selected by the byte enab
 what = "constant_output"
 names = ["src0_flush", "src1_flush", "src2_flush", "src3_flush"]
 reason = "only the vector source carries the flush marker to the banks; the lane sources keep the common request format, whose flush bit they hold low"
+
+# Release 1.3: no more power and no larger cell area than 1.2 (run access-10),
+# and at least 20 ps of setup margin
+[[goal]]
+figure = "power_mw"
+max = 6.238
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6334.31
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

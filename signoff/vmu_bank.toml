@@ -148,3 +148,17 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 what = "unread_input"
 names = ["r_resp", "b_resp", "r_last"]
 reason = "the top records AXI error responses, and the bank counts the two beats of each refill itself, as the partition interface of the plan states"
+
+# Release 1.3: no more power and no larger cell area than 1.2 (run bank-9),
+# and at least 20 ps of setup margin
+[[goal]]
+figure = "power_mw"
+max = 29.97
+
+[[goal]]
+figure = "cell_area_um2"
+max = 4642.71
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

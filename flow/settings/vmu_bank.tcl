@@ -70,9 +70,9 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
-# Clusters of 24 within 40 um gave 484 to 562 leaf buffers for 7,556 sinks,
-# most of them far from full. At 48 within 60 um the tree took 661 buffers
-# in place of 761 and the same skew.
+# Clusters of 24 within 40 um left most leaf buffers far from full (620 tree
+# buffers for 7,553 sinks in 1.2). At 48 within 60 um the tree takes 556
+# with the same skew bound.
 set clock_cluster_size 48
 set clock_cluster_diameter 60
 
