@@ -73,7 +73,9 @@ budget output 0.50 [get_ports $lane_outputs] 0.41
 # each port net, which cost the same nets 30 ps of setup at the slow corner.
 # In flat timing of release 1.2 the earliest lane input reached its
 # partition pin 13.4 ps before this partition's mean register arrival at FF
-# (11.9 ps at SS), so the minimum keeps 4.6 ps below that.
+# (11.9 ps at SS), so the minimum keeps 4.6 ps below that. Every other input
+# keeps the minimum of 0 that its budget starts at, though the top delivers
+# them later (returns 16 ps, grants 72 ps after the mean at FF).
 set_input_delay {*}$outside -min -18 [get_ports $lane_inputs]
 
 # Request crossbar sources
@@ -88,37 +90,21 @@ budget output 0.75 [get_ports {src*_kind src*_flush src*_line src*_word src*_dat
 # arbiter with the wire each way along this partition's east edge (40%) and
 # the register that takes the grant, which keeps the rest.
 budget input 0.60 [get_ports src*_ready]
-# The arbiter's registers are clocked with this partition's registers. In
-# flat timing of release 1.2 the earliest grant reached its partition pin
-# 72.0 ps after the mean at FF, and with a minimum of 0 the hold cell on the
-# grant cost the clock gates behind it their setup margin.
-set_input_delay {*}$outside -min 50 [get_ports src*_ready]
 
 # Returns
 # The response crossbar stations stand beside the east edge. Their
 # clock-to-output and the short wire take about half of this share.
-set returns [get_ports {ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data}]
-budget input 0.20 $returns
-# The stations are clocked with this partition's registers, so a return
-# changes no sooner than a station's clock-to-output and wire after the mean
-# arrival. In flat timing of release 1.2 the earliest return reached its
-# partition pin 16.3 ps after the mean at FF (67.0 ps at SS).
-set_input_delay {*}$outside -min 12 $returns
+budget input 0.20 [get_ports {ret*_valid ret*_slot ret*_data vret*_valid vret*_slot vret*_half vret*_data}]
 
 # Flush and initialization
 # These come from registers in the APB block at the north end of the
 # crossbar column, up to about 215 um away.
 budget input 0.50 [get_ports {ctl_init_done ctl_flush_start ctl_flush_done}]
-# The earliest reached its pin 96.6 ps after the mean at FF in flat timing
-# of release 1.2.
-set_input_delay {*}$outside -min 50 [get_ports {ctl_init_done ctl_flush_start ctl_flush_done}]
 
 # Reset
 # The top registers this reset beside the east edge. The inner share pays
 # for the tree to every flop with a reset.
 budget input 0.30 [get_ports rst_n]
-# 40.3 ps after the mean at FF in flat timing of release 1.2
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Scan
 # scan_en reaches every flop and clock gate. It has 15% at the top's port and
@@ -128,10 +114,4 @@ set_input_delay {*}$outside -min 20 [get_ports rst_n]
 # the top's wire between them has 40%.
 budget input 0.50 [get_ports scan_en]
 budget input 0.70 [get_ports scan_in] 0.70
-# In flat timing of release 1.2 scan_en reached its pin 115.5 ps after the
-# mean at FF and the earliest scan_in 32.3 ps after it. With a minimum of 0
-# the timing ECO once put a delay cell into the scan enable tree, which cost
-# the clock gates behind it 67 ps of setup.
-set_input_delay {*}$outside -min 60 [get_ports scan_en]
-set_input_delay {*}$outside -min 15 [get_ports scan_in]
 budget output 0.70 [get_ports scan_out] 0.70

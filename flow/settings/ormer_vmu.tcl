@@ -109,8 +109,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_max_slew 50
-set clock_cluster_size 24
-set clock_cluster_diameter 40
+# As in the bank, larger clusters fill the leaf buffers: at 48 within 60 um
+# the tree took 422 buffers in place of 500, and its latest register came
+# 15 ps earlier.
+set clock_cluster_size 48
+set clock_cluster_diameter 60
 
 # Timing repair
 set setup_margin 10
