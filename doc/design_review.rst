@@ -12,7 +12,9 @@ shares were derived again from the placed spans, against the requirements and
 the plan's Top level, Clock tree, Floorplan and Port budgets sections alone.
 Rows R34 to R46 come from a review of the plan's section Spare cells and
 metal-only ECO, against the requirements, the interface and that section
-alone. Every fix below is now in the plan.
+alone. Rows R47 to R56 come from a review of the section Power and area
+recovery with the RTL, constraint and flow changes behind it, against the
+requirements and the interface. Every fix below is now in the plan.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -494,3 +496,82 @@ models and their broken copies passed.
        the change (``eco/metal1/base.sha256``). The release run of a change
        fails when the rebuilt base differs.
      - ``make eco-base-check-metal1``, seen to fail on an altered digest.
+   * - R47
+     - medium
+     - Stage 5 guarded the leaf's input net against a second macro but fed
+       the clock gate from the net above it, so two SRAM gates could share
+       one net. In a trial layout ``g_data[1]`` and ``u_tags.g_way[1]`` did,
+       as five macro buffers on one net once made a leaf 50 ps late.
+     - The net that feeds a macro is now the one guarded, so no two macros
+       share it.
+     - Run bank-10 (stage 5 log and the clock report's SRAM arrivals).
+   * - R48
+     - medium
+     - The hold repair option that ends the padding of ends which already
+       meet the margin is the router's own, not OpenROAD's, and stood in the
+       layout scripts.
+     - It is set in the tool settings under tools/, with the crosstalk
+       setting, and the layout scripts expand a list that is empty without
+       them.
+     - Flow of every level (stage 6 and 8 logs).
+   * - R49
+     - medium
+     - The access partition's new input minimums rested on arrivals measured
+       at the 1.2 top, whose nets lose their crosstalk buffers in 1.3, so
+       the real arrivals could come earlier and flat hold at FF could fail.
+     - The arrivals were measured again at the 1.3 top (plan, section Power
+       and area recovery). The minimums above 0 were then dropped in any
+       case, because every input budget starts at 0 and the sign-off sdc
+       check refused them. Only the lane minimum moved (-25 to -18 ps), and
+       it keeps 6.7 ps at SS and 14.8 ps at FF below the 1.3 arrivals.
+     - ``make flat-timing`` at SS and FF in both modes, ``make port-budget``
+       (hold column) on runs bank-10, access-12 and top-10.
+   * - R50
+     - low
+     - The plan gave 58.5 mW as the SRAM clock pins, but 2.69 pJ a cycle at
+       850 MHz on 24 macros is 54.9 mW. The other 3.6 mW is leakage and
+       data pins, which the gate keeps. The expected saving was 43.8 mW
+       where the rates give 43.9, and the rates are the bank bench's.
+     - Corrected in the plan, which now says where the rates come from.
+     - Power check of runs bank-10 and top-10.
+   * - R51
+     - low
+     - The plan said no hop between leaves captures later than it launches.
+       Leaves are ranked by one flop's arrival at SS on the placement, and
+       in a trial bank 503 of 1,027 such hops captured later at FF, by up to
+       11.7 ps.
+     - Reworded. The hold margin covers these hops, and the bank keeps
+       under 100 hold cells.
+     - Run bank-10 (hold at FF).
+   * - R52
+     - low
+     - The plan and the settings gave the bank's clock buffers as 761 to
+       661, but 1.2 had 620 tree buffers and six SRAM buffers.
+     - Corrected to the measured counts against 1.2.
+     - ``make clock-report``.
+   * - R53
+     - low
+     - The expected hold savings of the access fixes overlapped and added up
+       to more than the 5,154 hold cells, and a scan figure did not match
+       the record's groups.
+     - One breakdown by the record's groups, with the scan inputs named as
+       part of its internal group.
+     - Run access-11 (hold cells).
+   * - R54
+     - low
+     - RVT was called the highest Vt, but the kit also has SRAM-Vt cells.
+     - Reworded as the highest Vt that the flow uses. The bank's leakage is
+       about 0.01 mW, so no saving was lost.
+     - None.
+   * - R55
+     - low
+     - The crosstalk setting applies to every level, and at the bank it
+       also drops the cures on SRAM inputs and wires over the SRAMs.
+     - Stated in the plan's Limits. The bank and access layouts came out
+       unchanged with it.
+     - Runs bank-10 and access-11 (electrical check).
+   * - R56
+     - low
+     - One table of the draft section did not build.
+     - Fixed before the section was committed.
+     - ``python3 -m docutils`` on the plan.

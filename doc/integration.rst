@@ -229,15 +229,17 @@ south  37    M5     42.0 to 89.0    ``clk``, ``rst_n``, ``scan_*``
 ====== ===== ====== =============== =====================================
 
 Spans are the y of the west and east pins and the x of the north and south
-pins. The scan chains hold, from ``scan_in[0]`` to ``scan_in[16]``, 2,366,
-2,360, 2,355, 2,870, 2,419, 2,824, 2,824, 2,793, 2,823, 2,828, 2,971,
-2,823, 2,832, 2,794, 3,764, 2,932 and 55 flops, as ``make scan-shift``
-traced them in the routed netlists.
+pins. The scan chains hold, from ``scan_in[0]`` to ``scan_in[16]``, 2,385,
+2,368, 2,368, 2,905, 2,474, 2,848, 2,851, 2,809, 2,841, 2,850, 3,021,
+2,844, 2,844, 2,810, 3,790, 2,962 and 55 flops, as ``make scan-shift``
+traced them in the routed netlists of release 1.3.
 
-The unit draws 131.0 mW at TT under the bench's sustained workload, 29.8 mW
-for each bank and 6.0 mW for the access partition among it. The static drop
-is 1.63% on VDD and 1.60% on VSS at the top, with the assumed bumps, and
-0.48% inside a bank and 0.23% inside the access partition. The
+The unit draws 86.4 mW at TT under the bench's sustained workload in release
+1.3, 18.7 mW for each bank and 5.9 mW for the access partition among it. The
+bank SRAMs' clocks are gated by their chip enables, so their share follows
+the access rate of the workload. The static drop is 1.03% on VDD and 1.01%
+on VSS at the top, with the assumed bumps, and 0.22% inside a bank and
+0.17% inside the access partition. The
 initialization time is 71 ``clk`` cycles in RTL simulation, as derived above.
 The testbench measures it after every ``rst_n`` of every run (figure
 ``init_cycles``) and fails a run above it.
@@ -248,6 +250,6 @@ What is estimated
 The SRAM views of the kit are typical only. Every timing figure that runs
 through a macro uses them with a 10% derate, so it is an estimate at SS and
 FF. The macro powers above are estimates too, and so are the unit's power
-(131.5 mW in run top-8) and drop (1.64% on VDD and 1.61% on VSS at the top,
+(86.4 mW in run top-10) and drop (1.03% on VDD and 1.01% on VSS at the top,
 with the assumed bumps), which include them. The measured figures are kept
 with the targets in the README.

@@ -16,91 +16,64 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures of the layouts of runs bank-9, access-10 and top-9 (release 1.2),
-drawn from the builds of 8c17f07. The placed pictures beside them come from
-the same builds; the spare groups show as small blocks of cells in the
+pictures of the layouts of runs bank-10, access-12 and top-10 (release 1.3),
+drawn from the builds of 94d432b. The placed pictures beside them come
+from the same builds; the spare groups show as small blocks of cells in the
 columns, the spine and the strips of the top. The changed top of release
 1.2.1 (run eco-1) is runs/ormer_vmu-metal1-routed.png.
 
-## Release 1.2.1
+## Release 1.3
 
-Release 1.2.1 is the first metal-only change on the base of release 1.2:
-the ID register reads 32'h564D_0101, its metal revision set to 1 (doc/interface.rst,
-section Registers). The RTL and bench change is a patch in eco/metal1, which
-`make` applies to copies of the two files it touches. The change in the
-layout is the list eco/metal1/changes.eco, which the stage `9_metal_eco`
-builds from four spare cells of the routed top and routes in metal alone.
-`make eco-metal1` rebuilds it on the base, and `make signoff` builds the base
-from the committed files, checks its GDS against the digests of release 1.2
-and then signs the change off with signoff/ormer_vmu_metal1.toml, whose
-equivalence target is the patched RTL, synthesized.
+Release 1.3 takes power and area back at the same function, clock, outline
+and targets (*Ormer-VMU implementation plan*, section Power and area
+recovery). The power record of release 1.2 (runs/2026-12-24-power-1.2.rst)
+found 54.9 mW of the unit's 132.5 mW in the clock pins of the 24 bank
+SRAMs, which ran every cycle while the bank workload enables a macro in 13%
+to 23% of them. Each SRAM wrapper now gates the macro's clock with its chip
+enable, the only RTL change. The flow orders the scan chains from the latest
+clock leaf to the earliest, pads no hold end that already meets its margin,
+turns off the router's crosstalk buffering on nets into and over hardened
+blocks, fills larger clock clusters, and keeps the best of four synthesis
+orders. The access partition's lane minimum follows the arrivals that flat
+timing measures (-25 to -18 ps). The record of the change is
+runs/2026-12-24-power-area-1.3.rst.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Sign-off of the change | SIGNOFF PASS | SIGNOFF PASS | run eco-1 |
-| Frozen: base layers, pins, outline, ports, V7 to M9 | unchanged | unchanged | run eco-1, frozen check |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | run eco-1, goals |
-| Nets rerouted | at most 40 | 12 | run eco-1, goals |
-| Equivalence with the patched RTL, bench and gate simulation | pass | pass | run eco-1 |
-| Setup and hold WNS, SS and FF | >= 0 | +55.8 ps, +16.0 ps | run eco-1 |
-| Flat timing, func SS setup and FF hold | >= 0 | +67.0 ps, +11.1 ps | `make eco-own-metal1-flat-timing` |
-| Port budgets | every group within budget | 54 groups, 0 problems | `make eco-own-metal1-port-budget` |
-| Spare reach after the change | 25 um | 19.4 um, 3 groups in use | `make eco-checks-metal1` |
-| Base GDS against release 1.2 | equal | equal | `make eco-base-check-metal1` |
-| Hand-off timing, func SS setup and FF hold | >= 0 | +60.9 ps, +16.0 ps | `make eco-handoff-metal1` |
+| Figure | 1.2 | 1.3 target | 1.3 | Source |
+|---|---|---|---|---|
+| Unit power (`ormer_vmu`, TT, workload) | 132.5 mW | at most 119.0 mW | 86.4 mW | run top-10, sign-off goal |
+| Power of the bank and the access partition | 30.0 / 6.2 mW | neither higher | 18.7 / 5.9 mW | runs bank-10, access-12, goals |
+| Access hold cells | 5,137 | at most 2,570 | 2,451 | `make clock-report` |
+| Setup WNS at SS (bank / access / top) | +65.2 / +5.5 / +55.8 ps | at least +20 ps | +67.3 / +38.2 / +102.2 ps | sign-off goals |
+| Cell area (bank / access / top logic) | 4,643 / 6,334 / 5,296 um2 | none larger | 4,578 / 6,126 / 4,029 um2 | sign-off goals |
+| Flat timing func SS setup, FF hold | +68.1 / +11.1 ps | at least 0 both; shift passes | +69.8 / +4.0 ps, shift passes | `make flat-timing` |
 
-The spares used, the touched paths before and after and the figures of the
-frozen check are in runs/2026-12-24-metal1-1.2.1.rst. The partitions are
-those of release 1.2, byte for byte. Release 1.2.1 is 3e79f99: `make
-signoff` with `SIGNOFF_ARGS=--release` on a clean clone of that commit, with
-an empty `HOME`, rebuilt the base, checked it against the 1.2 digests, made
-the change and passed all eighteen steps in 7,526 s, with SIGNOFF PASS on
-every level and on the change and nothing pending
-(runs/2026-12-24-release-1.2.1.rst). CI (`.ci/run`) passed all nine steps
-on a clean clone of e928a1b in 837 s.
-
-## Release 1.2
-
-Release 1.2 adds spare cells to every level, so that a late logic fix can
-be made in metal alone (*Ormer-VMU implementation plan*, section Spare
-cells and metal-only ECO). Each group holds fourteen RVT cells (two
-inverters, a buffer, two NAND2, two NOR2, AOI21, OAI21, AOI22, XOR2, a scan
-flop on the clock tree and a scan chain, and its own tie cells). The flow
-places the groups at fixed places after the first global placement, and
-`make spares-routed` fails a level where a logic cell lies more than 25 um
-from a complete group. The RTL has not changed since dddc36b; the bench now
-keeps its own expected ID value. The flow also keeps the ports' buffers
-through repair and mends hold once more after the setup step of the timing
-ECO (runs/2026-12-23-spares-1.2.rst).
-
-The figures below come from runs bank-9, access-10 and top-9, signed off
-from one checkout with the layouts of 8c17f07, the partitions first
-(runs/2026-12-24-signoff-1.2-excerpt.txt). Release 1.2 is 5b721f3: `make
-signoff` with `SIGNOFF_ARGS=--release` on a clean clone of that commit, with
-an empty `HOME`, rebuilt every level and passed all ten steps in 4,832 s with
-SIGNOFF PASS on every level and nothing pending; its netlists equal those of
-the runs above (runs/2026-12-24-release-1.2.rst).
+Every other target holds as in 1.2, in the table below. The ID register
+still reads 32'h564D_0100, as the bench expects, so software can't tell 1.3
+from 1.2 by it (doc/interface.rst, section Registers). The figures come from
+runs bank-10, access-12 and top-10, signed off from one checkout with the
+layouts of 94d432b, the partitions first
+(runs/2026-12-24-signoff-1.3-excerpt.txt).
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-9, access-10, top-9 |
-| Setup WNS, both modes, SS | >= 0 | +65.2 ps | +5.5 ps | +55.8 ps | sign-off, runs/signoff.csv |
-| Hold WNS, both modes, FF | >= 0 | +11.1 ps | +18.7 ps | +16.0 ps | sign-off, runs/signoff.csv |
-| Starting utilization, spares counted | 53%, 58% (within 1 point) | 53.1% | 58.7% | | `make checks` |
-| Spare groups, reach (routed) | a complete group within 25 um | 45, 23.0 um | 40, 19.7 um | 171, 19.4 um | `make spares-routed` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-10, access-12, top-10 |
+| Setup WNS, both modes, SS | >= 0 | +67.3 ps | +38.2 ps | +102.2 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +6.4 ps | +8.8 ps | +8.8 ps | sign-off, runs/signoff.csv |
+| Starting utilization, spares counted | 53%, 58% (within 1 point) | 53.0% | 58.7% | | `make checks` |
+| Spare groups, reach (routed) | a complete group within 25 um | 45, 21.0 um | 40, 19.1 um | 171, 18.5 um | `make spares-routed` |
 | Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,168 um2 | 89,658 um2 | sign-off goals |
-| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.48% | 0.21% | 1.64% | sign-off |
-| Power (TT, workload) | | 30.0 mW | 6.2 mW | 132.5 mW | sign-off |
-| Synthesized cells | 40,000, 40,000, 26,000 | 21,391 | 27,921 | 18,178 (top logic) | sign-off |
-| Cell area (core utilization) | | 4,643 um2 (61.0%) | 6,334 um2 (79.6%) | 5,296 um2 (73.6%) | sign-off |
-| SLVT share of cells | 32% | 5.3% | 9.8% | 5.7% | `make checks` |
-| Skew at partition ports, SS | 58.8 ps | 13.2 ps | 18.0 ps | | `make port-skew` |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.22% | 0.17% | 1.03% | sign-off |
+| Power (TT, workload) | | 18.7 mW | 5.9 mW | 86.4 mW | sign-off |
+| Synthesized cells | 40,000, 40,000, 26,000 | 21,130 | 27,813 | 18,155 (top logic) | sign-off |
+| Cell area (core utilization) | | 4,578 um2 (60.5%) | 6,126 um2 (77.0%) | 4,029 um2 (72.2%) | sign-off |
+| SLVT share of cells | 32% | 4.5% | 10.3% | 7.1% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 13.1 ps | 13.0 ps | | `make port-skew` |
 | Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
 | Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
 | 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
 | Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
-| Flat timing, func SS setup | >= 0 | | | +68.1 ps | `make flat-timing` |
-| Flat timing, func FF hold | >= 0 | | | +11.1 ps | `make flat-timing` |
+| Flat timing, func SS setup | >= 0 | | | +69.8 ps | `make flat-timing` |
+| Flat timing, func FF hold | >= 0 | | | +4.0 ps | `make flat-timing` |
 | Port budgets against flat timing | outside within budget, slack >= 0 | 16 groups | 11 groups | | `make port-budget`, both modes |
 | Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
 | Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 100%, 90% | sign-off |
@@ -109,45 +82,86 @@ Flat timing, the port budgets, the scan shift, port skew, the spare reach
 and the floorplan, scan and Vt checks ran on the layouts and parasitics of
 those sign-off runs, and pass in both modes at SS and FF. `make handoff`
 collects 51 files, and `make handoff-try` times the top from that folder
-alone at +60.9 ps of setup (SS) and +16.0 ps of hold (FF) in `func`, reading
-32 files from the kit and none from elsewhere (doc/integration.rst, section
-Hand-off views).
+alone at +102.6 ps of setup (SS) and +10.1 ps of hold (FF) in `func`,
+reading 32 files from the kit and none from elsewhere (doc/integration.rst,
+section Hand-off views).
+
+## Release 1.2.1
+
+Release 1.2.1 (3e79f99) is the first metal-only change, on the base of
+release 1.2: the ID register reads 32'h564D_0101, its metal revision set to
+1. The RTL and bench change is a patch in eco/metal1, and the change in the
+layout is the list eco/metal1/changes.eco, which the stage `9_metal_eco`
+builds from four spare cells of the routed top and routes in metal alone.
+The list names instances of the 1.2 base, so 1.2.1 is rebuilt from its own
+commit: `make signoff` on a checkout of 3e79f99 builds the base, checks its
+GDS against the digests of release 1.2 and signs the change off with
+signoff/ormer_vmu_metal1.toml. On that run (eco-1) the change passed with 0
+cells added, removed, resized or moved, 12 nets rerouted and flat timing at
++67.0 / +11.1 ps (runs/2026-12-24-metal1-1.2.1.rst,
+runs/2026-12-24-release-1.2.1.rst). The stage stays in the flow for a
+change on the base of 1.3, which has none yet.
 
 ## Earlier releases
 
-Release 1.2 is the base of 1.2.1, rebuilt by `make signoff` on a checkout
-of its commit. Release 1.1 (82222f5) made every partition's port budget true to the
-assembled top; its record is runs/2026-12-23-release-1.1.rst, with rows
-r11-bank, r11-acc and r11-top. Release 1.0 (5d8e3a8) is recorded in
-runs/2026-12-23-release-1.0.rst, with rows rel-bank, rel-acc and rel-top.
-Each is rebuilt by `make signoff` on a checkout of its commit.
+Each release is rebuilt by `make signoff` on a checkout of its commit.
+
+| Release | Commit | What it added | Record |
+|---|---|---|---|
+| 1.2.1 | 3e79f99 | metal-only change of the ID on the 1.2 base | runs/2026-12-24-release-1.2.1.rst |
+| 1.2 | 5b721f3 | spare cells at every level, for metal-only changes | runs/2026-12-24-release-1.2.rst |
+| 1.1 | 82222f5 | port budgets true to the assembled top | runs/2026-12-23-release-1.1.rst |
+| 1.0 | 5d8e3a8 | first sign-off of every level | runs/2026-12-23-release-1.0.rst |
+
+Release 1.2 signed off with runs bank-9, access-10 and top-9 (setup +65.2 /
++5.5 / +55.8 ps, hold +11.1 / +18.7 / +16.0 ps, 132.5 mW at the top); its
+power split is the power record of release 1.2.
 
 ## Closed and open
 
 Closed: every level is routed to GDS at the starting utilization that the
 specification gives and within its die-area goal, with spare groups within
-the reach rule, and every sign-off check passes at every level. The first
-metal-only change (1.2.1) passes its own sign-off with every base layer kept. Flat timing passes across the hierarchy in both
-modes, and every port group in both modes stays within its budget with
-positive slack at SS and FF. The testbench bounds the flush time and
-measures the initialization time.
+the reach rule, and every sign-off check passes at every level. Release
+1.3 meets every power, hold-cell, setup and area target of its job against
+1.2. The first metal-only change (1.2.1) passes its own sign-off with every
+base layer kept. Flat timing passes across the hierarchy in both modes, and
+every port group in both modes stays within its budget with positive slack
+at SS and FF. The testbench bounds the flush time and measures the
+initialization time.
 
 Open or weak, as found:
 
-- The lane and vector inputs keep 28 ps under their 48% share (29 ps on 1.1). By the plan's
-  own parts, with the 51 ps reference gap measured on 1.0, they would keep
-  12 ps (design review R32).
+- The SRAM power saving of 1.3 rests on the bank workload's access rate
+  (13% to 23% of cycles). At one access a cycle the SRAM clock gates would
+  save nothing, and a real macro that gates its own clock would gain little
+  from them. The fakeram views charge clock energy on every edge.
+- The ID register reads 32'h564D_0100 in 1.3, as in 1.0 to 1.2, because the
+  bench expects that value, so software can't tell 1.3 from the earlier
+  bases by it.
+- Crosstalk is not analysed at any level: the router's cures on nets into
+  and over hardened blocks are off, and only the kit's slew and load limits
+  hold those nets.
+- Hold margins are thinner than in 1.2, because hold repair no longer pads
+  ends that already meet its 10 ps margin: +6.4 ps in the bank at sign-off
+  (no timing ECO after its route) and +4.0 ps in flat timing at FF, on an
+  `axi_rdata` input of the top.
+- The access partition's returns, grants and control inputs keep a hold
+  minimum of 0, as their budgets start at 0, though the top delivers them
+  16 ps and more after the mean; the returns keep 782 hold cells for it. A
+  clock move for the return registers was not tried.
+- The lane and vector inputs keep 39.5 ps under their 48% share (28 ps on
+  1.2), with 7.6 ps of hold in flat timing at FF. Their minimum of -18 ps
+  keeps 6.7 ps under the earliest lane arrival at SS.
 - The top's flow reaches the budgets only through its timing repair, which
   stops at the worst endpoint. A change that leaves one group out of reach
   can leave others on slow repeaters again; `make port-budget` shows it.
-- The top's clock tree puts its registers at a mean of 413 ps at SS
-  (`make clock-report` on top-9; 476 ps on 1.1), about 40 ps above the
-  plan's estimate (section Clock tree). The stock builder's result moves by
+- The top's clock tree puts its registers at a mean of 445.5 ps at SS
+  (`make clock-report` on top-10; 413 ps on 1.2, 476 ps on 1.1), above the
+  plan's estimate of about 375 ps (section Clock tree), because the access
+  partition's own tree came out 10 ps later than in 1.2. The stock builder's result moves by
   tens of ps from one layout to the next
   (runs/2026-12-23-ormer_vmu-clock-tree.rst).
-- The access partition closes setup at +5.5 ps (run access-10, +19.3 ps on
-  1.1), the thinnest margin of the three levels.
-- The bank's routed reach to a spare group is 23.0 um against the 25 um
+- The bank's routed reach to a spare group is 21.0 um against the 25 um
   rule. Spares serve one bit a group, there is no spare flop on `apb_clk`,
   no spare clock gate and no spare partition port, and the frozen check of
   a metal-only change holds only the layers above the signal layers (plan,
@@ -183,7 +197,7 @@ empty cells, because the kit gives them as abstract views.
     make handoff-try                     # time the top from the hand-off folder alone
     make clock-report                    # clock arrivals, hold cells and slack of each routed level
     make spares-routed                   # spare groups and their reach on each routed layout
-    make eco-metal1                      # the metal-only change of 1.2.1 on the routed base
+    make eco-metal1                      # on a checkout of 3e79f99: the metal-only change of 1.2.1
 
 `build/` is the build folder. The project needs the `signoff` command, which
 is its sign-off; only SIGNOFF PASS counts as signed off. Sign a hierarchy off
