@@ -2175,8 +2175,8 @@ margin, and the first hold step of the access   ECO after the global route, 638 
 ECO at 10 ps as at the global route, not 20     them pads in one step
 router's crosstalk cures on nets into and over  14,900 buffers at the top's global  1,000 um2 and about
 the partitions off                              route, 12,828 in 1.2 (1.15 mW)      1 mW at the top
-larger clock clusters in the bank (48 sinks     620 tree buffers in 1.2, most       about 60 clock buffers
-within 60 um, for 24 within 40)                 clusters far from full
+larger clock clusters in the bank and at the    620 and 447 tree buffers in 1.2,    about 60 clock buffers a
+top (48 sinks within 60 um, for 24 within 40)   most clusters far from full         level
 best of four synthesis orders                   mapping moves by about 2% of area   70 um2 in the bank
                                                 with the order of the gates
 =============================================== =================================== ==========================
@@ -2264,10 +2264,12 @@ Tried and dropped
   toggles without a consumer: the return and request data registers sit
   behind gates enabled 1% to 20% of the time, and the top's switching power
   is 2.5 mW in all.
-* The top's clock tree and its insertion. The record of the top's clock tree
-  tried five other trees, and none came earlier than the stock tree. The
-  tree takes 1.6 mW, and the larger clusters that served the bank were not
-  tried at the top.
+* A tree of another shape at the top. The record of the top's clock tree
+  tried five, and none came earlier than the stock tree. The top keeps the
+  stock tree with the larger clusters, whose latest register came 15 ps
+  earlier than with the old ones. Its registers still sit at 445.5 ps at SS
+  (413.1 ps in 1.2), because the access partition's own tree came out 10 ps
+  later and the top balances to it.
 
 Limits
 ~~~~~~

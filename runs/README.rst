@@ -85,6 +85,9 @@ bank-10   vmu_bank    201300d  sign-off       +67.3    0      +6.4    0        0
 access-11 vmu_access  201300d  sign-off, fail +58.2    0      +9.1    0        0         6,111 (76.8%)     ``2026-12-24-power-area-1.3.rst``
 access-12 vmu_access  94d432b  sign-off       +38.2    0      +8.8    0        0         6,126 (77.0%)     ``2026-12-24-power-area-1.3.rst``
 top-10    ormer_vmu   94d432b  sign-off       +102.2   0      +8.8    0        0         4,029 (72.2%)     ``2026-12-24-power-area-1.3.rst``
+r13-bank  vmu_bank    3e489d0  release        +67.3    0      +6.4    0        0         4,578 (60.5%)     ``2026-12-24-release-1.3.rst``
+r13-acc   vmu_access  3e489d0  release        +38.2    0      +8.8    0        0         6,126 (77.0%)     ``2026-12-24-release-1.3.rst``
+r13-top   ormer_vmu   3e489d0  release        +102.2   0      +8.8    0        0         4,029 (72.2%)     ``2026-12-24-release-1.3.rst``
 r121-eco  ormer_vmu   3e79f99  release (ECO)  +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.1.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 

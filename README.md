@@ -33,7 +33,7 @@ to 23% of them. Each SRAM wrapper now gates the macro's clock with its chip
 enable, the only RTL change. The flow orders the scan chains from the latest
 clock leaf to the earliest, pads no hold end that already meets its margin,
 turns off the router's crosstalk buffering on nets into and over hardened
-blocks, fills larger clock clusters, and keeps the best of four synthesis
+blocks, builds larger clock clusters, and keeps the best of four synthesis
 orders. The access partition's lane minimum follows the arrivals that flat
 timing measures (-25 to -18 ps). The record of the change is
 runs/2026-12-24-power-area-1.3.rst.
@@ -52,7 +52,12 @@ still reads 32'h564D_0100, as the bench expects, so software can't tell 1.3
 from 1.2 by it (doc/interface.rst, section Registers). The figures come from
 runs bank-10, access-12 and top-10, signed off from one checkout with the
 layouts of 94d432b, the partitions first
-(runs/2026-12-24-signoff-1.3-excerpt.txt).
+(runs/2026-12-24-signoff-1.3-excerpt.txt). Release 1.3 is 3e489d0: `make
+signoff` with `SIGNOFF_ARGS=--release` on a clean clone of that commit, with
+an empty `HOME`, rebuilt every level and passed all ten steps in 4,792 s
+with SIGNOFF PASS on every level and nothing pending; its netlists and GDS
+equal those of the runs above (runs/2026-12-24-release-1.3.rst). CI
+(`.ci/run`) passed all nine steps on a clean clone of 3e489d0 in 873 s.
 
 | Target | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|---|
