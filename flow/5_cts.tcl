@@ -137,6 +137,15 @@ foreach iterm $sram_clock_pins {
 }
 detailed_placement
 
+# Mean of the early and late rising clock arrival at a pin, in ps
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
 # Scan chains by clock leaf
 source $flow_dir/scan_reorder.tcl
 
@@ -152,13 +161,6 @@ estimate_parasitics -placement
 # partition clock pin gets delay buffers in front of it until the partition's
 # registers, at the mean latency that its view was written with, come within
 # half a buffer delay of the top's registers at the slow corner.
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2}
-}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] in $sram_masters} {

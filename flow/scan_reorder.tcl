@@ -51,16 +51,6 @@ proc scan_output {iterm} {
   return [[$inst findITerm QN] getNet]
 }
 
-# Mean clock arrival of a leaf at SS, from one of its flops
-proc leaf_arrival {iterm} {
-  set pin [sta::db_to_sta_pin [[$iterm getInst] findITerm CLK]]
-  with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [[$iterm getInst] getName]/CLK"
-  }
-  expr {($early + $late) / 2}
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -111,7 +101,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
       }
       set ranked {}
       foreach {leaf members} $groups {
-        lappend ranked [list [leaf_arrival [lindex $members 0]] $members]
+        set clock_pin [sta::db_to_sta_pin [[[lindex $members 0] getInst] findITerm CLK]]
+        lappend ranked [list [pin_arrival $clock_pin SS] $members]
       }
       foreach pair [lsort -real -decreasing -index 0 $ranked] {
         lappend order {*}[lindex $pair 1]

@@ -39,6 +39,33 @@ every input budget starts at 0::
 
 Those minimums went back to 0, and access-12 keeps 2,451 hold cells.
 
+Trials
+------
+
+These runs took one stage or a few from a saved database, in a folder of
+their own, on the working tree that the commits 2448e32 to 94d432b then
+took up. Each decided one setting. Figures are the flow's own (global route
+estimates or extracted timing at the flow's final step).
+
+========= ======================================= ============================================= =====================
+Run       Change tried                            Result                                        Kept
+========= ======================================= ============================================= =====================
+bank-p1   SRAM gate fed from the leaf's input net macros 21 ps after the flops at SS, 1,166      no, fed one level up
+                                                  hold cells (1,030 one level up)
+bank-p2   ``repair_timing -recover_power 100``    no cell resized; the hold repair after it     no
+          at the global route, 30 ps kept         padded 539 ends
+bank-p3   clock clusters 32/50, 32/60, 48/60      661 to 677 tree buffers against 761, design   48/60
+          against 24/40                           area 7,824 to 7,855 against 7,849 um2
+syn-p4    four synthesis orders of the bank       6,588.8 um2 against 6,670.4 for one order     yes
+access-p5 first ECO hold step at 10 ps, with      the second hold step padded 1,169 ends with   10 ps, without
+          padding on                              638 cells, one of them on the ``scan_en``     padding
+                                                  tree, and setup fell to -66.8 ps
+top-p6    crosstalk cures off at the global route 151 buffers against 14,900, design area       yes
+                                                  64,551 against 65,578 um2
+top-p7    clock clusters 48/60 at the top         422 tree buffers against 500, latest          yes
+                                                  register 461.6 against 477.2 ps
+========= ======================================= ============================================= =====================
+
 Before and after
 ----------------
 

@@ -81,6 +81,12 @@ r12-top   ormer_vmu   5b721f3  release        +55.8    0      +16.0   0        0
 r121-bank vmu_bank    3e79f99  release        +65.2    0      +11.1   0        0         4,643 (61.0%)     ``2026-12-24-release-1.2.1.rst``
 r121-acc  vmu_access  3e79f99  release        +5.5     0      +18.7   0        0         6,334 (79.6%)     ``2026-12-24-release-1.2.1.rst``
 r121-top  ormer_vmu   3e79f99  release        +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.1.rst``
+bank-p1   vmu_bank    00c27ca  final          (+44.8)  0      (+8.8)  0        not run   (61.8%)           ``2026-12-24-power-area-1.3.rst``
+bank-p2   vmu_bank    00c27ca  6_global_route (+43.2)  0      (+11.7) 0        no route  (62.4%)           ``2026-12-24-power-area-1.3.rst``
+bank-p3   vmu_bank    00c27ca  6_global_route (+48.3)  0      (+11.0) 0        no route  (62%)             ``2026-12-24-power-area-1.3.rst``
+access-p5 vmu_access  00c27ca  final          (-66.8)  (-4e3) (+10.3) 0        not run   (78.5%)           ``2026-12-24-power-area-1.3.rst``
+top-p6    ormer_vmu   00c27ca  6_global_route (-4.3)   0      (+9.4)  0        no route  (73%)             ``2026-12-24-power-area-1.3.rst``
+top-p7    ormer_vmu   94d432b  5_cts                                           no route                    ``2026-12-24-power-area-1.3.rst``
 bank-10   vmu_bank    201300d  sign-off       +67.3    0      +6.4    0        0         4,578 (60.5%)     ``2026-12-24-power-area-1.3.rst``
 access-11 vmu_access  201300d  sign-off, fail +58.2    0      +9.1    0        0         6,111 (76.8%)     ``2026-12-24-power-area-1.3.rst``
 access-12 vmu_access  94d432b  sign-off       +38.2    0      +8.8    0        0         6,126 (77.0%)     ``2026-12-24-power-area-1.3.rst``
