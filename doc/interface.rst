@@ -177,7 +177,7 @@ Offset        Access  Name                   Fields
 ============= ======= ====================== =======================================================
 0x000         RO      ID                     bits [31:16] 16'h564D; bits [15:8] base-layer
                                              revision; bits [7:0] metal revision. Reads
-                                             32'h564D_0100 (see the releases below).
+                                             32'h564D_0200 (see the releases below).
 0x004         WO      CONTROL                bit 0 FLUSH: 1 starts a flush; bit 1 CLEAR: 1 clears
                                              every counter. Reads return 0.
 0x008         RO/W1C  STATUS                 bit 0 FLUSH_BUSY; bit 1 INIT_DONE; bit 2 AXI_ERROR
@@ -190,19 +190,28 @@ Offset        Access  Name                   Fields
 0x048+16*b    RO      BANKb_WRITEBACKS       lines written back by bank b
 ============= ======= ====================== =======================================================
 
-============ ============= ======================================
-Release      ID            Base layers
-============ ============= ======================================
-1.0 to 1.2   32'h564D_0100 1.0, 1.1 and 1.2 each have their own
-1.2.1        32'h564D_0101 those of 1.2
-1.3          32'h564D_0100 its own
-============ ============= ======================================
+Each base-layer set has its own base-layer revision, and each metal-only
+change on a base raises the metal revision, so that software can tell every
+piece of silicon apart by this register. A speed grade is a test bin of one
+base, not a base of its own, so both grades of a base read the same ID.
 
-Release 1.2.1, the first metal-only change on the base of 1.2, reads metal
-revision 1. Each later metal-only change on a base raises the metal
-revision, so that software can tell it from its base. The base-layer
-revision has stayed at 1 since 1.0, because the testbench expects that
-value, so software can't tell 1.3 from 1.0, 1.1 or 1.2 by this register.
+======= ============= ============================ ===================================
+Release ID            Base layers                  Speed grades
+======= ============= ============================ ===================================
+1.0     32'h564D_0100 its own                      850 MHz
+1.1     32'h564D_0100 its own                      850 MHz
+1.2     32'h564D_0100 its own                      850 MHz
+1.2.1   32'h564D_0101 those of 1.2                 850 MHz
+1.3     32'h564D_0100 its own                      850 MHz
+1.4     32'h564D_0200 its own (the next base)      850 MHz and 1 GHz (planned; the
+                                                   1 GHz grade is not closed)
+======= ============= ============================ ===================================
+
+Releases 1.0 to 1.3 all read base-layer revision 1, because the testbench of
+those releases expected that value, so software can't tell 1.3 from 1.0, 1.1
+or 1.2 by this register, nor 1.2.1 from a metal change on another of them.
+From the next base on, the base-layer revision is 2, and release 1.2.1 stays
+the only ID with metal revision 1 on base-layer revision 1.
 
 Any other address in the 4 KB space completes with ``apb_pslverr`` high and
 read data 0, and a write to it changes nothing. Writes to read-only fields are

@@ -44,6 +44,6 @@ package vmu_pkg;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_ERROR_ADDR = 12'h00C;
   localparam logic [11:0] REG_COUNTER_BASE = 12'h040;
-  localparam logic [31:0] ID_VALUE = 32'h564D_0100;
+  localparam logic [31:0] ID_VALUE = 32'h564D_0200;
 
 endpackage
