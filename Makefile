@@ -6,13 +6,13 @@ BUILD := build
 THREADS ?= 2
 SYNTH_THREADS ?= $(THREADS)
 SIGNOFF_JOBS ?= $(THREADS)
-CLK_PERIOD_NS := 1.176
 
 # Installed open flow and kits, where the shell does not name them
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+include flow/settings/grade.mk
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
@@ -46,8 +46,13 @@ synth-all: $(addprefix synth-,$(LEVELS))
 synth-%: $(BUILD)/syn/%/synth.v
 	@cat $(BUILD)/syn/$*/summary.rpt
 
-$(BUILD)/syn/%/inputs.sha: FORCE
-	$(call update_stamp,designs/$*.json constraints/$*.sdc tools/synth.tcl $(call design_files,$*))
+$(BUILD)/syn/%/inputs.sha: $(GRADE_STAMP) FORCE
+	$(call update_stamp,designs/$*.json constraints/$*.sdc $(GRADE_STAMP) tools/synth.tcl $(call design_files,$*))
+
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(CLK_PERIOD_PS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/syn/%/synth.v: $(BUILD)/syn/%/inputs.sha
 	@printf '%s\n' $(call design_files,$*) > $(@D)/files.f

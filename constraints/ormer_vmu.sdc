@@ -6,7 +6,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clocks
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+# The clk period in ps belongs to the speed grade. Each sign-off configuration
+# gives it as the mode variable CLK_PERIOD_PS, and the build passes the value
+# of its settings under the same name, so one file times every grade.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]
+    || $::env(CLK_PERIOD_PS) <= 0} {
+  error "constraints: CLK_PERIOD_PS gives no clk period in ps"
+}
+set grade_period [expr {double($::env(CLK_PERIOD_PS))}]
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $grade_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -96,16 +104,16 @@ budget output $at_apb_clk 4000 [get_ports {scan_out[16]}]
 # Asynchronous resets
 # rst_n and apb_rst_n reach only the first stage of their reset synchronizers,
 # so they are bounded to one clk period instead of timed to a clock.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n apb_rst_n}]
+set_max_delay -ignore_clock_latency $grade_period -from [get_ports {rst_n apb_rst_n}]
 # No clock launches the resets, so no hold check applies to them
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # Crossings between clk and apb_clk
 # The APB request and its held payload cross through a two-stage synchronizer.
 # One clk period lets the payload settle before the synchronized request samples it.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $grade_period -from [get_clocks apb_clk] -to [get_clocks clk]
 # The acknowledge and the read data return the same way into apb_clk
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $grade_period -from [get_clocks clk] -to [get_clocks apb_clk]
 # The clocks are unrelated, so hold across them is no real check
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # The clocks are unrelated, so hold across them is no real check

@@ -6,7 +6,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clock
-set period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+# The clk period in ps belongs to the speed grade. Each sign-off configuration
+# gives it as the mode variable CLK_PERIOD_PS, and the build passes the value
+# of its settings under the same name, so one file times every grade.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]
+    || $::env(CLK_PERIOD_PS) <= 0} {
+  error "constraints: CLK_PERIOD_PS gives no clk period in ps"
+}
+set grade_period [expr {double($::env(CLK_PERIOD_PS))}]
+set period [expr {$mode eq "shift" ? 10000.0 : $grade_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

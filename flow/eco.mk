@@ -19,7 +19,7 @@ $(call eco_dir,$(1))/design.json: designs/$(ECO_LEVEL).json eco/$(1)/rtl.patch s
 	@python3 scripts/eco_design.py designs/$(ECO_LEVEL).json eco/$(1)/rtl.patch $(call eco_dir,$(1))/src $$@
 
 # Synthesis of the changed design, which equivalence compares the ECO with
-$(call eco_dir,$(1))/syn/synth.v: $(call eco_dir,$(1))/design.json constraints/$(ECO_LEVEL).sdc tools/synth.tcl
+$(call eco_dir,$(1))/syn/synth.v: $(call eco_dir,$(1))/design.json constraints/$(ECO_LEVEL).sdc tools/synth.tcl $(GRADE_STAMP)
 	@mkdir -p $$(@D)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $$(@D)/files.f
 	$$(call synthesize,$(ECO_LEVEL),$$(@D)/files.f,$$(@D),$(SYNTH_THREADS)) > $$(@D)/synth.log 2>&1 \

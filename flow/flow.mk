@@ -62,6 +62,7 @@ flow_env = PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) 
   $(if $(filter ormer_vmu,$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
 
 flow_common = flow/flow.mk flow/libraries.tcl $(PNR_SETUP) flow/sdc_read.tcl flow/settings/$(1).tcl $(FLOW_SDC_$(1)) \
+  flow/settings/grade.mk $(GRADE_STAMP) \
   $(if $(filter ormer_vmu,$(1)),$(flow_block_lefs) $(flow_block_libs) $(flow_block_latencies) \
     flow/partition_budgets.tcl flow/budget_groups.tcl $(foreach level,$(FLOW_PARTITIONS),$(FLOW_SDC_$(level))))
 
@@ -224,11 +225,12 @@ $(foreach level,$(LEVELS),$(eval $(call flow_views,$(level))))
 # Bad inputs
 # Each case runs the bank stages in a folder of its own until one fails, and
 # passes only if the stage named fails with the check's own message.
-FLOW_CASES := unmatched_sdc macro_overlap supply_open unconstrained_sdc
+FLOW_CASES := unmatched_sdc macro_overlap supply_open unconstrained_sdc no_period
 flow_case_unmatched_sdc = 1_floorplan FLOW_SDC=tests/cases/flow_unmatched.sdc "SDC queries match nothing"
 flow_case_macro_overlap = 1_floorplan FLOW_SETTINGS_OVERRIDE=tests/cases/flow_macro_overlap.tcl "macro fault"
 flow_case_supply_open = 2_power FLOW_SETTINGS_OVERRIDE=tests/cases/flow_supply_open.tcl "supply grid VDD is open"
 flow_case_unconstrained_sdc = 3_global_place FLOW_SDC=tests/cases/flow_unconstrained.sdc "unconstrained endpoint rsp_"
+flow_case_no_period = 1_floorplan CLK_PERIOD_PS=fast "CLK_PERIOD_PS gives no clk period"
 
 flow-cases: $(FLOW_NETLIST_vmu_bank)
 	@failed=0; \
@@ -239,6 +241,7 @@ flow-cases: $(FLOW_NETLIST_vmu_bank)
 	    macro_overlap) set -- $(flow_case_macro_overlap) ;; \
 	    supply_open) set -- $(flow_case_supply_open) ;; \
 	    unconstrained_sdc) set -- $(flow_case_unconstrained_sdc) ;; \
+	    no_period) set -- $(flow_case_no_period) ;; \
 	  esac; \
 	  expected=$$1; override=$$2; message=$$3; failing=; \
 	  for stage in $(FLOW_STAGES); do \

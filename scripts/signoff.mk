@@ -63,6 +63,40 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS) $(SIGNOFF_ECOS)): signoff-run-%:
 	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
 	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
 
+# Speed grades beside the build's own. Each level's signoff/LEVEL_GRADE.toml
+# times the same layouts at the grade's period, with a design description
+# that runs the clock and every bench run at that period, generated from the
+# committed one. signoff-slack-LEVEL_GRADE times setup and hold alone, in a
+# folder of its own; it records the slack whether or not it meets, and fails
+# only where sign-off gives no verdict or cannot read its configuration.
+SIGNOFF_GRADES := 1ghz
+GRADE_PERIOD_NS_1ghz := 1.000
+SIGNOFF_GRADE_RUNS := $(foreach grade,$(SIGNOFF_GRADES),$(addsuffix _$(grade),$(SIGNOFF_LEVELS)))
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_GRADE_RUNS)) $(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS))
+
+define grade_design
+$(BUILD)/designs/%_$(1).json: designs/%.json scripts/grade_design.py
+	@mkdir -p $$(@D)
+	@python3 scripts/grade_design.py $$< $(GRADE_PERIOD_NS_$(1)) $$@
+endef
+$(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_design,$(grade))))
+
+$(addprefix signoff-run-,$(SIGNOFF_GRADE_RUNS)): signoff-run-%: $(BUILD)/designs/%.json
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1 | cut -d ' ' -f 1-2); \
+	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
+	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
+
+$(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS)): signoff-slack-%: $(BUILD)/designs/%.json
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/$*.toml --only slack -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/slack-$* > $(SIGNOFF_OUT)/slack-$*.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/slack-$*.log | tail -n 1 | cut -d ' ' -f 1-2); \
+	echo "$* slack: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/slack-$*.log)"; \
+	test -n "$$verdict" && test "$$verdict" != "SIGNOFF ERROR" && test $$status -le 1
+
 $(foreach eco,$(ECOS),$(addprefix eco-own-$(eco)-,$(ECO_OWN_STEPS))): eco-own-%:
 	@eco=$$(echo $* | cut -d - -f 1); step=$$(echo $* | cut -d - -f 2-); \
 	$(MAKE) --no-print-directory $$step OWN_SOURCE=signoff \

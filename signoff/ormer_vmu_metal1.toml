@@ -637,10 +637,12 @@ sources.VSS = [
 [[mode]]
 name = "func"
 sdc = ["constraints/ormer_vmu.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ormer_vmu.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[timing.port]]
 name = "scan_*"
