@@ -11,9 +11,6 @@ if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)]} {
 }
 read_db $out/$::env(FLOW_ECO_SOURCE).odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $flow_dir/sdc_read.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -26,6 +23,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_eco_$step.spef
 read_spef $out/8_eco_$step.spef
+# The constraints come after the parasitics, as at sign-off: each port budget
+# counts from the register nearest the mean clock arrival, which is chosen
+# when the constraints are read. Read before extraction, it was chosen on
+# clock arrivals without wires, and at the top it stood 22 ps later at FF
+# than the one that sign-off takes, so that 240 input ports met hold here and
+# missed it there by up to 16 ps.
+set ::clock_tree_built 1
+source $flow_dir/sdc_read.tcl
+set_propagated_clock [all_clocks]
 puts "eco $step ($corner): before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair

@@ -5,10 +5,12 @@ set level $::env(FLOW_LEVEL)
 set out $::env(FLOW_OUT)
 source $flow_dir/libraries.tcl
 read_db $out/final.odb
+# Parasitics first, so that the port budgets count from the register that
+# sign-off takes (see 8_eco.tcl)
+read_spef $out/final.spef
 set ::clock_tree_built 1
 source $flow_dir/sdc_read.tcl
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
 
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/final_${corner}_setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out/final_${corner}_hold.rpt

@@ -73,7 +73,14 @@ set bump_pitch 50.0
 set bump_length 16.0
 
 # Placement
-set place_density 0.45
+# Every bus to the east banks and the east column crosses the spine between
+# the two bank columns. At a density of 0.45 the netlist with the base-layer
+# revision 2 ID packed the spine more tightly there than that of 1.3 did: the
+# global route left 383 gcell edges over capacity, all horizontal and all at
+# x = 210 to 250 um, and the detailed route ended with 168 violations at that
+# spot, which a second call did not clear. At 0.40 the spine's cells spread
+# out, 260 edges stay over and the route closes.
+set place_density 0.40
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers M2-M7
 set clock_layers M4-M7
