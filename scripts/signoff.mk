@@ -97,6 +97,43 @@ $(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS)): signoff-slack-%: $(BUILD)/des
 	echo "$* slack: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/slack-$*.log)"; \
 	test -n "$$verdict" && test "$$verdict" != "SIGNOFF ERROR" && test $$status -le 1
 
+# Timing record of a speed grade on the build's own layouts, which it does not
+# change: each level's slack run, the flat unit at the grade's period, the
+# worst setup paths of every level and of the flat unit sorted into classes,
+# the port budgets derived again from the times outside that port-budget
+# measured at the build's own period, and synthesis at the grade's period
+# into a build folder of its own, without layout. Missed timing is what it
+# records, so only a missing report or a failed script stops it.
+GRADE_PERIOD_PS_1ghz := 1000
+grade_out = $(BUILD)/grade-$(1)
+grade_paths_env = PLATFORM_DIR=$(OWN_PLATFORM) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) PATHS_SCOPE=level PATHS_TOP=$(2) \
+  PATHS_OUT=$(call grade_out,$(1))/paths/$(2) PATHS_NETLIST=$(SIGNOFF_OUT)/slack-$(2)_$(1)/layout/final.v \
+  PATHS_SPEF=$(SIGNOFF_OUT)/slack-$(2)_$(1)/parasitics/SS.spef PATHS_SDC=constraints/$(2).sdc \
+  $(if $(filter $(SIGNOFF_TOP),$(2)),PATHS_VIEWS="$(foreach level,$(SIGNOFF_PARTITIONS),$(BUILD)/$(level)/$(level)_SS.lib)")
+.PHONY: $(addprefix grade-record-,$(SIGNOFF_GRADES))
+
+$(addprefix grade-record-,$(SIGNOFF_GRADES)): grade-record-%:
+	@rm -rf $(call grade_out,$*)/paths $(call grade_out,$*)/scripts; mkdir -p $(call grade_out,$*)/paths
+	@for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-slack-$${level}_$* || exit 1; done
+	@$(MAKE) --no-print-directory flat-timing OWN_SOURCE=signoff OWN_DIR=$(call grade_out,$*)/scripts \
+	  CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) > $(call grade_out,$*)/flat.txt 2>&1; \
+	cat $(call grade_out,$*)/flat.txt; \
+	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+	  test -s $(call grade_out,$*)/scripts/flat/$$mode/$$corner/summary.txt \
+	    || { echo "grade $*: flat timing gave no summary for $$mode $$corner"; exit 1; }; done; done
+	@$(foreach level,$(SIGNOFF_LEVELS),env $(call grade_paths_env,$*,$(level)) $(TIMING_TOOL) scripts/grade_paths.tcl < /dev/null \
+	  > $(call grade_out,$*)/paths/$(level).log 2>&1 || { tail -n 5 $(call grade_out,$*)/paths/$(level).log; exit 1; };) \
+	env $(call flat_env,SS) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) PATHS_SCOPE=flat PATHS_OUT=$(call grade_out,$*)/paths/flat \
+	  $(TIMING_TOOL) scripts/grade_paths.tcl < /dev/null > $(call grade_out,$*)/paths/flat.log 2>&1 \
+	  || { tail -n 5 $(call grade_out,$*)/paths/flat.log; exit 1; }
+	@python3 scripts/grade_paths.py $(foreach level,$(SIGNOFF_LEVELS),$(level) $(call grade_out,$*)/paths/$(level)) \
+	  flat $(call grade_out,$*)/paths/flat > $(call grade_out,$*)/paths.rst
+	@test -s $(BUDGET_DIR)/func/SS/groups.tsv || $(MAKE) --no-print-directory port-budget OWN_SOURCE=signoff
+	@python3 scripts/grade_budgets.py $(BUDGET_DIR)/func/SS/groups.tsv $(GRADE_PERIOD_PS_$*) > $(call grade_out,$*)/budgets.rst
+	@$(MAKE) --no-print-directory synth-all BUILD=$(call grade_out,$*)/build CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) \
+	  > $(call grade_out,$*)/synth.txt 2>&1 || { tail -n 20 $(call grade_out,$*)/synth.txt; exit 1; }
+	@echo "grade $*: $(call grade_out,$*)/paths.rst, budgets.rst and build/syn"
+
 $(foreach eco,$(ECOS),$(addprefix eco-own-$(eco)-,$(ECO_OWN_STEPS))): eco-own-%:
 	@eco=$$(echo $* | cut -d - -f 1); step=$$(echo $* | cut -d - -f 2-); \
 	$(MAKE) --no-print-directory $$step OWN_SOURCE=signoff \
