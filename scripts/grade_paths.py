@@ -16,7 +16,7 @@ Each path's delay is split into:
   clock     launch clock latency less capture clock latency, less the
             reconvergence credit: what the clock takes from the period
   external  the input or output delay of a port
-The parts and the uncertainty must add up to the period less the slack within
+The parts and the clock uncertainty must add up to the period less the slack within
 1 ps, or the script stops: an unparsed line is no pass.
 
 Classes, first match wins:
@@ -42,12 +42,11 @@ import sys
 PORT_DRIVEN = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\((.+)\)\s*$")
 LABELLED = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+(\S.*)$")
 ARRIVAL = re.compile(r"^\s+(-?[\d.]+)\s+data (arrival|required) time\s*$")
-PARTITIONS = re.compile(r"^(u_bank\d|u_access)/")
+PARTITIONS = re.compile(r"^(u_bank\d|u_access)(/|$)")
 GRANT_INPUTS = re.compile(r"^(src\d_ready|rsp_ready|ar_ready|aw_ready)$")
 GRANT_OUTPUTS = re.compile(r"^(src\d_valid|src\d_bank(\[\d+\])?|rsp_valid|rsp_source(\[\d+\])?|ar_valid|aw_valid)$")
 SPAN_UNITS = re.compile(r"^(u_request_crossbar|u_response_crossbar|u_memory_read|u_memory_write)[./]")
 CLASSES = ["sram gate", "sram access", "lane/vcmd", "axi", "grant loop", "partition port", "span", "within unit"]
-UNCERTAINTY_PS = 35.0
 
 
 def fail(message):
@@ -156,7 +155,7 @@ def split(path):
         fail(f"no launch clock found on {start} to {end}")
     capture = None
     capture_edge = None
-    credit = setup = 0.0
+    credit = setup = uncertainty = 0.0
     last_clock_time = None
     for line in path["required"]["lines"]:
         pin_match = PORT_DRIVEN.match(line)
@@ -175,7 +174,11 @@ def split(path):
             elif label == "clock source latency":
                 last_clock_time = time
             elif label == "clock uncertainty":
-                pass
+                uncertainty += -delay
+            elif label == "max_delay":
+                # a set_max_delay bound that ignores clock latency takes the place of the edge
+                capture_edge = time
+                last_clock_time = time
             elif label == "clock reconvergence pessimism":
                 credit += delay
             elif label in ("library setup time", "clock gating setup time"):
@@ -194,7 +197,7 @@ def split(path):
     clock = (launch - (edge or 0.0)) - (capture - capture_edge) - credit
     cells += setup
     period = capture_edge - (edge or 0.0)
-    total = cells + wires + clock + external + UNCERTAINTY_PS
+    total = cells + wires + clock + external + uncertainty
     if abs((period - total) - path["slack"]) > 1.0:
         fail(f"the parts of {start} to {end} add up to {total:.1f} ps against a period of {period:.1f} "
              f"and a slack of {path['slack']:.1f}")
@@ -225,6 +228,8 @@ def classify(level, path, parts):
         if any(in_partition) and not all(in_partition):
             return "partition port"
         if all(in_partition):
+            if "/" not in start or "/" not in end:
+                return "within unit"
             inner_start, inner_end = start.split("/", 1)[1], end.split("/", 1)[1]
             if inner_start.endswith("u_macro") or "u_macro/" in inner_end:
                 return "sram access"

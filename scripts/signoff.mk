@@ -123,7 +123,7 @@ $(addprefix grade-record-,$(SIGNOFF_GRADES)): grade-record-%:
 	    || { echo "grade $*: flat timing gave no summary for $$mode $$corner"; exit 1; }; done; done
 	@$(foreach level,$(SIGNOFF_LEVELS),env $(call grade_paths_env,$*,$(level)) $(TIMING_TOOL) scripts/grade_paths.tcl < /dev/null \
 	  > $(call grade_out,$*)/paths/$(level).log 2>&1 || { tail -n 5 $(call grade_out,$*)/paths/$(level).log; exit 1; };) \
-	env $(call flat_env,SS) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) PATHS_SCOPE=flat PATHS_OUT=$(call grade_out,$*)/paths/flat \
+	env $(call flat_env,SS) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$*) PATHS_SCOPE=flat PATHS_COUNT=20000 PATHS_OUT=$(call grade_out,$*)/paths/flat \
 	  $(TIMING_TOOL) scripts/grade_paths.tcl < /dev/null > $(call grade_out,$*)/paths/flat.log 2>&1 \
 	  || { tail -n 5 $(call grade_out,$*)/paths/flat.log; exit 1; }
 	@python3 scripts/grade_paths.py $(foreach level,$(SIGNOFF_LEVELS),$(level) $(call grade_out,$*)/paths/$(level)) \
