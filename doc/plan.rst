@@ -2293,6 +2293,125 @@ Limits
   is thinner than in 1.2: +6.4 ps in the bank, whose flow has no timing ECO
   after routing, and +4.0 ps in flat timing at FF.
 
+1 GHz speed grade
+-----------------
+
+Release 1.4 is to close the same block at 1.000 ns at the same SS corner,
+5% OCV and 35 / 8 ps uncertainty, in the same outline, utilization, layers,
+IR, Vt rule and latency in cycles, and to sign the same layouts off at
+850 MHz too. The port delays keep their values in picoseconds (lanes and
+vector command 470 ps, AXI4 590 ps), because they are the neighbours' logic
+and wire. The constraints take the period from each grade's configuration,
+so one set of files times both grades. This section is written from the
+1 GHz timing record of main's 850 MHz layouts (runs bank-1g, access-1g,
+top-1g and flat-1g, in the run record of 2026-12-24 on 1 GHz timing). No fix
+below is made yet.
+
+Where 1 GHz fails
+~~~~~~~~~~~~~~~~~
+
+At 1.000 ns the layouts of 850 MHz miss by 105.9 ps in the bank, 96.3 ps in
+the access partition and 73.1 ps at the top alone, and by 106.2 ps flat,
+with 4,146 of 137,508 endpoints failing. Hold does not move. The failing
+paths fall into few classes:
+
+========================================= ========= ======= ============================================
+Class                                     Worst     Levels  Cause
+========================================= ========= ======= ============================================
+SRAM access into the tag compare          -106 ps   18      tag macro (240 ps) and 19-bit compare feed
+                                                            the enables of the pending-write and replay
+                                                            tables in the same cycle; 152 ps of clock
+                                                            between the gated macro clock (265 ps) and
+                                                            the capturing gates near the root (101 ps)
+within the access partition               -97 ps    18      return buffer lane mask through the lane
+                                                            select into the lane return data
+lane and vector command inputs            -75 ps    12      470 ps at the port, the strip and the
+                                                            partition's lane input logic
+AXI4 inputs                               -63 ps    6       590 ps at the port into the write station's
+                                                            gate enable
+partition ports and grant loops           -17 ps    6-20    response grant between banks, request grant
+                                                            (``src*_ready``)
+SRAM clock-gate enables                   +1.8 ps   9       meet, with no margin
+crossbar and station spans                +37 ps    10      meet
+========================================= ========= ======= ============================================
+
+Derived again from the times outside that the top measures, with the 30 ps
+margin of the rule in Port budgets, seven groups can't fit in both grades:
+the bank's ``req_ready`` (short by 11 ps), the response grant loop (41 ps),
+the lane and vector command inputs (114 ps), the request grant loop (47 ps
+out, 22 ps in) and the returns (22 ps). A share that fits at 1 GHz also fits
+at 850 MHz, since every time outside is fixed in picoseconds.
+
+Fixes at their causes
+~~~~~~~~~~~~~~~~~~~~~
+
+=============================================== =================================== ==========================
+Fix                                             Cause                               Expected gain
+=============================================== =================================== ==========================
+restructure the pending-write and replay        tag compare in the same cycle as    about 100 ps on the bank's
+capture: load ``stored_data`` and open the      the entry enables (SRAM access      worst class: the compare
+entry gates on the request alone, and let the   class, 726 endpoints)               and its 5 to 6 levels
+compare's result mark the entry valid one                                           leave the enable path
+cycle later, where it is already registered
+retime the access return select: register the   lane mask to lane return data,      60 to 100 ps on the access
+decoded lane select with the mask, one stage    18 levels in one cycle              partition's worst class
+ahead, in the return buffer
+a stage on the refill path, between the         refill takes 6 of its 8 cycles      frees the refill and
+refill broadcast station and the bank's fill                                        ``r_*`` inputs; no cycle
+register (6 to 7 cycles)                                                            on any hit path
+SLVT swap by slack and sizing                   global-route trials reach +6.6,     30 to 80 ps on paths
+                                                -4.2 and -83 ps at 11.4%, 6.0% and  inside a unit, at 11% to
+                                                11.8% SLVT                          13% SLVT against 32%
+feed the tag macros' clock gates one level      the gated macro clock lands 164 ps  up to 40 ps on the SRAM
+earlier in the tree, with the useful skew       after the capturing gates           class; bounded to 40 ps
+bounded to 40 ps                                                                    of skew, with its hold
+                                                                                    cost on the macros'
+                                                                                    inputs at FF (they need
+                                                                                    about 50 ps of hold)
+new budgets: lanes in 56%, out 54%; returns     times outside fixed in picoseconds  fits 20 of 27 groups as
+24%; ``req_ready`` 50%, held by moving the                                          they are; the seven above
+request station's ready register into the                                           need the RTL changes
+bank edge region; the grant loops split anew                                        beside them
+(valid 15%, top 45%, ready 40%)
+=============================================== =================================== ==========================
+
+No stage may go on the vector-load hit path (27 of its 27 cycles) or on the
+load hit, which shares the bank pipeline with it (9 of 11). The stage on the
+refill path is the only latency change weighed, and it keeps the critical
+beat at 7 of its 8 cycles. The pending-write change keeps function: the
+entry's data is taken on every write request at the tag stage and only
+counts once the registered compare marks it, so a miss that is replayed or
+a hit under a flush sees the same entry contents as today; the bench's
+hazard and replay tests are the ones to run it against, and a case they
+reach rarely (two writes to one entry in consecutive cycles with the second
+missing) needs a named test first.
+
+The lane inputs are the hardest group. 470 ps at the port, up to 32 ps of
+port strip and the gap to the partition's mean clock leave 405 ps inside the
+access partition at a 56% share, against 519 ps that the lane input logic
+takes now. That needs the lane request's first stage to hold no more than a
+register and a mux (the input register of the load-hit table's edge 1), so
+that the bank select and ordering checks of edge 2 take the rest.
+
+Which level can close
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``vmu_bank`` can close at 1 GHz inside its outline. Its synthesized area
+  does not grow at 1.000 ns (it starts at 52.4%), its global-route trial
+  reached +6.6 ps at 11.4% SLVT for 12 um2, and the SRAM class needs the
+  pending-write restructuring, which moves no cycle. ``req_ready`` and the
+  response grant loop need the new budgets.
+* ``vmu_access`` can't close inside its outline with its present lane input
+  logic. It starts at 57.9% against 59% on a die of 8,168 of 8,170 um2, and
+  its trial already grew 19 of the 24 um2 of room at the old lane budget of
+  48%; at the 56% that the port delay forces, the lane inputs are 114 ps
+  short, which Vt and sizing can't give within 5 um2. It needs the lane
+  request restructuring and the return select retiming first, and then fits.
+* ``ormer_vmu`` can close once the partitions' budgets move. Its own spans
+  meet (+37 ps), and its misses are the port-facing inputs (lanes, AXI4) and
+  the grant loops, which the budget and grant changes above address; its
+  trial used 11.8% SLVT.
+
 Protocol models
 ---------------
 
