@@ -14,7 +14,10 @@ Rows R34 to R46 come from a review of the plan's section Spare cells and
 metal-only ECO, against the requirements, the interface and that section
 alone. Rows R47 to R56 come from a review of the section Power and area
 recovery with the RTL, constraint and flow changes behind it, against the
-requirements and the interface. Every fix below is now in the plan.
+requirements and the interface. Rows R57 to R64 come from a review of the
+section 1 GHz speed grade and its run record, against the requirements, the
+1 GHz limits and the interface. Every fix below is now in the plan; the
+1 GHz fixes themselves are not yet made.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -575,3 +578,43 @@ models and their broken copies passed.
      - One table of the draft section did not build.
      - Fixed before the section was committed.
      - ``python3 -m docutils`` on the plan.
+   * - R57
+     - high
+     - The pending-write fix opened the entry gates on the request alone and set valid a cycle later, so the next cycle's free index, near match, forward, empty and squash checks would see stale state; back-to-back store beats would take the same entry.
+     - A staged entry with a reserved bit that every check of the next cycle counts; folds into valid entries stay on the compare path. Its area (about 50 um2) is given.
+     - Not yet tested: named tests for two stores in a row, a store then a load of its row, a store then a flush and a replay with a younger request behind it are required before the change.
+   * - R58
+     - high
+     - Three bank groups (``req_*`` in, ``rsp_slot``/``rsp_data`` out, ``w_ready``/``b_*`` in) need larger shares at 1 GHz but were left out, and would fail ``make port-budget``.
+     - Every share that moves is listed with its 1 GHz share and the inner time it leaves at 850 MHz.
+     - Run record of 1 GHz timing, budget table (script output).
+   * - R59
+     - high
+     - The lane share of 56% and the grant-loop split were offered as budgets, but one constraint file times both grades: 56% leaves 482 ps inside at 850 MHz against 519 ps used, and no split fits loops that need 1,041 and 1,022 ps.
+     - These groups are stated to land only with RTL changes; the grant loops are open with no fix yet.
+     - None yet.
+   * - R60
+     - medium
+     - A stage on the refill path was proposed with no failing refill path in the record, spending the cycle kept for a placement station, with skid and MSHR cases unanalysed.
+     - Dropped, with the reason.
+     - Run record (``r_*`` groups +247 and +277 ps flat).
+   * - R61
+     - medium
+     - The top was said to close once budgets move, but its AXI4 inputs miss by 63 ps inside the top with no fix.
+     - The top is stated as not closable yet, with the AXI4 path named.
+     - Run record, top-1g.
+   * - R62
+     - medium
+     - The useful-skew fix gave its hold cost on the macros' inputs; clocking the macros earlier costs setup into them and hold on the paths capturing their outputs, and takes setup from their own gate enables (+1.7 ps).
+     - Direction corrected, with the gate enables and the thin hold (+6.4 ps bank, +6.5 ps flat against the 10 ps margin) counted.
+     - None yet.
+   * - R63
+     - medium
+     - The access partition was said to fit after the lane changes, without the area of a registered lane select and with the store-gather input (``lane*_vsd_valid``) not covered.
+     - Area estimated (about 17 um2 of 24, 19 already used by the trial), the store-gather input named as open, and the access partition stated as not closable inside its outline as planned.
+     - None yet.
+   * - R64
+     - low
+     - Class figures did not match the record (partition ports -36.1 ps, not -17; the bank's within-unit class missing; 164 ps of clock gap against 152 after the reconvergence credit), and gains were not marked as estimates.
+     - Class table corrected and completed; the gains column says estimate.
+     - ``python3 -m docutils`` on the plan; run record of 1 GHz timing.

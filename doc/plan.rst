@@ -2305,112 +2305,147 @@ and wire. The constraints take the period from each grade's configuration,
 so one set of files times both grades. This section is written from the
 1 GHz timing record of main's 850 MHz layouts (runs bank-1g, access-1g,
 top-1g and flat-1g, in the run record of 2026-12-24 on 1 GHz timing). No fix
-below is made yet.
+below is made yet, and the gains are estimates.
 
 Where 1 GHz fails
 ~~~~~~~~~~~~~~~~~
 
 At 1.000 ns the layouts of 850 MHz miss by 105.9 ps in the bank, 96.3 ps in
 the access partition and 73.1 ps at the top alone, and by 106.2 ps flat,
-with 4,146 of 137,508 endpoints failing. Hold does not move. The failing
-paths fall into few classes:
+with 4,146 of 137,508 endpoints failing. Hold does not change on these
+layouts. The failing paths fall into these classes (worst of the levels;
+flat for the bank copies):
 
 ========================================= ========= ======= ============================================
 Class                                     Worst     Levels  Cause
 ========================================= ========= ======= ============================================
-SRAM access into the tag compare          -106 ps   18      tag macro (240 ps) and 19-bit compare feed
+SRAM access into the tag compare (bank)   -106 ps   18      tag macro (240 ps) and 19-bit compare feed
                                                             the enables of the pending-write and replay
-                                                            tables in the same cycle; 152 ps of clock
-                                                            between the gated macro clock (265 ps) and
-                                                            the capturing gates near the root (101 ps)
+                                                            tables in the same cycle; the gated macro
+                                                            clock (265 ps) lands 164 ps after the
+                                                            capturing gates near the root (101 ps), 152
+                                                            ps after the reconvergence credit
 within the access partition               -97 ps    18      return buffer lane mask through the lane
                                                             select into the lane return data
+within the bank                           -88 ps    25      fill owner into the request stage
+                                                            (``u_fill.owner`` to ``s4_request``)
 lane and vector command inputs            -75 ps    12      470 ps at the port, the strip and the
-                                                            partition's lane input logic
-AXI4 inputs                               -63 ps    6       590 ps at the port into the write station's
-                                                            gate enable
-partition ports and grant loops           -17 ps    6-20    response grant between banks, request grant
+                                                            partition's lane and store-gather input
+                                                            logic (``lane*_vsd_valid`` to
+                                                            ``u_store.owed``)
+AXI4 inputs (top)                         -63 ps    6       590 ps at the port into the write station's
+                                                            gate enable (``axi_wready``)
+partition ports                           -36 ps    11-17   access returns into the pointer gates
+                                                            (-36.1), top request station (-21.7)
+grant loops                               -17 ps    6-20    response grant between banks, request grant
                                                             (``src*_ready``)
-SRAM clock-gate enables                   +1.8 ps   9       meet, with no margin
+SRAM clock-gate enables                   +1.7 ps   9       meet, with no margin
 crossbar and station spans                +37 ps    10      meet
 ========================================= ========= ======= ============================================
 
+Port budgets in both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Derived again from the times outside that the top measures, with the 30 ps
-margin of the rule in Port budgets, seven groups can't fit in both grades:
-the bank's ``req_ready`` (short by 11 ps), the response grant loop (41 ps),
-the lane and vector command inputs (114 ps), the request grant loop (47 ps
-out, 22 ps in) and the returns (22 ps). A share that fits at 1 GHz also fits
-at 850 MHz, since every time outside is fixed in picoseconds.
+margin of the rule in Port budgets, each group needs the share below at
+1 GHz. A share is a fraction of the period, so one share must hold the time
+outside at 1,000 ps and leave the partition's inner path its time at both
+periods. The times outside are fixed in picoseconds, so 1 GHz sets the
+share, and the inner time is then checked at 850 MHz too.
+
+================================= ======== ========== ============ ===================================
+Group                             Share    1 GHz      850 MHz      Verdict
+                                  now      share      inside left
+================================= ======== ========== ============ ===================================
+bank ``req_*`` in                 55%      57%        471 ps       fits (322 ps used)
+bank ``rsp_slot``, ``rsp_data``   65%      69%        330 ps       fits (235 ps used)
+bank ``w_ready``, ``b_*`` in      50%      54%        506 ps       fits (416 ps used)
+access returns in                 20%      24%        859 ps       fits at 850 MHz; 22 ps short at
+                                                                   1 GHz (747 ps used, 725 left)
+bank ``req_ready`` out            50%      50%        553 ps       11 ps short at 1 GHz
+access lanes in                   48%      56%        482 ps       short in both grades (519 ps used)
+response grant loop               80/60%   no split   no split     loop needs 1,041 ps with margin
+request grant loop                80/60%   no split   no split     loop needs 1,022 ps with margin
+every other group                 as now   fits       fits         both grades
+================================= ======== ========== ============ ===================================
+
+Every group whose share grows must move in the partition's constraints and
+the top's at once, and ``make port-budget`` then checks both grades. The
+lanes, ``req_ready``, the returns and both grant loops land only with RTL
+changes: no budget alone fits them.
 
 Fixes at their causes
 ~~~~~~~~~~~~~~~~~~~~~
 
 =============================================== =================================== ==========================
-Fix                                             Cause                               Expected gain
+Fix                                             Cause                               Expected gain (estimate)
 =============================================== =================================== ==========================
-restructure the pending-write and replay        tag compare in the same cycle as    about 100 ps on the bank's
-capture: load ``stored_data`` and open the      the entry enables (SRAM access      worst class: the compare
-entry gates on the request alone, and let the   class, 726 endpoints)               and its 5 to 6 levels
-compare's result mark the entry valid one                                           leave the enable path
-cycle later, where it is already registered
-retime the access return select: register the   lane mask to lane return data,      60 to 100 ps on the access
-decoded lane select with the mask, one stage    18 levels in one cycle              partition's worst class
-ahead, in the return buffer
-a stage on the refill path, between the         refill takes 6 of its 8 cycles      frees the refill and
-refill broadcast station and the bank's fill                                        ``r_*`` inputs; no cycle
-register (6 to 7 cycles)                                                            on any hit path
+a staged entry in the pending-write and replay  tag compare in the same cycle as    about 100 ps on the
+tables: a new write's data and a reserved bit   the entry enables (SRAM access      bank's worst class for
+are taken on the request at the tag stage, and  class, 726 endpoints)               allocations; folds into
+every check of the next cycle (free index,                                          valid entries stay on
+near match, forward, empty, squash behind a                                         the compare path
+replay) counts the reserved entry; the
+registered compare confirms or frees it
+retime the access return select: register the   lane mask to lane return data,      60 to 100 ps on the
+decoded lane select with the mask, one stage    18 levels in one cycle              access partition's
+ahead, in the return buffer                                                         worst class
+move the fill owner compare out of the request  fill owner into ``s4_request``, 25  most of the bank's
+stage into the fill register's cycle            levels                              within-unit class
 SLVT swap by slack and sizing                   global-route trials reach +6.6,     30 to 80 ps on paths
                                                 -4.2 and -83 ps at 11.4%, 6.0% and  inside a unit, at 11% to
                                                 11.8% SLVT                          13% SLVT against 32%
 feed the tag macros' clock gates one level      the gated macro clock lands 164 ps  up to 40 ps on the SRAM
 earlier in the tree, with the useful skew       after the capturing gates           class; bounded to 40 ps
-bounded to 40 ps                                                                    of skew, with its hold
-                                                                                    cost on the macros'
-                                                                                    inputs at FF (they need
-                                                                                    about 50 ps of hold)
-new budgets: lanes in 56%, out 54%; returns     times outside fixed in picoseconds  fits 20 of 27 groups as
-24%; ``req_ready`` 50%, held by moving the                                          they are; the seven above
-request station's ready register into the                                           need the RTL changes
-bank edge region; the grant loops split anew                                        beside them
-(valid 15%, top 45%, ready 40%)
+bounded to 40 ps                                                                    of skew
+new budgets as in the table above               times outside fixed in picoseconds  fits the groups marked
+                                                                                    fits
 =============================================== =================================== ==========================
 
-No stage may go on the vector-load hit path (27 of its 27 cycles) or on the
-load hit, which shares the bank pipeline with it (9 of 11). The stage on the
-refill path is the only latency change weighed, and it keeps the critical
-beat at 7 of its 8 cycles. The pending-write change keeps function: the
-entry's data is taken on every write request at the tag stage and only
-counts once the registered compare marks it, so a miss that is replayed or
-a hit under a flush sees the same entry contents as today; the bench's
-hazard and replay tests are the ones to run it against, and a case they
-reach rarely (two writes to one entry in consecutive cycles with the second
-missing) needs a named test first.
+Each fix has a cost to weigh:
 
-The lane inputs are the hardest group. 470 ps at the port, up to 32 ps of
-port strip and the gap to the partition's mean clock leave 405 ps inside the
-access partition at a 56% share, against 519 ps that the lane input logic
-takes now. That needs the lane request's first stage to hold no more than a
-register and a mux (the input register of the load-hit table's edge 1), so
-that the bank select and ordering checks of edge 2 take the rest.
+* The staged entry adds one entry of stored data and its flags to each
+  table, about 150 flops or 50 um2 in the pending-write table, against a
+  bank room of about one point (127 um2). Two stores in a row, a store then
+  a load of its row, a store then a flush marker, and a replay with a
+  younger request behind it must each get a named bench test before the
+  change, because the bench reaches some of them rarely.
+* Clocking the tag macros earlier eases setup on the paths that start at
+  the macros, but takes the same time from the paths into the macros
+  (address and data setup) and from the enables of their own clock gates,
+  which meet by 1.7 ps now. It costs hold on the paths that capture the
+  macro outputs. Hold in the bank is +6.4 ps at sign-off and +6.5 ps flat at
+  FF against the 10 ps repair margin, and SLVT cells take hold slack too.
+* The registered lane select costs about 50 flops in the return buffer, about
+  17 um2 of the access partition's 24 um2 of room, of which the 1 GHz trial
+  already used 19 um2 for sizing. The lane's first stage keeps the
+  return-queue slot allocation and the command tag, so ``req_ready`` and the
+  ordering rules of the ports do not change.
+
+No stage goes on the vector-load hit path (27 of its 27 cycles) or on the
+load hit, which shares the bank pipeline with it (9 of 11). A stage on the
+refill path (6 of its 8 cycles) was weighed and is not proposed: no refill
+path fails at 1 GHz (the ``r_*`` groups keep +247 and +277 ps flat), and it
+would spend the cycle that the refill keeps for a placement station, hold
+one more beat in the refill skid and move the MSHR's append window.
 
 Which level can close
 ~~~~~~~~~~~~~~~~~~~~~
 
-* ``vmu_bank`` can close at 1 GHz inside its outline. Its synthesized area
-  does not grow at 1.000 ns (it starts at 52.4%), its global-route trial
-  reached +6.6 ps at 11.4% SLVT for 12 um2, and the SRAM class needs the
-  pending-write restructuring, which moves no cycle. ``req_ready`` and the
-  response grant loop need the new budgets.
-* ``vmu_access`` can't close inside its outline with its present lane input
-  logic. It starts at 57.9% against 59% on a die of 8,168 of 8,170 um2, and
-  its trial already grew 19 of the 24 um2 of room at the old lane budget of
-  48%; at the 56% that the port delay forces, the lane inputs are 114 ps
-  short, which Vt and sizing can't give within 5 um2. It needs the lane
-  request restructuring and the return select retiming first, and then fits.
-* ``ormer_vmu`` can close once the partitions' budgets move. Its own spans
-  meet (+37 ps), and its misses are the port-facing inputs (lanes, AXI4) and
-  the grant loops, which the budget and grant changes above address; its
-  trial used 11.8% SLVT.
+* ``vmu_bank`` can close at 1 GHz inside its outline if the staged entry
+  fits its room. Its synthesized area does not grow at 1.000 ns (it starts
+  at 52.4%), and its global-route trial reached +6.6 ps at 11.4% SLVT for
+  12 um2. ``req_ready`` and the response grant loop stay open until the
+  grant loop has a fix.
+* ``vmu_access`` can't close inside its outline as planned. It starts at
+  57.9% against 59% on a die of 8,168 of 8,170 um2, its trial already grew
+  19 of the 24 um2 of room at the old lane budget, and the registered lane
+  select needs about 17 um2 more. The lane inputs are short in both grades,
+  and the store-gather input (``lane*_vsd_valid``) has no fix yet.
+* ``ormer_vmu`` can't close yet. Its own spans meet (+37 ps), but the AXI4
+  inputs miss by 63 ps inside the top (``axi_wready`` into the write
+  station's gate enable) with no fix so far, and the grant loops need one.
+  Its trial used 11.8% SLVT.
 
 Protocol models
 ---------------
