@@ -2303,7 +2303,7 @@ IR, Vt rule and latency in cycles, and to sign the same layouts off at
 vector command 470 ps, AXI4 590 ps), because they are the neighbours' logic
 and wire. The constraints take the period from each grade's configuration,
 so one set of files times both grades. This section is written from the
-1 GHz timing record of main's 850 MHz layouts (runs bank-1g, access-1g,
+1 GHz timing record of main's 850 MHz layouts (runs bank-1g, acc-1g,
 top-1g and flat-1g, in the run record of 2026-12-24 on 1 GHz timing). No fix
 below is made yet, and the gains are estimates.
 

@@ -16,7 +16,7 @@ What was run
   (b8cb5ff), and the top's differ by the ID and the top's placement density.
 * ``make grade-record-1ghz`` at 9f3f09d and its follow-up commit: the
   1 GHz configuration of each level with ``--only slack`` in a folder of its
-  own (runs bank-1g, access-1g, top-1g), flat timing of the whole unit at
+  own (runs bank-1g, acc-1g, top-1g), flat timing of the whole unit at
   1.000 ns with the ports at 470 and 590 ps (run flat-1g), the worst setup
   path of each endpoint sorted into classes (scripts/grade_paths.tcl and
   grade_paths.py), the port budgets derived again
@@ -25,7 +25,7 @@ What was run
   first pass sorted only 3,251 (now the target's setting).
 * Trials at the global route (not committed layouts): stage 6 of each level
   run again from its stage-5 database of main with ``CLK_PERIOD_PS`` = 1000
-  (runs bank-g1k, access-g1k, top-g1k). These decide nothing for 850 MHz;
+  (runs bank-g1k, acc-g1k, top-g1k). These decide nothing for 850 MHz;
   they show what repair can reach at 1 GHz.
 * Power of the bank at 1 GHz: ``signoff run signoff/vmu_bank_1ghz.toml
   --only power`` in a folder of its own.
@@ -37,7 +37,7 @@ Slack at 1.000 ns, SS, func
 Level               WNS         TNS        Failing endpoints        Source
 =================== =========== ========== ======================== =========
 ``vmu_bank``        -105.9 ps   -45.09 ns  923 of 23,104            bank-1g
-``vmu_access``      -96.3 ps    -12.84 ns  350 of 28,586            access-1g
+``vmu_access``      -96.3 ps    -12.84 ns  350 of 28,586            acc-1g
 ``ormer_vmu`` alone -73.1 ps    -1.81 ns   42 of 18,508             top-1g
 whole unit, flat    -106.2 ps   -201.08 ns 4,146 of 137,508         flat-1g
 =================== =========== ========== ======================== =========

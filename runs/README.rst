@@ -95,6 +95,18 @@ r13-bank  vmu_bank    3e489d0  release        +67.3    0      +6.4    0        0
 r13-acc   vmu_access  3e489d0  release        +38.2    0      +8.8    0        0         6,126 (77.0%)     ``2026-12-24-release-1.3.rst``
 r13-top   ormer_vmu   3e489d0  release        +102.2   0      +8.8    0        0         4,029 (72.2%)     ``2026-12-24-release-1.3.rst``
 r121-eco  ormer_vmu   3e79f99  release (ECO)  +55.8    0      +16.0   0        0         5,296 (73.6%)     ``2026-12-24-release-1.2.1.rst``
+top-d1    ormer_vmu   f1ba467  7_route        (-63.4)  (-113) (+4.3)  383 edg  168       (72.2%)           ``2026-12-24-timing-1ghz.rst`` (new ID, density 0.45)
+top-d2    ormer_vmu   f1ba467  7_route        (+0.8)   0      (-17.1) 260 edg  0         (72.2%)           ``2026-12-24-timing-1ghz.rst`` (density 0.40)
+bank-11   vmu_bank    f1ba467  sign-off       +67.3    0      +6.4    0        0         4,578 (60.5%)     ``2026-12-24-timing-1ghz.rst``
+access-13 vmu_access  b8cb5ff  sign-off       +38.1    0      +8.8    0        0         6,124 (76.9%)     ``2026-12-24-timing-1ghz.rst``
+top-11    ormer_vmu   b8cb5ff  sign-off       +102.9   0      +7.5    242 edg  0         4,153 (72.1%)     ``2026-12-24-timing-1ghz.rst``
+bank-1g   vmu_bank    9f3f09d  slack, 1 GHz   -105.9   -45090 +6.4                                         ``2026-12-24-timing-1ghz.rst``
+acc-1g    vmu_access  9f3f09d  slack, 1 GHz   -96.3    -12840 +8.8                                         ``2026-12-24-timing-1ghz.rst``
+top-1g    ormer_vmu   9f3f09d  slack, 1 GHz   -73.1    -1810  +7.5                                         ``2026-12-24-timing-1ghz.rst``
+flat-1g   flat        9f3f09d  flat, 1 GHz    -106.2   -2e5   +6.5                                         ``2026-12-24-timing-1ghz.rst``
+bank-g1k  vmu_bank    f1ba467  6_global_route (+6.6)   0      (+10.0)          no route  (61%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
+acc-g1k   vmu_access  b8cb5ff  6_global_route (-4.2)   (-5)   (+9.9)           no route  (77%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
+top-g1k   ormer_vmu   b8cb5ff  6_global_route (-83.1)  (-8e4) (+6.4)  220 edg  no route  (72%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off

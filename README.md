@@ -16,11 +16,69 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures of the layouts of runs bank-10, access-12 and top-10 (release 1.3),
-drawn from the builds of 94d432b. The placed pictures beside them come
+pictures of main's layouts (runs bank-11, access-13 and top-11), drawn
+from the builds of b8cb5ff. The placed pictures beside them come
 from the same builds; the spare groups show as small blocks of cells in the
 columns, the spine and the strips of the top. The changed top of release
 1.2.1 (run eco-1) is runs/ormer_vmu-metal1-routed.png.
+
+## Main: the next base and the 1 GHz record
+
+Main holds the next base, unreleased. Its ID reads 32'h564D_0200
+(base-layer revision 2), so that a metal-only change on it can't read
+1.2.1's 32'h564D_0101; the interface lists every ID with its release, base
+and grades (doc/interface.rst, section Registers). The `clk` period is now a
+setting of the speed grade: the constraints read `CLK_PERIOD_PS`, which the
+build takes from flow/settings/grade.mk (1176) and each sign-off
+configuration gives as a mode variable. signoff/NAME.toml times 850 MHz and
+signoff/NAME_1ghz.toml 1 GHz, both over the implementation part in
+signoff/NAME.common.toml, and the 1 GHz runs use a design description that
+make generates from designs/NAME.json with the clock and every bench run at
+1.000 ns.
+
+Main's layouts are signed off at 850 MHz by runs bank-11, access-13 and
+top-11, all SIGNOFF PASS, at b8cb5ff. Rebuilt with the new ID, the bank
+and access netlists, DEF and GDS came out byte for byte those of 1.3
+(f1ba467). Three flow changes then followed, each for a fault that the
+rebuild showed (b8cb5ff):
+
+- With the new netlist the top's spine crossing between the bank columns
+  overflowed at the global route (383 gcell edges) and the route ended with
+  168 violations. The top now places at a density of 0.40 in place of 0.45.
+- The detailed route is called again while violations are left (up to three
+  calls), and the stage fails if any remain.
+- The timing ECO read the constraints before the parasitics, so its port
+  budgets counted from another register than sign-off's; at the top 240
+  input ports met hold in the flow and missed it at sign-off by up to 16 ps.
+  It now reads them after, as sign-off does. The access partition's ECO
+  changed with it (GDS digest `fb3a69ae...`, setup +38.1 ps, hold +8.8 ps);
+  the bank has no ECO and stays as in 1.3.
+
+| Figure (850 MHz, main) | vmu_bank | vmu_access | ormer_vmu | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-11, access-13, top-11 |
+| Setup WNS, SS | +67.3 ps | +38.1 ps | +102.9 ps | sign-off |
+| Hold WNS, FF | +6.4 ps | +8.8 ps | +7.5 ps | sign-off |
+| Power (TT, workload) | 18.7 mW | 5.9 mW | 86.5 mW | sign-off |
+| Cell area | 4,578 um2 | 6,124 um2 | 4,153 um2 (72.1%) | sign-off |
+| Flat timing func SS setup / FF hold | | | +69.8 / +6.5 ps, shift passes | `make flat-timing` |
+| Port budget | | | 54 groups, 0 problems | `make port-budget` |
+| IR drop, worse rail | 0.22% | 0.17% | 1.03% | sign-off |
+
+The top's cell area is 124 um2 above 1.3's (4,029 um2), within its goal of
+5,296 um2: the lower placement density and 53 more hold buffers. Scan shift,
+port skew, the floorplan, scan, Vt and spare checks and the clock report
+pass on these runs (SLVT 4.5%, 10.3% and 7.2%; top spare reach 18.4 um).
+
+The 1 GHz timing record of these layouts (runs/2026-12-24-timing-1ghz.rst,
+`make grade-record-1ghz`) finds them 105.9 ps short in the bank, 96.3 ps in
+the access partition, 73.1 ps at the top alone and 106.2 ps flat, with
+hold unchanged. The worst classes are the tag SRAM through the compare into
+the pending-write enables, the access partition's return select, the lane
+and AXI4 inputs and the grant loops. Seven port groups can't fit their
+budgets in both grades without a change. The plan's section 1 GHz speed
+grade gives each fix at its cause; none is made yet. The bank at 1 GHz
+draws 21.8 mW on its workload at 1.000 ns.
 
 ## Release 1.3
 
@@ -140,9 +198,14 @@ Open or weak, as found:
   (13% to 23% of cycles). At one access a cycle the SRAM clock gates would
   save nothing, and a real macro that gates its own clock would gain little
   from them. The fakeram views charge clock energy on every edge.
-- The ID register reads 32'h564D_0100 in 1.3, as in 1.0 to 1.2, because the
-  bench expects that value, so software can't tell 1.3 from the earlier
-  bases by it.
+- The ID register reads 32'h564D_0100 in 1.0 to 1.3, so software can't tell
+  those bases apart by it. Main reads 32'h564D_0200.
+- 1 GHz is not closed at any level (runs/2026-12-24-timing-1ghz.rst). Only
+  the slack check was run at 1 GHz, and power for the bank alone.
+- The top's spine crossing between the bank columns sits at the edge of its
+  routing capacity: at a density of 0.40 the global route still leaves 242
+  gcell edges over, all horizontal at x = 210 to 250 um, and the first route
+  call left one short that the second cleared.
 - Crosstalk is not analysed at any level: the router's cures on nets into
   and over hardened blocks are off, and only the kit's slew and load limits
   hold those nets.
