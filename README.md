@@ -78,7 +78,8 @@ the pending-write enables, the access partition's return select, the lane
 and AXI4 inputs and the grant loops. Seven port groups can't fit their
 budgets in both grades without a change. The plan's section 1 GHz speed
 grade gives each fix at its cause; none is made yet. The bank at 1 GHz
-draws 21.8 mW on its workload at 1.000 ns.
+draws 21.8 mW on its workload at 1.000 ns. CI (`.ci/run`) passed all nine
+steps on a clean clone of 9210bf6 in 969 s.
 
 ## Release 1.3
 
