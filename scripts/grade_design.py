@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Design description of a speed grade, generated from the committed one.
 
-    grade_design.py designs/LEVEL.json PERIOD_NS OUT.json
+    grade_design.py designs/LEVEL.json PERIOD_PS OUT.json
 
 The grade's description differs only in the core clock: clk takes the grade's
 period and target, and every bench run gets +period_ns, so that the bench, the
@@ -18,9 +18,9 @@ def main(argv):
     if len(argv) != 4:
         sys.exit(__doc__)
     source, period_text, target = argv[1:]
-    period = float(period_text)
+    period = float(period_text) / 1000.0
     if not 0 < period < 100:
-        sys.exit(f"grade_design: {period_text} is no period in ns")
+        sys.exit(f"grade_design: {period_text} is no period in ps")
     with open(source) as stream:
         design = json.load(stream)
     clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == "clk"]

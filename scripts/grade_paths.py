@@ -100,6 +100,19 @@ def parse(report):
         yield {"start": start, "end": end, "slack": slack, "arrival": arrival, "required": required}
 
 
+def read_line(line, start, end):
+    """One line of a path section: a pin with its cell, or a labelled time."""
+    pin_match = PORT_DRIVEN.match(line)
+    if pin_match:
+        delay, time, _, pin, cell = pin_match.groups()
+        return "pin", float(delay), float(time), pin, cell
+    label_match = LABELLED.match(line)
+    if label_match:
+        label = re.sub(r"^[\^v] +", "", label_match.group(3))
+        return "label", float(label_match.group(1)), float(label_match.group(2)), label, None
+    fail(f"unparsed line in {start} to {end}: {line}")
+
+
 def split(path):
     start, end = path["start"], path["end"]
     cells = wires = external = 0.0
@@ -110,11 +123,9 @@ def split(path):
     edge = None
     data = False
     for line in path["arrival"]["lines"]:
-        pin_match = PORT_DRIVEN.match(line)
-        label_match = LABELLED.match(line)
-        if pin_match:
-            delay, time, _, pin, cell = pin_match.groups()
-            delay, time = float(delay), float(time)
+        kind, delay, time, name, cell = read_line(line, start, end)
+        if kind == "pin":
+            pin = name
             instance = instance_of(pin)
             if not data:
                 if pin.startswith(start + "/") or (pin == start and cell == "in"):
@@ -137,9 +148,8 @@ def split(path):
             if "/" in pin and not PARTITIONS.match(pin) and instance != start and pin != end:
                 through_top = True
             previous_instance = instance
-        elif label_match:
-            delay, time, label = float(label_match.group(1)), float(label_match.group(2)), label_match.group(3)
-            label = re.sub(r"^[\^v] +", "", label)
+        else:
+            label = name
             if label.startswith("clock ") and "edge" in label:
                 edge = time
             elif label == "clock source latency":
@@ -149,8 +159,6 @@ def split(path):
                 external += delay
             else:
                 fail(f"unparsed line in {start} to {end}: {line}")
-        else:
-            fail(f"unparsed line in {start} to {end}: {line}")
     if launch is None:
         fail(f"no launch clock found on {start} to {end}")
     capture = None
@@ -158,16 +166,13 @@ def split(path):
     credit = setup = uncertainty = 0.0
     last_clock_time = None
     for line in path["required"]["lines"]:
-        pin_match = PORT_DRIVEN.match(line)
-        label_match = LABELLED.match(line)
-        if pin_match:
-            delay, time, _, pin, cell = pin_match.groups()
-            last_clock_time = float(time)
-            if capture is None and (pin.startswith(end + "/")):
-                capture = float(time)
-        elif label_match:
-            delay, time, label = float(label_match.group(1)), float(label_match.group(2)), label_match.group(3)
-            label = re.sub(r"^[\^v] +", "", label)
+        kind, delay, time, name, _ = read_line(line, start, end)
+        if kind == "pin":
+            last_clock_time = time
+            if capture is None and name.startswith(end + "/"):
+                capture = time
+        else:
+            label = name
             if label.startswith("clock ") and "edge" in label:
                 capture_edge = time
                 last_clock_time = time
@@ -188,8 +193,6 @@ def split(path):
                 capture = last_clock_time if capture is None else capture
             else:
                 fail(f"unparsed line in {start} to {end}: {line}")
-        else:
-            fail(f"unparsed line in {start} to {end}: {line}")
     if capture is None:
         capture = last_clock_time
     if capture_edge is None or capture is None:

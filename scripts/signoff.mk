@@ -55,7 +55,12 @@ signoff:
 SIGNOFF_ECOS := $(addprefix $(ECO_LEVEL)_,$(ECOS))
 ECO_OWN_STEPS := flat-timing port-budget scan-shift
 
-$(addprefix signoff-run-,$(SIGNOFF_LEVELS) $(SIGNOFF_ECOS)): signoff-run-%:
+# Speed grades beside the build's own (signoff/LEVEL_GRADE.toml)
+SIGNOFF_GRADES := 1ghz
+GRADE_PERIOD_PS_1ghz := 1000
+SIGNOFF_GRADE_RUNS := $(foreach grade,$(SIGNOFF_GRADES),$(addsuffix _$(grade),$(SIGNOFF_LEVELS)))
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS) $(SIGNOFF_ECOS) $(SIGNOFF_GRADE_RUNS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
 	status=$$?; \
@@ -63,31 +68,22 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS) $(SIGNOFF_ECOS)): signoff-run-%:
 	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
 	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
 
-# Speed grades beside the build's own. Each level's signoff/LEVEL_GRADE.toml
+# Each level's signoff/LEVEL_GRADE.toml
 # times the same layouts at the grade's period, with a design description
 # that runs the clock and every bench run at that period, generated from the
 # committed one. signoff-slack-LEVEL_GRADE times setup and hold alone, in a
 # folder of its own; it records the slack whether or not it meets, and fails
 # only where sign-off gives no verdict or cannot read its configuration.
-SIGNOFF_GRADES := 1ghz
-GRADE_PERIOD_NS_1ghz := 1.000
-SIGNOFF_GRADE_RUNS := $(foreach grade,$(SIGNOFF_GRADES),$(addsuffix _$(grade),$(SIGNOFF_LEVELS)))
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_GRADE_RUNS)) $(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS))
 
 define grade_design
 $(BUILD)/designs/%_$(1).json: designs/%.json scripts/grade_design.py
 	@mkdir -p $$(@D)
-	@python3 scripts/grade_design.py $$< $(GRADE_PERIOD_NS_$(1)) $$@
+	@python3 scripts/grade_design.py $$< $(GRADE_PERIOD_PS_$(1)) $$@
 endef
 $(foreach grade,$(SIGNOFF_GRADES),$(eval $(call grade_design,$(grade))))
 
-$(addprefix signoff-run-,$(SIGNOFF_GRADE_RUNS)): signoff-run-%: $(BUILD)/designs/%.json
-	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; \
-	status=$$?; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$*.log | tail -n 1 | cut -d ' ' -f 1-2); \
-	echo "$*: $${verdict:-no verdict} (exit $$status, $(SIGNOFF_OUT)/$*.log)"; \
-	test $$status -eq 0 && test "$$verdict" = "SIGNOFF PASS"
+$(foreach run,$(SIGNOFF_GRADE_RUNS),$(eval signoff-run-$(run): $(BUILD)/designs/$(run).json))
 
 $(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS)): signoff-slack-%: $(BUILD)/designs/%.json
 	@mkdir -p $(SIGNOFF_OUT)
@@ -104,7 +100,6 @@ $(addprefix signoff-slack-,$(SIGNOFF_GRADE_RUNS)): signoff-slack-%: $(BUILD)/des
 # measured at the build's own period, and synthesis at the grade's period
 # into a build folder of its own, without layout. Missed timing is what it
 # records, so only a missing report or a failed script stops it.
-GRADE_PERIOD_PS_1ghz := 1000
 grade_out = $(BUILD)/grade-$(1)
 grade_paths_env = PLATFORM_DIR=$(OWN_PLATFORM) CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) PATHS_SCOPE=level PATHS_TOP=$(2) \
   PATHS_OUT=$(call grade_out,$(1))/paths/$(2) PATHS_NETLIST=$(SIGNOFF_OUT)/slack-$(2)_$(1)/layout/final.v \

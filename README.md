@@ -187,7 +187,9 @@ Closed: every level is routed to GDS at the starting utilization that the
 specification gives and within its die-area goal, with spare groups within
 the reach rule, and every sign-off check passes at every level. Release
 1.3 meets every power, hold-cell, setup and area target of its job against
-1.2. The first metal-only change (1.2.1) passes its own sign-off with every
+1.2. Main (d3f9308 and later, unreleased) reads ID 32'h564D_0200 and signs off
+at 850 MHz in runs bank-11, access-13 and top-11; at 1 GHz it is timed, not
+closed. The first metal-only change (1.2.1) passes its own sign-off with every
 base layer kept. Flat timing passes across the hierarchy in both modes, and
 every port group in both modes stays within its budget with positive slack
 at SS and FF. The testbench bounds the flush time and measures the
