@@ -51,7 +51,7 @@ model-faults: tool
 	  $(CC) -O2 -mcx16 -o $$name $$name.c -lpthread; \
 	  status=0; timeout $(TIME_LIMIT) $$name > $$name.log 2>&1 || status=$$?; \
 	  found=$$(awk '/error trace for the error/ {found = 1; next} found && NF {sub(/^[ \t]+/, ""); print; exit}' $$name.log); \
-	  [ -n "$$found" ] || found=$$(grep -m1 'not hit' $$name.log | sed 's/^\s*//'); \
+	  [ -n "$$found" ] || found=$$(grep -m1 'not hit' $$name.log | sed 's/^\s*//' || true); \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qE "$$expect" <<< "$$found"; then \
 	    echo "fault $$count ($$model, $$fault): caught: $$found"; \
 	  else \
