@@ -6,6 +6,7 @@ const
   TARGET_COUNT : 2;
   DATA_ENTRIES : 3;
   OP_ENTRIES : 8;
+  REPLAY_SLOTS : 2;
   REPLAY_LIMIT : 3;
   DIRTY_VALUE : REQUESTS + 1;
 
@@ -55,6 +56,7 @@ type
   TagStage : record
     valid : boolean;
     request_valid : boolean;
+    from_replay : boolean;
     request : Request;
     op : Op;
   end;
@@ -69,10 +71,18 @@ type
     way : WayIndex;
     expect : Word;
     entry : EntryIndex;
+    forward : boolean;
+    forward_entry : EntryIndex;
   end;
 
+  -- A reserved entry holds a write taken at the tag stage before its compare
+  -- was known. The registered compare gives found (the write hit, so way is
+  -- its row) and confirm (the write takes this entry).
   DataEntry : record
     valid : boolean;
+    reserved : boolean;
+    confirm : boolean;
+    found : boolean;
     set : Set;
     way : WayIndex;
     written : array [Byte] of boolean;
@@ -107,10 +117,9 @@ type
   end;
 
   Cause : enum { NO_MSHR, TARGETS_FULL, WAYS_RESERVED, WRITEBACK_BUSY, MSHR_CLOSED_CAUSE,
-                 PENDING_WRITE, VICTIM_PENDING, FLUSH_WAIT };
+                 PENDING_WRITE, VICTIM_PENDING, FLUSH_WAIT, SQUASHED };
 
   Replay : record
-    valid : boolean;
     request : Request;
     cause : Cause;
     set : Set;
@@ -118,13 +127,17 @@ type
     mshr : MshrIndex;
   end;
 
-  DecisionKind : enum { D_NONE, D_LOAD, D_STORE, D_JOIN, D_ALLOCATE, D_REPLAY, D_FLUSH, D_WALK };
+  DecisionKind : enum { D_NONE, D_LOAD, D_STORE, D_JOIN, D_ALLOCATE, D_REPLAY, D_SQUASH,
+                        D_FLUSH, D_WALK };
 
+  -- entry: the entry that a store folds into or a load is forwarded from
   Decision : record
     kind : DecisionKind;
     way : WayIndex;
     mshr : MshrIndex;
     cause : Cause;
+    pending : boolean;
+    entry : EntryIndex;
   end;
 
   -- 0: no request; 1-4 load; 5-12 store of one byte; 13-16 vector store; 17 flush
@@ -137,7 +150,10 @@ var
 
   input : array [0..1] of Request;
   input_count : 0..2;
-  replay : Replay;
+  replay_queue : array [0..REPLAY_SLOTS - 1] of Replay;
+  replay_count : 0..REPLAY_SLOTS;
+  staged_replay_valid : boolean;
+  staged_replay : Replay;
   tag_stage : TagStage;
   data_stage : DataStage;
 
@@ -160,6 +176,8 @@ var
   flushing : boolean;
   golden : array [Line] of Word;
   next_pass : 1..REQUESTS + 1;
+  reserved_now : boolean;
+  reserved_entry : EntryIndex;
 
 -- Lookups
 
@@ -215,53 +233,100 @@ begin
   return count;
 end;
 
-function HasEntry(set : Set; way : WayIndex) : boolean;
-begin
-  return exists i : EntryIndex do
-           entries[i].valid & entries[i].set = set & entries[i].way = way
-         end;
-end;
-
-function EntryOf(set : Set; way : WayIndex) : EntryIndex;
-begin
-  for i : EntryIndex do
-    if entries[i].valid & entries[i].set = set & entries[i].way = way then
-      return i;
-    end;
-  end;
-  error "no data entry";
-end;
-
-function EntryFree() : boolean;
-begin
-  return exists i : EntryIndex do !entries[i].valid end;
-end;
-
+-- Every check of the cycle after a reservation counts the reserved entry. The
+-- free index, table full and table empty count it whatever its compare says.
+-- A row check (near match, forward) counts it only when the registered compare
+-- confirms it, because a write that missed, folded, replayed or was squashed
+-- frees its entry at the next edge.
 function FreeEntry() : EntryIndex;
 begin
   for i : EntryIndex do
-    if !entries[i].valid then
+    if !entries[i].valid & !entries[i].reserved then
       return i;
     end;
   end;
   error "pending-write table full";
 end;
 
--- A read of a macro word with a pending merged write is forwarded from the table.
-function ReadWord(set : Set; way : WayIndex) : Word;
-var word : Word;
-var i : EntryIndex;
+function TableEmpty() : boolean;
 begin
-  word := data[set][way];
-  if HasEntry(set, way) then
-    i := EntryOf(set, way);
-    for b : Byte do
-      if entries[i].written[b] then
-        word[b] := entries[i].bytes[b];
-      end;
+  return forall i : EntryIndex do !entries[i].valid & !entries[i].reserved end;
+end;
+
+-- Near match and forward. A reserved entry holds the youngest write of its
+-- row, so both take it ahead of a valid entry.
+function Folds(i : EntryIndex; set : Set; way : WayIndex) : boolean;
+begin
+  if entries[i].reserved then
+    return entries[i].confirm & entries[i].set = set & entries[i].way = way;
+  end;
+  return entries[i].valid & entries[i].set = set & entries[i].way = way;
+end;
+
+function FoldFound(set : Set; way : WayIndex) : boolean;
+begin
+  return exists i : EntryIndex do Folds(i, set, way) end;
+end;
+
+function FoldEntry(set : Set; way : WayIndex) : EntryIndex;
+begin
+  for i : EntryIndex do
+    if entries[i].reserved & Folds(i, set, way) then
+      return i;
     end;
   end;
-  return word;
+  for i : EntryIndex do
+    if Folds(i, set, way) then
+      return i;
+    end;
+  end;
+  error "no entry to fold into";
+end;
+
+function Forwards(i : EntryIndex; set : Set; way : WayIndex) : boolean;
+begin
+  if entries[i].reserved then
+    return entries[i].confirm & entries[i].set = set & entries[i].way = way;
+  end;
+  return entries[i].valid & entries[i].set = set & entries[i].way = way;
+end;
+
+function ForwardFound(set : Set; way : WayIndex) : boolean;
+begin
+  return exists i : EntryIndex do Forwards(i, set, way) end;
+end;
+
+function ForwardEntry(set : Set; way : WayIndex) : EntryIndex;
+begin
+  for i : EntryIndex do
+    if entries[i].reserved & Forwards(i, set, way) then
+      return i;
+    end;
+  end;
+  for i : EntryIndex do
+    if Forwards(i, set, way) then
+      return i;
+    end;
+  end;
+  error "no entry to forward from";
+end;
+
+-- install guard: an install waits while the table holds a write to its row
+function InstallWaits(set : Set; way : WayIndex) : boolean;
+begin
+  return exists i : EntryIndex do
+           (entries[i].valid | (entries[i].reserved & entries[i].found))
+           & entries[i].set = set & entries[i].way = way
+         end;
+end;
+
+procedure Overlay(var word : Word; i : EntryIndex);
+begin
+  for b : Byte do
+    if entries[i].written[b] then
+      word[b] := entries[i].bytes[b];
+    end;
+  end;
 end;
 
 function HitFound(line : Line) : boolean;
@@ -324,7 +389,7 @@ end;
 function Idle() : boolean;
 begin
   return op_count = 0
-       & (forall i : EntryIndex do !entries[i].valid end)
+       & TableEmpty()
        & (forall m : MshrIndex do mshrs[m].state = MSHR_FREE end);
 end;
 
@@ -365,6 +430,32 @@ begin
   return count;
 end;
 
+-- Replay queue
+
+-- A request whose staged replay entry was confirmed at the last edge joins the
+-- queue at the next one, and the checks of the cycle in between count it.
+function ReplayWaiting() : boolean;
+begin
+  return replay_count > 0 | staged_replay_valid;
+end;
+
+-- the head of the queue is in the pipeline until its pass decides it
+function HeadIssued() : boolean;
+begin
+  return tag_stage.valid & tag_stage.request_valid & tag_stage.from_replay;
+end;
+
+function Squashed() : boolean;
+begin
+  return tag_stage.valid & tag_stage.request_valid & !tag_stage.from_replay & ReplayWaiting();
+end;
+
+function Waits(cause : Cause) : boolean;
+begin
+  return (staged_replay_valid & staged_replay.cause = cause)
+       | (exists k : 0..REPLAY_SLOTS - 1 do k < replay_count & replay_queue[k].cause = cause end);
+end;
+
 -- Tag stage decision
 
 -- The miss path checks reserved ways before free MSHRs, so that each cause
@@ -381,6 +472,8 @@ begin
   undefine d.way;
   undefine d.mshr;
   undefine d.cause;
+  d.pending := false;
+  undefine d.entry;
   if !tag_stage.valid then
     return d;
   end;
@@ -393,6 +486,11 @@ begin
   end;
 
   r := tag_stage.request;
+  if Squashed() then
+    d.kind := D_SQUASH;
+    return d;
+  end;
+
   if r.kind = FLUSH then
     if Idle() then
       d.kind := D_FLUSH;
@@ -414,10 +512,16 @@ begin
       d.cause := PENDING_WRITE;
     elsif r.kind = LOAD then
       d.kind := D_LOAD;
-    elsif !HasEntry(set, way) & !EntryFree() then
-      error "pending-write table overflow";
+      d.pending := ForwardFound(set, way);
+      if d.pending then
+        d.entry := ForwardEntry(set, way);
+      end;
     else
       d.kind := D_STORE;
+      d.pending := FoldFound(set, way);
+      if d.pending then
+        d.entry := FoldEntry(set, way);
+      end;
     end;
     return d;
   end;
@@ -475,20 +579,24 @@ end;
 
 -- Replay causes clear on their own events.
 function Cleared() : boolean;
+var head : Replay;
 begin
-  switch replay.cause
+  head := replay_queue[0];
+  switch head.cause
   case PENDING_WRITE, VICTIM_PENDING:
-    return !TagPending(replay.set, replay.way);
+    return !TagPending(head.set, head.way);
   case TARGETS_FULL, MSHR_CLOSED_CAUSE:
-    return mshrs[replay.mshr].state = MSHR_FREE;
+    return mshrs[head.mshr].state = MSHR_FREE;
   case WAYS_RESERVED:
-    return Unreserved(replay.set) > 0;
+    return Unreserved(head.set) > 0;
   case NO_MSHR:
     return MshrFree();
   case WRITEBACK_BUSY:
     return writeback.state = WB_FREE;
   case FLUSH_WAIT:
     return Idle();
+  case SQUASHED:
+    return true;
   end;
   error "unknown cause";
 end;
@@ -496,7 +604,7 @@ end;
 function VictimChoice() : boolean;
 var r : Request;
 begin
-  if !tag_stage.valid | !tag_stage.request_valid then
+  if !tag_stage.valid | !tag_stage.request_valid | Squashed() then
     return false;
   end;
   r := tag_stage.request;
@@ -509,7 +617,7 @@ end;
 
 function Ready() : boolean;
 begin
-  return input_count < 2 & !replay.valid;
+  return input_count < 2 & !ReplayWaiting();
 end;
 
 function OfferAllowed(offer : Offer) : boolean;
@@ -587,6 +695,9 @@ end;
 procedure ClearEntry(i : EntryIndex);
 begin
   entries[i].valid := false;
+  entries[i].reserved := false;
+  undefine entries[i].confirm;
+  undefine entries[i].found;
   undefine entries[i].set;
   undefine entries[i].way;
   undefine entries[i].written;
@@ -605,20 +716,76 @@ begin
   undefine mshrs[m].dirty;
 end;
 
-procedure ClearReplay();
+-- The write's set and bytes are taken from the request alone. Its row and
+-- whether it keeps the entry come from the compare, registered beside it.
+procedure Reserve(i : EntryIndex; r : Request; found : boolean; way : WayIndex; confirm : boolean);
 begin
-  replay.valid := false;
-  undefine replay.request;
-  undefine replay.cause;
-  undefine replay.set;
-  undefine replay.way;
-  undefine replay.mshr;
+  assert !entries[i].valid & !entries[i].reserved "two writes in one pending-write entry";
+  entries[i].reserved := true;
+  entries[i].confirm := confirm;
+  entries[i].found := found;
+  entries[i].set := SetOf(r.line);
+  if found then
+    entries[i].way := way;
+  else
+    undefine entries[i].way;
+  end;
+  for b : Byte do
+    entries[i].written[b] := r.kind = VSTORE | r.byte = b;
+    if entries[i].written[b] then
+      entries[i].bytes[b] := r.sequence;
+    else
+      undefine entries[i].bytes[b];
+    end;
+  end;
+  reserved_now := true;
+  reserved_entry := i;
+end;
+
+-- last cycle's reserved entry becomes a valid entry or is freed
+procedure Resolve();
+begin
+  for i : EntryIndex do
+    if entries[i].reserved then
+      if entries[i].confirm then
+        entries[i].valid := true;
+        entries[i].reserved := false;
+        undefine entries[i].confirm;
+        undefine entries[i].found;
+      else
+        ClearEntry(i);
+      end;
+    end;
+  end;
+end;
+
+procedure PushReplay(entry : Replay);
+begin
+  assert replay_count < REPLAY_SLOTS "replay queue overflow";
+  replay_queue[replay_count] := entry;
+  replay_count := replay_count + 1;
+end;
+
+procedure PopReplay();
+begin
+  for k : 0..REPLAY_SLOTS - 2 do
+    replay_queue[k] := replay_queue[k + 1];
+  end;
+  undefine replay_queue[REPLAY_SLOTS - 1];
+  replay_count := replay_count - 1;
+end;
+
+procedure ClearStagedReplay();
+begin
+  staged_replay_valid := false;
+  undefine staged_replay;
 end;
 
 procedure ClearTagStage();
 begin
   tag_stage.valid := false;
   undefine tag_stage.request_valid;
+  undefine tag_stage.from_replay;
   undefine tag_stage.request;
   undefine tag_stage.op;
 end;
@@ -631,6 +798,8 @@ begin
   undefine data_stage.way;
   undefine data_stage.expect;
   undefine data_stage.entry;
+  undefine data_stage.forward;
+  undefine data_stage.forward_entry;
 end;
 
 procedure PopOp();
@@ -695,25 +864,72 @@ var select_replay : boolean;
 var select_input : boolean;
 var accept : boolean;
 var walk_tag : Tag;
+var stage_write : boolean;
+var stage_entry : EntryIndex;
+var stage_found : boolean;
+var stage_way : WayIndex;
+var victim_forward : boolean;
+var victim_entry : EntryIndex;
+var entry : Replay;
 begin
   -- decisions from the state before the edge
   d := Decide(victim);
   accept := offer != 0;
   select_op := op_count > 0;
-  select_replay := !select_op & replay.valid;
+  if select_op then
+    select_op := !(ops[0].kind = OP_INSTALL & InstallWaits(ops[0].set, ops[0].way));
+  end;
+  select_replay := !select_op & replay_count > 0 & !HeadIssued();
   if select_replay then
     select_replay := Cleared();
   end;
-  select_input := !select_op & !replay.valid & d.kind != D_REPLAY & input_count > 0;
+  select_input := !select_op & !ReplayWaiting() & input_count > 0;
   if d.kind = D_WALK then
     walk_tag := tags[tag_stage.op.set][tag_stage.op.way];
+  end;
+
+  -- a write takes its entry on the request alone, whatever the compare says
+  stage_write := false;
+  if tag_stage.valid & tag_stage.request_valid then
+    r := tag_stage.request;
+    stage_write := r.kind = STORE | r.kind = VSTORE;
+  end;
+  if stage_write then
+    stage_entry := FreeEntry();
+    stage_found := HitFound(r.line);
+    if stage_found then
+      stage_way := HitWay(r.line);
+    end;
+  end;
+  victim_forward := false;
+  if tag_stage.valid & !tag_stage.request_valid then
+    if tag_stage.op.kind = OP_VICTIM then
+      victim_forward := ForwardFound(tag_stage.op.set, tag_stage.op.way);
+      if victim_forward then
+        victim_entry := ForwardEntry(tag_stage.op.set, tag_stage.op.way);
+      end;
+    end;
+  end;
+
+  -- last cycle's staged entries are confirmed or freed
+  Resolve();
+  reserved_now := false;
+  undefine reserved_entry;
+  if staged_replay_valid then
+    PushReplay(staged_replay);
+    ClearStagedReplay();
   end;
 
   -- data stage exit
   if data_stage.valid then
     switch data_stage.action
     case RESPOND:
-      Respond(ReadWord(data_stage.set, data_stage.way), data_stage.expect);
+      word := data[data_stage.set][data_stage.way];
+      if data_stage.forward then
+        assert entries[data_stage.forward_entry].valid "read forwarded from a freed pending-write entry";
+        Overlay(word, data_stage.forward_entry);
+      end;
+      Respond(word, data_stage.expect);
     case QUEUE_WRITE:
       op.kind := OP_DATA;
       op.set := data_stage.set;
@@ -724,7 +940,12 @@ begin
       Enqueue(op);
     case VICTIM_DATA:
       assert writeback.state = WB_WAIT_DATA "victim data without a writeback";
-      writeback.data := ReadWord(data_stage.set, data_stage.way);
+      word := data[data_stage.set][data_stage.way];
+      if data_stage.forward then
+        assert entries[data_stage.forward_entry].valid "read forwarded from a freed pending-write entry";
+        Overlay(word, data_stage.forward_entry);
+      end;
+      writeback.data := word;
       writeback.state := WB_AW_SENT;
     end;
     ClearDataStage();
@@ -737,7 +958,9 @@ begin
     case OP_DATA:
       i := op.entry;
       assert entries[i].valid & entries[i].set = op.set & entries[i].way = op.way "data write lost its entry";
-      data[op.set][op.way] := ReadWord(op.set, op.way);
+      word := data[op.set][op.way];
+      Overlay(word, i);
+      data[op.set][op.way] := word;
       ClearEntry(i);
     case OP_INSTALL:
       assert fill.valid "install without a fill";
@@ -750,6 +973,10 @@ begin
       data_stage.action := VICTIM_DATA;
       data_stage.set := op.set;
       data_stage.way := op.way;
+      data_stage.forward := victim_forward;
+      if victim_forward then
+        data_stage.forward_entry := victim_entry;
+      end;
     case OP_WALK:
     end;
   end;
@@ -765,13 +992,17 @@ begin
     data_stage.set := SetOf(r.line);
     data_stage.way := d.way;
     data_stage.expect := r.expect;
+    data_stage.forward := d.pending;
+    if d.pending then
+      data_stage.forward_entry := d.entry;
+    end;
   case D_STORE:
     r := tag_stage.request;
     Pass(r);
     set := SetOf(r.line);
-    if HasEntry(set, d.way) then
+    if d.pending then
       -- a younger write folds its bytes into the pending entry
-      i := EntryOf(set, d.way);
+      i := d.entry;
       if r.kind = STORE then
         entries[i].written[r.byte] := true;
         entries[i].bytes[r.byte] := r.sequence;
@@ -782,23 +1013,11 @@ begin
         end;
       end;
     else
-      i := FreeEntry();
-      entries[i].valid := true;
-      entries[i].set := set;
-      entries[i].way := d.way;
-      for b : Byte do
-        entries[i].written[b] := r.kind = VSTORE | r.byte = b;
-        if entries[i].written[b] then
-          entries[i].bytes[b] := r.sequence;
-        else
-          undefine entries[i].bytes[b];
-        end;
-      end;
       data_stage.valid := true;
       data_stage.action := QUEUE_WRITE;
       data_stage.set := set;
       data_stage.way := d.way;
-      data_stage.entry := i;
+      data_stage.entry := stage_entry;
     end;
     if !tags[set][d.way].dirty then
       tag := tags[set][d.way];
@@ -841,17 +1060,29 @@ begin
     r := tag_stage.request;
     assert r.replays < REPLAY_LIMIT "request replayed without end";
     r.replays := r.replays + 1;
-    replay.valid := true;
-    replay.request := r;
-    replay.cause := d.cause;
+    undefine entry;
+    entry.request := r;
+    entry.cause := d.cause;
     if d.cause = PENDING_WRITE | d.cause = VICTIM_PENDING then
-      replay.set := SetOf(r.line);
-      replay.way := d.way;
+      entry.set := SetOf(r.line);
+      entry.way := d.way;
     elsif d.cause = WAYS_RESERVED then
-      replay.set := SetOf(r.line);
+      entry.set := SetOf(r.line);
     elsif d.cause = TARGETS_FULL | d.cause = MSHR_CLOSED_CAUSE then
-      replay.mshr := d.mshr;
+      entry.mshr := d.mshr;
     end;
+    if tag_stage.from_replay then
+      replay_queue[0] := entry;
+    else
+      staged_replay_valid := true;
+      staged_replay := entry;
+    end;
+  case D_SQUASH:
+    undefine entry;
+    entry.request := tag_stage.request;
+    entry.cause := SQUASHED;
+    staged_replay_valid := true;
+    staged_replay := entry;
   case D_FLUSH:
     r := tag_stage.request;
     Pass(r);
@@ -880,6 +1111,12 @@ begin
       walk_index := walk_index + 1;
     end;
     walk_busy := false;
+  end;
+  if HeadIssued() & d.kind != D_REPLAY then
+    PopReplay();
+  end;
+  if stage_write then
+    Reserve(stage_entry, tag_stage.request, stage_found, stage_way, d.kind = D_STORE & !d.pending);
   end;
   ClearTagStage();
 
@@ -999,11 +1236,12 @@ begin
   elsif select_replay then
     tag_stage.valid := true;
     tag_stage.request_valid := true;
-    tag_stage.request := replay.request;
-    ClearReplay();
+    tag_stage.from_replay := true;
+    tag_stage.request := replay_queue[0].request;
   elsif select_input then
     tag_stage.valid := true;
     tag_stage.request_valid := true;
+    tag_stage.from_replay := false;
     tag_stage.request := input[0];
     PopInput();
   end;
@@ -1029,7 +1267,8 @@ end;
 
 function Finished() : boolean;
 begin
-  return issued = REQUESTS & answers_due = 0 & !flushing & input_count = 0 & !replay.valid
+  return issued = REQUESTS & answers_due = 0 & !flushing & input_count = 0
+       & replay_count = 0 & !staged_replay_valid
        & !tag_stage.valid & !data_stage.valid
        & Idle() & !fill.valid & writeback.state = WB_FREE & !walk_active;
 end;
@@ -1073,7 +1312,9 @@ begin
 
   undefine input;
   input_count := 0;
-  ClearReplay();
+  undefine replay_queue;
+  replay_count := 0;
+  ClearStagedReplay();
   ClearTagStage();
   ClearDataStage();
   undefine ops;
@@ -1081,6 +1322,8 @@ begin
   for i : EntryIndex do
     ClearEntry(i);
   end;
+  reserved_now := false;
+  undefine reserved_entry;
   for m : MshrIndex do
     ClearMshr(m);
   end;
@@ -1156,12 +1399,65 @@ end;
 
 -- Checks
 
+-- staged entry covers
+function MeetsReserved(kind : DecisionKind) : boolean;
+var d : Decision;
+begin
+  d := Decide(0);
+  return d.kind = kind & d.pending & entries[d.entry].reserved;
+end;
+
+function FlushWaitsOnReserved() : boolean;
+begin
+  return tag_stage.valid & tag_stage.request_valid & !Squashed()
+       & tag_stage.request.kind = FLUSH
+       & op_count = 0 & (forall m : MshrIndex do mshrs[m].state = MSHR_FREE end)
+       & (forall i : EntryIndex do !entries[i].valid end)
+       & (exists i : EntryIndex do entries[i].reserved end);
+end;
+
+function FreedAfterFold() : boolean;
+begin
+  return exists i : EntryIndex do
+           entries[i].reserved & !entries[i].confirm & entries[i].found
+           & (exists j : EntryIndex do
+                entries[j].valid & entries[j].set = entries[i].set & entries[j].way = entries[i].way
+              end)
+         end;
+end;
+
+function FreedAfterMiss() : boolean;
+begin
+  return !staged_replay_valid
+       & (exists i : EntryIndex do entries[i].reserved & !entries[i].found end);
+end;
+
+function FreedAfterReplay() : boolean;
+begin
+  return staged_replay_valid
+       & (exists i : EntryIndex do entries[i].reserved & !entries[i].confirm end);
+end;
+
 invariant "one owner per line"
   forall line : Line do Owners(line) <= 1 end;
 
 invariant "a line in one way only"
   forall s : Set do
     !(tags[s][0].valid & tags[s][1].valid & tags[s][0].line = tags[s][1].line)
+  end;
+
+invariant "a reserved entry is confirmed or freed in the next cycle"
+  forall i : EntryIndex do
+    entries[i].reserved -> (reserved_now & reserved_entry = i)
+  end;
+
+invariant "one pending entry per row"
+  forall i : EntryIndex do
+    forall j : EntryIndex do
+      (i < j & (entries[i].valid | (entries[i].reserved & entries[i].confirm))
+             & (entries[j].valid | (entries[j].reserved & entries[j].confirm)))
+      -> !(entries[i].set = entries[j].set & entries[i].way = entries[j].way)
+    end
   end;
 
 cover "dirty eviction"
@@ -1173,28 +1469,28 @@ cover "read waits for B"
   end;
 
 cover "replay: no free MSHR"
-  replay.valid & replay.cause = NO_MSHR;
+  Waits(NO_MSHR);
 
 cover "replay: full target list"
-  replay.valid & replay.cause = TARGETS_FULL;
+  Waits(TARGETS_FULL);
 
 cover "replay: all ways reserved"
-  replay.valid & replay.cause = WAYS_RESERVED;
+  Waits(WAYS_RESERVED);
 
 cover "replay: writeback buffer busy"
-  replay.valid & replay.cause = WRITEBACK_BUSY;
+  Waits(WRITEBACK_BUSY);
 
 cover "replay: closed MSHR not installed"
-  replay.valid & replay.cause = MSHR_CLOSED_CAUSE;
+  Waits(MSHR_CLOSED_CAUSE);
 
 cover "replay: pending-write conflict"
-  replay.valid & replay.cause = PENDING_WRITE;
+  Waits(PENDING_WRITE);
 
 cover "replay: victim with a pending tag write"
-  replay.valid & replay.cause = VICTIM_PENDING;
+  Waits(VICTIM_PENDING);
 
 cover "replay: flush waits"
-  replay.valid & replay.cause = FLUSH_WAIT;
+  Waits(FLUSH_WAIT);
 
 cover "store folds into a pending write"
   exists i : EntryIndex do
@@ -1203,3 +1499,24 @@ cover "store folds into a pending write"
 
 cover "flush writes back"
   walk_active & writeback.state = WB_AW_SENT;
+
+cover "store folds into a reserved entry"
+  MeetsReserved(D_STORE);
+
+cover "load forwarded from a reserved entry"
+  MeetsReserved(D_LOAD);
+
+cover "flush marker waits on a reserved entry"
+  FlushWaitsOnReserved();
+
+cover "younger request squashed behind a replay"
+  Waits(SQUASHED);
+
+cover "reserved entry freed after a fold"
+  FreedAfterFold();
+
+cover "reserved entry freed after a miss"
+  FreedAfterMiss();
+
+cover "reserved entry freed after a replay or squash"
+  FreedAfterReplay();
