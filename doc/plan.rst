@@ -2383,10 +2383,9 @@ Fix                                             Cause                           
 a staged entry in the pending-write and replay  tag compare in the same cycle as    about 100 ps on the
 tables: a new write's data and a reserved bit   the entry enables (SRAM access      bank's worst class for
 are taken on the request at the tag stage, and  class, 726 endpoints)               allocations; folds into
-every check of the next cycle (free index,                                          valid entries stay on
-near match, forward, empty, squash behind a                                         the compare path
-replay) counts the reserved entry; the
-registered compare confirms or frees it
+the registered compare confirms or frees the                                        valid entries stay on
+entry at the next edge (see below for which                                         the compare path
+checks count it)
 retime the access return select: register the   lane mask to lane return data,      60 to 100 ps on the
 decoded lane select with the mask, one stage    18 levels in one cycle              access partition's
 ahead, in the return buffer                                                         worst class
@@ -2410,6 +2409,19 @@ Each fix has a cost to weigh:
   a load of its row, a store then a flush marker, and a replay with a
   younger request behind it must each get a named bench test before the
   change, because the bench reaches some of them rarely.
+* The checks of the next cycle count the reserved entry in two ways. The
+  free index, table full and table empty (which the flush marker waits on)
+  count it always. The near match and the forward count it only when the
+  registered compare keeps it, that is when the write hit and neither
+  folded, replayed nor was squashed. The squash behind a replay counts the
+  staged replay entry only when the compare replayed that request. A write
+  that folds into a valid entry still takes a reserved entry and frees it
+  at the next edge. The keep flag is a register, so this adds nothing to
+  the compare path. Counting a reserved entry that is about to be freed in
+  the near match or the forward loses data: two stores to one row on
+  consecutive cycles, the second folding, and a load of the row in the
+  next cycle return the old byte from the freed entry (*Ormer-VMU protocol
+  models*, section Findings).
 * Clocking the tag macros earlier eases setup on the paths that start at
   the macros, but takes the same time from the paths into the macros
   (address and data setup) and from the enables of their own clock gates,
@@ -2468,8 +2480,9 @@ in a one-way set. Each counterexample becomes a bench test.
 Results
 ~~~~~~~
 
-Both models pass, with every cover reached, and each of 19 broken copies is
-caught. The message model found one deadlock that no rule of the interface
+Both models pass, with every cover reached, and each of 26 broken copies is
+caught. The pipeline model describes the bank with the staged entry of the
+1 GHz grade, and found the counting rule given there. The message model found one deadlock that no rule of the interface
 prevented (a held request that blocks the ``vsd`` data of a vector store), and
 the interface now states the lane rule that avoids it. The states, the
 decisions the models take where the plan was silent and the bench tests taken
