@@ -63,7 +63,8 @@
       "+test=flush",
       "+test=errors",
       "+test=reset",
-      "+test=vector"
+      "+test=vector",
+      "+test=pipeline"
     ]
   },
   "spec": "doc/interface.rst",
