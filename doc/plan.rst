@@ -315,8 +315,11 @@ A tag or data write is decided in the tag or data stage but reaches the macro
 a few cycles later, as an internal operation. In between it waits in the
 pending-write table, and each request checks it.
 
-* A request that would hit a way with a pending tag write is replayed, because
-  the tag word it read is already out of date.
+* A request that hits a way whose pending tag write sets the dirty bit goes
+  ahead and takes the way as dirty. The tag it read is right apart from that
+  bit, and the pending write supplies it. The only other tag write that can
+  wait on a valid way invalidates a victim, and that way is reserved by its
+  MSHR, so a hit on it is replayed by the next rule.
 * A request that would hit a way reserved by an MSHR as its victim is replayed
   for the same reason.
 * A miss whose chosen victim way has a pending tag write is replayed. Without
@@ -432,8 +435,8 @@ has cleared.
      - an MSHR of that set frees
    * - miss with a dirty victim while the writeback buffer is busy
      - the B response arrives
-   * - hit on a way with a pending tag write or reserved as a victim
-     - the pending tag write is done or the MSHR frees
+   * - hit on a way reserved as a victim
+     - the MSHR frees
    * - miss whose victim way has a pending tag write
      - the pending tag write is done
    * - flush marker while the bank is busy
@@ -468,6 +471,8 @@ Flush walk
 A flush marker goes down the pipeline like a request. In the tag stage it is
 replayed until the MSHRs, the pending-write table and the internal operations
 are all empty, which lets the installs and writes that are still due run first.
+Writes that are still pending also outrank walk steps in the choice of the
+next internal operation, so no walk step can read a row before its write.
 The bank then walks set 0 to 63. For each set it reads the four tags, writes
 back each dirty way through the writeback buffer one at a time, and writes all
 four tags invalid. The bank raises ``evt_flush_done`` for one
@@ -2417,7 +2422,12 @@ Each fix has a cost to weigh:
   staged replay entry only when the compare replayed that request. A write
   that folds into a valid entry still takes a reserved entry and frees it
   at the next edge. The keep flag is a register, so this adds nothing to
-  the compare path. Counting a reserved entry that is about to be freed in
+  the compare path. A kept staged tag entry counts in the dirty check of a
+  hit (the way is taken as dirty) and in the victim check of a miss (the
+  miss is replayed), as a valid tag entry does. The flush marker's wait on
+  an empty table is not what keeps a flush correct today, because pending
+  writes outrank walk steps (section Flush walk), but the marker still
+  counts the reserved entry, so that the order of the two is not relied on. Counting a reserved entry that is about to be freed in
   the near match or the forward loses data: two stores to one row on
   consecutive cycles, the second folding, and a load of the row in the
   next cycle return the old byte from the freed entry (*Ormer-VMU protocol
@@ -2435,7 +2445,12 @@ Each fix has a cost to weigh:
   ordering rules of the ports do not change.
 
 No stage goes on the vector-load hit path (27 of its 27 cycles) or on the
-load hit, which shares the bank pipeline with it (9 of 11). A stage on the
+bank pipeline, which the load hit shares with it (9 of 11). The lane inputs
+need a change that is not chosen yet. A register stage on the lane request
+path is outside the vector-load path, and would add one cycle to the load hit
+(10 of 11). The bench's pipeline tests measure the quiet latencies of the
+lane they use first and count their cycles from those, so they hold either
+way. A stage on the
 refill path (6 of its 8 cycles) was weighed and is not proposed: no refill
 path fails at 1 GHz (the ``r_*`` groups keep +247 and +277 ps flat), and it
 would spend the cycle that the refill keeps for a placement station, hold
