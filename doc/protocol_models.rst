@@ -264,6 +264,12 @@ victim, which covers pseudo-LRU) and AXI back-pressure on AR and AW. Target
 lists hold two entries instead of four, so a third request to a line in flight
 fills the list.
 
+The model replays a hit on a way with a pending tag write. The bank instead
+lets a hit on a way whose pending write sets the dirty bit go ahead as dirty
+(*Ormer-VMU implementation plan*, section Pending-write table), so that rule
+is checked by the bench alone (``two_stores_one_row`` and
+``store_then_row_load`` in the ``pipeline`` run).
+
 For the staged entry it also leaves out the following, so its pass says
 nothing about them.
 
