@@ -16,8 +16,11 @@ alone. Rows R47 to R56 come from a review of the section Power and area
 recovery with the RTL, constraint and flow changes behind it, against the
 requirements and the interface. Rows R57 to R64 come from a review of the
 section 1 GHz speed grade and its run record, against the requirements, the
-1 GHz limits and the interface. Every fix below is now in the plan; the
-1 GHz fixes themselves are not yet made.
+1 GHz limits and the interface. Row R65 comes from the pipeline model of
+the staged entry. Rows R66 to R74 come from a review of the ``pipeline``
+bench run against the interface and the section 1 GHz speed grade, by an
+engineer who wrote none of its tests. Every fix below is now in the plan or
+the bench; the 1 GHz fixes themselves are not yet made.
 
 The last column names what covers each case. A bench test is given by its run
 (``+test=NAME``) and its name in *Ormer-VMU testbench*, section Named tests. A
@@ -582,7 +585,7 @@ models and their broken copies passed.
      - high
      - The pending-write fix opened the entry gates on the request alone and set valid a cycle later, so the next cycle's free index, near match, forward, empty and squash checks would see stale state; back-to-back store beats would take the same entry.
      - A staged entry with a reserved bit that every check of the next cycle counts; folds into valid entries stay on the compare path. Its area (about 50 um2) is given.
-     - Not yet tested: named tests for two stores in a row, a store then a load of its row, a store then a flush and a replay with a younger request behind it are required before the change.
+     - ``+test=pipeline``: ``two_stores_one_row``, ``store_then_row_load``, ``store_then_marker``, ``replay_younger``; the staged entry itself in the pipeline model (*Ormer-VMU protocol models*, section Results).
    * - R58
      - high
      - Three bank groups (``req_*`` in, ``rsp_slot``/``rsp_data`` out, ``w_ready``/``b_*`` in) need larger shares at 1 GHz but were left out, and would fail ``make port-budget``.
@@ -618,3 +621,53 @@ models and their broken copies passed.
      - Class figures did not match the record (partition ports -36.1 ps, not -17; the bank's within-unit class missing; 164 ps of clock gap against 152 after the reconvergence credit), and gains were not marked as estimates.
      - Class table corrected and completed; the gains column says estimate.
      - ``python3 -m docutils`` on the plan; run record of 1 GHz timing.
+   * - R65
+     - high
+     - The staged entry's checks of the next cycle counted the reserved entry in the near match and the forward even when the registered compare frees it. A write that folds also reserves an entry, so two stores to one row on consecutive cycles, the second folding, and then a load of the row (or a vector store beat over it) read or fold into the freed entry and lose the second store.
+     - The free index, table full and table empty count the reserved entry always; the near match and the forward only once the registered compare keeps it; the squash counts the staged replay entry only when the compare replayed.
+     - Pipeline model and its broken copies (*Ormer-VMU protocol models*, section Results); ``+test=pipeline``: ``fold_then_row_access``.
+   * - R66
+     - high
+     - The plan replays a hit on a way with a pending tag write, but the bank takes the way as dirty. Under the plan's rule the second of two stores in a row would replay, the fold would never form, and the table tests would still pass.
+     - The RTL's rule is safe (a pending tag write on a valid unreserved way only sets the dirty bit; an invalidated victim is reserved and replays), so the plan now states it. The tests check the load's return against the lane's measured hit latency and also run on rows made dirty first.
+     - ``+test=pipeline``: ``two_stores_one_row``, ``store_then_row_load`` (fail with the plan's rule applied to a copy of the RTL).
+   * - R67
+     - high
+     - The store-then-marker test stored to set 16, which the walk reaches about 100 cycles later, so removing the marker's wait on the table and putting walk steps ahead of writes passed every run.
+     - The adjacent round stores to set 0, the first set walked. The plan states that pending writes outrank walk steps.
+     - ``+test=pipeline``: ``store_then_marker`` (fails with that double fault).
+   * - R68
+     - medium
+     - No table case meets a full pending-write table: the bank takes four requests in a row before its writes, so the fullest state is three data and three tag entries.
+     - Rounds with four stores and a fifth request on consecutive cycles offer the case should a retimed bank admit it, and the bank RTL's own assertion that a store always finds room stands beside them; the bench alone can't see a full table.
+     - ``+test=pipeline``: ``two_stores_one_row``, ``store_then_row_load`` (rounds 8 and 9).
+   * - R69
+     - medium
+     - Several tests were pinned to today's latencies (a 9-cycle hit, the store two cycles before the critical beat, miss offsets of -3 and -2), so a lane or request stage would make them fail or, for the refill merge, stop forming the case.
+     - The tests measure the quiet hit and refill latencies of their lane first and count from them. The refill merge sweeps the store's offset and requires the boundary between joining the MSHR and hitting. The plan states that a lane request stage would add a cycle to the load hit.
+     - ``+test=pipeline``: ``refill_store_merge``, ``replay_younger``, ``four_banks_respond``, ``first_hit_after_refill``, ``critical_with_vector_loads`` (all form their cases and pass with a second request station ahead of each bank, except ``refill_store_merge``, whose merge boundary then leaves its swept window and fails the run).
+   * - R70
+     - medium
+     - The four-lane return check counted any cycle with four returns, a beat and a load, so it could pass on a cycle in which no vector command completes.
+     - A cycle counts only at the command's last beat and with at least two different lane masks.
+     - ``+test=pipeline``: ``four_lane_return_cycle``.
+   * - R71
+     - medium
+     - The one-bank grant test drove bank 0 only, and its per-source checks allowed a fault in bank 1's request arbiter that blocks lane 3 every other cycle.
+     - The test runs on every bank, once with all four lanes and the splitter and once with three lanes and the splitter, since the fault's alternate-cycle block hides in a round of even length. It counts the grants passed to other sources while a lane waits, against the round.
+     - ``+test=pipeline``: ``one_bank_round_robin`` (fails with that fault in bank 1).
+   * - R72
+     - low
+     - After a replay, a younger store from another lane was read back with either order accepted, though the test fixes the grant order; only the writeback-busy rounds can show a missing squash.
+     - The younger store's bytes must win. The bench README says that the other three causes replay the younger request on their own.
+     - ``+test=pipeline``: ``replay_younger`` (fails with the squash removed).
+   * - R73
+     - low
+     - Some checks could not fail: odd-cycle W and R transfer counts that the memory model itself rules out, and valid checks that only see the bench's own driver.
+     - Every writeback must meet ``wready`` low on some beat and every read must see R valid fall between its beats. Driver checks are kept only where the case forms through them, and then report that the case did not form.
+     - ``+test=pipeline``: ``wready_patterns``, ``refill_r_stalls``, ``lane_full_rate``, ``vsd_early_and_late``.
+   * - R74
+     - low
+     - No load can hit in the first cycle after a reset, and nothing made a hit or a pending-write entry the first bank traffic after reset, where a missing reset of the staged entry's flags would show.
+     - After the first install, every lane stores part of a word and loads it in the next cycle, with the cycles, data, counts and the measured hit latency checked.
+     - ``+test=pipeline``: ``load_at_reset_end``.

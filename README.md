@@ -81,6 +81,30 @@ grade gives each fix at its cause; none is made yet. The bank at 1 GHz
 draws 21.8 mW on its workload at 1.000 ns. CI (`.ci/run`) passed all nine
 steps on a clean clone of 9210bf6 in 969 s.
 
+### Bench for the retiming
+
+Before the RTL changes of the 1 GHz grade, the top bench gained a twelfth
+run, `+test=pipeline`, with 28 named tests of the behaviour they touch: the
+pending-write and replay tables (two stores in a row to one row, a store
+then a load of its row, a store then the flush marker, replays with younger
+requests behind them, a store merging into a refill), the returns, the lane
+ports at full rate and through reset, `wready` and R stalls, and the grants
+of both crossbars. Each test checks at the ports that its case formed. Five
+more tests went into older runs. All pass on main's RTL in both simulators,
+so no test is listed as a miss. The bench description (tb/README.rst) gives
+the cases that the ports can reach only in a nearby form.
+
+On seven draws of the mutant check the survivors fell from 38 to 18, and
+every draw now meets both bars (seeds 4 and 5 did not); each survivor left
+is argued equivalent or is a counter bit out of reach. Line and branch
+coverage stay at 99.75% and 99.70%. The pipeline model now holds the staged
+entry and found that its near match and forward must count a reserved entry
+only once the compare keeps it; the plan says so now. A review of the tests
+(design review rows R66 to R74) led to the latency-independent checks and
+the other fixes in the run. Each test now runs in a process of its own,
+which brought the sign-off simulator's build of the bench from over 25
+minutes to under 2. The record is runs/2026-12-24-bench-retiming.rst.
+
 ## Release 1.3
 
 Release 1.3 takes power and area back at the same function, clock, outline
@@ -244,9 +268,12 @@ Open or weak, as found:
   of every bank. Every IR figure rests on the bump sites that we assumed.
 - Some mutants survive the bench. Each is listed with its effect in the
   testbench description, section Mutants: the return queue's first turn after
-  reset (the order is left free), and faults argued equivalent in the flush
-  walk, the pending-write table, the splitter, the command port and the
-  return buffer. The flush time is bounded in the interface and checked on
+  reset (the order is left free), two counter bits that no run reaches, and
+  faults argued equivalent, among them in the flush walk, the pending-write
+  table, the splitter, the command port, the return buffer, the writeback
+  and the register file. The pending-write table is never full when a
+  request arrives, so a table that fills is pinned only by the bank RTL's
+  own assertion. The flush time is bounded in the interface and checked on
   every flush, but the bound is loose under traffic and with many dirty lines.
 - Two lines of the bank's flush walk and one of the access control are not
   covered by any bench run (sign-off coverage check).
