@@ -18,8 +18,8 @@ requirements and the interface. Rows R57 to R64 come from a review of the
 section 1 GHz speed grade and its run record, against the requirements, the
 1 GHz limits and the interface. Row R65 comes from the pipeline model of
 the staged entry. Rows R66 to R74 come from a review of the ``pipeline``
-bench run against the interface and the section 1 GHz speed grade, by an
-engineer who wrote none of its tests. Every fix below is now in the plan or
+bench run against the interface and the section 1 GHz speed grade, made
+apart from the writing of its tests. Every fix below is now in the plan or
 the bench; the 1 GHz fixes themselves are not yet made.
 
 The last column names what covers each case. A bench test is given by its run

@@ -21,9 +21,8 @@ What was added
 * The pipeline model now describes the bank with the staged entry. It found
   one gap in the plan's wording, now fixed in the plan, and the trace became
   ``fold_then_row_access`` (*Ormer-VMU protocol models*, section Findings).
-* A review of the tests against the interface and the plan section by an
-  engineer who wrote none of them (*Ormer-VMU design review*, rows R66 to
-  R74).
+* A review of the tests against the interface and the plan section, made
+  apart from their writing (*Ormer-VMU design review*, rows R66 to R74).
 
 Every test runs in a process of its own. With all tests in one process the
 sign-off's simulator compiled one C++ function of 14 MB and had not finished
@@ -105,8 +104,7 @@ is listed in *Ormer-VMU protocol models*.
 Review
 ------
 
-An engineer who wrote none of the tests read them against the interface and
-the plan section, with a probe of the tag stage and hand-made faults in a
+The review read the tests against the interface and the plan section, with a probe of the tag stage and hand-made faults in a
 copy of the RTL, and with a second request station ahead of each bank as a
 stand-in for the retiming. Nine findings followed (*Ormer-VMU design review*,
 rows R66 to R74). The two high ones:
