@@ -137,8 +137,9 @@ What failed or was not checked
 * A fifth request offered to a table that a retimed bank might fill is seen
   by the bank RTL's own assertion, not by the bench.
 * The mutant and coverage figures "after" are from 789b779, before the
-  review's fixes to the tests; the default draw was run again by CI on the
-  final commit.
+  review's fixes to the tests. CI ran the default draw and coverage again on
+  a clean clone of 2a000e1: 30 of 30 and 18 of 20, lines 99.75% and branches
+  99.70%, all nine steps passing in 1,462 s.
 * Gate simulation ran at ad05af5 (``--only gatesim``, 24 of 24 on the
   synthesized and final netlists of main's top), before the fixes to the
   port tests.
