@@ -173,3 +173,8 @@ of 5b721f3; their netlists equal those of bank-9, access-10 and top-9.
 
 Runs r121-bank to r121-eco are the 1.2.1 release run on a clean clone of
 3e79f99; their netlists equal those of bank-9, access-10, top-9 and eco-1.
+
+The bench runs of the 1 GHz preparation are not layout runs: seven draws of
+the mutant check before (649a9d3) and after (789b779), coverage, and gate
+simulation at ad05af5. Their figures and commits are in
+``2026-12-24-bench-retiming.rst``.

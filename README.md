@@ -220,7 +220,8 @@ closed. The first metal-only change (1.2.1) passes its own sign-off with every
 base layer kept. Flat timing passes across the hierarchy in both modes, and
 every port group in both modes stays within its budget with positive slack
 at SS and FF. The testbench bounds the flush time and measures the
-initialization time.
+initialization time, and its `pipeline` run pins what the 1 GHz retiming
+changes; every run passes on main's RTL (runs/2026-12-24-bench-retiming.rst).
 
 Open or weak, as found:
 
@@ -293,6 +294,8 @@ empty cells, because the kit gives them as abstract views.
 
     make ci THREADS=4 SIGNOFF_JOBS=8     # the test command that CI runs
     make bench                           # the testbench runs alone
+    make model                           # both protocol models (needs rumur; outside CI)
+    make -C model model-faults           # the models' broken copies, each must be caught
     make signoff THREADS=8               # every level to GDS, sign-off and the own scripts
     make handoff                         # hand-off views after make signoff
     make handoff-try                     # time the top from the hand-off folder alone
