@@ -104,7 +104,7 @@ only once the compare keeps it; the plan says so now. A review of the tests
 the other fixes in the run. Each test now runs in a process of its own,
 which brought the sign-off simulator's build of the bench from over 25
 minutes to under 2. The record is runs/2026-12-24-bench-retiming.rst. CI
-(`.ci/run`) passed all nine steps on a clean clone of 2a000e1 in 1,462 s,
+(`.ci/run`) passed all nine steps on a clean clone of 4f3a1e6 in 1,446 s,
 with the default mutant draw at 30 of 30 and 18 of 20 and coverage
 unchanged.
 
