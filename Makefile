@@ -81,20 +81,28 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
-# Four-state reset check: no control output of the top is unknown after reset
+# Four-state reset check: no control output of the top is unknown after reset,
+# in both orders of the resets, from an APB side that powers up with a request,
+# and with rst_n pulsed while a read completes
 XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_FILES := tb/vmu_tb_pkg.sv tb/vmu_axi_memory.sv tb/ormer_vmu_xcheck_tb.sv
+XCHECK_TESTS := apb_first clk_first power_up_flush read_across_reset
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@printf '%s\n' $(call design_files,ormer_vmu) $(SIM_MODELS) $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
-	@$(call simulate,$(XCHECK_DIR)/files.f,ormer_vmu_xcheck_tb,1,) > $(XCHECK_DIR)/run.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/run.log)" = "BENCH PASS" ]; then \
-	  echo "four-state reset check: pass"; \
-	else \
-	  grep -m 5 "BENCH FAIL" $(XCHECK_DIR)/run.log; echo "four-state reset check: FAIL (exit $$status, $(XCHECK_DIR)/run.log)"; exit 1; \
-	fi
+	@failed=0; \
+	for test in $(XCHECK_TESTS); do \
+	  log=$(XCHECK_DIR)/$$test.log; \
+	  $(call simulate,$(XCHECK_DIR)/files.f,ormer_vmu_xcheck_tb,1,+test=$$test) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "four-state $$test: pass"; \
+	  else \
+	    grep -m 5 "BENCH FAIL" $$log; echo "four-state $$test: FAIL (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Protocol models
 model:
