@@ -241,13 +241,6 @@ module vmu_access
   assign {src4_slot, src3_slot, src2_slot, src1_slot, src0_slot} = src_slot;
 
   // local resets
-  logic                         control_reset_n;
-  logic                         command_reset_n;
-  logic                         splitter_reset_n;
-  logic                         buffer_reset_n;
-  logic [LANES-1:0]             request_reset_n;
-  logic [LANES-1:0]             return_reset_n;
-  logic [LANES-1:0]             store_reset_n;
 
   // control
   logic                         lane_open_next;
@@ -323,20 +316,8 @@ module vmu_access
   logic                         store_accepted;
   logic [7:0]                   store_length;
 
-  // Each block takes its own registered copy of the reset, so no reset net spans
-  // the partition. The ports therefore go quiet one cycle later, as in the bank.
   always_ff @(posedge clk) begin
-    control_reset_n <= rst_n;
-    command_reset_n <= rst_n;
-    splitter_reset_n <= rst_n;
-    buffer_reset_n <= rst_n;
-    request_reset_n <= {LANES{rst_n}};
-    return_reset_n <= {LANES{rst_n}};
-    store_reset_n <= {LANES{rst_n}};
-  end
-
-  always_ff @(posedge clk) begin
-    if (!command_reset_n) begin
+    if (!rst_n) begin
       store_accepted <= 1'b0;
     end else begin
       store_accepted <= command_accept & vcmd_store;
@@ -352,7 +333,7 @@ module vmu_access
 
   vmu_access_control u_control (
     .clk               (clk),
-    .rst_n             (control_reset_n),
+    .rst_n             (rst_n),
     .ctl_init_done     (ctl_init_done),
     .ctl_flush_start   (ctl_flush_start),
     .ctl_flush_done    (ctl_flush_done),
@@ -370,7 +351,7 @@ module vmu_access
     .NUMBER_BITS (NUMBER_BITS)
   ) u_command_queue (
     .clk                (clk),
-    .rst_n              (command_reset_n),
+    .rst_n              (rst_n),
     .scan_en            (scan_en),
     .vcmd_valid         (vcmd_valid),
     .vcmd_ready         (vcmd_ready),
@@ -414,7 +395,7 @@ module vmu_access
       .NUMBER_BITS (NUMBER_BITS)
     ) u_request (
       .clk                (clk),
-      .rst_n              (request_reset_n[lane]),
+      .rst_n              (rst_n),
       .scan_en            (scan_en),
       .req_valid          (lane_req_valid[lane]),
       .req_ready          (lane_req_ready[lane]),
@@ -452,7 +433,7 @@ module vmu_access
 
     vmu_access_return_queue u_return (
       .clk              (clk),
-      .rst_n            (return_reset_n[lane]),
+      .rst_n            (rst_n),
       .scan_en          (scan_en),
       .allocate         (lane_accept[lane] & ~lane_req_write[lane]),
       .allocate_uthread (lane_req_uthread[lane]),
@@ -478,7 +459,7 @@ module vmu_access
       .LANE (lane)
     ) u_store (
       .clk          (clk),
-      .rst_n        (store_reset_n[lane]),
+      .rst_n        (rst_n),
       .scan_en      (scan_en),
       .vsd_valid    (lane_vsd_valid[lane]),
       .vsd_ready    (lane_vsd_ready[lane]),
@@ -497,7 +478,7 @@ module vmu_access
 
   vmu_access_splitter u_splitter (
     .clk              (clk),
-    .rst_n            (splitter_reset_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .issue_load       (issue_load),
     .load_store       (load_store),
@@ -547,7 +528,7 @@ module vmu_access
 
   vmu_access_return_buffer u_return_buffer (
     .clk              (clk),
-    .rst_n            (buffer_reset_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .grant            (src_ready[VECTOR_SOURCE]),
     .reserve_granted  (reserve_granted),

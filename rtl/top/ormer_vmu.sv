@@ -169,6 +169,22 @@ module ormer_vmu
     .rst_n       (apb_reset_n)
   );
 
+  // The clk side serves APB requests only while apb_rst_n is high. The third
+  // stage makes the pin's rise arrive at least a cycle after the fall of a
+  // request that the APB reset cleared, even if both synchronizers resolve late.
+  logic apb_pin_sync;
+  logic apb_running;
+
+  vmu_reset_sync u_apb_pin_sync (
+    .clk         (clk),
+    .rst_n_async (apb_rst_n),
+    .rst_n       (apb_pin_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    apb_running <= apb_pin_sync;
+  end
+
   // Request channels
   logic [SOURCES-1:0]                 source_valid;
   logic [SOURCES-1:0]                 source_ready;
@@ -589,6 +605,7 @@ module ormer_vmu
   vmu_top_registers u_registers (
     .clk                (clk),
     .rst_n              (top_rst_n),
+    .apb_running        (apb_running),
     .access_request     (access_request),
     .access_write       (access_write),
     .access_address     (access_address),

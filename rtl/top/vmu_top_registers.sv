@@ -1,15 +1,16 @@
 // Register file in the clk domain: the clk half of the APB crossing, flush
 // control, initialization status, the AXI error record and the bank counters.
-// An access is taken when the synchronized request is high and not yet
-// acknowledged, so a request that is still high after rst_n is served again.
-// The payload is sampled one cycle after the request is seen, and the result
-// is held with the acknowledge until the request falls.
+// An access is taken when the synchronized request is high, not yet
+// acknowledged, and the APB side is out of reset. The payload is sampled one
+// cycle after the request is seen, and the result is held with the
+// acknowledge until the request falls.
 module vmu_top_registers
   import vmu_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
 
+  input  logic                    apb_running,
   input  logic                    access_request,
   input  logic                    access_write,
   input  logic [11:0]             access_address,
@@ -52,19 +53,26 @@ module vmu_top_registers
     .q   (request)
   );
 
-  assign taken = request & ~access_acknowledge & ~serving;
+  // Until the APB side has taken its own reset, its request and payload are
+  // whatever the flip-flops powered up with, so they are not served.
+  assign taken = request & ~access_acknowledge & ~serving & apb_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       serving <= 1'b0;
-      access_acknowledge <= 1'b0;
     end else begin
       serving <= taken;
-      if (serving) begin
-        access_acknowledge <= 1'b1;
-      end else if (!request) begin
-        access_acknowledge <= 1'b0;
-      end
+    end
+  end
+
+  // The acknowledge takes no rst_n. It falls only with the request, so an
+  // access that the APB side may already be completing is never served again
+  // and its result is never rewritten under it.
+  always_ff @(posedge clk) begin
+    if (serving && rst_n) begin
+      access_acknowledge <= 1'b1;
+    end else if (!request) begin
+      access_acknowledge <= 1'b0;
     end
   end
 
