@@ -86,7 +86,7 @@ budget output $at_apb_clk 5000 [get_ports {apb_prdata apb_pready apb_pslverr}]
 
 # Scan ports, south edge
 # In func scan_en is static but still timed, with 15% outside, so that it
-# reaches the partitions inside their own 40% budget.
+# reaches the partitions inside their own 50% budget.
 budget input $at_clk [expr {0.15 * $clk_period}] [get_ports scan_en]
 
 # Chains 0 to 15 shift on clk and chain 16 on apb_clk

@@ -3,7 +3,7 @@
 # Each budget is one group. The file runs in an interpreter of its own, where
 # the two delay commands record their ports and maximum, the clock commands
 # their period and setup uncertainty, and every other command does nothing.
-# A minimum alone, such as the -25 ps on the lane inputs, is no budget and is
+# A minimum alone, such as the -18 ps on the lane inputs, is no budget and is
 # left out. The result is a dict of period, uncertainty and groups, each
 # group a list of direction, clock, budget and port patterns.
 proc budget_groups {sdc} {
