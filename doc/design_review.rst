@@ -115,8 +115,9 @@ models and their broken copies passed.
        acknowledged. Each side waits for the other's signal to drop, and
        ``apb_pready`` stays low.
      - Only the APB side waits for the acknowledge to drop after its reset.
-       The ``clk`` side serves a request that is already high as a new
-       access. The interface states that such a write can happen twice.
+       The ``clk`` side keeps its acknowledge through ``rst_n`` and serves a
+       request that is still unanswered after the reset, so each access is
+       performed once and completes.
      - ``reset`` run. In ``r6_rst_during_apb_write`` the request of a
        CLEAR or FLUSH write rises while ``rst_n`` is low and is still
        unanswered when the reset ends, with a load, a store and a vector

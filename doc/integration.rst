@@ -76,18 +76,20 @@ The clocks are asynchronous to each other. The resets are active low and
 asynchronous at the pins. Both resets are taken in by two-stage synchronizers
 that sample the pin on their own clock, so each clock must be running while its
 reset is asserted, and a reset must stay low for at least three cycles of its
-clock. The two
-resets can be asserted and released in any order.
+clock. Both resets must be asserted at power-up, and they can be asserted and
+released in any order.
 
-A ``rst_n`` reset reaches the whole ``clk`` domain four ``clk`` edges after the
-pin falls. Transfers accepted in those cycles are lost with the rest of the
-state. The AXI4 port is reset with the ``clk`` domain, and transactions in
-flight are abandoned, so ``rst_n`` must be asserted together with the reset of
-the AXI fabric that the block talks to.
+Counting edge 1 as the first ``clk`` edge that samples ``rst_n`` low, the reset
+reaches the top and the access partition at edge 4 and the banks at edge 5.
+Transfers accepted at edges 1 to 4 are lost with the rest of the state. From
+edge 5 until the ports reopen no ready of the ``clk`` domain and no valid output
+is high, and ``vcmd_idle`` is high. The AXI4 port is reset with the ``clk``
+domain, and transactions in flight are abandoned, so ``rst_n`` must be asserted
+together with the reset of the AXI fabric that the block talks to.
 
 After ``rst_n`` rises the banks clear their tags, and the block raises its
 lane and vector command readies so that the 71st ``clk`` edge after the last
-edge with ``rst_n`` low can take a request. The reset takes four edges to reach
+edge with ``rst_n`` low can take a request. The reset takes four edges to leave
 the banks (two synchronizer stages and two reset registers), the tag clear 64,
 and ``STATUS.INIT_DONE`` and the ready registers one each. Until then every
 valid output stays low. The chip can poll ``STATUS.INIT_DONE`` or simply wait

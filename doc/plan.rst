@@ -661,8 +661,10 @@ worked out from registers, or enables a clock gate.
   and settles each lane's beat from registers except for the two arrival
   compares.
 * The return queue keeps in a register which entries may leave.
-* Every block takes a registered copy of the reset of its own, so no reset
-  net spans the partition.
+* The reset goes from the partition's ``rst_n`` pin to every block
+  unregistered, so that the ports take it at the same edge as the top. The
+  top's copy of the reset stands beside the pin, and the partition's reset
+  tree has the rest of the cycle.
 
 Synthesis now meets the period with 64 ps to spare, and the latencies did not
 change. The rework added about 560 flip-flops (to 9,438) and 160 um2 of cells,
@@ -738,10 +740,20 @@ stages that the request or acknowledge takes. An access takes a few
 ``apb_clk`` cycles.
 
 After an ``apb_rst_n`` reset the APB side waits for the acknowledge to be low
-before it raises a new request. After a ``rst_n`` reset the ``clk`` side serves
-a request that is already high as a new access. Neither reset alone can
-therefore hang the APB bus, but a write caught by a ``rst_n`` reset may be
-performed twice, as the interface states.
+before it raises a new request. The ``clk`` side serves no request while
+``apb_rst_n`` is low, which it sees through a two-stage synchronizer and one
+more register. At power-up the APB side's request and payload are undefined
+until its own reset acts, which can be after ``rst_n`` has ended, and the third
+stage makes the pin's rise arrive after the fall of a request that the APB
+reset cleared.
+
+The acknowledge has no ``rst_n`` reset and falls only when the request does.
+An access that the ``clk`` side acknowledged before a ``rst_n`` reset is
+therefore completed by the APB side with that result and is not served again,
+and its read data stays as it was while the APB side may capture it. An access
+that was not yet acknowledged is served after the reset. Neither reset alone
+can hang the APB bus, and a write caught by a ``rst_n`` reset is performed once,
+before or after it, as the interface states.
 
 Partition interfaces
 --------------------
@@ -903,18 +915,21 @@ Access
 Reset and flush
 ---------------
 
-``rst_n`` is taken in by ``vmu_reset_sync`` in the ``clk`` domain. The top uses
-the synchronized reset and gives each partition a separate registered copy,
-placed beside the partition's reset pin. Flip-flops with a reset use a
-synchronous reset only, because ASAP7 scan flip-flops have no asynchronous one.
-``apb_rst_n`` is synchronized in the ``apb_clk`` domain in the same way. Both
-synchronizers sample the pin on their clock, so the clocks must run during reset
-and a reset pulse must last at least three cycles of its clock.
+``rst_n`` is taken in by ``vmu_reset_sync`` in the ``clk`` domain. The top gives
+its own flip-flops and each partition a separate registered copy of the
+synchronized reset, placed beside the partition's reset pin. Flip-flops with a
+reset use a synchronous reset only, because ASAP7 scan flip-flops have no
+asynchronous one. ``apb_rst_n`` is synchronized in the ``apb_clk`` domain in the
+same way. Both synchronizers sample the pin on their clock, so the clocks must
+run during reset and a reset pulse must last at least three cycles of its clock.
 
-A partition takes the reset four ``clk`` edges after the pin falls (two
-synchronizer stages, the partition copy, then the partition's flip-flops). After
-the pin rises the banks clear their tags for 64 cycles, and the top sees all
-four ``ctl_init_done`` and passes it on, registered, to ``vmu_access`` and to
+Counting edge 1 as the first ``clk`` edge that samples the pin low, the top and
+the access partition take the reset at edge 4 (two synchronizer stages, the
+copy, then the flip-flops), so their ports are quiet from edge 5. Each bank
+registers its copy once more, so that its reset tree has a whole cycle, and
+takes the reset at edge 5. The banks have no ports at the pins. After the pin
+rises the banks clear their tags for 64 cycles, and the top sees all four
+``ctl_init_done`` and passes it on, registered, to ``vmu_access`` and to
 ``STATUS.INIT_DONE``. This is about 70 cycles in all. Until then the lane,
 ``vsd`` and vector command readies and ``axi_rready`` and ``axi_bready`` stay
 low. What each reset alone does at the ports is specified in *Ormer-VMU
