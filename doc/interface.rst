@@ -220,11 +220,17 @@ ignored without an error.
 * A request counts once, in its bank, when it leaves the bank's tag stage for
   the last time (a replayed request is not counted again). Microthread loads
   and stores, vector line loads and vector store beats count; flush markers do
-  not. After the unit goes idle, HITS + MISSES of a bank equals the number of
-  such requests that the bank received.
+  not. A request that meets its line in refill counts as a miss if it joins
+  the refill and as a hit if it waits for the install. After the unit goes
+  idle, HITS + MISSES of a bank equals the number of such requests that the
+  bank received.
 * WRITEBACKS counts the write bursts that the bank issued, including those of
   a flush.
 * The counters are 32 bits wide and wrap. ``rst_n`` and CLEAR set them to 0.
+* ERROR_WRITE, ERROR_RESP and ERROR_ADDR describe the first error recorded
+  since AXI_ERROR was last clear. ERROR_RESP is its response code (2'b10
+  SLVERR, 2'b11 DECERR), and an error on R is recorded ahead of one on B in
+  the same cycle.
 * ERROR_WRITE is 1 when the recorded error came on B. ERROR_ADDR then holds the
   written line's address; for an R error it holds the address of the refilled
   line with bits [4:0] zero.
@@ -303,13 +309,16 @@ until STATUS.INIT_DONE is high. ``vcmd_idle`` is high during reset.
 the counters keep their state and traffic continues. ``apb_pready`` stays low
 while the APB side is in reset.
 
-An APB access that is in progress when ``rst_n`` is asserted completes after
-that reset ends, and the ``clk`` side performs it then. A write that the
-``clk`` side had already performed before the reset is therefore performed a
-second time: a FLUSH write can start a second flush and a CLEAR a second clear.
-After an ``apb_rst_n`` reset the APB side waits until the ``clk`` side has
-finished any access that it had started before it begins a new one, so neither
-reset alone can hang the APB bus.
+An APB access that is in progress when ``rst_n`` is asserted completes either
+with the result that the ``clk`` side gave before the reset or, after the reset
+ends, with the result of performing it then. A read can therefore return the
+value from before or from after the reset. A write is performed once, before or
+after the reset, so a FLUSH or CLEAR write performed before it is not performed
+again and starts no flush or clear after it. The ``clk`` side starts no access
+while ``apb_rst_n`` is low, which it sees three ``clk`` edges late, so the
+state of the APB side before its first reset never starts one. After an ``apb_rst_n`` reset the APB side waits
+until the ``clk`` side has finished any access that it had started before it
+begins a new one, so neither reset alone can hang the APB bus.
 
 Flush
 -----
@@ -320,9 +329,12 @@ flush writes back every dirty line and invalidates every line.
 1. ``vcmd_ready`` goes low at once. A command can still be taken in the cycle
    in which FLUSH_BUSY rises, and none after it.
 2. The lane request ports stay open until every accepted vector store has
-   gathered its data from the ``vsd`` channels; they then go low. The ``vsd``
-   ports stay open throughout, so a vector store that waits for data computed
-   from a microthread load can finish.
+   gathered its data from the ``vsd`` channels; they then go low. A lane
+   request can still be accepted up to the second ``clk`` edge after the later
+   of the FLUSH_BUSY rise and the last ``vsd`` transfer that an accepted vector
+   store needs, and none after it. The ``vsd`` ports stay open throughout, so a
+   vector store that waits for data computed from a microthread load can
+   finish.
 3. When every accepted request has been granted, a flush marker is sent to
    each bank behind them. Each bank writes back its dirty lines and
    invalidates every line, and reports done once its last writeback has
@@ -335,8 +347,9 @@ write has reached memory (its B response has arrived), and the cache holds no
 line. Loads accepted before the ports closed return normally.
 
 FLUSH_BUSY rises at the third ``clk`` edge after the first one that follows the
-``apb_clk`` edge at which the FLUSH access enters its access phase (two
-synchronizer stages and the register file's serving register). It stays high
+first ``apb_clk`` edge that samples ``apb_psel`` and ``apb_penable`` both high
+for the FLUSH write (two synchronizer stages and the register file's serving
+register). It stays high
 for at most the sum of the parts below, where n is the number of writebacks of
 the bank that makes the most during the flush.
 
