@@ -611,7 +611,7 @@ model = ["sim/fakeram_256x128.v"]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken in by its own two-stage reset synchronizer"
+reason = "asynchronous reset pins, each taken in by a two-stage reset synchronizer on its own clock; apb_rst_n also by one on clk, which holds off APB requests while the APB side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
