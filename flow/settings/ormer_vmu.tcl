@@ -140,7 +140,11 @@ set partition_delay_buffer BUFx4_ASAP7_75t_L
 set partition_delay_step 20
 
 # ECO
-# The routed database is repaired once more on extracted parasitics, with
-# the same margins, where the global route estimates fell short.
+# The routed database is repaired once more on extracted parasitics, where
+# the global route estimates fell short. Flat timing counts the top's input
+# delays from the mean of every register of the block, which at FF stood
+# 9.4 ps before the top's own reference under the sign-off extraction, and
+# two axi_rdata ends that met the 10 ps margin here missed hold there by
+# 3.1 ps. The hold margin is 20 ps for that reason.
 set eco_setup_margin 10
-set eco_hold_margin 10
+set eco_hold_margin 20
