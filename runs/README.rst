@@ -107,6 +107,11 @@ flat-1g   flat        9f3f09d  flat, 1 GHz    -106.2   -2e5   +6.5              
 bank-g1k  vmu_bank    f1ba467  6_global_route (+6.6)   0      (+10.0)          no route  (61%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
 acc-g1k   vmu_access  b8cb5ff  6_global_route (-4.2)   (-5)   (+9.9)           no route  (77%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
 top-g1k   ormer_vmu   b8cb5ff  6_global_route (-83.1)  (-8e4) (+6.4)  220 edg  no route  (72%)             ``2026-12-24-timing-1ghz.rst`` (1 GHz trial)
+bank-12   vmu_bank    edaca25  sign-off       +67.3    0      +6.4    0        0         4,578 (60.5%)     ``2026-12-25-reset-crossing.rst``
+access-14 vmu_access  edaca25  sign-off       +32.4    0      +8.2    0        0         6,075 (76.3%)     ``2026-12-25-reset-crossing.rst``
+top-f1    flat        92e9a37  flat           +69.8    0      -3.1                                         ``2026-12-25-reset-crossing.rst``
+top-12a   ormer_vmu   edaca25  sign-off, fail +93.4    0      +16.0   261 edg  0         4,044 (72.2%)     ``2026-12-25-reset-crossing.rst``
+top-12    ormer_vmu   edaca25  sign-off       +93.4    0      +16.0   261 edg  0         4,044 (72.2%)     ``2026-12-25-reset-crossing.rst``
 ========= =========== ======== ============== ======== ====== ======= ======== ========= ================= =============================================
 
 Figures in brackets come from the flow's own reports, not from a sign-off
@@ -178,3 +183,11 @@ The bench runs of the 1 GHz preparation are not layout runs: seven draws of
 the mutant check before (649a9d3) and after (789b779), coverage, and gate
 simulation at ad05af5. Their figures and commits are in
 ``2026-12-24-bench-retiming.rst``.
+
+Runs bank-12, access-14 and top-12 are the layouts of the reset and APB
+crossing change, signed off from one checkout of edaca25 (the bank's
+layout is that of bank-11). Run top-f1 is flat timing on the first top
+layout of that change, before its timing ECO took 20 ps of hold margin.
+Run top-12a is the first whole sign-off of the final top layout; it failed
+the levels check alone, because the access partition's run was started
+over while it ran.

@@ -3,19 +3,19 @@ ormer_vmu,bench_init_cycles,71
 ormer_vmu,bench_load_hit_cycles,9
 ormer_vmu,bench_refill_beat_cycles,6
 ormer_vmu,bench_vload128_cycles,27
-ormer_vmu,cell_area_um2,4152.75
+ormer_vmu,cell_area_um2,4043.75
 ormer_vmu,core_area_um2,88978.3
 ormer_vmu,die_area_um2,89657.9
-ormer_vmu,excepted_endpoints,322
+ormer_vmu,excepted_endpoints,326
 ormer_vmu,exceptions,7
-ormer_vmu,hold_slack_ns,0.007549
+ormer_vmu,hold_slack_ns,0.015982
 ormer_vmu,max_delays_ns,1.176
 ormer_vmu,period_ns,1.176
-ormer_vmu,power_mw,86.5332
-ormer_vmu,setup_slack_ns,0.102894
-ormer_vmu,synth_cells,18155
-ormer_vmu,timed_endpoints,32729
-ormer_vmu,wire_length_um,657739
+ormer_vmu,power_mw,86.4901
+ormer_vmu,setup_slack_ns,0.093377
+ormer_vmu,synth_cells,18166
+ormer_vmu,timed_endpoints,32753
+ormer_vmu,wire_length_um,645209
 ormer_vmu_metal1,bench_init_cycles,71
 ormer_vmu_metal1,bench_load_hit_cycles,9
 ormer_vmu_metal1,bench_refill_beat_cycles,6
@@ -37,18 +37,18 @@ vmu_access,bench_init_cycles,71
 vmu_access,bench_load_hit_cycles,9
 vmu_access,bench_refill_beat_cycles,6
 vmu_access,bench_vload128_cycles,27
-vmu_access,cell_area_um2,6124.08
+vmu_access,cell_area_um2,6075.15
 vmu_access,core_area_um2,8034.1
 vmu_access,die_area_um2,8167.66
 vmu_access,excepted_endpoints,0
 vmu_access,exceptions,1
-vmu_access,hold_slack_ns,0.008786
+vmu_access,hold_slack_ns,0.008176
 vmu_access,period_ns,1.176
-vmu_access,power_mw,5.91691
-vmu_access,setup_slack_ns,0.038129
-vmu_access,synth_cells,27813
-vmu_access,timed_endpoints,50013
-vmu_access,wire_length_um,308013
+vmu_access,power_mw,5.83659
+vmu_access,setup_slack_ns,0.032436
+vmu_access,synth_cells,27019
+vmu_access,timed_endpoints,49933
+vmu_access,wire_length_um,308121
 vmu_bank,bench_init_cycles,71
 vmu_bank,bench_load_hit_cycles,9
 vmu_bank,bench_refill_beat_cycles,6

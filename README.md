@@ -36,41 +36,51 @@ signoff/NAME.common.toml, and the 1 GHz runs use a design description that
 make generates from designs/NAME.json with the clock and every bench run at
 1.000 ns.
 
-Main's layouts are signed off at 850 MHz by runs bank-11, access-13 and
-top-11, all SIGNOFF PASS, at b8cb5ff. Rebuilt with the new ID, the bank
-and access netlists, DEF and GDS came out byte for byte those of 1.3
-(f1ba467). Three flow changes then followed, each for a fault that the
-rebuild showed (b8cb5ff):
+Main's layouts are signed off at 850 MHz by runs bank-12, access-14 and
+top-12, all SIGNOFF PASS, at edaca25 (figures below; the access partition
+and the top signed off with `--record`, so runs/signoff.csv holds their
+figures). They carry the reset and APB crossing change of edaca25:
 
-- With the new netlist the top's spine crossing between the bank columns
-  overflowed at the global route (383 gcell edges) and the route ended with
-  168 violations. The top now places at a density of 0.40 in place of 0.45.
-- The detailed route is called again while violations are left (up to three
-  calls), and the stage fails if any remain.
-- The timing ECO read the constraints before the parasitics, so its port
-  budgets counted from another register than sign-off's; at the top 240
-  input ports met hold in the flow and missed it at sign-off by up to 16 ps.
-  It now reads them after, as sign-off does. The access partition's ECO
-  changed with it (GDS digest `fb3a69ae...`, setup +38.1 ps, hold +8.8 ps);
-  the bank has no ECO and stays as in 1.3.
+- The access partition takes the reset at the fourth `clk` edge after the
+  pin falls, with the top, in place of the fifth, so no port takes a
+  transfer while the logic behind it is in reset. The banks keep their own
+  reset register and take it at the fifth, and the initialization stays at
+  71 cycles.
+- The `clk` side serves no APB request while `apb_rst_n` is low (a
+  two-stage synchronizer and one more register), so an APB side that
+  powers up with a request can't start an access.
+- The register crossing's acknowledge has no `rst_n` reset, so an access
+  that the APB side may be completing is never served again and its read
+  data stays still while it is captured.
+- The hand-off constraints are resolved for each mode and corner from the
+  sign-off run's database and parasitics.
+- The top's timing ECO keeps 20 ps of hold margin (10 before), because
+  flat timing counts the top's inputs from a reference 9.4 ps earlier at
+  FF than the top's own; with 10 ps two `axi_rdata` ends missed hold there
+  by 3.1 ps.
+
+The bench's `reset` run and the four-state check (`make xcheck`, now four
+runs) hold a test for each fault that fails on the RTL before the change
+(runs/2026-12-25-reset-crossing.rst). The bank is unchanged: its GDS digest
+is that of 1.3 (`1e17f59e...`).
 
 | Figure (850 MHz, main) | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-11, access-13, top-11 |
-| Setup WNS, SS | +67.3 ps | +38.1 ps | +102.9 ps | sign-off |
-| Hold WNS, FF | +6.4 ps | +8.8 ps | +7.5 ps | sign-off |
-| Power (TT, workload) | 18.7 mW | 5.9 mW | 86.5 mW | sign-off |
-| Cell area | 4,578 um2 | 6,124 um2 | 4,153 um2 (72.1%) | sign-off |
-| Flat timing func SS setup / FF hold | | | +69.8 / +6.5 ps, shift passes | `make flat-timing` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-12, access-14, top-12 |
+| Setup WNS, SS | +67.3 ps | +32.4 ps | +93.4 ps | sign-off |
+| Hold WNS, FF | +6.4 ps | +8.2 ps | +16.0 ps | sign-off |
+| Power (TT, workload) | 18.7 mW | 5.8 mW | 86.5 mW | sign-off |
+| Cell area | 4,578 um2 | 6,075 um2 | 4,044 um2 (72.2%) | sign-off |
+| Flat timing func SS setup / FF hold | | | +69.8 / +5.4 ps, shift passes | `make flat-timing` |
 | Port budget | | | 54 groups, 0 problems | `make port-budget` |
-| IR drop, worse rail | 0.22% | 0.17% | 1.03% | sign-off |
+| IR drop, worse rail | 0.22% | 0.18% | 1.03% | sign-off |
 
-The top's cell area is 124 um2 above 1.3's (4,029 um2), within its goal of
-5,296 um2: the lower placement density and 53 more hold buffers. Scan shift,
-port skew, the floorplan, scan, Vt and spare checks and the clock report
-pass on these runs (SLVT 4.5%, 10.3% and 7.2%; top spare reach 18.4 um).
+Scan shift, port skew, the floorplan, scan, Vt and spare checks pass on
+these runs (SLVT 4.5%, 10.4% and 7.0%; spare reach 21.0, 19.1 and 19.4 um
+routed).
 
-The 1 GHz timing record of these layouts (runs/2026-12-24-timing-1ghz.rst,
+The 1 GHz timing record of the layouts before that change (runs bank-11,
+access-13 and top-11, b8cb5ff; runs/2026-12-24-timing-1ghz.rst,
 `make grade-record-1ghz`) finds them 105.9 ps short in the bank, 96.3 ps in
 the access partition, 73.1 ps at the top alone and 106.2 ps flat, with
 hold unchanged. The worst classes are the tag SRAM through the compare into
@@ -215,8 +225,8 @@ specification gives and within its die-area goal, with spare groups within
 the reach rule, and every sign-off check passes at every level. Release
 1.3 meets every power, hold-cell, setup and area target of its job against
 1.2. Main (d3f9308 and later, unreleased) reads ID 32'h564D_0200 and signs off
-at 850 MHz in runs bank-11, access-13 and top-11; at 1 GHz it is timed, not
-closed. The first metal-only change (1.2.1) passes its own sign-off with every
+at 850 MHz in runs bank-12, access-14 and top-12 (edaca25), with the reset
+and APB crossing change; at 1 GHz it is timed, not closed. The first metal-only change (1.2.1) passes its own sign-off with every
 base layer kept. Flat timing passes across the hierarchy in both modes, and
 every port group in both modes stays within its budget with positive slack
 at SS and FF. The testbench bounds the flush time and measures the
@@ -237,13 +247,22 @@ Open or weak, as found:
   routing capacity: at a density of 0.40 the global route still leaves 242
   gcell edges over, all horizontal at x = 210 to 250 um, and the first route
   call left one short that the second cleared.
+- The register crossing's acknowledge has no reset, so after power-up it
+  stays unknown until the APB side's reset clears the request. The block
+  relies on both resets being asserted at power-up, as the integration notes
+  require, and the `clk` side's wait for `apb_rst_n` rests on the APB reset
+  pulse lasting at least three `apb_clk` cycles. `read_across_reset` puts
+  every pulse after the acknowledge, so an access served again after the
+  reset is tested only by the older `r6_` tests of the `reset` run.
 - Crosstalk is not analysed at any level: the router's cures on nets into
   and over hardened blocks are off, and only the kit's slew and load limits
   hold those nets.
 - Hold margins are thinner than in 1.2, because hold repair no longer pads
   ends that already meet its 10 ps margin: +6.4 ps in the bank at sign-off
-  (no timing ECO after its route) and +4.0 ps in flat timing at FF, on an
-  `axi_rdata` input of the top.
+  (no timing ECO after its route) and +5.4 ps in flat timing at FF, on an
+  `axi_rresp` input of the top's R station, whose registers sit behind a
+  clock gate about 50 ps after the block's mean arrival. The top's ECO
+  keeps 20 ps for that reason.
 - The access partition's returns, grants and control inputs keep a hold
   minimum of 0, as their budgets start at 0, though the top delivers them
   16 ps and more after the mean; the returns keep 782 hold cells for it. A
