@@ -20,7 +20,7 @@ foreach level $partitions {
 read_verilog [readable $folder/$top/$top.v]
 link_design $top
 read_spef [readable $folder/$top/${top}_$corner.spef]
-read_sdc [readable $folder/$top/${top}_$mode.sdc]
+read_sdc [readable $folder/$top/${top}_${mode}_$corner.sdc]
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -329,17 +329,21 @@ own-scripts-fail:
 # go with the top. The manifest lists every file with its size and hash.
 # Parasitics are the sign-off run's extraction at each RC corner. The flow's
 # own extraction goes along as LEVEL_flow.spef, and the constraints both as
-# the source file and resolved for each mode.
+# the source file and resolved for each mode and corner
+# (LEVEL_MODE_CORNER.sdc), each in a session loaded as at sign-off with that
+# corner's libraries and parasitics.
+HANDOFF_CORNERS := SS TT FF
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(BUILD)/$(1))
 handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1))/$(1).lef \
-  $(foreach corner,SS TT FF,$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
-  $(foreach corner,SS TT FF,$(call own_run,$(1))/parasitics/$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
+handoff_block_views = $(foreach level,$(SIGNOFF_PARTITIONS),$(call handoff_layout,$(level))/$(level))
 handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(call handoff_layout,$(1)) FLOW_SDC=constraints/$(1).sdc \
-  FLOW_CORNER=SS $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
+  $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(handoff_block_views)")
 
 handoff:
-	@rm -rf $(HANDOFF_DIR); \
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(OWN_DIR); \
 	missing=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
 	for view in $(call handoff_views,$(level)); do \
@@ -350,12 +354,14 @@ handoff:
 	done; \
 	if [ -s $(call handoff_layout,$(level))/final.spef ]; then cp $(call handoff_layout,$(level))/final.spef $(HANDOFF_DIR)/$(level)/$(level)_flow.spef; \
 	else echo "handoff $(level): missing $(call handoff_layout,$(level))/final.spef"; missing=$$((missing + 1)); fi; \
-	for mode in $(OWN_MODES); do \
-	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc \
-	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$(level)_$$mode.sdc.log 2>&1; \
-	  if [ ! -s $(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc ]; then \
-	    echo "handoff $(level): no $$mode constraints ($(OWN_DIR)/handoff_$(level)_$$mode.sdc.log)"; missing=$$((missing + 1)); fi; \
-	done;) \
+	for mode in $(OWN_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  resolved=$(level)_$${mode}_$$corner.sdc; \
+	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$$resolved \
+	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$$resolved.log 2>&1; \
+	  if [ ! -s $(HANDOFF_DIR)/$(level)/$$resolved ]; then \
+	    echo "handoff $(level): no $$mode constraints at $$corner ($(OWN_DIR)/handoff_$$resolved.log)"; missing=$$((missing + 1)); fi; \
+	done; done;) \
 	if [ -d $(OWN_DIR)/flat ]; then \
 	  for report in $(OWN_DIR)/flat/*/*/setup.rpt $(OWN_DIR)/flat/*/*/hold.rpt $(OWN_DIR)/flat/*/*/summary.txt; do \
 	    [ -f $$report ] || continue; \
