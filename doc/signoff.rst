@@ -285,6 +285,9 @@ Case                 Input                                              Expected
 ``budget_over``      20% on ``data_in``, whose path takes 120.6 ps      ``outside 120.6 ps over the budget of 100.0 ps``
 ``skew_late``        an input register behind six extra clock buffers   ``over 58.8 ps at data_ in``
 ``skew_missing``     a SPEF that does not exist                         ``cannot read``
+``handoff_missing``  a hand-off folder that does not exist              ``cannot read``
+``handoff_good``     the small partition as a top, func at SS           pass
+``handoff_old_name`` shift constraints named without their corner      ``cannot read ... shift_SS.sdc``
 ``scan_good``        two short chains, one with an inverter             ``SCAN PASS``
 ``scan_crossed``     chain 0 leaves on ``scan_out[1]``                  ``chain 0 ends at scan_out[1]``
 ``scan_enable_low``  one flop with its scan enable tied low             ``49 scan_out bits wrong``

@@ -290,6 +290,8 @@ budget_case = $(call flat_case,$(1),BUDGET_CHECK=setup BUDGET_SDC_flat_case_bloc
 skew_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func SKEW_CORNER=SS SKEW_LEVEL=skew_case \
   SKEW_DB=tests/cases/skew_late_register.def SKEW_SPEF=$(or $(2),tests/cases/skew_case.spef) \
   SKEW_SDC=tests/cases/skew_case.sdc SKEW_OUT=$(CASE_DIR)/$(1) $(TIMING_TOOL) scripts/port_skew.tcl
+handoff_case = env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/handoff TRY_CORNER=SS TRY_MODE=$(1) \
+  TRY_TOP=flat_case_block TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl
 scan_case = python3 scripts/scan_shift.py --level scan_case --netlist tests/cases/$(2) --chains tests/cases/$(3) \
   --platform $(OWN_PLATFORM) --models $(SIM_MODELS) --out $(CASE_DIR)/$(1) \
   && $(call simulate,$(CASE_DIR)/$(1)/files.f,scan_shift_tb,1,)
@@ -317,6 +319,8 @@ own-scripts-fail:
 	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
 	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
 	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/no_such TRY_CORNER=SS TRY_MODE=func TRY_TOP=ormer_vmu TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl)
+	@$(call own_case,handoff_good,pass,handoff func  SS setup,$(call handoff_case,func))
+	@$(call own_case,handoff_old_name,fail,cannot read tests/cases/handoff/flat_case_block/flat_case_block_shift_SS.sdc,$(call handoff_case,shift))
 	@$(call own_case,scan_good,pass,SCAN PASS,$(call scan_case,scan_good,scan_case.v,scan_case_chains.txt))
 	@$(call own_case,scan_crossed,fail,chain 0 ends at scan_out[1],$(call scan_case,scan_crossed,scan_case_crossed.v,scan_case_chains.txt))
 	@$(call own_case,scan_enable_low,fail,scan_case: 49 scan_out bits wrong,$(call scan_case,scan_enable_low,scan_case_enable_low.v,scan_case_chains.txt))
