@@ -1,15 +1,48 @@
 # Constraints of one level, mode and corner with every value resolved, for the hand-off
 
-set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
-source $flow_dir/libraries.tcl
-read_db $::env(FLOW_OUT)/final.odb
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [file normalize [info script]]] kit_views.tcl]
+set platform $::env(PLATFORM_DIR)
+set corner $::env(HANDOFF_CORNER)
+set work $::env(HANDOFF_WORK)
+set_thread_count 4
+
+# Liberty of the corner
+# The kit's clock gates have a condition on their falling arc under which no
+# rising edge passes a gate that scan_en holds open. Sign-off reads the SEQ
+# libraries without it, and so must we, or in shift the bank's port delays
+# count from a register 5 ps off sign-off's mean at FF.
+file mkdir $work
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
+  }
+  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
+  set library asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set channel [open [readable $platform/lib/NLDM/$library]]
+  set text [read $channel]
+  close $channel
+  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  set channel [open $work/$library w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $work/$library
+}
+foreach macro $kit_srams {
+  read_liberty [readable $platform/lib/NLDM/$macro.lib]
+}
+foreach view $::env(HANDOFF_VIEWS) {
+  read_liberty [readable ${view}_$corner.lib]
+}
+
+# Layout and parasitics of the sign-off run
+read_db [readable $::env(HANDOFF_DB)]
+read_spef [readable $::env(HANDOFF_SPEF)]
 
 # The port delays count from the register nearest the mean clock arrival,
-# chosen when the constraints are read, so the corner's libraries and sign-off
-# parasitics are loaded first, as at sign-off. Chosen on arrivals without
-# wires, the top's register stood 22 ps later at FF than sign-off's.
+# chosen when the constraints are read, so the corner's parasitics are loaded
+# first, as at sign-off. Chosen on arrivals without wires, the top's register
+# stood 22 ps later at FF than sign-off's.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc [readable $::env(HANDOFF_CONSTRAINTS)]
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_SDC)

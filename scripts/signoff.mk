@@ -11,6 +11,10 @@ OWN_MODES := func shift
 OWN_PLATFORM ?= $(FLOW_PLATFORM)
 OWN_THREADS ?= $(THREADS)
 TIMING_TOOL ?= $(PNR) -no_init -exit
+# The hand-off constraints are resolved by the timer that sign-off runs, on
+# its own database of the layout, so that the register picked at the mean
+# clock arrival is the one sign-off picks (tools/README.rst).
+HANDOFF_TOOL ?= $(OPENROAD) -no_init -exit
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: signoff handoff flat-timing port-budget scan-shift port-skew own-scripts-fail
@@ -334,8 +338,8 @@ own-scripts-fail:
 # Parasitics are the sign-off run's extraction at each RC corner. The flow's
 # own extraction goes along as LEVEL_flow.spef, and the constraints both as
 # the source file and resolved for each mode and corner
-# (LEVEL_MODE_CORNER.sdc), each in a session loaded as at sign-off with that
-# corner's libraries and parasitics.
+# (LEVEL_MODE_CORNER.sdc), each in a session loaded as at sign-off with the
+# run's layout and that corner's Liberty and parasitics.
 HANDOFF_CORNERS := SS TT FF
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(BUILD)/$(1))
 handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1))/$(1).lef \
@@ -343,8 +347,9 @@ handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1)
   $(foreach corner,$(HANDOFF_CORNERS),$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
 handoff_block_views = $(foreach level,$(SIGNOFF_PARTITIONS),$(call handoff_layout,$(level))/$(level))
-handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(call handoff_layout,$(1)) FLOW_SDC=constraints/$(1).sdc \
-  $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(handoff_block_views)")
+handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DB=$(call own_run,$(1))/layout/final.odb \
+  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_WORK=$(OWN_DIR)/handoff_liberty \
+  HANDOFF_VIEWS="$(if $(filter $(SIGNOFF_TOP),$(1)),$(handoff_block_views))"
 
 handoff:
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(OWN_DIR); \
@@ -360,9 +365,9 @@ handoff:
 	else echo "handoff $(level): missing $(call handoff_layout,$(level))/final.spef"; missing=$$((missing + 1)); fi; \
 	for mode in $(OWN_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  resolved=$(level)_$${mode}_$$corner.sdc; \
-	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner \
+	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$$resolved \
-	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$$resolved.log 2>&1; \
+	    $(HANDOFF_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$$resolved.log 2>&1; \
 	  if [ ! -s $(HANDOFF_DIR)/$(level)/$$resolved ]; then \
 	    echo "handoff $(level): no $$mode constraints at $$corner ($(OWN_DIR)/handoff_$$resolved.log)"; missing=$$((missing + 1)); fi; \
 	done; done;) \
