@@ -41,7 +41,7 @@ read_spef [readable $::env(HANDOFF_SPEF)]
 # The port delays count from the register nearest the mean clock arrival,
 # chosen when the constraints are read, so the corner's parasitics are loaded
 # first, as at sign-off. Chosen on arrivals without wires, the top's register
-# stood 22 ps later at FF than sign-off's.
+# stood 13 to 22 ps later at FF than sign-off's.
 set ::clock_tree_built 1
 read_sdc [readable $::env(HANDOFF_CONSTRAINTS)]
 set_propagated_clock [all_clocks]
