@@ -308,9 +308,17 @@ GDS        ``build/LEVEL/final.gds``
 LEF        ``build/LEVEL/LEVEL.lef``
 Liberty    ``build/LEVEL/LEVEL_SS.lib``, ``_TT.lib`` and ``_FF.lib``
 netlist    ``build/LEVEL/final.v``
-SPEF       ``build/LEVEL/final.spef``, one set since the kit has one set of RC rules
-SDC        ``constraints/LEVEL.sdc``
+SPEF       ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the level's sign-off
+           run, and ``build/LEVEL/final.spef`` as ``LEVEL_flow.spef``
+SDC        ``constraints/LEVEL.sdc``, and resolved for each mode and corner
+           (``LEVEL_func_SS.sdc`` to ``LEVEL_shift_FF.sdc``) by
+           ``scripts/handoff_sdc.tcl``
 ========== ==================================================================
+
+Each resolved file comes from an OpenROAD session loaded as the sign-off
+run's timing of that mode and corner: the run's database of the layout, the
+corner's Liberty and the run's parasitics, all read before the constraints,
+so the register at the mean clock arrival is sign-off's.
 
 The flat timing reports of the last ``make flat-timing`` go with the top,
 under ``flat_timing/``. The flow writes abstracts and timing models for the

@@ -81,6 +81,13 @@ grade gives each fix at its cause; none is made yet. The bank at 1 GHz
 draws 21.8 mW on its workload at 1.000 ns. CI (`.ci/run`) passed all nine
 steps on a clean clone of 9210bf6 in 969 s.
 
+The hand-off constraints are now resolved for each mode and corner
+(`LEVEL_func_SS.sdc` to `LEVEL_shift_FF.sdc`), each in a session loaded as
+sign-off's timing of that corner, so that every port delay counts from the
+register that sign-off takes. `make handoff` collects 63 files, and `make
+handoff-try` reads the top within 0.3 ps of its own sign-off on the layouts
+of edaca25 (doc/integration.rst, section Hand-off views).
+
 ### Bench for the retiming
 
 Before the RTL changes of the 1 GHz grade, the top bench gained a twelfth
