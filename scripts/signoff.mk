@@ -11,6 +11,10 @@ OWN_MODES := func shift
 OWN_PLATFORM ?= $(FLOW_PLATFORM)
 OWN_THREADS ?= $(THREADS)
 TIMING_TOOL ?= $(PNR) -no_init -exit
+# The hand-off constraints are resolved by the timer that sign-off runs, on
+# its own database of the layout, so that the register picked at the mean
+# clock arrival is the one sign-off picks (tools/README.rst).
+HANDOFF_TOOL ?= $(OPENROAD) -no_init -exit
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: signoff handoff flat-timing port-budget scan-shift port-skew own-scripts-fail
@@ -290,6 +294,8 @@ budget_case = $(call flat_case,$(1),BUDGET_CHECK=setup BUDGET_SDC_flat_case_bloc
 skew_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func SKEW_CORNER=SS SKEW_LEVEL=skew_case \
   SKEW_DB=tests/cases/skew_late_register.def SKEW_SPEF=$(or $(2),tests/cases/skew_case.spef) \
   SKEW_SDC=tests/cases/skew_case.sdc SKEW_OUT=$(CASE_DIR)/$(1) $(TIMING_TOOL) scripts/port_skew.tcl
+handoff_case = env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/handoff TRY_CORNER=SS TRY_MODE=$(1) \
+  TRY_TOP=flat_case_block TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl
 scan_case = python3 scripts/scan_shift.py --level scan_case --netlist tests/cases/$(2) --chains tests/cases/$(3) \
   --platform $(OWN_PLATFORM) --models $(SIM_MODELS) --out $(CASE_DIR)/$(1) \
   && $(call simulate,$(CASE_DIR)/$(1)/files.f,scan_shift_tb,1,)
@@ -317,6 +323,8 @@ own-scripts-fail:
 	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
 	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
 	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/no_such TRY_CORNER=SS TRY_MODE=func TRY_TOP=ormer_vmu TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl)
+	@$(call own_case,handoff_good,pass,handoff func  SS setup,$(call handoff_case,func))
+	@$(call own_case,handoff_old_name,fail,cannot read tests/cases/handoff/flat_case_block/flat_case_block_shift_SS.sdc,$(call handoff_case,shift))
 	@$(call own_case,scan_good,pass,SCAN PASS,$(call scan_case,scan_good,scan_case.v,scan_case_chains.txt))
 	@$(call own_case,scan_crossed,fail,chain 0 ends at scan_out[1],$(call scan_case,scan_crossed,scan_case_crossed.v,scan_case_chains.txt))
 	@$(call own_case,scan_enable_low,fail,scan_case: 49 scan_out bits wrong,$(call scan_case,scan_enable_low,scan_case_enable_low.v,scan_case_chains.txt))
@@ -329,17 +337,22 @@ own-scripts-fail:
 # go with the top. The manifest lists every file with its size and hash.
 # Parasitics are the sign-off run's extraction at each RC corner. The flow's
 # own extraction goes along as LEVEL_flow.spef, and the constraints both as
-# the source file and resolved for each mode.
+# the source file and resolved for each mode and corner
+# (LEVEL_MODE_CORNER.sdc), each in a session loaded as at sign-off with the
+# run's layout and that corner's Liberty and parasitics.
+HANDOFF_CORNERS := SS TT FF
 handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(BUILD)/$(1))
 handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1))/$(1).lef \
-  $(foreach corner,SS TT FF,$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
-  $(foreach corner,SS TT FF,$(call own_run,$(1))/parasitics/$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
-handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) FLOW_LEVEL=$(1) FLOW_OUT=$(call handoff_layout,$(1)) FLOW_SDC=constraints/$(1).sdc \
-  FLOW_CORNER=SS $(if $(filter $(SIGNOFF_TOP),$(1)),FLOW_BLOCK_VIEWS="$(flow_block_views)")
+handoff_block_views = $(foreach level,$(SIGNOFF_PARTITIONS),$(call handoff_layout,$(level))/$(level))
+handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DB=$(call own_run,$(1))/layout/final.odb \
+  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_WORK=$(OWN_DIR)/handoff_liberty \
+  HANDOFF_VIEWS="$(if $(filter $(SIGNOFF_TOP),$(1)),$(handoff_block_views))"
 
 handoff:
-	@rm -rf $(HANDOFF_DIR); \
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(OWN_DIR); \
 	missing=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
 	for view in $(call handoff_views,$(level)); do \
@@ -350,12 +363,14 @@ handoff:
 	done; \
 	if [ -s $(call handoff_layout,$(level))/final.spef ]; then cp $(call handoff_layout,$(level))/final.spef $(HANDOFF_DIR)/$(level)/$(level)_flow.spef; \
 	else echo "handoff $(level): missing $(call handoff_layout,$(level))/final.spef"; missing=$$((missing + 1)); fi; \
-	for mode in $(OWN_MODES); do \
-	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc \
-	    $(TIMING_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$(level)_$$mode.sdc.log 2>&1; \
-	  if [ ! -s $(HANDOFF_DIR)/$(level)/$(level)_$$mode.sdc ]; then \
-	    echo "handoff $(level): no $$mode constraints ($(OWN_DIR)/handoff_$(level)_$$mode.sdc.log)"; missing=$$((missing + 1)); fi; \
-	done;) \
+	for mode in $(OWN_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  resolved=$(level)_$${mode}_$$corner.sdc; \
+	  env $(call handoff_sdc_env,$(level)) SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(level)/$(level)_$$corner.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(level)/$$resolved \
+	    $(HANDOFF_TOOL) scripts/handoff_sdc.tcl < /dev/null > $(OWN_DIR)/handoff_$$resolved.log 2>&1; \
+	  if [ ! -s $(HANDOFF_DIR)/$(level)/$$resolved ]; then \
+	    echo "handoff $(level): no $$mode constraints at $$corner ($(OWN_DIR)/handoff_$$resolved.log)"; missing=$$((missing + 1)); fi; \
+	done; done;) \
 	if [ -d $(OWN_DIR)/flat ]; then \
 	  for report in $(OWN_DIR)/flat/*/*/setup.rpt $(OWN_DIR)/flat/*/*/hold.rpt $(OWN_DIR)/flat/*/*/summary.txt; do \
 	    [ -f $$report ] || continue; \
