@@ -188,38 +188,33 @@ hashes (63 files).
 The top's folder also holds the flat timing reports of each mode and corner.
 
 The reference register is picked when the constraints are read, from the
-propagated clock arrivals, so it depends on the corner and on the wires.
-Each resolved file is therefore written in a session loaded as the sign-off
-run's timing of that mode and corner: the run's database of the layout, the
-corner's Liberty (at the top with the partitions' models) and the run's
-parasitics of that corner, all read before the constraints. As at sign-off,
-the SEQ libraries are read without the condition on the clock gates'
-falling arc, which would stop the clock at every gate that ``scan_en``
-holds open in shift. A timer must read the file of the corner it times.
-On the layouts of edaca25 every port of every level counts from the same
-register as in sign-off's own constraints, in both modes at all three
-corners. Before this, one file for each mode was resolved at SS without
-parasitics, and its ``clk`` register at the top (``spare_65_flop``) stood
-13.4 ps later at FF than sign-off's (``spare_164_flop``).
+propagated clock arrivals, so it depends on the corner and on the wires. Each
+resolved file is therefore written in a session loaded as the sign-off run's
+timing of that mode and corner: the run's database of the layout, the corner's
+Liberty (at the top with the partitions' models) and the run's parasitics of
+that corner, all read before the constraints. As at sign-off, the SEQ libraries
+are read without the condition on the clock gates' falling arc, which would
+stop the clock at every gate that ``scan_en`` holds open in shift. A timer must
+read the file of the corner it times. On runs bank-12, access-14 and top-12
+(layouts of edaca25) every port of every level counts from the same register as
+in sign-off's own constraints, in both modes at all three corners (at the top
+``spare_164_flop`` for ``clk`` at FF).
 
-``make handoff-try`` times the top from the hand-off folder alone, as a
-chip team would: the top's netlist, sign-off parasitics and resolved
-constraints of the corner, the partitions' Liberty and the kit's Liberty,
-nothing else. All 32 files that it reads from outside the folder are the
-kit's. On the layouts of edaca25 it reads as follows, against the top's own
-sign-off of the same layouts. The partitions are Liberty models in both.
+``make handoff-try`` times the top from the hand-off folder alone, as a chip
+team would: the top's netlist, sign-off parasitics and resolved constraints of
+the corner, the partitions' Liberty and the kit's Liberty, nothing else. All 32
+files that it reads from outside the folder are the kit's. On runs bank-12,
+access-14 and top-12 it reads as follows, against the top's own sign-off of the
+same layouts. The partitions are Liberty models in both.
 
-===== ====== ========================== ========================== ==========================
-Mode  Corner Hand-off try, setup / hold Sign-off, setup / hold     Before, setup / hold
-===== ====== ========================== ========================== ==========================
-func  SS     +93.3 / +34.3 ps           +93.4 / +34.3 ps           +80.4 / +48.6 ps
-func  FF     +317.9 / +15.7 ps          +318.0 / +16.0 ps          +303.9 / +5.7 ps
-shift SS     +765.1 / +34.3 ps          +765.1 / +34.3 ps          +765.1 / +48.6 ps
-shift FF     +966.1 / +15.7 ps          +966.1 / +16.0 ps          +966.1 / +5.7 ps
-===== ====== ========================== ========================== ==========================
-
-The last column is the same try with the files resolved once for each mode,
-as before.
+===== ====== ========================== ==========================
+Mode  Corner Hand-off try, setup / hold Sign-off, setup / hold
+===== ====== ========================== ==========================
+func  SS     +93.3 / +34.3 ps           +93.4 / +34.3 ps
+func  FF     +317.9 / +15.7 ps          +318.0 / +16.0 ps
+shift SS     +765.1 / +34.3 ps          +765.1 / +34.3 ps
+shift FF     +966.1 / +15.7 ps          +966.1 / +16.0 ps
+===== ====== ========================== ==========================
 
 Measured at the signed-off layouts
 ----------------------------------

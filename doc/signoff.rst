@@ -321,6 +321,5 @@ corner's Liberty and the run's parasitics, all read before the constraints,
 so the register at the mean clock arrival is sign-off's.
 
 The flat timing reports of the last ``make flat-timing`` go with the top,
-under ``flat_timing/``. The flow writes abstracts and timing models for the
-partitions only, so the hand-off reports the top's LEF and Liberty as missing
-until the flow builds them.
+under ``flat_timing/``. The flow writes the abstract and the timing models of
+every level, the top's included (``make views-LEVEL``).

@@ -42,6 +42,15 @@ so their reference register was chosen on arrivals without wires. They are
 now resolved per mode and corner from the sign-off run's database and
 parasitics (``LEVEL_MODE_CORNER.sdc``).
 
+On the layouts of edaca25 the old script took ``spare_65_flop`` as the
+top's ``clk`` reference, 13.4 ps later at FF than sign-off's
+``spare_164_flop``, and the hand-off try read +5.7 ps of hold at FF against
+sign-off's +16.0 ps. The new files name sign-off's register for every port
+in all 18 files of the three levels, and the try reads +93.3 / +15.7 ps
+(func, SS setup / FF hold) against +93.4 / +16.0 ps. laypnr's timer counts
+six more registers on the bank's ``clk`` and picks another near tie, so
+openroad writes these files.
+
 Tests
 -----
 

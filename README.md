@@ -52,8 +52,12 @@ figures). They carry the reset and APB crossing change of edaca25:
 - The register crossing's acknowledge has no `rst_n` reset, so an access
   that the APB side may be completing is never served again and its read
   data stays still while it is captured.
-- The hand-off constraints are resolved for each mode and corner from the
-  sign-off run's database and parasitics.
+- The hand-off constraints are resolved for each mode and corner
+  (`LEVEL_func_SS.sdc` to `LEVEL_shift_FF.sdc`) from the sign-off run's
+  database and parasitics, so every port delay counts from the register
+  that sign-off takes (the old files took one 13.4 ps later at FF at the
+  top). This step runs in openroad, because laypnr picks another register
+  among near ties (tools/README.rst).
 - The top's timing ECO keeps 20 ps of hold margin (10 before), because
   flat timing counts the top's inputs from a reference 9.4 ps earlier at
   FF than the top's own; with 10 ps two `axi_rdata` ends missed hold there
@@ -77,7 +81,10 @@ is that of 1.3 (`1e17f59e...`).
 
 Scan shift, port skew, the floorplan, scan, Vt and spare checks pass on
 these runs (SLVT 4.5%, 10.4% and 7.0%; spare reach 21.0, 19.1 and 19.4 um
-routed).
+routed). `make handoff` collects 63 files, and `make handoff-try` times the
+top from them alone at +93.3 / +15.7 ps (func, SS setup / FF hold) against
+sign-off's +93.4 / +16.0 ps, with the same reference register in every
+mode and corner, reading 32 files from the kit and none from elsewhere.
 
 The 1 GHz timing record of the layouts before that change (runs bank-11,
 access-13 and top-11, b8cb5ff; runs/2026-12-24-timing-1ghz.rst,
@@ -90,13 +97,6 @@ budgets in both grades without a change. The plan's section 1 GHz speed
 grade gives each fix at its cause; none is made yet. The bank at 1 GHz
 draws 21.8 mW on its workload at 1.000 ns. CI (`.ci/run`) passed all nine
 steps on a clean clone of 9210bf6 in 969 s.
-
-The hand-off constraints are now resolved for each mode and corner
-(`LEVEL_func_SS.sdc` to `LEVEL_shift_FF.sdc`), each in a session loaded as
-sign-off's timing of that corner, so that every port delay counts from the
-register that sign-off takes. `make handoff` collects 63 files, and `make
-handoff-try` reads the top within 0.3 ps of its own sign-off on the layouts
-of edaca25 (doc/integration.rst, section Hand-off views).
 
 ### Bench for the retiming
 
