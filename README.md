@@ -84,7 +84,9 @@ these runs (SLVT 4.5%, 10.4% and 7.0%; spare reach 21.0, 19.1 and 19.4 um
 routed). `make handoff` collects 63 files, and `make handoff-try` times the
 top from them alone at +93.3 / +15.7 ps (func, SS setup / FF hold) against
 sign-off's +93.4 / +16.0 ps, with the same reference register in every
-mode and corner, reading 32 files from the kit and none from elsewhere.
+mode and corner, reading 32 files from the kit and none from elsewhere. CI
+(`.ci/run`, empty `HOME`) passed all nine steps on a clean clone of 883ab16
+in 1,220 s, with the four four-state runs in its `xcheck` step.
 
 The 1 GHz timing record of the layouts before that change (runs bank-11,
 access-13 and top-11, b8cb5ff; runs/2026-12-24-timing-1ghz.rst,
@@ -208,7 +210,9 @@ signoff/ormer_vmu_metal1.toml. On that run (eco-1) the change passed with 0
 cells added, removed, resized or moved, 12 nets rerouted and flat timing at
 +67.0 / +11.1 ps (runs/2026-12-24-metal1-1.2.1.rst,
 runs/2026-12-24-release-1.2.1.rst). The stage stays in the flow for a
-change on the base of 1.3, which has none yet.
+change on a later base, which has none yet. eco/metal1 and its
+configuration stay in the tree outside the build and CI (`ECOS` is empty
+on main); they run at 3e79f99, and main's layouts don't use them.
 
 ## Earlier releases
 
