@@ -13,10 +13,6 @@ set_thread_count 4
 # count from a register 5 ps off sign-off's mean at FF.
 file mkdir $work
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO OA SIMPLE} {
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
-  }
-  read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
   set library asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   set channel [open [readable $platform/lib/NLDM/$library]]
   set text [read $channel]
@@ -25,11 +21,8 @@ foreach vt {RVT LVT SLVT} {
   set channel [open $work/$library w]
   puts -nonewline $channel $text
   close $channel
-  read_liberty $work/$library
 }
-foreach macro $kit_srams {
-  read_liberty [readable $platform/lib/NLDM/$macro.lib]
-}
+read_kit_liberty $platform $corner $work
 foreach view $::env(HANDOFF_VIEWS) {
   read_liberty [readable ${view}_$corner.lib]
 }

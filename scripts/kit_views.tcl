@@ -23,14 +23,18 @@ proc read_kit_lefs {platform} {
   }
 }
 
-# Liberty of one corner, cells of every Vt and the SRAMs
-proc read_kit_liberty {platform corner} {
+# Liberty of one corner, cells of every Vt and the SRAMs. The SEQ libraries
+# come from seq_folder where one is given.
+proc read_kit_liberty {platform corner {seq_folder ""}} {
+  if {$seq_folder eq ""} {
+    set seq_folder $platform/lib/NLDM
+  }
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE} {
       read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz]
     }
     read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz]
-    read_liberty [readable $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    read_liberty [readable $seq_folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
   }
   foreach macro $::kit_srams {
     read_liberty [readable $platform/lib/NLDM/$macro.lib]
