@@ -16,11 +16,13 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures of main's layouts (runs bank-11, access-13 and top-11), drawn
-from the builds of b8cb5ff. The placed pictures beside them come
-from the same builds; the spare groups show as small blocks of cells in the
-columns, the spine and the strips of the top. The changed top of release
-1.2.1 (run eco-1) is runs/ormer_vmu-metal1-routed.png.
+pictures of main's layouts (runs bank-12, access-14 and top-12, edaca25).
+The bank's pictures were drawn for release 1.3 (run bank-10, 3e489d0);
+run bank-12 signs off that bank layout unchanged (the same GDS digest). The placed
+pictures beside them come from the same builds; the spare groups show as
+small blocks of cells in the columns, the spine and the strips of the top.
+The changed top of release 1.2.1 (run eco-1) is
+runs/ormer_vmu-metal1-routed.png.
 
 ## Main: the next base and the 1 GHz record
 
@@ -39,13 +41,12 @@ make generates from designs/NAME.json with the clock and every bench run at
 Main's layouts are signed off at 850 MHz by runs bank-12, access-14 and
 top-12, all SIGNOFF PASS, at edaca25 (figures below; the access partition
 and the top signed off with `--record`, so runs/signoff.csv holds their
-figures). They carry the reset and APB crossing change of edaca25:
+figures). In them:
 
-- The access partition takes the reset at the fourth `clk` edge after the
-  pin falls, with the top, in place of the fifth, so no port takes a
-  transfer while the logic behind it is in reset. The banks keep their own
-  reset register and take it at the fifth, and the initialization stays at
-  71 cycles.
+- The access partition and the top take the reset at the fourth `clk`
+  edge after the pin falls, so no port takes a transfer while the logic
+  behind it is in reset. The banks take it at the fifth from their own
+  reset register, and the initialization takes 71 cycles.
 - The `clk` side serves no APB request while `apb_rst_n` is low (a
   two-stage synchronizer and one more register), so an APB side that
   powers up with a request can't start an access.
@@ -55,18 +56,17 @@ figures). They carry the reset and APB crossing change of edaca25:
 - The hand-off constraints are resolved for each mode and corner
   (`LEVEL_func_SS.sdc` to `LEVEL_shift_FF.sdc`) from the sign-off run's
   database and parasitics, so every port delay counts from the register
-  that sign-off takes (the old files took one 13.4 ps later at FF at the
-  top). This step runs in openroad, because laypnr picks another register
-  among near ties (tools/README.rst).
-- The top's timing ECO keeps 20 ps of hold margin (10 before), because
-  flat timing counts the top's inputs from a reference 9.4 ps earlier at
-  FF than the top's own; with 10 ps two `axi_rdata` ends missed hold there
-  by 3.1 ps.
+  that sign-off takes. This step runs in openroad, because the
+  place-and-route tool's timer picks another register among near ties
+  (tools/README.rst).
+- The top's timing ECO keeps 20 ps of hold margin, because flat timing
+  counts the top's inputs from a reference 9.4 ps earlier at FF than the
+  top's own.
 
-The bench's `reset` run and the four-state check (`make xcheck`, now four
-runs) hold a test for each fault that fails on the RTL before the change
-(runs/2026-12-25-reset-crossing.rst). The bank is unchanged: its GDS digest
-is that of 1.3 (`1e17f59e...`).
+The bench's `reset` run and the four-state check (`make xcheck`, four
+runs) hold a test for each of the first three points; the run record
+runs/2026-12-25-reset-crossing.rst gives their results. The bank's GDS
+digest is that of 1.3 (`1e17f59e...`).
 
 | Figure (850 MHz, main) | vmu_bank | vmu_access | ormer_vmu | Source |
 |---|---|---|---|---|
