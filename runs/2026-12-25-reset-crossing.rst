@@ -47,8 +47,8 @@ top's ``clk`` reference, 13.4 ps later at FF than sign-off's
 ``spare_164_flop``, and the hand-off try read +5.7 ps of hold at FF against
 sign-off's +16.0 ps. The new files name sign-off's register for every port
 in all 18 files of the three levels, and the try reads +93.3 / +15.7 ps
-(func, SS setup / FF hold) against +93.4 / +16.0 ps. laypnr's timer counts
-six more registers on the bank's ``clk`` and picks another near tie, so
+(func, SS setup / FF hold) against +93.4 / +16.0 ps. The place-and-route tool's
+timer counts six more registers on the bank's ``clk`` and picks another near tie, so
 openroad writes these files.
 
 Tests
