@@ -10,10 +10,14 @@ set_thread_count 4
 # The kit's clock gates have a condition on their falling arc under which no
 # rising edge passes a gate that scan_en holds open. Sign-off reads the SEQ
 # libraries without it, and so must we, or in shift the bank's port delays
-# count from a register 5 ps off sign-off's mean at FF.
+# count from a register 5 ps off sign-off's mean at FF. The first session of
+# the corner writes them; the hand-off starts with the folder empty.
 file mkdir $work
 foreach vt {RVT LVT SLVT} {
   set library asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {[file exists $work/$library]} {
+    continue
+  }
   set channel [open [readable $platform/lib/NLDM/$library]]
   set text [read $channel]
   close $channel

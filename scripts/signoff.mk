@@ -294,8 +294,9 @@ budget_case = $(call flat_case,$(1),BUDGET_CHECK=setup BUDGET_SDC_flat_case_bloc
 skew_case = env PLATFORM_DIR=$(OWN_PLATFORM) SIGNOFF_MODE=func SKEW_CORNER=SS SKEW_LEVEL=skew_case \
   SKEW_DB=tests/cases/skew_late_register.def SKEW_SPEF=$(or $(2),tests/cases/skew_case.spef) \
   SKEW_SDC=tests/cases/skew_case.sdc SKEW_OUT=$(CASE_DIR)/$(1) $(TIMING_TOOL) scripts/port_skew.tcl
-handoff_case = env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/handoff TRY_CORNER=SS TRY_MODE=$(1) \
-  TRY_TOP=flat_case_block TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl
+# Hand-off try of one folder, mode and corner: folder, mode, corner, top, partitions
+handoff_try_run = env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=$(1) TRY_MODE=$(2) TRY_CORNER=$(3) \
+  TRY_TOP=$(4) TRY_PARTITIONS="$(5)" $(TIMING_TOOL) scripts/handoff_try.tcl
 scan_case = python3 scripts/scan_shift.py --level scan_case --netlist tests/cases/$(2) --chains tests/cases/$(3) \
   --platform $(OWN_PLATFORM) --models $(SIM_MODELS) --out $(CASE_DIR)/$(1) \
   && $(call simulate,$(CASE_DIR)/$(1)/files.f,scan_shift_tb,1,)
@@ -322,9 +323,9 @@ own-scripts-fail:
 	@$(call own_case,budget_over,fail,flat_case_block input data_in: outside 120.6 ps over the budget of 100.0 ps,$(call budget_case,budget_over,budget_case_over.sdc,))
 	@$(call own_case,skew_late,fail,over 58.8 ps at data_ in,$(call skew_case,skew_late,))
 	@$(call own_case,skew_missing,fail,cannot read tests/cases/no_such.spef,$(call skew_case,skew_missing,tests/cases/no_such.spef))
-	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=tests/cases/no_such TRY_CORNER=SS TRY_MODE=func TRY_TOP=ormer_vmu TRY_PARTITIONS= $(TIMING_TOOL) scripts/handoff_try.tcl)
-	@$(call own_case,handoff_good,pass,handoff func  SS setup,$(call handoff_case,func))
-	@$(call own_case,handoff_old_name,fail,cannot read tests/cases/handoff/flat_case_block/flat_case_block_shift_SS.sdc,$(call handoff_case,shift))
+	@$(call own_case,handoff_missing,fail,cannot read tests/cases/no_such/ormer_vmu/ormer_vmu.v,$(call handoff_try_run,tests/cases/no_such,func,SS,ormer_vmu,))
+	@$(call own_case,handoff_good,pass,handoff func  SS setup,$(call handoff_try_run,tests/cases/handoff,func,SS,flat_case_block,))
+	@$(call own_case,handoff_old_name,fail,cannot read tests/cases/handoff/flat_case_block/flat_case_block_shift_SS.sdc,$(call handoff_try_run,tests/cases/handoff,shift,SS,flat_case_block,))
 	@$(call own_case,scan_good,pass,SCAN PASS,$(call scan_case,scan_good,scan_case.v,scan_case_chains.txt))
 	@$(call own_case,scan_crossed,fail,chain 0 ends at scan_out[1],$(call scan_case,scan_crossed,scan_case_crossed.v,scan_case_chains.txt))
 	@$(call own_case,scan_enable_low,fail,scan_case: 49 scan_out bits wrong,$(call scan_case,scan_enable_low,scan_case_enable_low.v,scan_case_chains.txt))
@@ -346,13 +347,15 @@ handoff_views = $(call handoff_layout,$(1))/final.gds $(call handoff_layout,$(1)
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_layout,$(1))/$(1)_$(corner).lib) $(call handoff_layout,$(1))/final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(call own_run,$(1))/parasitics/$(corner).spef) \
   constraints/$(1).sdc
+# The SEQ libraries as sign-off reads them, written by the first session of each corner
+HANDOFF_LIBERTY = $(OWN_DIR)/handoff_liberty
 handoff_block_views = $(foreach level,$(SIGNOFF_PARTITIONS),$(call handoff_layout,$(level))/$(level))
 handoff_sdc_env = PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DB=$(call own_run,$(1))/layout/final.odb \
-  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_WORK=$(OWN_DIR)/handoff_liberty \
+  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_WORK=$(HANDOFF_LIBERTY) \
   HANDOFF_VIEWS="$(if $(filter $(SIGNOFF_TOP),$(1)),$(handoff_block_views))"
 
 handoff:
-	@rm -rf $(HANDOFF_DIR); mkdir -p $(OWN_DIR); \
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LIBERTY); mkdir -p $(OWN_DIR); \
 	missing=0; \
 	$(foreach level,$(SIGNOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level); \
 	for view in $(call handoff_views,$(level)); do \
@@ -413,9 +416,7 @@ handoff-try:
 	for mode in $(OWN_MODES); do \
 	  for corner in $(OWN_CORNERS); do \
 	    out=$(OWN_DIR)/handoff_try/$$mode/$$corner; rm -rf $$out; mkdir -p $$out; \
-	    env PLATFORM_DIR=$(OWN_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) TRY_CORNER=$$corner TRY_MODE=$$mode \
-	      TRY_TOP=$(SIGNOFF_TOP) TRY_PARTITIONS="$(SIGNOFF_PARTITIONS)" \
-	      $(TIMING_TOOL) scripts/handoff_try.tcl < /dev/null > $$out/try.log 2>&1 || failed=$$((failed + 1)); \
+	    $(call handoff_try_run,$(HANDOFF_DIR),$$mode,$$corner,$(SIGNOFF_TOP),$(SIGNOFF_PARTITIONS)) < /dev/null > $$out/try.log 2>&1 || failed=$$((failed + 1)); \
 	    grep -E "^handoff " $$out/try.log || echo "handoff try $$mode $$corner did not finish: $$(grep -m 1 Error $$out/try.log)"; \
 	  done; \
 	done; \
