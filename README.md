@@ -16,13 +16,12 @@ runs/.
 
 The routed top above and the routed bank and access partition
 (runs/vmu_bank-routed.png, runs/vmu_access-routed.png) are the flow's
-pictures of main's layouts (runs bank-12, access-14 and top-12, edaca25).
-The bank's pictures were drawn for release 1.3 (run bank-10, 3e489d0);
-run bank-12 signs off that bank layout unchanged (the same GDS digest). The placed
-pictures beside them come from the same builds; the spare groups show as
-small blocks of cells in the columns, the spine and the strips of the top.
-The changed top of release 1.2.1 (run eco-1) is
-runs/ormer_vmu-metal1-routed.png.
+pictures of main's layouts (runs bank-12, access-14 and top-12, edaca25);
+the bank's were drawn for release 1.3 (run bank-10, 3e489d0), whose bank
+layout is main's (GDS digest below). The placed pictures beside them come
+from the same builds; the spare groups show as small blocks of cells in the
+columns, the spine and the strips of the top. The changed top of release
+1.2.1 (run eco-1) is runs/ormer_vmu-metal1-routed.png.
 
 ## Main: the next base and the 1 GHz record
 
@@ -68,20 +67,34 @@ runs) hold a test for each of the first three points; the run record
 runs/2026-12-25-reset-crossing.rst gives their results. The bank's GDS
 digest is that of 1.3 (`1e17f59e...`).
 
-| Figure (850 MHz, main) | vmu_bank | vmu_access | ormer_vmu | Source |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-12, access-14, top-12 |
-| Setup WNS, SS | +67.3 ps | +32.4 ps | +93.4 ps | sign-off |
-| Hold WNS, FF | +6.4 ps | +8.2 ps | +16.0 ps | sign-off |
-| Power (TT, workload) | 18.7 mW | 5.8 mW | 86.5 mW | sign-off |
-| Cell area | 4,578 um2 | 6,075 um2 | 4,044 um2 (72.2%) | sign-off |
-| Flat timing func SS setup / FF hold | | | +69.8 / +5.4 ps, shift passes | `make flat-timing` |
-| Port budget | | | 54 groups, 0 problems | `make port-budget` |
-| IR drop, worse rail | 0.22% | 0.18% | 1.03% | sign-off |
+| Target (850 MHz, main) | Limit | vmu_bank | vmu_access | ormer_vmu | Source |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | runs bank-12, access-14, top-12 |
+| Setup WNS, both modes, SS | >= 0 | +67.3 ps | +32.4 ps | +93.4 ps | sign-off, runs/signoff.csv |
+| Hold WNS, both modes, FF | >= 0 | +6.4 ps | +8.2 ps | +16.0 ps | sign-off, runs/signoff.csv |
+| Starting utilization, spares counted | 53%, 58% (within 1 point) | 53.0% | 58.0% | | `make checks` |
+| Spare groups, reach (routed) | a complete group within 25 um | 45, 21.0 um | 41, 19.1 um | 174, 19.4 um | `make spares-routed` |
+| Die area | 12,600 to 13,150; at most 8,170; at most 91,000 um2 | 12,958 um2 | 8,168 um2 | 89,658 um2 | sign-off goals |
+| Static IR drop, worse rail | 1% (partitions), 2% (top) | 0.22% | 0.18% | 1.03% | sign-off |
+| Power (TT, workload) | | 18.7 mW | 5.8 mW | 86.5 mW | sign-off |
+| Synthesized cells | 40,000, 40,000, 26,000 | 21,130 | 27,019 | 18,166 (top logic) | sign-off |
+| Cell area (core utilization) | | 4,578 um2 (60.5%) | 6,075 um2 (76.3%) | 4,044 um2 (72.2%) | sign-off |
+| SLVT share of cells | 32% | 4.5% | 10.4% | 7.0% | `make checks` |
+| Skew at partition ports, SS | 58.8 ps | 13.1 ps | 13.0 ps | | `make port-skew` |
+| Load hit latency | 11 cycles | | | 9 | bench, `FIGURE load_hit_cycles` |
+| Critical refill beat | 8 cycles | | | 6 | bench, `FIGURE refill_beat_cycles` |
+| 128-word vector load (hit) | 27 cycles | | | 27 | bench, `FIGURE vload128_cycles` |
+| Initialization after `rst_n` | | | | 71 cycles | bench, `FIGURE init_cycles` |
+| Flat timing, func SS setup | >= 0 | | | +69.8 ps | `make flat-timing` |
+| Flat timing, func FF hold | >= 0 | | | +5.4 ps | `make flat-timing` |
+| Port budgets against flat timing | outside within budget, slack >= 0 | 16 groups | 11 groups | | `make port-budget`, both modes |
+| Scan shift through every chain | every chain | 8 chains pass | 8 chains pass | 17 chains pass | `make scan-shift` |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 100% | 93.3%, 100% | 100%, 90% | sign-off |
 
-Scan shift, port skew, the floorplan, scan, Vt and spare checks pass on
-these runs (SLVT 4.5%, 10.4% and 7.0%; spare reach 21.0, 19.1 and 19.4 um
-routed). `make handoff` collects 63 files, and `make handoff-try` times the
+Flat timing passes in `shift` too, and the port budgets, scan shift, port
+skew, spare reach and the floorplan, scan and Vt checks ran on the layouts
+and parasitics of these runs and pass in both modes at SS and FF.
+`make handoff` collects 63 files, and `make handoff-try` times the
 top from them alone at +93.3 / +15.7 ps (func, SS setup / FF hold) against
 sign-off's +93.4 / +16.0 ps, with the same reference register in every
 mode and corner, reading 32 files from the kit and none from elsewhere. CI
@@ -236,9 +249,9 @@ specification gives and within its die-area goal, with spare groups within
 the reach rule, and every sign-off check passes at every level. Release
 1.3 meets every power, hold-cell, setup and area target of its job against
 1.2. Main (d3f9308 and later, unreleased) reads ID 32'h564D_0200 and signs off
-at 850 MHz in runs bank-12, access-14 and top-12 (edaca25), with the reset
-and APB crossing change; at 1 GHz it is timed, not closed. The first metal-only change (1.2.1) passes its own sign-off with every
-base layer kept. Flat timing passes across the hierarchy in both modes, and
+at 850 MHz in runs bank-12, access-14 and top-12 (edaca25); at 1 GHz it is
+timed, not closed. The first metal-only change (1.2.1) passes its own
+sign-off with every base layer kept. Flat timing passes across the hierarchy in both modes, and
 every port group in both modes stays within its budget with positive slack
 at SS and FF. The testbench bounds the flush time and measures the
 initialization time, and its `pipeline` run pins what the 1 GHz retiming
@@ -272,8 +285,7 @@ Open or weak, as found:
   ends that already meet its 10 ps margin: +6.4 ps in the bank at sign-off
   (no timing ECO after its route) and +5.4 ps in flat timing at FF, on an
   `axi_rresp` input of the top's R station, whose registers sit behind a
-  clock gate about 50 ps after the block's mean arrival. The top's ECO
-  keeps 20 ps for that reason.
+  clock gate about 50 ps after the block's mean arrival.
 - The access partition's returns, grants and control inputs keep a hold
   minimum of 0, as their budgets start at 0, though the top delivers them
   16 ps and more after the mean; the returns keep 782 hold cells for it. A
@@ -314,6 +326,13 @@ Open or weak, as found:
 - The budget script lists a group that the mode holds constant as held
   constant; no bad case shows that a group without a path and without a
   constant still fails.
+- The resolved hand-off constraints are not byte for byte repeatable: the
+  writer orders the SRAM derate lines differently from one session to the
+  next. Six sessions of the bank's `func` SS file on run bank-12 gave one
+  order once and the other five times, with the same lines, and two
+  `make handoff` runs on the same layouts gave three of the bank's six
+  resolved files new hashes at equal sizes, so the manifest can change from
+  run to run.
 
 What is estimated: timing through the SRAMs rests on the kit's typical-only
 views with a 10% derate, and all power and drop figures of the macros are
