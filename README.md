@@ -98,8 +98,8 @@ and parasitics of these runs and pass in both modes at SS and FF.
 top from them alone at +93.3 / +15.7 ps (func, SS setup / FF hold) against
 sign-off's +93.4 / +16.0 ps, with the same reference register in every
 mode and corner, reading 32 files from the kit and none from elsewhere. CI
-(`.ci/run`, empty `HOME`) passed all nine steps on a clean clone of e484384
-in 1,432 s, with the four four-state runs in its `xcheck` step.
+(`.ci/run`, empty `HOME`) passed all nine steps on a clean clone of 33b4533
+in 1,460 s, with the four four-state runs in its `xcheck` step.
 
 The 1 GHz timing record of the layouts before that change (runs bank-11,
 access-13 and top-11, b8cb5ff; runs/2026-12-24-timing-1ghz.rst,
